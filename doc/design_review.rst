@@ -42,8 +42,10 @@ First round
        and a slot read meets a loader write on a single-port SRAM.
      - The slot read owns the pair's memories. The loader sees the slot a
        cycle early and holds its write. Progress counts only written words.
-     - ``overrun``, and the lane's assertion that no pair is read and written
-       in one cycle
+       Head words of a pair that is not done are issued every other cycle at
+       most, so that a read catching up with a load cannot hold it off.
+     - ``overrun``, ``encoder``, and the lane's assertion that no pair is read
+       and written in one cycle
    * - R4
      - serious
      - A reset asserting while a transfer is offered lets the producer count
@@ -77,8 +79,11 @@ First round
      - Upright output SRAMs block M1 to M4 across most of the strip, where
        about 1,400 east-west wires must pass.
      - Output SRAMs on their side at the centre, flush with the south edge,
-       pins facing north.
-     - Top floorplan and global route, recorded in the runs records
+       pins facing north. Replaced in the third round (T1): the SRAMs stand
+       upright at the west end of a 110 um strip.
+     - Top floorplan and global route, recorded in the runs records (top
+       floorplan): overflow of 1 gcell at the west end, against about
+       59,000 at the centre
    * - R9
      - serious
      - With SRAM clock pins balanced to their registers, hold repair adds about
@@ -177,10 +182,96 @@ Second round
      - serious
      - With one port on each output SRAM, a buffer released only after the
        whole read gives at least 518 cycles for two containers.
-     - The sequencer writes a word of a buffer under encoding as soon as the
-       encoder has read or skipped it, and the encoder takes its next job
-       while it still packs the previous container. Open: the built design
-       waits until the encoder has issued every read of the buffer, because a
-       write and a read would otherwise meet on one single-port SRAM, and the
-       workload measures 261 cycles per container.
-     - ``workload`` (cycles per container)
+     - The sequencer writes a word of a buffer under encoding once the
+       encoder has read or skipped it, starting when the encoder is within 10
+       words of the end, and the encoder takes its next job while it still
+       packs the previous container. The encoder holds a read whose port
+       cycle meets a merge write, and a buffer where that happened takes a
+       slot every other cycle until release. Open: the encoder's first read
+       of a key comes seven cycles after its last write, so a container of
+       256 reads still costs the key two places later about 7 cycles, and
+       the workload measures 257.84 cycles per container (261.03 before).
+     - ``workload`` (cycles per container), ``encoder``, and the assertion
+       in the output buffer control that no buffer is read and written in
+       one cycle
+   * - S7
+     - serious
+     - Lane 0 with ``W = 0x10`` has a delete container of key 5 and no
+       posting container of it, and its next key is 8. Lane 1 with
+       ``W = 0x80`` has keys 4 to 6 of 32 beats each. Output key 5 stops at
+       word 0x10, because lane 0's pair is done only when its next header
+       reaches the loader. Lane 1's key 6 needs the pair that words up to
+       0x7F would free, so lane 1's buffer fills, the stream stops, and lane
+       0's key 8 header never arrives.
+     - The input stage decides that a delete container has no posting
+       container as soon as the next header of the stream is any other
+       header, or the end header of that segment arrives, because by the
+       order rule the posting container can only be the very next header.
+       The sequencer counts such a lane as done for the key once its pair
+       holds the key.
+     - ``sparse`` (directed case)
+
+Third round
+-----------
+
+The output SRAM site of R8 was changed after the first placements, and the
+change was reviewed on the requirements and the plan alone, with the measured
+lane and top sizes. The review placed and routed single SRAMs and timed
+buffered wires with the kit's slow libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - A ``fakeram7_256x256`` turned 90 degrees, alone in a small design,
+       stops the detailed router at pin access in every turned orientation
+       (``DRT-0073``, no access point for ``rd_out[0]``), since its M4 pins
+       then lie on a horizontal edge against the full M4 blockage. Its M4
+       supply bars also run parallel to the M5 straps and get almost no vias.
+     - The output SRAMs stand upright (MY and R0) at the west end of the
+       strip, facing a shared channel, and the strip is 110 um tall so that
+       lane 0's pins above them keep a 26 um band.
+     - Top floorplan runs record; the top's detailed route
+   * - T2
+     - serious
+     - The block's synthesized content (79,260 um2) fills 35% of a die of
+       four routable lanes, against the 47% starting utilization.
+     - None within the target. The lane's size follows from its routing, and
+       the miss is listed with its figure.
+     - Utilization check over all levels
+   * - T3
+     - serious
+     - The top synthesizes to about 63,700 cells against its ceiling of
+       36,000, and the lane to 42,600 against 48,000 before placement, clock
+       and hold buffers.
+     - None yet. The miss is listed with its figure, and the cell counts are
+       broken down by unit in the sizing record.
+     - Sign-off's cell count at each level
+   * - T4
+     - minor
+     - The read path from a far output SRAM into the encoder failed by 202 ps
+       with one SRAM at each end of the strip.
+     - Both SRAMs at the west end, beside the encoder.
+     - Top placement timing (worst path inside the encoder)
+   * - T5
+     - minor
+     - The 512-bit input bus runs up to about 670 um to lane 3 in one cycle.
+       With weak buffers on M4 it takes about 962 ps at the slow corner.
+     - Strong buffers on M6, left to timing repair, and checked at the
+       top's placement and routing.
+     - Top placement and route timing
+   * - T6
+     - minor
+     - The clock pin on the west edge is 620 to 720 um from lane 3 and the
+       far output slices, so port budgets against an ideal clock would fail.
+     - Port budgets count from the mean clock arrival of the port
+       registers, as the constraints already set them.
+     - Sign-off's port budget check
+

@@ -370,6 +370,39 @@ def run_basic():
     bases = [base(4, 0x10, 0x01), base(0, 0x00, 0x00), base(6, 0xC3, 0x7F), base(1, 0x01, 0xFF)]
     segments = four(rng, [range(0, 6), range(3, 14), [0, 2, 5], range(2, 9)], delete_share=0.4)
     run.add(segments, bases, end_mode="end")
+
+    # the format boundaries of the encoder run, output key i from lane i mod 4, without a limit on time
+    heavy, light_cases = format_cases(random.Random(13))
+    segments = [[] for _ in range(4)]
+    items = [(bits, kind) for (_, bits, kind), (_, light_bits) in zip(heavy, light_cases)
+             for bits, kind in ((bits, kind), (light_bits, ARRAY if model.popcount(light_bits) <= 4096 else RUNS))]
+    for output_key, (bits, kind) in enumerate(items):
+        lane = output_key % 4
+        segments[lane].append(Container(output_key - lane, kind, bits))
+    run.add(segments, [base(lane, 0, 0) for lane in range(4)])
+
+    # Run lists whose first nonzero word takes a different place in each 16-word group, with a
+    # run from it into the next word and a later run that stops at bit 255 ahead of a zero word.
+    items = []
+    for group in range(16):
+        first = 16 * group + (3 * group + 7) % 16
+        later = max(first + 2, 255 - group)
+        items.append((model.bits_from_runs([(256 * first + 200, 100), (256 * later + 180, 76)]), RUNS))
+
+    # run cost 256 with bit 255 set in every word but the last, where each active word has
+    # exactly 16 boundaries once the carried run's stop at bit 0 is counted
+    rising = model.bits_from_runs([(16 + 30 * index, 20) for index in range(7)] + [(236, 20)])
+    seven = model.bits_from_runs([(16 + 30 * index, 20) for index in range(7)])
+    carried = words_with(rising, range(255)) | words_with(seven, [255])
+    kind, measure = model.choose_format(carried)
+    assert kind == RUNS and measure["run_cost"] == 256 and 4 * measure["runs"] == 8188
+    items.append((carried, BITMAP))
+
+    segments = [[] for _ in range(4)]
+    for output_key, (bits, kind) in enumerate(items):
+        lane = output_key % 4
+        segments[lane].append(Container(output_key - lane, kind, bits))
+    run.add(segments, [base(lane, 0, 0) for lane in range(4)])
     return run
 
 
@@ -456,7 +489,9 @@ def run_sparse():
         if key % 2 == 0:
             values.add(rng.randrange(tail_start, 65536))
         lane3.append(Container(key, ARRAY, model.bits_from_offsets(values)))
-    run.add([lane0, lane1, [], lane3], bases, empty_end_positions={2: 5})
+    empty = [(0, 5, ARRAY, True), (0, 30, RUNS, False), (1, 24, ARRAY, True), (3, 1, ARRAY, False),
+             (3, 4, RUNS, True)]
+    run.add([lane0, lane1, [], lane3], bases, empty_end_positions={2: 5}, mangle=with_empty(bases, empty))
 
     bases = [base(0, 0x3A, 0x17), 0, 0, 0]
     lane0 = []
@@ -466,6 +501,20 @@ def run_sparse():
             values = {0x0100, 0x2000, 0x9000, 0xFFF0}
         lane0.append(Container(key, ARRAY, model.bits_from_offsets(values)))
     run.add([lane0, [], [], []], bases, empty_end_positions={1: 0, 2: 0, 3: 0})
+
+    # Lane 0 has a delete container of key 5 and no posting, and its next header is key 8, which
+    # waits behind lane 1's keys 5 and 6 until the sequencer has finished output key 5.
+    bases = [base(0, 0x10, 0x00), base(0, 0x80, 0x00), 0, 0]
+    lane0 = [Container(5, ARRAY, spread(40, 0x1000, 0x400), delete=True), Container(8, ARRAY, spread(20))]
+    lane1 = [Container(key, ARRAY, spread(1024, 3)) for key in (4, 5, 6)]
+    run.add([lane0, lane1, [], []], bases, empty_end_positions={2: 0, 3: 0})
+
+    # The delete-only key ends its segment. Its end header follows it directly in the first merge,
+    # and comes last in the stream, behind lane 1's keys 5 and 6, in the second.
+    lane0 = [Container(3, ARRAY, spread(64, 0x8000, 0x8000)),
+             Container(5, ARRAY, spread(40, 0x1000, 0x400), delete=True)]
+    run.add([lane0, lane1, [], []], bases, empty_end_positions={2: 0, 3: 0})
+    run.add([lane0, lane1, [], []], bases, end_mode="end", empty_end_positions={2: 0, 3: 0})
     return run
 
 
@@ -506,9 +555,8 @@ def words_with(per_word_bits, words):
     return bits
 
 
-def run_encoder():
-    run = Run("encoder")
-    rng = random.Random(66)
+def format_cases(rng):
+    """Keys at the boundaries of the format rule and of the costs, as heavy and light lists."""
     heavy = []
 
     r5 = 0
@@ -563,6 +611,13 @@ def run_encoder():
     light_cases.append(("clustered runs 2", random_runs(rng, 200, 100, 12, 3)))
     while len(light_cases) < len(heavy):
         light_cases.append(("small array", clustered(rng, rng.randint(20, 300), rng.randrange(250), 4)))
+    return heavy, light_cases
+
+
+def run_encoder():
+    run = Run("encoder")
+    rng = random.Random(66)
+    heavy, light_cases = format_cases(rng)
 
     containers = []
     labels = []
@@ -596,6 +651,47 @@ def run_encoder():
 WORD_ALL = model.WORD_MASK
 
 
+def container_spans(stream):
+    """The beats of a stream cut into containers, each ending at its tlast."""
+    spans = []
+    index = 0
+    while index < len(stream):
+        start = index
+        while not stream[index][0]:
+            index += 1
+        index += 1
+        spans.append(stream[start:index])
+    return spans
+
+
+def with_empty(bases, extras):
+    """A mangle that adds headers of count zero, (segment, key, kind, delete), each in its place in the order.
+
+    Where the segment's end header stands before that place, it moves to just after the new header.
+    """
+    def triple_of(data):
+        segment = (data >> 4) & 3
+        return (model.KEY_BITS * ((data >> 16) & 0xFFFF) + bases[segment], segment, 1 - ((data >> 2) & 1))
+
+    def insert(stream):
+        spans = container_spans(stream)
+        for segment, key, kind, delete in extras:
+            added = [(1, model.header(kind, key, 0, delete=delete, segment=segment))]
+            triple = triple_of(added[0][1])
+            ending = [position for position, span in enumerate(spans)
+                      if span[0][1] & 3 == END and (span[0][1] >> 4) & 3 == segment]
+            later = [position for position, span in enumerate(spans)
+                     if span[0][1] & 3 != END and triple_of(span[0][1]) > triple]
+            place = later[0] if later else len(spans)
+            if ending and ending[0] < place:
+                spans[place:place] = [added, spans[ending[0]]]
+                del spans[ending[0]]
+            else:
+                spans.insert(place, added)
+        return [beat for span in spans for beat in span]
+    return insert
+
+
 def run_order():
     run = Run("order")
     rng = random.Random(77)
@@ -621,14 +717,7 @@ def run_order():
                     delete_share=0.0)
 
     def swap_lanes(stream):
-        spans = []
-        index = 0
-        while index < len(stream):
-            start = index
-            while not stream[index][0]:
-                index += 1
-            index += 1
-            spans.append(stream[start:index])
+        spans = container_spans(stream)
         key_of = [(span[0][1] >> 16) & 0xFFFF for span in spans]
         segment_of = [(span[0][1] >> 4) & 3 for span in spans]
         for position in range(len(spans) - 1):
@@ -643,6 +732,20 @@ def run_order():
     run.add(segments, bases, flags=FLAG_UNDEFINED, mangle=swap_lanes)
     segments = four(rng, [range(2, 6), range(0, 4), range(1, 7), range(0, 3)], heavy_share=0.1)
     run.add(segments, bases)
+
+    # the last container of segment 1 follows that segment's end header
+    segments = four(rng, [range(0, 5), range(0, 4), range(0, 5), range(1, 5)], heavy_share=0.0,
+                    delete_share=0.0)
+    segments[1][-1] = Container(segments[1][-1].key, ARRAY, clustered(rng, 20, 9, 1))
+
+    def after_end(stream):
+        spans = container_spans(stream)
+        ending = next(position for position, span in enumerate(spans)
+                      if span[0][1] & 3 == END and (span[0][1] >> 4) & 3 == 1)
+        spans[ending - 1], spans[ending] = spans[ending], spans[ending - 1]
+        return [beat for span in spans for beat in span]
+
+    run.add(segments, bases, flags=FLAG_UNDEFINED, mangle=after_end)
     return run
 
 
@@ -684,6 +787,12 @@ def run_merges():
     run.add(four(rng, [range(0, 6), range(0, 6), range(0, 6), range(0, 6)], heavy_share=0.2), bases)
     bases = [base(3, 0x0F, 0x0F), base(0, 0xF0, 0xF0), base(1, 0x00, 0x01), base(0, 0x00, 0x00)]
     run.add(four(rng, [range(0, 4), range(2, 7), range(0, 5), range(1, 5)], heavy_share=0.2), bases)
+
+    # full keys from two half-key runs, so that every container takes 256 reads and each key
+    # waits for the buffer that the encoder is still reading
+    lane0 = [Container(key, RUNS, model.bits_from_runs([(0, 32768)])) for key in range(16)]
+    lane1 = [Container(key, RUNS, model.bits_from_runs([(32768, 32768)])) for key in range(16)]
+    run.add([lane0, lane1, [], []], [0, 0, 0, 0], empty_end_positions={2: 0, 3: 0})
     return run
 
 
@@ -710,6 +819,18 @@ def run_regs():
             containers.append(Container(key, ARRAY, bits))
         segments.append(containers)
     run.add(segments, bases)
+
+    # keys at the top of the ID space, where moved IDs above 2^32 - 1 are dropped after the union,
+    # with a full key and a key of every even offset, whose array and run costs reach 4,096
+    bases = [base(0xFFFF, 0x80, 0x10), base(0xFFFD, 0, 0), base(0xFF00, 0x40, 0), base(0xFFF0, 0xFF, 0xFF)]
+    even = int("01" * 32768, 2)
+    lane0 = [Container(0, ARRAY, clustered(rng, 300, 100, 80)), Container(1, RUNS, model.KEY_MASK)]
+    lane1 = [Container(0, RUNS, model.KEY_MASK), Container(1, BITMAP, even), Container(2, BITMAP, dense(rng, 2)),
+             Container(3, RUNS, random_runs(rng, 40, 0, 256, 800))]
+    lane2 = [Container(5, ARRAY, clustered(rng, 30, 7, 2)), Container(0xFF, ARRAY, clustered(rng, 90, 30, 220)),
+             Container(0x100, ARRAY, clustered(rng, 40, 0, 3))]
+    lane3 = [Container(3, RUNS, random_runs(rng, 10, 50, 20, 40)), Container(15, ARRAY, clustered(rng, 200, 200, 56))]
+    run.add([lane0, lane1, lane2, lane3], bases)
     return run
 
 

@@ -15,6 +15,8 @@ module ism_encoder (
     output wire         rd_buffer,
     output wire [7:0]   rd_addr,
     input  wire [255:0] rd_data,
+    input  wire [1:0]   rd_block,
+    output reg          rd_waiting,
     output wire         rd_active,
     output wire         rd_active_buffer,
     output wire [8:0]   rd_words,
@@ -181,8 +183,18 @@ module ism_encoder (
     wire [2:0] word_used = {1'b0, word_count} + {2'b00, stage1_valid} + {2'b00, stage2_valid};
     wire       word_credit = (word_used < WORD_DEPTH) || (word_used == WORD_DEPTH && word_pop);
 
-    wire issue = engine_valid && !engine_skip && word_credit;
-    wire finish = engine_valid && (engine_skip || (word_credit && issue_last));
+    // no read in a cycle whose read would meet a merge write on the same buffer
+    wire read_blocked = engine_buffer ? rd_block[1] : rd_block[0];
+    wire issue_go = word_credit && !read_blocked;
+    wire issue = engine_valid && !engine_skip && issue_go;
+
+    always @(posedge clk) begin
+        if (rst)
+            rd_waiting <= 1'b0;
+        else
+            rd_waiting <= engine_valid && !engine_skip && word_credit && read_blocked;
+    end
+    wire finish = engine_valid && (engine_skip || (issue_go && issue_last));
 
     reg  [1:0] header_count;
     wire       header_room = header_count < HEADER_DEPTH;

@@ -22,6 +22,8 @@ module ism_input_stage (
     output reg          last_posting,
     output reg          last_valid,
     output reg  [3:0]   ended,
+    output reg  [3:0]   delete_only,
+    output reg  [67:0]  delete_key,
     output reg          order_error,
     output reg          frame_error
 );
@@ -262,7 +264,19 @@ module ism_input_stage (
     end
 
     // header fields for the order check
+    reg  [31:0] parse_base;
+
+    always @(*) begin
+        case (parse_segment)
+            2'd0: parse_base = work_base[31:0];
+            2'd1: parse_base = work_base[63:32];
+            2'd2: parse_base = work_base[95:64];
+            default: parse_base = work_base[127:96];
+        endcase
+    end
+
     reg        header_valid;
+    reg [31:0] header_base;
     reg        header_end;
     reg        header_posting;
     reg [1:0]  header_segment;
@@ -276,6 +290,7 @@ module ism_input_stage (
     end
 
     always @(posedge clk) begin
+        header_base <= parse_base;
         header_end <= (parse_kind == 2'd3);
         header_posting <= ~parse_bits[2];
         header_segment <= parse_segment;
@@ -283,7 +298,6 @@ module ism_input_stage (
     end
 
     // moved start address and key queue filter
-    reg  [31:0] header_base;
     reg  [15:0] last_key0;
     reg  [15:0] last_key1;
     reg  [15:0] last_key2;
@@ -294,12 +308,6 @@ module ism_input_stage (
     wire        repeated;
 
     always @(*) begin
-        case (header_segment)
-            2'd0: header_base = work_base[31:0];
-            2'd1: header_base = work_base[63:32];
-            2'd2: header_base = work_base[95:64];
-            default: header_base = work_base[127:96];
-        endcase
         case (header_segment)
             2'd0: segment_last_key = last_key0;
             2'd1: segment_last_key = last_key1;
@@ -390,5 +398,43 @@ module ism_input_stage (
             last_posting <= check_posting;
         end
     end
+
+    // delete-only keys. By the order rule a posting of the deleted key can only
+    // be the next header of the whole stream, so any other header, or the end
+    // header of that segment, shows that none follows. The lane's own next
+    // header can wait behind other lanes' beats, so the lane cannot tell in time.
+    // An open delete is the last triple, which gives its key.
+    reg [3:0] delete_open;
+
+    wire same_key = (check_address[32:16] == last_address[32:16]);
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : deletes
+            wire own_header = check_valid & ~check_end & (check_segment == lane);
+            wire own_end = check_valid & check_end & (check_segment == lane);
+            wire posting_follows = own_header & check_posting & same_key;
+            wire decide = delete_open[lane] & ((check_valid & ~check_end) | own_end) & ~posting_follows;
+
+            always @(posedge clk) begin
+                if (rst | ~busy) begin
+                    delete_open[lane] <= 1'b0;
+                    delete_only[lane] <= 1'b0;
+                end else begin
+                    if (own_header)
+                        delete_open[lane] <= ~check_posting;
+                    else if (decide)
+                        delete_open[lane] <= 1'b0;
+                    if (decide)
+                        delete_only[lane] <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (decide)
+                    delete_key[17*lane+16:17*lane] <= last_address[32:16];
+            end
+        end
+    endgenerate
 
 endmodule

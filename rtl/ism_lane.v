@@ -21,8 +21,8 @@ module ism_lane (
     output wire [255:0] word_data,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [3:0]   scan_in,
-    output wire [3:0]   scan_out
+    input  wire [4:0]   scan_in,
+    output wire [4:0]   scan_out
 );
 
     `include "ism_params.vh"
@@ -312,6 +312,6 @@ module ism_lane (
         .word_data(word_data)
     );
 
-    assign scan_out = 4'b0000;
+    assign scan_out = 5'b00000;
 
 endmodule

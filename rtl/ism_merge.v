@@ -18,7 +18,8 @@ module ism_merge (
     output wire [7:0]   merged_word,
     output wire         merged_buffer,
     output wire         merged_clear,
-    output reg  [255:0] merged_data
+    output reg  [255:0] merged_data,
+    output reg  [1:0]   write_ahead
 );
 
     // top copy of the slot path, edges -2 to 5
@@ -44,6 +45,14 @@ module ism_merge (
         track_last <= {track_last[6:0], slot_last};
         track_buffer <= {track_buffer[6:0], slot_buffer};
         track_word <= {track_word[55:0], slot_word};
+    end
+
+    // buffer written two edges after this cycle, for the encoder to keep off its port
+    always @(posedge clk) begin
+        if (rst)
+            write_ahead <= 2'b00;
+        else
+            write_ahead <= {track_valid[5] & track_buffer[5], track_valid[5] & ~track_buffer[5]};
     end
 
     // merge input registers, edge 4

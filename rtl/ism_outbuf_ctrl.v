@@ -12,9 +12,12 @@ module ism_outbuf_ctrl (
     input  wire         rd_active,
     input  wire         rd_active_buffer,
     input  wire [8:0]   rd_words,
+    input  wire         rd_waiting,
     input  wire         job_release,
     input  wire         job_release_buffer,
-    output reg  [1:0]   buffer_ok,
+    output reg  [8:0]   buffer0_limit,
+    output reg  [8:0]   buffer1_limit,
+    output reg  [1:0]   buffer_share,
     output wire         buffer0_ce,
     output wire         buffer0_we,
     output wire [7:0]   buffer0_addr,
@@ -51,31 +54,66 @@ module ism_outbuf_ctrl (
 
     assign rd_data = read_select ? buffer1_rdata : buffer0_rdata;
 
-    // keys written and not yet released, per buffer. A slot into a buffer
-    // that still holds an unreleased key waits until the encoder has issued
-    // every read of it, because a write and a read cannot share the port.
-    reg  [1:0] release_q;
-    reg  [1:0] pending0;
-    reg  [1:0] pending1;
-    wire       read_done;
-
-    assign read_done = rd_active & rd_words[8];
-
+    // never a merge write and an encoder read of one buffer in the same cycle
     always @(posedge clk) begin
-        if (rst) begin
-            release_q <= 2'b00;
-            pending0 <= 2'd0;
-            pending1 <= 2'd0;
-        end else begin
-            release_q <= {job_release & job_release_buffer, job_release & ~job_release_buffer};
-            pending0 <= pending0 + {1'b0, key_complete[0]} - {1'b0, release_q[0]};
-            pending1 <= pending1 + {1'b0, key_complete[1]} - {1'b0, release_q[1]};
+        if (!rst) begin
+            assert (!(write0 && read0));
+            assert (!(write1 && read1));
         end
     end
 
-    always @(*) begin
-        buffer_ok[0] = (pending0 == 2'd0) | ((pending0 == 2'd1) & read_done & ~rd_active_buffer);
-        buffer_ok[1] = (pending1 == 2'd0) | ((pending1 == 2'd1) & read_done & rd_active_buffer);
+    // keys written and not yet released, per buffer
+    reg  [1:0] pending0;
+    reg  [1:0] pending1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending0 <= 2'd0;
+            pending1 <= 2'd0;
+        end else begin
+            pending0 <= pending0 + {1'b0, key_complete[0]} - {1'b0, job_release & ~job_release_buffer};
+            pending1 <= pending1 + {1'b0, key_complete[1]} - {1'b0, job_release & job_release_buffer};
+        end
+    end
+
+    // Words of each buffer that the next key may write: all of them when no
+    // key is pending, and those that the encoder has read or skipped while it
+    // works on the one pending key. The next key starts only once the encoder
+    // is within HANDOVER_WORDS of the end, a distance that the ten-cycle slot
+    // path covers, so that slot writes and encoder reads seldom meet.
+    localparam HANDOVER_WORDS = 9'd10;
+
+    wire reading0 = rd_active & ~rd_active_buffer & (pending0 == 2'd1);
+    wire reading1 = rd_active & rd_active_buffer & (pending1 == 2'd1);
+
+    reg [1:0] contended;
+
+    wire near0 = contended[0] | (rd_words >= 9'd256 - HANDOVER_WORDS);
+    wire near1 = contended[1] | (rd_words >= 9'd256 - HANDOVER_WORDS);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            buffer0_limit <= 9'd0;
+            buffer1_limit <= 9'd0;
+        end else begin
+            buffer0_limit <= (pending0 == 2'd0) ? 9'd256 : (reading0 & near0) ? rd_words : 9'd0;
+            buffer1_limit <= (pending1 == 2'd0) ? 9'd256 : (reading1 & near1) ? rd_words : 9'd0;
+        end
+    end
+
+    // Once a read has been held back by a merge write, the buffer is shared
+    // until its key is released and slots go out every other cycle, so the
+    // encoder waits at most one slot path for its port.
+    always @(posedge clk) begin
+        if (rst) begin
+            contended <= 2'b00;
+            buffer_share <= 2'b00;
+        end else begin
+            contended[0] <= (pending0 != 2'd0) & (contended[0] | (rd_waiting & ~rd_active_buffer));
+            contended[1] <= (pending1 != 2'd0) & (contended[1] | (rd_waiting & rd_active_buffer));
+            buffer_share[0] <= reading0 & contended[0];
+            buffer_share[1] <= reading1 & contended[1];
+        end
     end
 
 endmodule

@@ -12,6 +12,8 @@ module ism_sequencer (
     input  wire [1:0]   last_segment,
     input  wire         last_posting,
     input  wire         last_valid,
+    input  wire [3:0]   delete_only,
+    input  wire [67:0]  delete_key,
     input  wire [7:0]   stat_pair_valid,
     input  wire [63:0]  stat_pair0_key,
     input  wire [63:0]  stat_pair1_key,
@@ -19,7 +21,9 @@ module ism_sequencer (
     input  wire [7:0]   stat_pair_tail,
     input  wire [3:0]   stat_load_pair,
     input  wire [35:0]  stat_load_words,
-    input  wire [1:0]   buffer_ok,
+    input  wire [8:0]   buffer0_limit,
+    input  wire [8:0]   buffer1_limit,
+    input  wire [1:0]   buffer_share,
     output reg  [1:0]   key_complete,
     output reg  [16:0]  buffer0_key,
     output reg  [16:0]  buffer1_key,
@@ -74,6 +78,7 @@ module ism_sequencer (
     reg  [39:0] current_limit;
     reg  [3:0]  current_done;
     reg  [3:0]  current_tail;
+    reg  [3:0]  current_delete_only;
     reg  [39:0] next_limit;
     wire [35:0] current_final_value;
     wire [3:0]  current_done_value;
@@ -108,12 +113,25 @@ module ism_sequencer (
             assign load_pair = stat_load_pair[lane];
             assign load_words = stat_load_words[9*lane+8:9*lane];
 
-            assign current_match[0] = pair_valid[0] & (key0 == current_source[17*lane+15:17*lane]);
-            assign current_match[1] = pair_valid[1] & (key1 == current_source[17*lane+15:17*lane]);
+            // current_source has no reset and is first loaded at a switch
+            assign current_match[0] = pair_valid[0] & started & (key0 == current_source[17*lane+15:17*lane]);
+            assign current_match[1] = pair_valid[1] & started & (key1 == current_source[17*lane+15:17*lane]);
             assign next_match[0] = pair_valid[0] & (key0 == next_source[17*lane+15:17*lane]);
             assign next_match[1] = pair_valid[1] & (key1 == next_source[17*lane+15:17*lane]);
 
-            assign current_done_value[lane] = |(current_match & pair_done);
+            // a delete-only key counts as done once its pair is taken. The match
+            // is held until the next switch, because the lane's next report
+            // replaces it.
+            wire delete_hit = delete_only[lane] & (delete_key[17*lane+16:17*lane] == current_key);
+
+            always @(posedge clk) begin
+                if (rst | switch)
+                    current_delete_only[lane] <= 1'b0;
+                else if (delete_hit)
+                    current_delete_only[lane] <= 1'b1;
+            end
+
+            assign current_done_value[lane] = |(current_match & pair_done) | (current_delete_only[lane] & |current_match);
             assign current_tail_value[lane] = |(current_match & pair_done & pair_tail);
             assign current_final_value[9*lane+8:9*lane] = current_done_value[lane] ? 9'd256
                                                         : current_match[load_pair] ? load_words
@@ -129,8 +147,14 @@ module ism_sequencer (
             wire ready_step;
             wire ready_first;
 
+            // head words of a pair that is still loading go out every other
+            // cycle at most, so that the loader keeps a write cycle between slot
+            // reads and the load cannot be held off until the reads catch up
+            wire head_step = ({1'b0, word} + 9'd1 >= {1'b0, word_shift});
+            wire loading = current_expect[lane] & ~current_done[lane];
+
             assign ready_same = ({2'b00, word} < current_limit[10*lane+9:10*lane]);
-            assign ready_step = ({2'b00, word} + 10'd1 < current_limit[10*lane+9:10*lane]);
+            assign ready_step = ({2'b00, word} + 10'd1 < current_limit[10*lane+9:10*lane]) & ~(loading & head_step);
             assign ready_first = (next_limit[10*lane+9:10*lane] != 10'd0);
 
             always @(posedge clk) begin
@@ -160,8 +184,30 @@ module ism_sequencer (
         current_tail <= current_tail_value;
     end
 
+    // output buffer room for the word issued next, registered like the lane
+    // flags. A buffer shared with the encoder takes a slot every other cycle
+    // at most, so that the encoder is never held off for a whole key.
+    reg        buffer_ready;
+    wire [8:0] limit_current = current_buffer ? buffer1_limit : buffer0_limit;
+    wire [8:0] limit_next = buffer_toggle ? buffer1_limit : buffer0_limit;
+    wire       share_current = current_buffer ? buffer_share[1] : buffer_share[0];
+    wire       room_same = {1'b0, word} < limit_current;
+    wire       room_step = ({1'b0, word} + 9'd1 < limit_current) & ~share_current;
+    wire       room_first = limit_next != 9'd0;
+
+    always @(posedge clk) begin
+        if (rst)
+            buffer_ready <= 1'b0;
+        else if (switch)
+            buffer_ready <= room_first;
+        else if (issue)
+            buffer_ready <= room_step;
+        else
+            buffer_ready <= room_same;
+    end
+
     // slot issue
-    assign issue = issuing & (&lane_ready) & buffer_ok[current_buffer];
+    assign issue = issuing & (&lane_ready) & buffer_ready;
     assign issue_last = issue & word_last;
     assign switch = next_ready & (~issuing | issue_last);
     assign clear_now = finishing & ~issuing & ~cleared;
@@ -377,7 +423,7 @@ module ism_sequencer (
 
     always @(posedge snap_clk) begin
         snap_head_valid <= head_valid;
-        snap_head_key <= head_key;
+        snap_head_key <= head_key & {{17{head_valid[3]}}, {17{head_valid[2]}}, {17{head_valid[1]}}, {17{head_valid[0]}}};
         snap_ended <= ended;
         snap_address <= last_address;
         snap_segment <= last_segment;
@@ -397,7 +443,7 @@ module ism_sequencer (
     always @(posedge clk) begin
         low_pair01 <= (candidate1 < candidate0) ? candidate1 : candidate0;
         low_pair23 <= (candidate3 < candidate2) ? candidate3 : candidate2;
-        tail_candidate <= {~snap_tail, snap_key + 17'd1};
+        tail_candidate <= {~snap_tail, (snap_key + 17'd1) & {17{snap_tail}}};
         candidate <= low_all;
     end
 

@@ -21,8 +21,8 @@ module roatan_ism (
     output wire [31:0]  reg_rdata,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [20:0]  scan_in,
-    output wire [20:0]  scan_out
+    input  wire [28:0]  scan_in,
+    output wire [28:0]  scan_out
 );
 
     // fabric reset
@@ -111,6 +111,8 @@ module roatan_ism (
     wire         last_posting;
     wire         last_valid;
     wire [3:0]   ended;
+    wire [3:0]   delete_only;
+    wire [67:0]  delete_key;
 
     ism_input_stage u_input_stage (
         .clk(clk),
@@ -136,6 +138,8 @@ module roatan_ism (
         .last_posting(last_posting),
         .last_valid(last_valid),
         .ended(ended),
+        .delete_only(delete_only),
+        .delete_key(delete_key),
         .order_error(order_error),
         .frame_error(frame_error)
     );
@@ -171,7 +175,9 @@ module roatan_ism (
     wire [7:0]  stat_pair_tail;
     wire [3:0]  stat_load_pair;
     wire [35:0] stat_load_words;
-    wire [1:0]  buffer_ok;
+    wire [8:0]  buffer0_limit;
+    wire [8:0]  buffer1_limit;
+    wire [1:0]  buffer_share;
     wire [1:0]  key_complete;
     wire [16:0] buffer0_key;
     wire [16:0] buffer1_key;
@@ -201,6 +207,8 @@ module roatan_ism (
         .last_segment(last_segment),
         .last_posting(last_posting),
         .last_valid(last_valid),
+        .delete_only(delete_only),
+        .delete_key(delete_key),
         .stat_pair_valid(stat_pair_valid),
         .stat_pair0_key(stat_pair0_key),
         .stat_pair1_key(stat_pair1_key),
@@ -208,7 +216,9 @@ module roatan_ism (
         .stat_pair_tail(stat_pair_tail),
         .stat_load_pair(stat_load_pair),
         .stat_load_words(stat_load_words),
-        .buffer_ok(buffer_ok),
+        .buffer0_limit(buffer0_limit),
+        .buffer1_limit(buffer1_limit),
+        .buffer_share(buffer_share),
         .key_complete(key_complete),
         .buffer0_key(buffer0_key),
         .buffer1_key(buffer1_key),
@@ -251,8 +261,8 @@ module roatan_ism (
         .word_data(word_data[255:0]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[3:0]),
-        .scan_out(scan_out[3:0])
+        .scan_in(scan_in[4:0]),
+        .scan_out(scan_out[4:0])
     );
 
     ism_lane u_lane1 (
@@ -278,8 +288,8 @@ module roatan_ism (
         .word_data(word_data[511:256]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[7:4]),
-        .scan_out(scan_out[7:4])
+        .scan_in(scan_in[9:5]),
+        .scan_out(scan_out[9:5])
     );
 
     ism_lane u_lane2 (
@@ -305,8 +315,8 @@ module roatan_ism (
         .word_data(word_data[767:512]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[11:8]),
-        .scan_out(scan_out[11:8])
+        .scan_in(scan_in[14:10]),
+        .scan_out(scan_out[14:10])
     );
 
     ism_lane u_lane3 (
@@ -332,11 +342,11 @@ module roatan_ism (
         .word_data(word_data[1023:768]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[15:12]),
-        .scan_out(scan_out[15:12])
+        .scan_in(scan_in[19:15]),
+        .scan_out(scan_out[19:15])
     );
 
-    assign scan_out[20:16] = 5'd0;
+    assign scan_out[28:20] = 9'd0;
 
     // merge
     wire         merged_valid;
@@ -346,6 +356,7 @@ module roatan_ism (
     wire         merged_buffer;
     wire         merged_clear;
     wire [255:0] merged_data;
+    wire [1:0]   write_ahead;
 
     ism_merge u_merge (
         .clk(clk),
@@ -367,7 +378,8 @@ module roatan_ism (
         .merged_word(merged_word),
         .merged_buffer(merged_buffer),
         .merged_clear(merged_clear),
-        .merged_data(merged_data)
+        .merged_data(merged_data),
+        .write_ahead(write_ahead)
     );
 
     // output buffers
@@ -378,6 +390,7 @@ module roatan_ism (
     wire         rd_active;
     wire         rd_active_buffer;
     wire [8:0]   rd_words;
+    wire         rd_waiting;
     wire         job_release;
     wire         job_release_buffer;
     wire         buffer0_ce;
@@ -403,9 +416,12 @@ module roatan_ism (
         .rd_active(rd_active),
         .rd_active_buffer(rd_active_buffer),
         .rd_words(rd_words),
+        .rd_waiting(rd_waiting),
         .job_release(job_release),
         .job_release_buffer(job_release_buffer),
-        .buffer_ok(buffer_ok),
+        .buffer0_limit(buffer0_limit),
+        .buffer1_limit(buffer1_limit),
+        .buffer_share(buffer_share),
         .buffer0_ce(buffer0_ce),
         .buffer0_we(buffer0_we),
         .buffer0_addr(buffer0_addr),
@@ -489,6 +505,8 @@ module roatan_ism (
         .rd_buffer(rd_buffer),
         .rd_addr(rd_addr),
         .rd_data(rd_data),
+        .rd_block(write_ahead),
+        .rd_waiting(rd_waiting),
         .rd_active(rd_active),
         .rd_active_buffer(rd_active_buffer),
         .rd_words(rd_words),

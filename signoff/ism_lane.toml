@@ -39,3 +39,8 @@ load_ff = 4.0
 # the top's output buffers, which the lane's bench simulates around it
 [[macro]]
 name = "fakeram7_256x256"
+
+[[coverage.exclude]]
+module = "ism_loader"
+text = ["if (available < take)"]
+reason = "With ENTRIES_PER_CYCLE = 16, which divides 32, every array window starts at entry 0 or 16 of its beat, so the beat holds every entry that the window takes. The clamp to the entries left in the beat acts only for an N that does not divide 32."

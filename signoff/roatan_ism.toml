@@ -26,3 +26,8 @@ name = "ism_lane"
 lef = "build/ism_lane/views/ism_lane.lef"
 gds = "build/ism_lane/ism_lane.final.gds"
 lib = { slow = "build/ism_lane/views/ism_lane_slow.lib", typical = "build/ism_lane/views/ism_lane_typical.lib", fast = "build/ism_lane/views/ism_lane_fast.lib" }
+
+[[coverage.exclude]]
+module = "ism_loader"
+text = ["if (available < take)"]
+reason = "With ENTRIES_PER_CYCLE = 16, which divides 32, every array window starts at entry 0 or 16 of its beat, so the beat holds every entry that the window takes. The clamp to the entries left in the beat acts only for an N that does not divide 32."

@@ -41,8 +41,8 @@ module roatan_ism_tb;
     wire [31:0]  reg_rdata;
     reg          scan_en = 1'b0;
     reg          scan_mode = 1'b0;
-    reg  [20:0]  scan_in = 21'd0;
-    wire [20:0]  scan_out;
+    reg  [28:0]  scan_in = 29'd0;
+    wire [28:0]  scan_out;
 
     roatan_ism dut (
         .clk(clk),
@@ -100,9 +100,11 @@ module roatan_ism_tb;
         end
     end
 
+    // the caller waits here, because it would otherwise run on to the pass line before the simulation stops
     task automatic fail(input string reason);
         $display("BENCH FAIL %s", reason);
         $finish;
+        forever @(posedge clk);
     endtask
 
     function automatic [31:0] param(input integer merge, input integer field);
@@ -152,6 +154,9 @@ module roatan_ism_tb;
     integer interval_limit = 0;
     integer interval_from = 0;
     integer interval_largest = 0;
+    integer interval_misses = 0;
+    string  interval_miss = "";
+    string  interval_first_miss = "";
     integer long_stall_container [0:1];
     integer long_stall_length = 600;
     integer long_stall_count = 0;
@@ -233,9 +238,14 @@ module roatan_ism_tb;
                     interval = cycle - last_header_cycle;
                     if (containers_seen - 1 >= interval_from && interval > interval_largest)
                         interval_largest = interval;
-                    if (interval_limit > 0 && containers_seen - 1 >= interval_from && interval > interval_limit)
-                        fail($sformatf("container %0d of merge %0d follows its predecessor after %0d cycles",
-                                       containers_seen, current_merge, interval));
+                    if (interval_limit > 0 && containers_seen - 1 >= interval_from && interval > interval_limit) begin
+                        interval_miss = $sformatf("container %0d of merge %0d follows its predecessor after %0d cycles",
+                                                  containers_seen, current_merge, interval);
+                        $display("cycle %0d: %s", cycle, interval_miss);
+                        if (interval_misses == 0)
+                            interval_first_miss = interval_miss;
+                        interval_misses = interval_misses + 1;
+                    end
                 end
                 if (first_header_cycle < 0)
                     first_header_cycle = cycle;
@@ -528,8 +538,12 @@ module roatan_ism_tb;
 
     // runs
     task automatic test_basic;
+        if (params[0] != 32'd4)
+            fail($sformatf("basic case files hold %0d merges, expected 4", params[0]));
         run_merge(0, 20, 20);
         run_merge(1, 35, 40);
+        run_merge(2, 10, 10);
+        run_merge(3, 10, 10);
     endtask
 
     task automatic test_workload;
@@ -542,8 +556,15 @@ module roatan_ism_tb;
     endtask
 
     task automatic test_sparse;
+        if (params[0] != 32'd5)
+            fail($sformatf("sparse case files hold %0d merges, expected 5", params[0]));
         run_merge(0, 10, 10);
         run_merge(1, 0, 0);
+
+        // delete-only keys, with the stream at full rate so that lane 1's buffer fills
+        run_merge(2, 0, 0);
+        run_merge(3, 0, 0);
+        run_merge(4, 0, 0);
     endtask
 
     task automatic test_stalls;
@@ -575,10 +596,17 @@ module roatan_ism_tb;
         $display("encoder: largest header interval %0d cycles after container %0d", interval_largest, interval_from);
         interval_limit = 0;
         run_merge(1, 5, 5);
+
+        // an interval over the limit fails the run once both merges have been compared
+        if (interval_misses > 0)
+            fail($sformatf("%s, %0d containers in all above the limit of 256 cycles", interval_first_miss,
+                           interval_misses));
     endtask
 
     task automatic test_order;
         reg [31:0] data;
+        integer waited;
+        integer earlier;
 
         @(posedge reg_clk);
         write_bases(0);
@@ -608,6 +636,27 @@ module roatan_ism_tb;
             fail($sformatf("MERGES %0d after the out-of-order merge, expected %0d", data, expect_merges));
         adopt_counters;
         run_merge(2, 15, 15);
+
+        // a header after its segment's end header, then a fabric reset and a clean merge
+        @(posedge reg_clk);
+        write_bases(3);
+        start_merge(3, 0, 10);
+        waited = 0;
+        data = 32'd0;
+        while (data[1] !== 1'b1) begin
+            reg_read(ADDR_STATUS, data);
+            waited = waited + 1;
+            if (waited > 500)
+                fail("ORDER_ERROR not set by a header after its segment's end header");
+        end
+        wait_clk(2000);
+        earlier = fabric_resets_done;
+        fabric_reset(16, -1);
+        wait_reset_done(earlier);
+        wait_clk(4);
+        expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after the fabric reset that ends the merge");
+        check_counters("after the fabric reset that ends the merge");
+        run_merge(2, 5, 5);
     endtask
 
     task automatic reg_write_with_fabric_reset(input integer address, input [31:0] data, input integer at_cycle,
@@ -840,6 +889,10 @@ module roatan_ism_tb;
     task automatic test_merges;
         reg [31:0] data;
         integer lane;
+        integer misses;
+
+        if (params[0] != 32'd4)
+            fail($sformatf("merges case files hold %0d merges, expected 4", params[0]));
 
         @(posedge reg_clk);
         write_bases(0);
@@ -863,13 +916,56 @@ module roatan_ism_tb;
         finish_merge(2);
         expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after three merges");
         check_counters("after three merges");
+
+        // Every container of merge 3 takes 256 reads. A key may start into its buffer once the
+        // encoder is within 10 words of the end of the key before, so no header may wait longer.
+        misses = interval_misses;
+        interval_limit = 256 + 10;
+        interval_from = 0;
+        run_merge(3, 0, 0);
+        interval_limit = 0;
+        $display("containers of 256 reads: largest header interval %0d cycles", interval_largest);
+        if (interval_misses != misses)
+            fail($sformatf("%s, %0d containers in all above %0d cycles", interval_miss, interval_misses - misses,
+                           256 + 10));
+    endtask
+
+    // each counter only grows during a merge, from its value before it to its value after it
+    task automatic watch_counters(input integer merge);
+        reg [31:0] data;
+        reg [31:0] previous [0:3];
+        reg [31:0] final_value [0:3];
+        integer index;
+        integer reads;
+
+        previous[0] = expect_merges;
+        previous[1] = expect_containers;
+        previous[2] = expect_ids;
+        previous[3] = expect_dropped;
+        final_value[0] = expect_merges + 1;
+        final_value[1] = expect_containers + param(merge, 8);
+        final_value[2] = expect_ids + param(merge, 9);
+        final_value[3] = expect_dropped + param(merge, 10);
+        reads = 0;
+        while (!merge_finished[merge]) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                reg_read(ADDR_MERGES + index, data);
+                if (data < previous[index])
+                    fail($sformatf("counter %02x falls from %0d to %0d", ADDR_MERGES + index, previous[index], data));
+                if (data > final_value[index])
+                    fail($sformatf("counter %02x reads %0d during merge %0d, above its final value %0d",
+                                   ADDR_MERGES + index, data, merge, final_value[index]));
+                previous[index] = data;
+            end
+            reads = reads + 1;
+        end
+        $display("counters read %0d times during merge %0d, last CONTAINERS %0d of %0d, DROPPED %0d of %0d", reads,
+                 merge, previous[1], final_value[1], previous[3], final_value[3]);
     endtask
 
     task automatic test_regs;
         reg [31:0] data;
-        reg [31:0] previous [0:3];
         integer index;
-        integer reads;
         integer unmapped [0:8];
         real per_container;
 
@@ -911,21 +1007,7 @@ module roatan_ism_tb;
         // counters read while counting
         write_bases(0);
         start_merge(0, 10, 30);
-        for (index = 0; index < 4; index = index + 1)
-            previous[index] = 0;
-        reads = 0;
-        while (!merge_finished[0]) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                reg_read(ADDR_MERGES + index, data);
-                if (data < previous[index])
-                    fail($sformatf("counter %02x falls from %0d to %0d", ADDR_MERGES + index, previous[index], data));
-                previous[index] = data;
-            end
-            if (previous[0] > 1 || previous[1] > param(0, 8) || previous[2] > param(0, 9))
-                fail("a counter runs past its final value during the merge");
-            reads = reads + 1;
-        end
-        $display("counters read %0d times during merge 0, last CONTAINERS %0d of %0d", reads, previous[1], param(0, 8));
+        watch_counters(0);
         finish_merge(0);
         check_counters("after merge 0");
 
@@ -934,6 +1016,16 @@ module roatan_ism_tb;
         run_merge(2, 0, 0);
         per_container = real'(last_header_cycle - first_header_cycle) / real'(containers_seen - 1);
         $display("word shift 240 and 16: %0.2f cycles per container", per_container);
+
+        // IDs moved above 2^32 - 1, with the counters read while they count
+        @(posedge reg_clk);
+        write_bases(3);
+        start_merge(3, 10, 10);
+        watch_counters(3);
+        finish_merge(3);
+        expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after merge 3");
+        check_counters("after the merge at the top of the ID space");
+        $display("top of the ID space: %0d IDs emitted and %0d dropped", param(3, 9), param(3, 10));
     endtask
 
     integer ready_index;
