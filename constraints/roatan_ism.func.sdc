@@ -9,6 +9,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # scan is held off in functional operation. The flow leaves scan_en and
 # scan_mode free, so that shift paths get their hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
+    # shift enable and test mode off
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
@@ -46,10 +47,10 @@ set_input_delay {*}$reg_clk_outside -min 0 $register_inputs
 set_output_delay {*}$reg_clk_outside -max 2000 $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
-# scan, 40% of the clock of each chain. Chains 0 to 19 run on clk and chain 20 on reg_clk.
+# scan, 40% of the clock of each chain. Chains 0 to 27 run on clk and chain 28 on reg_clk.
 set scan_clk_inputs [get_ports {scan_en scan_mode}]
 set scan_clk_outputs {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 28} {incr chain} {
     lappend scan_clk_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend scan_clk_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
@@ -57,10 +58,10 @@ set_input_delay {*}$clk_outside -max 400 $scan_clk_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
 set_output_delay {*}$clk_outside -max 400 $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
-set_input_delay {*}$reg_clk_outside -max 1600 [get_ports {scan_in[20]}]
-set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$reg_clk_outside -max 1600 [get_ports {scan_out[20]}]
-set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[20]}]
+set_input_delay {*}$reg_clk_outside -max 1600 [get_ports {scan_in[28]}]
+set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[28]}]
+set_output_delay {*}$reg_clk_outside -max 1600 [get_ports {scan_out[28]}]
+set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[28]}]
 
 # the scan chains carry no data in functional operation, and mode shift times
 # them at 100 MHz, so only their hold checks stay here

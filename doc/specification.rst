@@ -163,8 +163,8 @@ its own registers.
      - Scan shift enable and test mode.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
-     - The lane's four scan chains. ``scan_out`` is 0 in the RTL and is
+     - 5
+     - The lane's five scan chains. ``scan_out`` is 0 in the RTL and is
        connected by scan insertion.
 
 Input buffer and credits
@@ -322,6 +322,17 @@ While the block is idle the working base offsets load from ``BASE0`` to
 ``BASE3`` and the order state is cleared. After the fourth end header has been
 accepted, ``s_axis_tready`` stays low until the merge has ended.
 
+A key of a lane may have a delete container and no posting container. By the
+ordering rule of the interface description the posting container of a key
+can only be the very next header of the stream after its delete container,
+end headers aside. The input stage therefore reports a lane's delete
+container as delete-only when the next header that it checks is any other
+header, or when the end header of that segment arrives first. The report
+gives the moved key and is held until the same lane's next such report. The
+lane itself sees the same fact only when its own next header reaches the
+loader, and that header can wait in the skid buffer behind other lanes'
+beats, which in turn wait for the key's slots.
+
 Each lane has a key queue of 16 moved keys, holding the keys that the
 sequencer has not yet visited. Every such key has its header in the skid
 buffer, in the ``in_`` registers, in the lane buffer or in a pair, which
@@ -339,11 +350,16 @@ The next output key is chosen from these candidates:
 - the head of each lane's key queue;
 - ``K + 1`` for each lane whose pair holding source key ``K - H`` has a tail.
 
+A lane is done with the current key when its pair holding source key
+``K - H`` reports done, or when a pair holds that key and the input stage has
+reported the key delete-only. A delete-only key has no posting words, so
+every head word of it reads as zero and its tail flag stays clear.
+
 The next key is the smallest candidate, and it may be chosen only when both of
 these hold:
 
-- every lane with a pair holding source key ``K - H`` reports that pair done,
-  so that its tail flag is final;
+- every lane with a pair holding source key ``K - H`` is done with it, so
+  that its tail flag is final;
 - every lane that has not ended and has an empty key queue can no longer
   receive a header for any output key up to the chosen one. That lane's next
   header for output key ``K'`` has moved start address at least
@@ -355,11 +371,18 @@ lanes have ended, every key queue is empty and no tail is pending, the merge
 ends: the sequencer sends ``cmd_clear`` and the encoder emits the end header.
 
 A slot of output word ``j`` is issued when, for every lane that has source key
-``K - H`` and ``j >= W`` (a head word), that key's pair is done or reports
-``stat_load_words`` above ``j - W``; and when the output buffer control allows
-word ``j`` of the buffer of ``K`` to be written. Tail words are always ready,
-because the previous key was chosen only after its loads were done.
-Reported progress only grows, so a stale report is safe.
+``K - H`` and ``j >= W`` (a head word), that lane is done with the key or its
+pair reports ``stat_load_words`` above ``j - W``; and when the output buffer
+control allows word ``j`` of the buffer of ``K`` to be written. Tail words are
+always ready, because the previous key was chosen only after its loads were
+done. Reported progress only grows, so a stale report is safe.
+
+A slot read takes the pair's single port from the loader. While a lane's head
+pair is not yet done, its head words are therefore issued every other cycle at
+most, so that the loader keeps a write cycle between two reads. Without this
+rule a read that starts behind an almost finished load takes every port cycle
+until it catches up with the load, and the loader, which serves the lane's
+containers in order, holds the next key's load for the whole key.
 
 Merge, counters and output buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +409,33 @@ encoder, read by the encoder, and free again once the encoder has read or
 skipped all its words. The sequencer may write word ``j`` of a buffer that the
 encoder is reading once the encoder has read or skipped that word, so that the
 next key starts into the buffer without waiting for the whole read.
+
+The handover is controlled by the output buffer control, which gives the
+sequencer a write limit for each buffer. Word ``j`` may be issued into a
+buffer while ``j`` is below its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Buffer state
+     - Write limit
+   * - no key pending
+     - 256
+   * - one key pending, encoder reading it, at most 10 words left or the
+       buffer shared
+     - words that the encoder has read or skipped (``rd_words``)
+   * - one key pending, otherwise
+     - 0
+
+The next key thus starts into a buffer when the encoder is within 10 words of
+the end of the previous key, which the ten cycles from a slot's issue to its
+output buffer write cover. Each SRAM has one port, and the merge write has no
+handshake, so the encoder never issues a read whose port cycle meets a merge
+write to the same buffer (``write_ahead`` from the merge, two cycles ahead).
+When a read has been held back in this way, the buffer is shared until its key
+is released: slots into it are issued every other cycle at most, so that the
+encoder waits at most one slot path for its port.
 
 Encoder
 ~~~~~~~
@@ -432,7 +482,15 @@ The aligner and the merge take 256 cycles an output key. The encoder takes at
 most 256 cycles of reading a container and overlaps its output with the next
 container's reads. The output buffers hand over word by word. The block
 therefore emits one container per 256 cycles while every lane's load finishes
-inside its window.
+inside its window and no container needs more reads than its buffer's port
+has cycles left.
+
+That port bound is tight. A buffer carries 256 writes and up to 256 reads for
+every two output keys, and the encoder's first read of a key comes seven
+cycles after the key's last write (counters, job handshake and read engine).
+A container of 256 reads, or one whose reads stall on extraction, therefore
+still overlaps the writes of the key two places later, which costs that key
+the overlap, about 7 to 9 cycles.
 
 A lane's pair is read for 256 cycles, from word ``W`` of the key in which it is
 the head to word ``W`` of the next key, and is then free for the load of the
@@ -457,12 +515,85 @@ the interface description: 16 ``clk`` cycles cover the synchronizer, the lane
 register and one full cycle of reset everywhere with margin, and 4 ``reg_clk``
 cycles cover the bridge's synchronizer.
 
-Every flop but the synchronizers is on a scan chain. Each lane has four
-chains, and the top has four ``clk`` chains and one ``reg_clk`` chain, 21 in
-all. ``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]`` belong to lane ``s``,
-indices 16 to 19 to the top's ``clk`` chains and 20 to its ``reg_clk`` chain.
+Every flop but the synchronizers is on a scan chain, and no chain holds more
+than 1,500 flops. A lane has 6,536 flops, so it needs five chains (1,308 flops
+each), and the top's 10,772 ``clk`` flops need eight (1,347 each). With the
+``reg_clk`` chain that makes 29 chains. ``scan_in[5s+4:5s]`` and
+``scan_out[5s+4:5s]`` belong to lane ``s``, indices 20 to 27 to the top's
+``clk`` chains and 28 to its ``reg_clk`` chain. The plan's figure of about
+twenty chains cannot hold the 37,000 flops of the block at 1,500 a chain.
 Clock gates are ``ism_clock_gate`` wrappers of the kit's integrated clock gate,
 with its test enable on ``scan_en``.
+
+Floorplan and power
+-------------------
+
+The block is 690.012 x 350.19 um, 1.97 to 1. The four lanes stand in a row along the
+north edge, lane 0 at the west, flush with the west, north and east edges,
+with channels of 9.972 um between them. The south strip below them is
+110.16 um tall and holds the top's logic, the two output SRAMs and the stream
+pins. Sizes are multiples of the placement site (0.054 x 0.27 um).
+
+A lane is 165.024 x 240.03 um. Its eight SRAMs (16.72 x 84 um) form two tiers
+of four, delete pairs flush with the north edge and working pairs right below
+them, so the working tier stands 71.28 um above the lane's south edge. Each
+low and high half of a pair faces its own logic channel, one copy
+mirrored, since the SRAM pins lie on one long edge. Each channel is
+49 um wide. The strip below the tiers
+holds the input buffer, the aligner and the port registers. The lane's 893
+pins lie on its south edge on M5, in slices of two input bits and one output
+bit, with the control group and the clock at the middle. The outline follows
+from routing, not from the plan's 128 x 178 um. At that size the lane's
+synthesized content (16,356 um2 with its SRAMs) fills 70% of the core and a
+global route leaves about 24,000 gcells of overflow. At 165 x 240 um it fills
+41.4%. A lane of 160 x 240 um still kept 160 gcells of overflow after its
+clock tree, under the working tier (the lane outline record in the runs).
+
+The two output SRAMs (33.25 x 84 um) stand upright at the west end of the
+strip, flush with its south edge, and face a shared channel of 24 um, the
+west one mirrored. On their side, as the plan first had them, the router
+finds no access point on their M4 pins. At the strip's centre, upright, they
+would block M1 to M4 over almost the whole strip height, where about 2,100
+east-west wires (lane words, input bus, output slices) cross. At the west end
+the strip east of them is clear. The stream pins keep the router's order and
+are spread over the south edge east of the SRAMs. The register port, scan and
+clock pins lie on the west edge above the SRAMs.
+
+Rows shorter than 14 um get no tap cells, so every SRAM stands flush with an
+edge or at least 14 um from it, and the strip's rows end below the lanes.
+Each SRAM has a keep-out of 2 um.
+
+The starting utilization over all levels is 32.8%, against 47% in the plan:
+the block's synthesized content is 79,260 um2 (four lanes of 16,356 um2,
+8,250 um2 of top logic and 5,586 um2 of output SRAMs). At 47% the die would be
+168,640 um2, which four routable lanes alone exceed. The strip is 110 um tall
+because a strip of 95 um left 1,204 gcells of east-west overflow over the
+output SRAMs, where only M6 and an 11 um band above them run east-west.
+
+Power grid
+~~~~~~~~~~
+
+Each lane has M1 and M2 rails on every row, M5 straps (0.12 um) and M6 straps
+(0.288 um) at a pitch of 5.4 um, and its supply pins on M6. The top has the
+same rails and straps in the strip, and M7 straps (0.544 um at 10.8 um) over
+the whole die, which meet the lanes' M6 pins and carry the top's supply pins.
+The SRAMs' supply pins are east-west M4 bars under the M5 straps. The M6 to M7
+vias are spaced 78 nm apart, because the default array puts them closer than
+the rules allow.
+
+Static IR drop is held to 1.5% in a lane and 1.5% at the top, so that the two
+add up to at most 3% of the supply on each rail. The SRAMs are taken at 6 mW
+each in a lane and 10 mW each at the top.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is registered inside the lane, next to its pin, and the top
+owns the wire between the lanes and its own registers, up to about 480 um for
+lane 3. Each lane hop is one cycle. The top takes 60% of it (600 ps), and the
+lane keeps 400 ps, less the 30 ps of uncertainty, for its pin to or from its
+port register. Input and output delays at the lane's ports are 600 ps against
+the mean clock arrival of its registers.
 
 Settled details
 ---------------
@@ -478,6 +609,8 @@ Lane
 - A pair holding a posting container is done in the cycle after its last
   write. A pair holding only a delete container is done when the next header
   in the lane, for another key or an end header, reaches the loader. The
+  sequencer does not wait for this, because the input stage reports such a
+  key first. The
   loader drains its pipeline at the end of every container, which costs about
   four cycles. The tail flag is final on the same edge as done.
 - After reset or ``cmd_clear`` the loader takes pair 0 first, then alternates.
@@ -492,6 +625,42 @@ Lane
   header is expected is dropped with its credit.
 - ``word_data`` is zero for bubbles, and ``cmd_clear`` also clears the carry
   word.
+
+Sequencer and output buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The write limits and the shared flags (``buffer0_limit``,
+  ``buffer1_limit``, ``buffer_share``) are registered in the output buffer
+  control, and the sequencer registers its buffer room flag from them for the
+  word that it issues next, like the lane flags. A limit only grows while the
+  sequencer issues into its buffer, so the two cycles of delay are safe.
+- A key is pending from the cycle after its last slot is issued until the
+  encoder's ``job_release`` for it. The limit of a buffer with one pending key
+  is taken from ``rd_words`` only while ``rd_active_buffer`` names that
+  buffer, because the report then concerns that key.
+- The merge's ``write_ahead`` flags a write to a buffer that its SRAM latches
+  two edges later. The encoder holds its read issue in that cycle and reports
+  the hold in ``rd_waiting``, which makes the buffer shared until release.
+- The slot rule for a loading head pair compares ``j + 1`` with ``W`` of the
+  lane, so that tail words, which read the other pair, are not slowed.
+- The input stage keeps an open flag for each lane, set by the lane's delete
+  header and cleared by the next header that it checks. While the flag is set
+  the lane's delete is the last triple, so the delete-only report takes its
+  key from ``last_address``. The posting of the same key is recognized as the
+  lane's own next header with posting set and the same moved key.
+- The sequencer compares each lane's delete-only report with the current key
+  and holds a match until the next switch, so that a later report of the
+  same lane does not take it back.
+- A delete-only key counts as done for the every-other-cycle rule too, so its
+  head words are issued back to back. Its reads can hold the loader's last
+  delete writes for at most the key and the tail words of the next key, and
+  they never wait for them.
+- The sequencer masks keys that have no reset with their valid flags before
+  comparing them, so an empty queue's head key and the tail candidate before a
+  merge's first key read as zero, and the current pair matches wait for the
+  merge's first switch. The invalid flag alone decides each comparison in
+  hardware, but without the masks four-state simulation sees unknown pop and
+  choose decisions.
 
 Encoder
 ~~~~~~~

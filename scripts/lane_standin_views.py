@@ -17,10 +17,13 @@ ports = [
     ("stat_pair_tail", "output", 2), ("stat_load_pair", "output", 1),
     ("stat_load_words", "output", 9), ("word_data", "output", 256),
     ("scan_en", "input", 1), ("scan_mode", "input", 1),
-    ("scan_in", "input", 4), ("scan_out", "output", 4),
+    ("scan_in", "input", 5), ("scan_out", "output", 5),
 ]
 
-width, height = 128.0, 178.2
+# the lane's outline, as its flow sets it
+for line in open(os.path.join(os.path.dirname(__file__), "..", "flow", "ism_lane", "config.mk")):
+    if line.startswith("export DIE_AREA"):
+        width, height = (float(value) for value in line.split("=")[1].split()[2:4])
 bits = []
 for name, direction, n in ports:
     if n == 1:
@@ -111,7 +114,7 @@ def liberty(corner, clock_to_q, setup, hold):
         else:
             out += [f"    bus ({name}) {{", f"      bus_type : bus_{name} ;"] + pin_body(name, direction) + ["    }"]
     out += ["  }", "}"]
-    open(os.path.join(here, f"ism_lane.{corner}.lib"), "w").write("\n".join(out) + "\n")
+    open(os.path.join(here, f"ism_lane_{corner}.lib"), "w").write("\n".join(out) + "\n")
 
 
 liberty("slow", 0.200, 0.030, 0.020)

@@ -11,6 +11,9 @@ import sys
 # kinds of failure that a pending row may hold open, by key suffix
 KINDS = {
     "scan_chain_length": re.compile(r"chain holds \d+ flops, above 1500"),
+    "utilization": re.compile(r"^utilization [\d.]+% .*below"),
+    "routing_layers": re.compile(r"^(top|lane)_routing_layers .* the level is not routed"),
+    "port_clock_spread": re.compile(r"^(top_)?port_clock_spread - the top has no clock tree yet"),
 }
 
 

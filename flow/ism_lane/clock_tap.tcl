@@ -3,36 +3,65 @@ source [file dirname [info script]]/../lib/odb.tcl
 
 set block [ord::get_db_block]
 
-# each SRAM takes its clock one buffer ahead of the leaf net that clocks most
-# of the registers feeding it, so that it latches a little before they launch
-# and its 50 ps hold needs few delay cells
-dict for {name net_name} $::sram_clock_nets {
-    set inst [$block findInst $name]
-    set leaves {}
-    set inputs [get_pins [list $name/addr_in* $name/wd_in* $name/ce_in $name/we_in]]
-    foreach register [all_fanin -to $inputs -startpoints_only -only_cells] {
-        set clock_pin [[sta::sta_to_db_inst $register] findITerm CLK]
-        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-            dict incr leaves [[$clock_pin getNet] getName]
+# Each SRAM is clocked through a buffer of its own beside its clock pin, which
+# takes the input of the nearest leaf buffer of the register tree, so that the
+# SRAM latches with the registers around it. A tap higher up the tree lies up to
+# 150 um away, and the long branch then costs thousands of hold buffers.
+set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set leaves [$inst getName] $inst
+            break
         }
     }
-    set tap [$block findNet $net_name]
-    if {[dict size $leaves] > 0} {
-        set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-        set tap [$block findNet $leaf]
-        set buffer NULL
-        foreach iterm [$tap getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set buffer [$iterm getInst]
-            }
-        }
-        if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
-            set tap [[$buffer findITerm A] getNet]
-        }
-    }
-    [$inst findITerm clk] connect $tap
-    utl::info FLW 951 "$name clocked from [$tap getName]"
 }
+utl::info FLW 953 "[dict size $leaves] leaf buffers in the register tree"
+
+foreach {name net_name} $::sram_clock_nets {
+    set inst [$block findInst $name]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set tap [$block findNet $net_name]
+    set best_distance inf
+    dict for {leaf_name leaf} $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set tap [[$leaf findITerm A] getNet]
+        }
+    }
+
+    # the buffer stands just outside the SRAM's keep-out, level with its clock pin
+    set macro_box [$inst getBBox]
+    set y $pin_y
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - [dbu [expr {$::sram_keep_out + 1.0}]]}]
+    } else {
+        set x [expr {[$macro_box xMax] + [dbu [expr {$::sram_keep_out + 1.0}]]}]
+    }
+    set buffer [odb::dbInst_create $block $sram_clock_buffer "clkbuf_sram_$name"]
+    $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - [dbu 1.0])}]
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $block "clknet_sram_$name"]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $local
+    [$inst findITerm clk] connect $local
+    utl::info FLW 951 "$name clocked from [$tap getName] through [$buffer getName], [format %.1f [microns $best_distance]] um from its tap"
+}
+global_connect
+detailed_placement
 
 # port budgets against the built tree, then setup and hold repair
 set ::clock_tree_built 1

@@ -34,8 +34,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export DIE_AREA = 0 0 127.872 183.87
-export CORE_AREA = 0.108 0.27 127.764 183.6
+export DIE_AREA = 0 0 165.024 240.03
+export CORE_AREA = 0.108 0.27 164.916 239.76
 export MACRO_PLACEMENT_TCL = $(ISM_LANE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -50,6 +50,13 @@ export POST_GLOBAL_PLACE_TCL = $(ISM_LANE_ROOT)/scripts/scan_stitch.tcl
 # cts
 export PRE_CTS_TCL = $(ISM_LANE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(ISM_LANE_FLOW)/clock_tap.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# route
+# A global route of the lane ends with about 60 gcells of overflow at the
+# bottom corners of the working tier, where the read pins start. The detailed
+# router is left to clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

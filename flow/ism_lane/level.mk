@@ -149,15 +149,23 @@ ism_lane-congestion: $(ISM_LANE_REPORTED)
 		CHECK_DATABASE=$(CURDIR)/$< CHECK_REPORT=$(CURDIR)/$(ISM_LANE_BUILD)/reports/congestion.rpt \
 		| tee $(ISM_LANE_BUILD)/reports/congestion.log
 
-# the top's views of the lane, one session a corner so that each view keeps
-# its own corner's clock-to-output
-ISM_LANE_ABSTRACT_SOURCE ?= 6_final
-ism_lane-abstract:
-	$(ISM_LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ISM_LANE_ABSTRACT_SOURCE) CORNERS=slow
-	cp $(ISM_LANE_RESULTS)/ism_lane_slow.lib $(ISM_LANE_BUILD)/ism_lane_slow.lib
-	$(ISM_LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ISM_LANE_ABSTRACT_SOURCE) CORNERS=fast
-	cp $(ISM_LANE_RESULTS)/ism_lane_fast.lib $(ISM_LANE_BUILD)/ism_lane_fast.lib
-	cp $(ISM_LANE_RESULTS)/ism_lane.lef $(ISM_LANE_BUILD)/ism_lane.lef
+# the top's views of the routed lane, one session a corner so that each view
+# keeps its own corner's clock-to-output, from the SDC without its driving cell
+ISM_LANE_VIEWS = $(ISM_LANE_BUILD)/views
+ISM_LANE_VIEW_CORNERS = slow typical fast
+$(ISM_LANE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_BUILD)/ism_lane.final.odb flow/ism_lane/views.tcl constraints/ism_lane.func.sdc
+	ISM_LANE_VIEW=$* $(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		ISM_LANE_VIEW=$* ISM_LANE_VIEWS=$(CURDIR)/$(ISM_LANE_VIEWS) \
+		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.odb \
+		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.spef \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
+	test -s $@
+
+$(ISM_LANE_VIEWS)/ism_lane.lef: $(ISM_LANE_VIEWS)/ism_lane_slow.lib
+	test -s $@
+
+ism_lane-abstract: $(addprefix $(ISM_LANE_VIEWS)/ism_lane_,$(addsuffix .lib,$(ISM_LANE_VIEW_CORNERS))) \
+	$(ISM_LANE_VIEWS)/ism_lane.lef
 
 # sign-off's early checks on the placed lane
 ism_lane-early: $(ISM_LANE_BUILD)/ism_lane.gplace.odb

@@ -14,7 +14,6 @@ set ::sram_master fakeram_256x128
 set ::sram_keep_out 2.0
 set ::sram_edge_clearance 14.0
 set ::pin_layer M5
-set ::pin_edge south
 
 # scan
 set ::scan_enable_port scan_en
@@ -25,6 +24,7 @@ set ::scan_chains {
     {scan_in[1] scan_out[1] clk}
     {scan_in[2] scan_out[2] clk}
     {scan_in[3] scan_out[3] clk}
+    {scan_in[4] scan_out[4] clk}
 }
 
 # floorplan targets: the placed density outside the SRAMs leaves room for the

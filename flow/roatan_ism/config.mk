@@ -35,8 +35,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export DIE_AREA = 0 0 540 270
-export CORE_AREA = 0 0.27 540 270
+export DIE_AREA = 0 0 690.012 350.19
+export CORE_AREA = 0 0.27 690.012 350.19
 export MACRO_PLACEMENT_TCL = $(ROATAN_ISM_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -6,6 +6,7 @@ source [file dirname $::env(FLOW_SETUP)]/../lib/odb.tcl
 source $::env(FASTROUTE_TCL)
 
 set congestion_file [file rootname $::env(ROATAN_ISM_REPORT)].markers.rpt
+file delete $congestion_file
 global_route -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $congestion_file
 
@@ -44,7 +45,12 @@ foreach place {over face elsewhere} {
         set overflow($place,$direction) 0
     }
 }
-set file [open $congestion_file]
+# the router writes the markers only when some overflow is left
+if {[file exists $congestion_file]} {
+    set file [open $congestion_file]
+} else {
+    set file [open /dev/null]
+}
 set direction ""
 set amount 0
 while {[gets $file line] >= 0} {

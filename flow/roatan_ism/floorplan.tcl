@@ -34,35 +34,40 @@ foreach lane $lanes index {0 1 2 3} {
 set strip_height $lane_y
 utl::info FLW 904 "lane channels [format %.2f $channel] um, south strip [format %.2f $strip_height] um"
 
-# output buffers on their side with their pins facing north, flush with the
-# south edge of the rows, at the centre or, for comparison, at the strip's ends
+# Output buffers stand upright, flush with the south edge of the rows, since
+# on their side the router finds no access point on their M4 pins. At the west
+# end they face a shared channel, as the lane's SRAMs do; at the strip's ends
+# each faces inward.
 set buffers [instances_of $::buffer_master]
 if {[llength $buffers] != 2} {
     utl::error FLW 905 "expected two $::buffer_master instances, found [llength $buffers]"
 }
-set buffer_length [on_site [microns [[[lindex $buffers 0] getMaster] getHeight]] 0.054]
+set buffer_width [microns [[[lindex $buffers 0] getMaster] getWidth]]
 set site $::env(ROATAN_ISM_OUTBUF_SITE)
-if {$site eq "centre"} {
-    set centre [on_site [expr {$die_width / 2}] 0.054]
-    set buffer_x [list [expr {$centre - $buffer_length}] $centre]
+if {$site eq "west"} {
+    set second [on_site [expr {$buffer_width + $::buffer_channel}] 0.054]
+    set placements [list [list 0.0 MY] [list $second R0]]
 } elseif {$site eq "ends"} {
-    set buffer_x [list 0.0 [expr {$die_width - $buffer_length}]]
+    set placements [list [list 0.0 MY] [list [expr {$die_width - $buffer_width}] R0]]
 } else {
-    utl::error FLW 906 "ROATAN_ISM_OUTBUF_SITE must be centre or ends, not $site"
+    utl::error FLW 906 "ROATAN_ISM_OUTBUF_SITE must be west or ends, not $site"
 }
-foreach buffer $buffers x $buffer_x {
-    place_macro -macro_name [$buffer getName] -location [list $x [microns [$core yMin]]] -orientation R270
-    set top [[$buffer getBBox] yMax]
+foreach buffer $buffers placement $placements {
+    lassign $placement x orientation
+    place_macro -macro_name [$buffer getName] -location [list $x [microns [$core yMin]]] -orientation $orientation
+    set box [$buffer getBBox]
+    set edge [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin]}]
     set facing 0
     foreach iterm [$buffer getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getBBox] yMax] == $top} {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" &&
+            ([[$iterm getBBox] xMax] == $edge || [[$iterm getBBox] xMin] == $edge)} {
             incr facing
         }
     }
     if {$facing == 0} {
-        utl::error FLW 907 "[$buffer getName]: no signal pin on its north edge"
+        utl::error FLW 907 "[$buffer getName]: no signal pin on the edge that faces the logic"
     }
-    utl::info FLW 908 "[$buffer getName] at ([format %.3f $x], [microns [$core yMin]]) R270, $facing pins facing north"
+    utl::info FLW 908 "[$buffer getName] at ([format %.3f $x], [microns [$core yMin]]) $orientation, $facing pins facing [expr {$orientation eq "MY" ? "east" : "west"}]"
 }
 
 # standard cell rows only in the south strip. Rows between the lanes would be

@@ -3,14 +3,15 @@ ROATAN_ISM_VERILOG := $(shell tclsh flow/roatan_ism/sources.tcl rtl)
 ROATAN_ISM_BUILD ?= build/roatan_ism
 
 # the lane's abstract, or the stand-in until the lane flow writes one
-ROATAN_ISM_LANE_VIEWS ?= $(if $(wildcard build/ism_lane/ism_lane.lef),build/ism_lane,build/roatan_ism_stub)
+ROATAN_ISM_LANE_FILES = ism_lane.lef ism_lane_slow.lib ism_lane_fast.lib
+ROATAN_ISM_LANE_VIEWS ?= $(if $(filter 3,$(words $(wildcard $(addprefix build/ism_lane/views/,$(ROATAN_ISM_LANE_FILES))))),build/ism_lane/views,build/roatan_ism_stub)
 ROATAN_ISM_LANE_LEF = $(ROATAN_ISM_LANE_VIEWS)/ism_lane.lef
-ROATAN_ISM_LANE_SLOW_LIB = $(ROATAN_ISM_LANE_VIEWS)/ism_lane.slow.lib
-ROATAN_ISM_LANE_FAST_LIB = $(ROATAN_ISM_LANE_VIEWS)/ism_lane.fast.lib
+ROATAN_ISM_LANE_SLOW_LIB = $(ROATAN_ISM_LANE_VIEWS)/ism_lane_slow.lib
+ROATAN_ISM_LANE_FAST_LIB = $(ROATAN_ISM_LANE_VIEWS)/ism_lane_fast.lib
 
-# output buffers at the centre of the strip, or at its ends for comparison
-ROATAN_ISM_OUTBUF_SITE ?= centre
-ROATAN_ISM_VARIANT ?= $(if $(filter centre,$(ROATAN_ISM_OUTBUF_SITE)),base,$(ROATAN_ISM_OUTBUF_SITE))
+# output buffers at the strip's west end, or at its ends for comparison
+ROATAN_ISM_OUTBUF_SITE ?= west
+ROATAN_ISM_VARIANT ?= $(if $(filter west,$(ROATAN_ISM_OUTBUF_SITE)),base,$(ROATAN_ISM_OUTBUF_SITE))
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
 # flow gets the whole list on its command line.
@@ -28,7 +29,6 @@ ROATAN_ISM_RESULTS = $(ROATAN_ISM_BUILD)/orfs/results/asap7/roatan_ism/$(ROATAN_
 ROATAN_ISM_OUT = $(ROATAN_ISM_BUILD)/$(ROATAN_ISM_VARIANT)
 ROATAN_ISM_STAMPS = $(ROATAN_ISM_OUT)/stamps
 ROATAN_ISM_CONFIG = flow/roatan_ism/config.mk
-ROATAN_ISM_SDC = constraints/roatan_ism.func.sdc constraints/roatan_ism.shift.sdc
 
 # stage inputs
 ROATAN_ISM_SYNTH_INPUTS = $(ROATAN_ISM_VERILOG) rtl/ism_params.vh constraints/roatan_ism.func.sdc \

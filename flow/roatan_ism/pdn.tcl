@@ -18,11 +18,10 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # lanes: their M6 supply pins meet the M7 straps
-define_pdn_grid -macro -cells ism_lane -name lane -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -cells $::lane_master -name lane -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# output buffers: turned on their side, their M4 supply pins run north and
-# south under the M6 straps
-define_pdn_grid -macro -cells fakeram7_256x256 -name buffer -voltage_domains CORE \
+# output buffers: their supply pins are east-west M4 bars under the M5 straps
+define_pdn_grid -macro -cells $::buffer_master -name buffer -voltage_domains CORE \
     -halo {2 2 2 2}
-add_pdn_connect -grid buffer -layers {M4 M6}
+add_pdn_connect -grid buffer -layers {M4 M5}

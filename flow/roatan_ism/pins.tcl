@@ -34,13 +34,20 @@ foreach net [$block getNets] {
         }
     }
 }
+# the pins keep clear of the edge in front of the output buffers, so that no
+# stream pin has to cross one
+set blocked_edge {}
+foreach buffer [instances_of $::buffer_master] {
+    set box [$buffer getBBox]
+    lappend blocked_edge [list [expr {[$box xMin] - [dbu 5.0]}] [expr {[$box xMax] + [dbu 5.0]}]]
+}
 set free {}
 foreach x [[$block findTrackGrid $layer] getGridX] {
     if {$x < [dbu 5.0] || $x > [$die xMax] - [dbu 5.0]} {
         continue
     }
     set clear 1
-    foreach span $blocked {
+    foreach span [concat $blocked $blocked_edge] {
         if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
             set clear 0
             break
@@ -51,8 +58,7 @@ foreach x [[$block findTrackGrid $layer] getGridX] {
     }
 }
 
-# spread evenly over the whole edge, so that the pins in front of the output
-# buffers reach their registers over the macros
+# spread evenly over the free tracks
 set count [llength $order]
 if {[llength $free] < 3 * $count} {
     utl::error FLW 912 "[llength $free] free tracks on the south edge for $count pins"
@@ -79,7 +85,7 @@ foreach bus {reg_addr reg_wdata reg_rdata} {
     }
 }
 lappend west scan_en scan_mode
-for {set chain 0} {$chain < 21} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 foreach name $west {

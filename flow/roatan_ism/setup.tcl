@@ -10,6 +10,7 @@ set ::lane_master ism_lane
 set ::buffer_master fakeram7_256x256
 set ::lane_channel_limit 12.0
 set ::buffer_keep_out 2.0
+set ::buffer_channel 24.0
 set ::stream_pin_layer M5
 set ::side_pin_layer M4
 
@@ -18,11 +19,15 @@ set ::scan_enable_port scan_en
 set ::scan_excluded {*_sync.stage*}
 set ::scan_chain_limit 1500
 set ::scan_chains {
-    {scan_in[16] scan_out[16] clk}
-    {scan_in[17] scan_out[17] clk}
-    {scan_in[18] scan_out[18] clk}
-    {scan_in[19] scan_out[19] clk}
-    {scan_in[20] scan_out[20] reg_clk}
+    {scan_in[20] scan_out[20] clk}
+    {scan_in[21] scan_out[21] clk}
+    {scan_in[22] scan_out[22] clk}
+    {scan_in[23] scan_out[23] clk}
+    {scan_in[24] scan_out[24] clk}
+    {scan_in[25] scan_out[25] clk}
+    {scan_in[26] scan_out[26] clk}
+    {scan_in[27] scan_out[27] clk}
+    {scan_in[28] scan_out[28] reg_clk}
 }
 
 # floorplan and scan targets

@@ -1,0 +1,73 @@
+Lane clock tree
+===============
+
+The tree is built by the flow's tree builder from the lane's clock pin, with
+the eight SRAM clock pins taken off the net before it (``clock.tcl``) and hung
+on the register tree after it (``clock_tap.tcl``), each through a buffer of its
+own beside the SRAM's clock pin. Timing repair then runs against the built tree
+with the port budgets read again. Each trial below started from the same
+placement of the 160 x 240 um lane and differs only in the SRAM tap or in the
+tree builder's clustering. Hold is judged at the fast corner, setup at the slow
+one, both with parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock tap
+     - Worst SRAM clock latency
+     - Hold endpoints before repair
+     - Hold buffers added
+     - Cells after repair
+   * - leaf net's driver input, no own buffer (first trial)
+     - 777.6 ps
+     - 2,680
+     - 10,186 cells added in all
+     - not read
+   * - three levels above the registers' leaf, own buffer
+     - 504.3 ps
+     - 2,255
+     - 6,740 cells added in all
+     - 51,063
+   * - nearest buffer driving leaf buffers, own buffer
+     - not read
+     - 1,702
+     - 4,765
+     - 49,106
+   * - nearest leaf buffer's input, own buffer
+     - not read
+     - 1,702
+     - 4,765
+     - 49,106
+   * - the same, clustering 12 sinks within 20 um
+     - not read
+     - 1,972
+     - 5,189
+     - 49,458
+
+The third and fourth trials gave the same counts, since the hold endpoints
+that remained were not at the SRAMs. A tap high in the tree lies up to 150 um from the SRAM clock pins, which sit
+at the top of each SRAM's pin edge, and the long branch delayed the SRAM clock
+by up to 480 ps::
+
+    479.71  662.10 ^ u_pair1_del_hi.u_mem/clk (fakeram_256x128)
+    -423.50   slack (VIOLATED)
+
+With each SRAM's own buffer fed from a nearby tree net, the SRAM write paths
+meet hold with their own delay (about 120 ps from the queue registers at the
+fast corner), and the remaining hold endpoints are the lane's input port
+registers and the scan paths between neighbours on different leaf nets::
+
+    0 |  0 |  0 | 0 | +0.0% | -63.033 | -31914.289 | in_data_q[53]$_DFF_P_/D
+
+The input port registers sit along the south edge, and their leaf buffers
+carry long, heavily loaded nets: ``in_data_q[53]`` is clocked at 227.6 ps at
+the fast corner against a mean of 175.2 ps. With a minimum input delay of 0
+against the mean arrival, each of the 512 ``in_data`` bits then needs about
+five hold buffers. That spread is also over the 47.6 ps that the port
+registers may stand from the mean (R13), so the lane's port register clocking
+is open. Smaller clusters made it worse. The next change is a clock branch of
+its own for the port registers, balanced to the mean arrival.
+
+The lane that went on to routing (165 x 240 um) repeated the last tap with
+the default clustering: 5,041 hold buffers, setup WNS 0, hold WNS +9.8 ps
+after repair.
