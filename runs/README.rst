@@ -37,7 +37,53 @@ estimates. Figures that involve the SRAMs rest on their typical-only view.
      - not routed
      - 68,983 placed, 67,587 at synthesis
      - utilization of the rows 23.4%
+   * - lane-outline
+     - global placement, five outlines
+     - not read
+     - not read
+     - not judged (no tree)
+     - 23,827 at 128 x 184 um down to 74 at 170 x 250 um (short route)
+     - not routed
+     - 42,649 at synthesis
+     - 38.7% to 69.9% of the core at synthesis
+   * - lane-cts-1 to -5
+     - clock tree, 160 x 240 um
+     - 0.0 after repair
+     - 0.0 after repair
+     - +1.6 to +9.8 ps after 4,765 to about 10,000 added cells
+     - not routed
+     - not routed
+     - 49,106 to 51,063
+     - not read
+   * - lane-route-1
+     - global route, 165 x 240 um (detailed route not reached)
+     - 0.0 after the tree
+     - 0.0 after the tree
+     - +9.8 ps after 5,041 hold buffers
+     - 64 gcells (M5 43, M3 18, M2 3), 819 mm
+     - not routed
+     - about 49,000
+     - 41.4% of the core at synthesis
+   * - top-floorplan
+     - placement, four output SRAM sites
+     - -33.9 (SRAMs upright at the west end)
+     - -87.2
+     - not judged (no tree)
+     - 1 gcell at the west end, about 59,000 on their side at the centre (short route)
+     - not routed
+     - 69,142
+     - rows 14.5%
+   * - top-views-1
+     - placement on views of the lane's tree; clock tree stopped
+     - -45.8
+     - -821.1
+     - -18.2 with ideal clocks
+     - 60 gcells (short route)
+     - not routed
+     - 69,757
+     - rows 14.6%
 
-Records: ``placement.rst`` (both levels at placement), ``sizing.rst`` (cell
-counts and ``ENTRIES_PER_CYCLE``), ``bench.rst`` (bench and workload).
-Pictures are in ``images/``.
+Records: ``placement.rst`` (both levels at first placement), ``sizing.rst``
+(cell counts and ``ENTRIES_PER_CYCLE``), ``bench.rst`` (bench and workload),
+``lane_outline.rst``, ``lane_clock_tree.rst``, ``lane_route.rst``,
+``top_floorplan.rst`` and ``top_views.rst``. Pictures are in ``images/``.

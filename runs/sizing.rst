@@ -47,3 +47,58 @@ clock gate yet because its interface has no ``scan_en``.
 
 The top's synthesized netlist is above 1.5 times its planned 36,000 cells,
 which the sign-off size check will fail. This is open.
+
+Cells by unit
+-------------
+
+A hierarchical synthesis of the RTL of commit ``2ea72b0`` (Yosys ``synth``,
+generic cells, not the kit's, so the counts compare units rather than
+predict the flow's figures) gives, for one lane and for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Generic cells
+   * - lane
+     - loader, word builder from entries (``ism_loader_merge``)
+     - 20,112
+   * - lane
+     - aligner
+     - 5,901
+   * - lane
+     - input buffer
+     - 5,155
+   * - lane
+     - loader control (``ism_loader``)
+     - 4,727
+   * - lane
+     - loader write queue
+     - 3,200
+   * - lane
+     - pair state, two copies
+     - 5,906
+   * - lane
+     - loader gather, lane ports
+     - 1,897
+   * - top
+     - encoder: extractor, packer, lowest-set finder, control
+     - 35,777
+   * - top
+     - sequencer
+     - 5,326
+   * - top
+     - input stage and key queue
+     - 4,481
+   * - top
+     - merge, counters, output buffer control
+     - 4,542
+   * - top
+     - register file and bridge
+     - 1,384
+
+The loader's word builder and the encoder carry most of the excess over the
+plan. In the flow the lane has 42,649 cells at synthesis and about 49,000
+after its clock tree and hold repair, and the top 69,142 after placement on
+stand-in lane views, against ceilings of 48,000 and 36,000.

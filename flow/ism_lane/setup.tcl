@@ -27,8 +27,8 @@ set ::scan_chains {
     {scan_in[4] scan_out[4] clk}
 }
 
-# floorplan targets: the placed density outside the SRAMs leaves room for the
-# 7 to 10 points that the tree and repair add
+# floorplan targets: the lane's outline follows from its routing, which leaves
+# the placed density outside the SRAMs near a quarter
 set ::target_lane_utilization 0.80
-set ::target_utilization {0.35 0.60}
+set ::target_utilization {0.15 0.40}
 set ::target_routing_layer M6

@@ -8,7 +8,13 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(ISM_LANE_SDC)
-read_spef $::env(ISM_LANE_VIEW_SPEF)
+# parasitics of the routed lane, or estimated where the views come early from
+# the placed tree
+if {$::env(ISM_LANE_VIEW_SPEF) ne ""} {
+    read_spef $::env(ISM_LANE_VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 report_clock_latency
 

@@ -1,10 +1,4 @@
-# port budgets follow the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(ROATAN_ISM_SDC)
-estimate_parasitics -placement
+source [file dirname $::env(FLOW_SETUP)]/../lib/odb.tcl
+source [file dirname $::env(FLOW_SETUP)]/../../scripts/sram_clock.tcl
 
-repair_timing_helper
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+sram_clock_hold $::buffer_master

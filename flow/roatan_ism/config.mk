@@ -52,7 +52,8 @@ export POST_GLOBAL_PLACE_TCL = $(ROATAN_ISM_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ROATAN_ISM_FLOW)/place_repair.tcl
 
 # cts
-export POST_CTS_TCL = $(ROATAN_ISM_FLOW)/clock.tcl
+export PRE_CTS_TCL = $(ROATAN_ISM_FLOW)/clock.tcl
+export POST_CTS_TCL = $(ROATAN_ISM_FLOW)/clock_tap.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0

@@ -38,7 +38,7 @@ ROATAN_ISM_FLOORPLAN_INPUTS = $(addprefix flow/roatan_ism/, floorplan.tcl pdn.tc
 	scripts/scan_swap.tcl
 ROATAN_ISM_GPLACE_INPUTS = flow/roatan_ism/scan_stitch.tcl
 ROATAN_ISM_PLACE_INPUTS = flow/roatan_ism/place_repair.tcl
-ROATAN_ISM_CTS_INPUTS = flow/roatan_ism/clock.tcl
+ROATAN_ISM_CTS_INPUTS = flow/roatan_ism/clock.tcl flow/roatan_ism/clock_tap.tcl scripts/sram_clock.tcl
 
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/synth.sha,,$(ROATAN_ISM_SYNTH_INPUTS),$(ROATAN_ISM_CONFIG),synth,$(ROATAN_ISM_DONT_USE)))
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/floorplan.sha,$(ROATAN_ISM_STAMPS)/synth.sha,$(ROATAN_ISM_FLOORPLAN_INPUTS),$(ROATAN_ISM_CONFIG),floorplan,$(ROATAN_ISM_OUTBUF_SITE)))

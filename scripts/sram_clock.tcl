@@ -1,0 +1,73 @@
+# SRAM clock pins are held off the tree while it is built, so that the tree
+# builder does not put them on a macro tree of their own, clocked well ahead of
+# the registers, and are hung on the register tree afterwards
+proc sram_clock_hold {master} {
+    set ::sram_clock_nets {}
+    foreach inst [instances_of $master] {
+        set iterm [$inst findITerm clk]
+        dict set ::sram_clock_nets [$inst getName] [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    utl::info FLW 950 "[dict size $::sram_clock_nets] SRAM clock pins held off the tree"
+}
+
+# Each SRAM is clocked through a buffer of its own beside its clock pin, which
+# takes the input of the nearest leaf buffer of the register tree, so that the
+# SRAM latches with the registers around it. A tap higher up the tree lies up to
+# 150 um away, and the long branch then costs thousands of hold buffers.
+proc sram_clock_tap {keep_out} {
+    set block [ord::get_db_block]
+    set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set leaves [$inst getName] $inst
+                break
+            }
+        }
+    }
+    utl::info FLW 953 "[dict size $leaves] leaf buffers in the register tree"
+
+    foreach {name net_name} $::sram_clock_nets {
+        set inst [$block findInst $name]
+        set pin_box [[$inst findITerm clk] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set tap [$block findNet $net_name]
+        set best_distance inf
+        dict for {leaf_name leaf} $leaves {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set tap [[$leaf findITerm A] getNet]
+            }
+        }
+
+        # the buffer stands just outside the SRAM's keep-out, level with its clock pin
+        set macro_box [$inst getBBox]
+        set y $pin_y
+        if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$macro_box xMin] - [dbu [expr {$keep_out + 1.0}]]}]
+        } else {
+            set x [expr {[$macro_box xMax] + [dbu [expr {$keep_out + 1.0}]]}]
+        }
+        set buffer [odb::dbInst_create $block $sram_clock_buffer "clkbuf_sram_$name"]
+        $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - [dbu 1.0])}]
+        $buffer setPlacementStatus PLACED
+        set local [odb::dbNet_create $block "clknet_sram_$name"]
+        $local setSigType CLOCK
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $local
+        [$inst findITerm clk] connect $local
+        utl::info FLW 951 "$name clocked from [$tap getName] through [$buffer getName], [format %.1f [microns $best_distance]] um from its tap"
+    }
+}
