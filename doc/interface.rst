@@ -216,7 +216,10 @@ rising order of the triple (``A``, segment, posting), where posting is 0 for a
 delete container and 1 for a posting container. End headers take no part in
 the order. A header whose triple is not above the previous header's, or which
 names a segment that has already ended, sets ``ORDER_ERROR``. It is processed
-as given, and the output of that merge is then undefined.
+as given, and the output of that merge is then undefined. A header that names
+a segment which has already ended can stop the merge, since its lane then
+waits for a merge end that never comes, so after ``ORDER_ERROR`` the producer
+must reset the fabric with ``rst_n`` before the next merge.
 
 A merge starts with the first header accepted while the block is idle and ends
 when the output end header has been taken by the consumer. From the

@@ -18,8 +18,9 @@ routing; the top has been placed on views of the lane's clock tree, and its
 first clock tree failed. No level has a detailed route, a GDS or a whole
 `signoff run` yet. The bench figures come from `make ci` on commit `2ea72b0`
 (RTL unchanged since). The lane figures come from the flow of commit
-`5418db4`, the top figures from the flow of this commit's parent and are
-estimates on views of the unrouted lane.
+`5418db4`. The top's placement comes from that flow with the lane views that
+`flow/ism_lane/views.tcl` of commit `fd0a2a3` writes, and its clock tree trial
+from commit `fd0a2a3`; both are estimates on views of the unrouted lane.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
