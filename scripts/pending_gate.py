@@ -13,7 +13,17 @@ KINDS = {
     "scan_chain_length": re.compile(r"chain holds \d+ flops, above 1500"),
     "utilization": re.compile(r"^utilization [\d.]+% .*below"),
     "routing_layers": re.compile(r"^(top|lane)_routing_layers .* the level is not routed"),
-    "port_clock_spread": re.compile(r"^(top_)?port_clock_spread - the top has no clock tree yet"),
+    "port_clock_spread": re.compile(
+        r"^(top_|lane_)?port_clock_spread .*(the top has no clock tree yet|is above [\d.]+ ps)"),
+}
+
+# the items that each kind holds, by name: a row counts as unused only when
+# the log judged its item, since each project check writes a log of its own
+ITEMS = {
+    "scan_chain_length": re.compile(r"^(PASS|FAIL) .*chain"),
+    "utilization": re.compile(r"^(PASS|FAIL) utilization "),
+    "routing_layers": re.compile(r"^(PASS|FAIL) (top|lane)_routing_layers "),
+    "port_clock_spread": re.compile(r"^(PASS|FAIL) (top_|lane_)?port_clock_spread "),
 }
 
 
@@ -51,7 +61,9 @@ def main():
             print(f"FAIL  {failure}")
             status = 1
     for key in rows:
-        if key.startswith(level + "_") and key[len(level) + 1:] in KINDS and key not in used:
+        kind = key[len(level) + 1:]
+        judged = kind in ITEMS and any(ITEMS[kind].search(line) for line in lines)
+        if key.startswith(level + "_") and kind in KINDS and key not in used and judged:
             print(f"FAIL  nothing fails under the pending row {key}: remove the row")
             status = 1
     verdict = "FAIL" if status else "OPEN" if failures else "PASS"

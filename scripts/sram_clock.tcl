@@ -11,10 +11,28 @@ proc sram_clock_hold {master} {
     utl::info FLW 950 "[dict size $::sram_clock_nets] SRAM clock pins held off the tree"
 }
 
+# the net at the top of the chain of buffers that drives this net: the clock
+# that the tree builder buffered, or a clock gate's output
+proc sram_clock_root {net} {
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return NULL }
+    }
+}
+
 # Each SRAM is clocked through a buffer of its own beside its clock pin, which
-# takes the input of the nearest leaf buffer of the register tree, so that the
-# SRAM latches with the registers around it. A tap higher up the tree lies up to
-# 150 um away, and the long branch then costs thousands of hold buffers.
+# takes the input of the nearest leaf buffer of the register tree that its own
+# clock feeds, so that the SRAM latches with the registers around it. A tap
+# higher up the tree lies up to 150 um away, and the long branch then costs
+# thousands of hold buffers. A leaf of another tree, behind a clock gate, would
+# clock the SRAM only while that gate is open.
 proc sram_clock_tap {keep_out} {
     set block [ord::get_db_block]
     set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -44,6 +62,10 @@ proc sram_clock_tap {keep_out} {
         set tap [$block findNet $net_name]
         set best_distance inf
         dict for {leaf_name leaf} $leaves {
+            set leaf_input [[$leaf findITerm A] getNet]
+            if {$leaf_input eq "NULL" || [sram_clock_root $leaf_input] ne $tap} {
+                continue
+            }
             lassign [$leaf getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance < $best_distance} {

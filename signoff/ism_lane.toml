@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/ism_lane/ism_lane.synth.v"
-odb = "build/ism_lane/ism_lane.final.odb"
-gds = "build/ism_lane/ism_lane.final.gds"
+odb = "build/ism_lane/ism_lane.fixed.odb"
+gds = "build/ism_lane/ism_lane.fixed.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/roatan_ism/base/roatan_ism.synth.v"
-odb = "build/roatan_ism/base/roatan_ism.final.odb"
-gds = "build/roatan_ism/base/roatan_ism.final.gds"
+odb = "build/roatan_ism/base/roatan_ism.fix.odb"
+gds = "build/roatan_ism/base/roatan_ism.fix.gds"
 
 [[mode]]
 name = "func"
@@ -24,7 +24,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "ism_lane"
 lef = "build/ism_lane/views/ism_lane.lef"
-gds = "build/ism_lane/ism_lane.final.gds"
+gds = "build/ism_lane/ism_lane.fixed.gds"
 lib = { slow = "build/ism_lane/views/ism_lane_slow.lib", typical = "build/ism_lane/views/ism_lane_typical.lib", fast = "build/ism_lane/views/ism_lane_fast.lib" }
 
 [[inserted]]
@@ -32,6 +32,49 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, where the RTL ties the chain outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep"]
+reason = "the interface accepts the input byte qualifiers and does not use them, because each container's header gives its length (Interface, port list)"
+
+# register port: a four-phase handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level", "u_reg_file.acknowledge_level"]
+reason = "the request and acknowledge levels of the register port's four-phase handshake, each through a two-stage synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_addr", "u_reg_bridge.held_we", "u_reg_bridge.held_wdata"]
+reason = "address, direction and write data are registered in reg_clk when the request level rises and held until the acknowledge level has been seen; clk reads them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "read data is held in clk from the acknowledge level's rise until the request falls; reg_clk takes it only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset is asynchronous to every clock; it is asserted at once and released through a two-stage reset synchroniser in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_bridge.u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the register port's reset is asynchronous; it is asserted at once and released through a two-stage reset synchroniser in reg_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in func mode scan_en is 0, so each lane's first scan flop takes its functional input and its scan_in pin captures nothing; the lane's timing view shows that pin as a clocked input, and the scan ports are driven only in shift mode"
 
 [[coverage.exclude]]
 module = "ism_loader"

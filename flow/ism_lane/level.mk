@@ -74,6 +74,52 @@ $(ISM_LANE_BUILD)/ism_lane.final.odb: $(ISM_LANE_STAMPS)/final.sha $(ISM_LANE_BU
 	cp $(ISM_LANE_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.final.v
 	cp $(ISM_LANE_RESULTS)/6_final.odb $@
 
+# Fix stage: edits on the routed lane (flow/ism_lane/fix.tcl), timed with the
+# final stage's extracted parasitics, then the final stage again in a flow
+# variant of its own
+ISM_LANE_FIX_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/fix
+ISM_LANE_FIX_INPUTS = flow/ism_lane/fix.tcl flow/ism_lane/route.tcl
+ISM_LANE_FIX_SETTINGS = FIX_LATE_MARGIN=50 FIX_REACH=40
+$(eval $(call content_stamp,$(ISM_LANE_STAMPS)/fix.sha,$(ISM_LANE_STAMPS)/final.sha,$(ISM_LANE_FIX_INPUTS),$(ISM_LANE_CONFIG),final,$(ISM_LANE_FIX_SETTINGS)))
+
+$(ISM_LANE_BUILD)/ism_lane.fix.odb: $(ISM_LANE_STAMPS)/fix.sha $(ISM_LANE_BUILD)/ism_lane.final.odb
+	rm -rf $(ISM_LANE_FIX_RESULTS)
+	mkdir -p $(ISM_LANE_FIX_RESULTS)
+	$(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/fix.tcl RUN_LOG_NAME_STEM=fix $(ISM_LANE_FIX_SETTINGS) \
+		FIX_DATABASE=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.odb FIX_OUT=$(CURDIR)/$(ISM_LANE_FIX_RESULTS) \
+		FIX_SPEF='slow $(CURDIR)/$(ISM_LANE_RESULTS)/6_final.spef fast $(CURDIR)/$(ISM_LANE_RESULTS)/6_final.spef' \
+		| tee $(ISM_LANE_BUILD)/fix.log
+	test -s $(ISM_LANE_FIX_RESULTS)/5_route.odb
+	cp $(ISM_LANE_RESULTS)/5_route.sdc $(ISM_LANE_FIX_RESULTS)/5_route.sdc
+	$(ISM_LANE_ORFS) FLOW_VARIANT=fix do-finish do-gds
+	cp $(ISM_LANE_FIX_RESULTS)/6_final.gds $(ISM_LANE_BUILD)/ism_lane.fix.gds
+	cp $(ISM_LANE_FIX_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.fix.v
+	cp $(ISM_LANE_FIX_RESULTS)/6_final.odb $@
+
+# its timing round, on the clock round's routed database and parasitics
+ISM_LANE_FIXED_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/fix_timing
+ISM_LANE_FIXED_SETTINGS = FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=10
+$(eval $(call content_stamp,$(ISM_LANE_STAMPS)/fixed.sha,$(ISM_LANE_STAMPS)/fix.sha,flow/ism_lane/fix_timing.tcl,$(ISM_LANE_CONFIG),final,$(ISM_LANE_FIXED_SETTINGS)))
+
+$(ISM_LANE_BUILD)/ism_lane.fixed.odb: $(ISM_LANE_STAMPS)/fixed.sha $(ISM_LANE_BUILD)/ism_lane.fix.odb
+	rm -rf $(ISM_LANE_FIXED_RESULTS)
+	mkdir -p $(ISM_LANE_FIXED_RESULTS)
+	$(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/fix_timing.tcl RUN_LOG_NAME_STEM=fix_timing \
+		$(ISM_LANE_FIXED_SETTINGS) FIX_DATABASE=$(CURDIR)/$(ISM_LANE_FIX_RESULTS)/6_final.odb \
+		FIX_OUT=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS) \
+		FIX_SPEF='slow $(CURDIR)/$(ISM_LANE_FIX_RESULTS)/6_final.spef fast $(CURDIR)/$(ISM_LANE_FIX_RESULTS)/6_final.spef' \
+		| tee $(ISM_LANE_BUILD)/fix_timing.log
+	test -s $(ISM_LANE_FIXED_RESULTS)/5_route.odb
+	cp $(ISM_LANE_RESULTS)/5_route.sdc $(ISM_LANE_FIXED_RESULTS)/5_route.sdc
+	$(ISM_LANE_ORFS) FLOW_VARIANT=fix_timing do-finish do-gds
+	cp $(ISM_LANE_FIXED_RESULTS)/6_final.gds $(ISM_LANE_BUILD)/ism_lane.fixed.gds
+	cp $(ISM_LANE_FIXED_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.fixed.v
+	cp $(ISM_LANE_FIXED_RESULTS)/6_final.odb $@
+
+.PHONY: ism_lane-fix ism_lane-fixed
+ism_lane-fix: $(ISM_LANE_BUILD)/ism_lane.fix.odb
+ism_lane-fixed: $(ISM_LANE_BUILD)/ism_lane.fixed.odb
+
 .PHONY: ism_lane-synth ism_lane-floorplan ism_lane-gplace ism_lane-place ism_lane-cts \
 	ism_lane-route ism_lane-final ism_lane-report ism_lane-images ism_lane-early \
 	ism_lane-check-floorplan-bad ism_lane-congestion ism_lane-abstract ism_lane-clean ci-lane
@@ -149,15 +195,15 @@ ism_lane-congestion: $(ISM_LANE_REPORTED)
 		CHECK_DATABASE=$(CURDIR)/$< CHECK_REPORT=$(CURDIR)/$(ISM_LANE_BUILD)/reports/congestion.rpt \
 		| tee $(ISM_LANE_BUILD)/reports/congestion.log
 
-# the top's views of the routed lane, one session a corner so that each view
+# the top's views of the routed and fixed lane, one session a corner so that each view
 # keeps its own corner's clock-to-output, from the SDC without its driving cell
 ISM_LANE_VIEWS = $(ISM_LANE_BUILD)/views
 ISM_LANE_VIEW_CORNERS = slow typical fast
-$(ISM_LANE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_BUILD)/ism_lane.final.odb flow/ism_lane/views.tcl constraints/ism_lane.func.sdc
+$(ISM_LANE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_BUILD)/ism_lane.fixed.odb flow/ism_lane/views.tcl constraints/ism_lane.func.sdc
 	ISM_LANE_VIEW=$* $(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		ISM_LANE_VIEW=$* ISM_LANE_VIEWS=$(CURDIR)/$(ISM_LANE_VIEWS) \
-		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.odb \
-		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.spef \
+		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.odb \
+		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.spef \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
 	test -s $@
 

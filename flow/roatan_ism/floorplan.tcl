@@ -27,7 +27,11 @@ set lane_y [expr {floor(($die_height - $lane_height) / 0.27 + 1e-6) * 0.27}]
 foreach lane $lanes index {0 1 2 3} {
     set x [on_site [expr {$index * ($lane_width + $channel)}] 0.054]
     if {$index == 3} {
-        set x [expr {$die_width - $lane_width}]
+        # place_macro puts a block on the track grid of its vertical pin layer
+        # by rounding to the nearest track, which put lane 3 36 nm beyond the
+        # east edge: round down to that grid here instead
+        set pitch [microns [[[ord::get_db_tech] findLayer M5] getPitchX]]
+        set x [expr {floor(($die_width - $lane_width) / $pitch + 1e-6) * $pitch}]
     }
     place_macro -macro_name [$lane getName] -location [list $x $lane_y] -orientation R0
 }

@@ -99,6 +99,40 @@ $(ROATAN_ISM_OUT)/roatan_ism.final.odb: $(ROATAN_ISM_STAMPS)/final.sha $(ROATAN_
 	cp $(ROATAN_ISM_RESULTS)/6_final.sdc $(ROATAN_ISM_OUT)/roatan_ism.final.sdc
 	cp $(ROATAN_ISM_RESULTS)/6_final.odb $@
 
+# Fix stage: edits and repair on the routed top (flow/roatan_ism/fix.tcl),
+# timed with the final stage's parasitics and the fixed lane's views, then the
+# final stage again in a flow variant of its own, with the fixed lane's GDS
+ROATAN_ISM_FIX_LANE_VIEWS ?= build/ism_lane/views
+ROATAN_ISM_FIX_LANE_GDS ?= build/ism_lane/ism_lane.fixed.gds
+ROATAN_ISM_FIX_RESULTS = $(ROATAN_ISM_BUILD)/orfs/results/asap7/roatan_ism/fix
+ROATAN_ISM_FIX_SETTINGS = FIX_SRAM_CLOCK_NET=clk FIX_LANE_PIN_LAYER=M5 FIX_PIN_CLEARANCE=0.1 FIX_HOLD_MARGIN=10
+ROATAN_ISM_FIX_ORFS = $(ROATAN_ISM_ORFS) FLOW_VARIANT=fix \
+	ROATAN_ISM_LANE_LEF=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane.lef \
+	ROATAN_ISM_LANE_SLOW_LIB=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane_slow.lib \
+	ROATAN_ISM_LANE_FAST_LIB=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane_fast.lib \
+	ROATAN_ISM_LANE_GDS=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_GDS)
+$(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/fix.sha,$(ROATAN_ISM_STAMPS)/final.sha,flow/roatan_ism/fix.tcl \
+	$(addprefix $(ROATAN_ISM_FIX_LANE_VIEWS)/,$(ROATAN_ISM_LANE_FILES)),$(ROATAN_ISM_CONFIG),final,$(ROATAN_ISM_FIX_SETTINGS)))
+
+$(ROATAN_ISM_OUT)/roatan_ism.fix.odb: $(ROATAN_ISM_STAMPS)/fix.sha $(ROATAN_ISM_OUT)/roatan_ism.final.odb
+	rm -rf $(ROATAN_ISM_FIX_RESULTS)
+	mkdir -p $(ROATAN_ISM_FIX_RESULTS)
+	$(ROATAN_ISM_FIX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/roatan_ism/fix.tcl RUN_LOG_NAME_STEM=fix $(ROATAN_ISM_FIX_SETTINGS) \
+		FIX_DATABASE=$(CURDIR)/$(ROATAN_ISM_RESULTS)/6_final.odb FIX_OUT=$(CURDIR)/$(ROATAN_ISM_FIX_RESULTS) \
+		FIX_SPEF='slow $(CURDIR)/$(ROATAN_ISM_RESULTS)/6_final.spef fast $(CURDIR)/$(ROATAN_ISM_RESULTS)/6_final.spef' \
+		| tee $(ROATAN_ISM_OUT)/fix.log
+	test -s $(ROATAN_ISM_FIX_RESULTS)/5_route.odb
+	cp $(ROATAN_ISM_RESULTS)/5_route.sdc $(ROATAN_ISM_FIX_RESULTS)/5_route.sdc
+	test -s $(ROATAN_ISM_FIX_LANE_GDS)
+	$(ROATAN_ISM_FIX_ORFS) do-finish do-gds
+	cp $(ROATAN_ISM_FIX_RESULTS)/6_final.gds $(ROATAN_ISM_OUT)/roatan_ism.fix.gds
+	cp $(ROATAN_ISM_FIX_RESULTS)/6_final.v $(ROATAN_ISM_OUT)/roatan_ism.fix.v
+	cp $(ROATAN_ISM_FIX_RESULTS)/6_final.sdc $(ROATAN_ISM_OUT)/roatan_ism.fix.sdc
+	cp $(ROATAN_ISM_FIX_RESULTS)/6_final.odb $@
+
+.PHONY: roatan_ism-fix
+roatan_ism-fix: $(ROATAN_ISM_OUT)/roatan_ism.fix.odb
+
 .PHONY: roatan_ism-synth roatan_ism-floorplan roatan_ism-gplace roatan_ism-place roatan_ism-cts \
 	roatan_ism-grt roatan_ism-route roatan_ism-final roatan_ism-report roatan_ism-congestion roatan_ism-image \
 	roatan_ism-pin-order roatan_ism-early roatan_ism-clean

@@ -1,0 +1,230 @@
+# Fix stage of the routed top at 1.0 GHz, on the routed database as it stands:
+# the edits below, repair of slew and hold, then an incremental global and
+# detailed route of what they touch. It reads the route stage's final database
+# and extracted parasitics, and the lane's views of the fixed lane.
+#
+# 1. Output buffer clocks. The tree stage hung each output buffer SRAM's clock
+#    buffer on the nearest leaf of any register tree, which for both was a
+#    gated tree (the input stage's entry clock). Each now takes the nearest leaf
+#    of the tree that the SRAM's own clock, in the netlist, feeds.
+# 2. Lane 3 ended 36 nm east of the die, since the macro placer put it on the
+#    track grid by rounding up. It moves west by whole tracks until it is inside.
+# 3. Supply vias from the edge straps down to the rails whose metal meets a
+#    signal pin at the die edge are removed; the rails keep their other straps.
+# 4. repair_design for slew and capacitance, and hold repair.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FIX_DATABASE)
+source $::env(FLOW_SETUP)
+source [file dirname [info script]]/../lib/odb.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(ROATAN_ISM_SDC)
+set_propagated_clock [all_clocks]
+foreach {corner spef} $::env(FIX_SPEF) {
+    read_spef -corner $corner $spef
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc fix_report {label} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    utl::info FLW 980 "$label: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps"
+}
+fix_report "before the fix"
+
+# every change from here is followed by the global router, with the flow's
+# layer settings
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+set touched {}
+
+# 1. output buffer clocks
+proc buffer_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+# the net at the top of the buffer chain above this net
+proc tree_root {net} {
+    while {1} {
+        set driver [buffer_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return NULL }
+    }
+}
+set sram_clock [$block findNet $::env(FIX_SRAM_CLOCK_NET)]
+if {$sram_clock eq "NULL"} {
+    utl::error FLW 981 "no net $::env(FIX_SRAM_CLOCK_NET)"
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set clocks_flops 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set clocks_flops 1
+            break
+        }
+    }
+    if {!$clocks_flops} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [tree_root $input] eq $sram_clock} {
+        lappend leaves $inst
+    }
+}
+utl::info FLW 982 "[llength $leaves] leaf buffers on the tree of [$sram_clock getName]"
+foreach inst [instances_of $::buffer_master] {
+    set buffer [$block findInst clkbuf_sram_[$inst getName]]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 983 "[$inst getName] has no clock buffer clkbuf_sram_[$inst getName]"
+    }
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    if {[tree_root $old] eq $sram_clock} {
+        utl::info FLW 984 "[$inst getName] is already on the tree of [$sram_clock getName]"
+        continue
+    }
+    lassign [$buffer getLocation] bx by
+    set best NULL
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set d [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$best eq "NULL" || $d < $best_distance} {
+            set best $leaf
+            set best_distance $d
+        }
+    }
+    set new [[$best findITerm A] getNet]
+    $input disconnect
+    $input connect $new
+    lappend touched [$old getName] [$new getName]
+    utl::info FLW 985 "[$buffer getName]: from [$old getName] (tree of [[tree_root $old] getName])\
+        to [$new getName], [format %.1f [microns $best_distance]] um away"
+}
+
+# 2. lanes inside the die, moved west by whole tracks of the lane's pin layer
+set die [$block getDieArea]
+set pitch [[$tech findLayer $::env(FIX_LANE_PIN_LAYER)] getPitchX]
+foreach lane [instances_of $::lane_master] {
+    set box [$lane getBBox]
+    set over [expr {[$box xMax] - [$die xMax]}]
+    if {$over <= 0} continue
+    set step [expr {int(ceil(double($over) / $pitch)) * $pitch}]
+    lassign [$lane getLocation] x y
+    set status [$lane getPlacementStatus]
+    $lane setPlacementStatus PLACED
+    $lane setLocation [expr {$x - $step}] $y
+    $lane setPlacementStatus $status
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    }
+    utl::info FLW 986 "[$lane getName] ended [microns $over] um east of the die; moved west by [microns $step] um"
+}
+
+# 3. supply vias at signal pins on the die edge
+set pins {}
+set clearance [dbu $::env(FIX_PIN_CLEARANCE)]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pins [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}] [$bterm getName]]
+        }
+    }
+}
+set edge [dbu 2.0]
+set removed_vias 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
+            if {$x0 > [$die xMin] + $edge && $x1 < [$die xMax] - $edge &&
+                $y0 > [$die yMin] + $edge && $y1 < [$die yMax] - $edge} continue
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1 name
+                if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+                    utl::info FLW 987 "[$net getName] via at ([microns $x0], [microns $y0]) removed beside pin $name"
+                    odb::dbSBox_destroy $sbox
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+    }
+}
+utl::info FLW 988 "$removed_vias supply vias removed at edge pins"
+
+# 4. slew, capacitance and hold; resizing keeps the cells in place
+unset_dont_use [get_lib_cells HB*]
+set before_insts [llength [$block getInsts]]
+set names_before {}
+foreach inst [$block getInsts] { dict set names_before [$inst getName] [[$inst getMaster] getName] }
+repair_design -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 3 -verbose} message]} {
+    utl::warn FLW 989 "hold repair stopped: $message"
+}
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $names_before $name]} {
+        lappend added $inst
+    } elseif {[dict get $names_before $name] ne [[$inst getMaster] getName]} {
+        lappend added $inst
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    }
+}
+utl::info FLW 990 "repair: [expr {[llength [$block getInsts]] - $before_insts}] cells added, [llength $added] new or resized"
+
+# legalize only new and resized cells
+set movable {}
+foreach inst $added { dict set movable [$inst getName] 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# reroute what changed
+global_connect
+set rerouted 0
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+utl::info FLW 991 "$rerouted nets to reroute"
+global_route -end_incremental -verbose
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(FIX_OUT)/fix_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(FIX_OUT)/5_route.odb
