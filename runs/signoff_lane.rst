@@ -68,3 +68,53 @@ The project's own checks on the final lane netlist: the scan shift
 simulation passes through all five chains (1,304 to 1,308 flops, 1,408 shift
 cycles), and the four-state simulation of the lane passes. The level checks,
 clock checks and flat timing need the top's final database and were not run.
+
+Lane sign-off run, lane-fix-2
+-----------------------------
+
+The fixed lane (``build/ism_lane/ism_lane.fixed.odb`` and its GDS, run
+lane-fix-2) went through the whole ``signoff run signoff/ism_lane.toml
+--record`` in both modes with six cores. The verdicts::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  design       14 of 14 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 63 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  crossings    2 of 2 items passed, 181 s
+    PASS  lvs          7 of 7 items passed, 199 s
+    PASS  parasitics   3 of 3 items passed, 243 s
+    FAIL  electrical   7 of 14 items passed, 243 s
+    FAIL  slack        35 of 37 items passed, 244 s
+    PASS  corners      11 of 11 items passed, 244 s
+    PASS  macros       7 of 7 items passed, 289 s
+    OPEN  coverage     1 of 2 items passed, 660 s
+    OPEN  bench        14 of 15 items passed, 702 s
+    PASS  exceptions   3 of 3 items passed, 753 s
+    FAIL  clocks       8 of 11 items passed, 754 s
+    PASS  constrained  19 of 19 items passed, 754 s
+    PASS  sdc          20 of 20 items passed, 754 s
+    PASS  rtl          6 of 6 items passed, 789 s
+    PASS  power        3 of 3 items passed, 809 s
+    PASS  routing      6 of 6 items passed, 872 s
+    OPEN  mutants      0 of 1 items passed, 918 s
+    OPEN  gatesim      22 of 24 items passed, 1016 s
+    PASS  ir           2 of 2 items passed, 1055 s
+    PASS  drc          3 of 3 items passed, 1226 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF FAIL ism_lane (not signed off): 20 passed; failed: slack, clocks, electrical; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Against lane-route-2: hold, port skew and the scan_out port buffers now pass;
+setup misses by 123.5 ps at SS (146 endpoints, -84.5 ps and 401 before),
+clock slew at two register pins at TT (337.5 ps), and 62 pins miss the slew
+limit at SS (131 before). The gate-level runs fail only the encoder test, as
+the RTL run does.

@@ -9,8 +9,9 @@
 #    of the tree that the SRAM's own clock, in the netlist, feeds.
 # 2. Lane 3 ended 36 nm east of the die, since the macro placer put it on the
 #    track grid by rounding up. It moves west by whole tracks until it is inside.
-# 3. Supply vias from the edge straps down to the rails whose metal meets a
-#    signal pin at the die edge are removed; the rails keep their other straps.
+# 3. Supply vias in the band along the die edge whose extent meets a signal pin
+#    there (the via stacks from the edge straps down to the rails) are
+#    removed; the rails keep their other straps.
 # 4. repair_design for slew and capacitance, and hold repair.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -148,18 +149,42 @@ foreach bterm [$block getBTerms] {
 }
 set edge [dbu 2.0]
 set removed_vias 0
+set stacks {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} continue
             set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
-            if {$x0 > [$die xMin] + $edge && $x1 < [$die xMax] - $edge &&
-                $y0 > [$die yMin] + $edge && $y1 < [$die yMax] - $edge} continue
+            # only vias wholly in the band along an edge: the rails' own M1 to
+            # M2 vias run from edge to edge and carry the rows' supply
+            if {!($x1 < [$die xMin] + $edge || $x0 > [$die xMax] - $edge ||
+                  $y1 < [$die yMin] + $edge || $y0 > [$die yMax] - $edge)} continue
             foreach pin $pins {
                 lassign $pin px0 py0 px1 py1 name
                 if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
                     utl::info FLW 987 "[$net getName] via at ([microns $x0], [microns $y0]) removed beside pin $name"
+                    lappend stacks [list [$net getName] $x0 $x1 [expr {($y0 + $y1) / 2}]]
+                    odb::dbSBox_destroy $sbox
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+    }
+}
+# the rest of each stack, which would otherwise stand unconnected
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            # the stack's vias and the metal patches between them
+            if {[$sbox xMax] - [$sbox xMin] > $edge || [$sbox yMax] - [$sbox yMin] > $edge} continue
+            set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach stack $stacks {
+                lassign $stack stack_net sx0 sx1 sy
+                if {$stack_net eq [$net getName] && $cx >= $sx0 && $cx <= $sx1 && abs($cy - $sy) <= [dbu 0.1]} {
                     odb::dbSBox_destroy $sbox
                     incr removed_vias
                     break
