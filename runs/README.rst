@@ -165,12 +165,48 @@ hold figure is the worst at the fast corner.
      - 0 after 29 passes of the detailed router
      - 75,815 after the tree
      - not read
+   * - top-route-1, sign-off
+     - whole sign-off run on the routed top
+     - -365.8 (sign-off, extracted)
+     - -132,900 (1,521 endpoints)
+     - -66.6 (480 endpoints)
+     - 0
+     - drc passes; 32 supply shorts at edge pins
+     - 59,381 at synthesis (sign-off's count)
+     - not read
+   * - lane-fix-1
+     - fix stage, clock round, on lane-route-2
+     - -218.1 (sign-off, extracted)
+     - -14,730 (422 endpoints)
+     - -33.1 (3 endpoints)
+     - incremental, 16 nets
+     - 0 after 4 passes
+     - 48,614 and 5 port buffers
+     - not read
+   * - lane-fix-2
+     - fix stage, timing round, on lane-fix-1
+     - -123.5 (sign-off, extracted)
+     - -5,793 (146 endpoints)
+     - passes
+     - incremental, 1,641 nets
+     - 0; drc and lvs pass
+     - 42,641 at synthesis
+     - not read
+   * - top-fix-1
+     - fix stage on top-route-1
+     - -947.2 (sign-off, extracted)
+     - -186,100 (1,550 endpoints)
+     - -34.9 (323 endpoints)
+     - incremental, 3,486 nets
+     - 0 after 5 passes of the detailed router; 2 supply shorts in lvs
+     - 991 cells added in the stage
+     - not read
 
 Records: ``placement.rst`` (both levels at first placement), ``sizing.rst``
 (cell counts and ``ENTRIES_PER_CYCLE``), ``bench.rst`` (bench and workload),
 ``lane_outline.rst``, ``lane_clock_tree.rst``, ``lane_route.rst``,
 ``top_floorplan.rst``, ``top_views.rst``, ``top_clock_tree.rst``,
-``top_route.rst`` and ``signoff_lane.rst``. Pictures are in ``images/``.
+``top_route.rst``, ``signoff_lane.rst``, ``signoff_top.rst`` and ``fix.rst``. Pictures are in ``images/``.
 
 The RTL is frozen at tag ``rtl-freeze-1``. After it, an RTL change needs a
 reason from a report, a review or a failing test.

@@ -76,3 +76,27 @@ On top-route-1 with the views of lane-fix-1, in one session:
 3,486 nets were rerouted. Detailed routing took 2 h 05 min at six threads
 (peak 26.5 GB): 28,293 violations after the first pass, then 1,851, 1,441,
 42 and none.
+
+Flat timing over both levels
+----------------------------
+
+``make flat-timing`` on the final netlists and sign-off's extracted parasitics
+of top-fix-1 and lane-fix-2 (one STA session a mode and corner, four lane
+copies each with its own parasitics; 21.5 minutes at three threads)::
+
+    FAIL flat_setup -947.2 ps in func at SS (u_reg_bridge.held_addr[5]$_DFFE_PP_/QN to u_reg_file.read_data[4]$_SDFFCE_PN0P_/D) 2714 endpoints at or below zero
+    PASS flat_hold 7.8 ps in func at SS (u_lane0/in_data_q[27]$_DFF_P_/QN to u_lane0/u_buffer.beat[0][24]$_DFF_P_/SI)
+    FAIL flat_setup -157.7 ps in func at FF (rst_n to u_reset_sync.stage1$_DFF_P_/D) 32 endpoints at or below zero
+    FAIL flat_hold -12.0 ps in func at FF (s_axis_tdata[235] to u_input_stage.entry0_data[235]$_DFF_P_/D) 78 endpoints at or below zero
+    PASS flat_setup 3860.8 ps in shift at SS (u_reg_bridge.held_addr[5]$_DFFE_PP_/QN to u_reg_file.read_data[4]$_SDFFCE_PN0P_/D)
+    PASS flat_hold 28.9 ps in shift at SS (u_lane0/u_loader.u_gather.op_bits[80]$_DFF_P_/QN to u_lane0/u_loader.u_merge.open_bits[0]$_DFFE_PP_/SI)
+    PASS flat_setup 4365.0 ps in shift at FF (rst_n to u_reset_sync.stage1$_DFF_P_/D)
+    FAIL flat_hold -0.0 ps in shift at FF (u_merge.track_word[63]$_DFF_P_/QN to u_outbuf1.u_mem/addr_in[7]) 1 endpoints at or below zero
+
+The setup lines name the path that the script reports first for the mode,
+which is not always the worst one (the SS line names a path of the register
+port's 1.0 ns maximum delay); that is a weakness of the script, listed here.
+``rst_n`` into its synchroniser is timed here against ``clk`` at FF, where
+sign-off takes it as an asynchronous input under its ``[[crossing]]`` entry.
+Hold inside the lanes passes; the top's input ports into the entry registers
+miss by 12.0 ps at FF, as in sign-off's top run.

@@ -27,11 +27,13 @@ remove_fillers
 source [file dirname [info script]]/route.tcl
 global_route -start_incremental
 
-unset_dont_use [get_lib_cells HB*]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -skip_last_gasp -verbose
+# HB delay cells serve hold repair only: freed before repair_design, they were
+# taken as its repeaters (run lane-fix-2: 11 of them)
+unset_dont_use [get_lib_cells HB*]
 if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 3 -verbose} message]} {
     utl::warn FLW 979 "hold repair stopped: $message"
 }

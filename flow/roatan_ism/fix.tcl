@@ -196,11 +196,13 @@ foreach net [$block getNets] {
 utl::info FLW 988 "$removed_vias supply vias removed at edge pins"
 
 # 4. slew, capacitance and hold; resizing keeps the cells in place
-unset_dont_use [get_lib_cells HB*]
 set before_insts [llength [$block getInsts]]
 set names_before {}
 foreach inst [$block getInsts] { dict set names_before [$inst getName] [[$inst getMaster] getName] }
 repair_design -verbose
+# HB delay cells serve hold repair only: freed before repair_design, they were
+# taken as its repeaters (run top-fix-1: 320 of them, with slews to 0.8 ns)
+unset_dont_use [get_lib_cells HB*]
 if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 3 -verbose} message]} {
     utl::warn FLW 989 "hold repair stopped: $message"
 }

@@ -12,37 +12,41 @@ SRAMs, 34 in all.
 
 ![routed lane](runs/images/ism_lane_routed.png)
 
-The design is **not signed off**. The lane is routed to GDS and has been
-through the whole `signoff run` in both modes: its layout checks (DRC, LVS,
-power grid, IR drop, routing layers) and equivalence pass, and its timing
-does not close. The top is routed to GDS (global route without overflow,
-detailed route without violations), with its timing unrepaired after the
-tree, and has had no whole sign-off run yet. Figures come from the flow
-and sign-off configuration of commit `c738566` (runs `lane-route-2`, the
-lane's sign-off run, `top-cts-6`, `top-grt-2` and `top-route-1`, whose GDS
-step ran with the later fix that lets every fakeram stand empty); the bench figures from the
-same RTL. The RTL is frozen at tag `rtl-freeze-1`. The top's figures rest on
-views of the lane after its clock tree and are estimates, as are all figures
-that involve the SRAMs' typical-only view.
+The design is **not signed off**. Both levels are routed to GDS, fixed on
+their routed databases by scripted fix stages, and have been through the
+whole `signoff run` in both modes. The lane (run `lane-fix-2`) passes 20
+checks, among them DRC, LVS, IR drop, equivalence, the RTL comparison, hold
+and port skew; it misses setup by 123.5 ps at SS, clock slew at two register
+pins and the slew limit at 62 pins. The top (run `top-fix-1`) passes
+crossings, equivalence, power and the gate-level runs other than `encoder`;
+its setup misses by 947 ps at SS, its worst paths behind slow repeaters that
+its fix stage inserted (see Open). Figures come from the flow and sign-off
+configuration of commit `e122d02` (runs `lane-fix-2` and `top-fix-1`),
+except where a row names another run; the bench figures from the same RTL.
+The RTL is frozen at tag `rtl-freeze-1`. Figures that involve the SRAMs'
+typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 257.84 | bench run `test=workload`, `bench_cycles_per_container` |
-| Bench runs against the model | 12 of 12 | 11 of 12 (run `encoder` open), the same at the gate level | `signoff run`, lane run |
+| Bench runs against the model | 12 of 12 | 11 of 12 (run `encoder` open), the same at the gate level at both levels | sign-off runs of `lane-fix-2` and `top-fix-1` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels on the 11 runs that pass; not scored by sign-off while a run fails | coverage on a copy of the configuration without run `encoder` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, lane 27 and 20, on the same copy; not scored while a run fails | mutants on the same copy |
-| Lane cells | ceiling 48,000 | 42,641 at synthesis; sign-off's size check passes on the routed lane (48,614 cells besides taps and fill) | lane sign-off run, `runs/signoff.csv` |
-| Top cells (lanes as blocks) | ceiling 36,000 | 63,733 at synthesis, 75,815 after its tree | `top-cts-6` |
-| Lane setup, SS, extracted | WNS 0 at sign-off | -84.5 ps, 401 endpoints | lane sign-off run |
-| Lane hold, FF, extracted | 0 | -229.9 ps, 180 endpoints | lane sign-off run |
-| Top setup, SS | WNS no worse than -50 ps at placement | -45.8 ps placed (`top-views-1`); after routing -365.8 ps, 1,521 endpoints, and FF hold -66.6 ps, 480 endpoints | sign-off's slack check alone on `top-route-1` |
+| Lane cells | ceiling 48,000 | 42,641 at synthesis; sign-off's size check passes | `lane-fix-2` sign-off run |
+| Top cells (lanes as blocks) | ceiling 36,000 | 59,381 at synthesis, buffers and ties aside, against sign-off's 54,000 | `top-fix-1` sign-off run |
+| Lane setup, SS, extracted | WNS 0 | -123.5 ps, 146 endpoints | `lane-fix-2` sign-off run |
+| Lane hold, all corners | 0 | passes | `lane-fix-2` sign-off run |
+| Top setup, SS, extracted | WNS 0 | -947.2 ps, 1,550 endpoints | `top-fix-1` sign-off run |
+| Top hold, FF, extracted | 0 | -34.9 ps, 323 endpoints | `top-fix-1` sign-off run |
+| Flat setup and hold over both levels | WNS 0 | func: setup -947.2 ps at SS, -157.7 ps at FF (`rst_n` into its synchroniser); hold +7.8 ps at SS, -12.0 ps at FF; shift: setup +3,860.8 ps, hold +28.9 ps at SS | `make flat-timing` on `top-fix-1` and `lane-fix-2` |
 | Global route overflow | 0 | lane 0, top 0 | `lane-route-2`, `top-grt-2` |
-| Detailed route | no violation | lane 0, top 0 | `lane-route-2`, `top-route-1` |
-| Lane DRC, LVS, IR drop | clean, at most 1.5% | pass, pass, pass | lane sign-off run |
-| Port registers about the mean | within 47.6 ps | lane: 3 of 881 registers up to 222 ps off (detoured branch) | lane sign-off run |
-| Scan chains | at most 1,500 flops | lane 5 x 1,304 to 1,308, shift simulation of the final lane passes | `make scan-shift-lane` on the final lane |
-| Starting utilization over all levels | 47% | 32.8% at synthesis | `doc/specification.rst`, Floorplan and power |
-| Outline | near 2:1, lane channels at most 12 um | 690.012 x 350.19 um (1.97), channels 9.97 um | `flow/roatan_ism/config.mk` |
+| Detailed route | no violation | lane 0, top 0 | `lane-fix-2`, `top-fix-1` |
+| Lane DRC, LVS, IR drop | clean, at most 1.5% | pass, pass, pass | `lane-fix-2` sign-off run |
+| Port registers about the mean | within 47.6 ps | lane 21.6 ps at SS; top 107.1 ps at SS, 81.3 ps at FF | `make check-clocks` |
+| Scan chains | at most 1,500 flops | lane 5 x 1,304 to 1,308, top 29 chains of 75 to 1,361; the shift simulation of both final netlists passes | `make scan-shift-lane scan-shift-top` on the fixed databases |
+| Starting utilization over all levels | 47% | 36.5% of the die, routed | `make check-levels` |
+| Outline | near 2:1, lane channels at most 12 um | 690.012 x 350.19 um (1.97), channels 9.94 to 10.03 um | `make check-levels` |
+| SLVT share | at most 35% | lane 10.4%, top 8.7% | `make check-levels` |
 
 ## What is closed and what is open
 
@@ -50,12 +54,14 @@ Closed: the specification, interface and review table (`doc/`); the
 reference model and generated cases; RTL of every unit, frozen at
 `rtl-freeze-1`; the bench, with 100% line and branch coverage on the runs
 that pass; constraints for modes `func` and `shift`; scan with five chains a
-lane and nine at the top; the lane through routing and GDS, with a clock tree
-whose scan chains follow its leaf nets (hold cells cut from 5,041 to 1,273),
-a global route without overflow and a detailed route without violations; the
-lane's whole sign-off run, with DRC, LVS, IR drop, equivalence and the RTL
-comparison passing; the top's clock tree and global route; `make signoff` and
-the hand-off targets.
+lane and 29 at the top, whose shift simulations pass on the final netlists;
+both levels through routing, GDS and a fix stage on the routed database,
+with no global route overflow and no detailed route violation; the lane's
+whole sign-off run with DRC, LVS, IR drop, equivalence, the RTL comparison,
+hold, port skew and crossings passing; the top's whole sign-off runs, with
+crossings, equivalence, power and its gate-level runs (bar `encoder`)
+passing on `top-fix-1`; the level, clock and flat timing checks run on the
+final databases; `make signoff` and the hand-off targets.
 
 Open, each listed in `signoff/pending` or below:
 
@@ -67,41 +73,47 @@ Open, each listed in `signoff/pending` or below:
   output SRAMs was tried on a copy of the RTL and left the worst gap at 265,
   so the bound lies in the lane. While this run fails, sign-off scores
   neither coverage nor mutants.
-- The lane's timing: one upper branch of its clock tree was placed east of
-  the two middle SRAM columns with its leaf buffers to the west, and the
-  router took it round them (about 300 ps of wire delay). The latency spreads
-  from 212 to 576 ps, which gives the setup, hold, clock slew and port skew
-  misses. The tree stage also estimates clock wires on M5, which the top's
-  tree work found about 100 ps short of global routing. The next lane run
-  needs a tree that does not cross the SRAM columns and the platform's clock
-  wire estimate.
-- The lane's `scan_out` ports have no port buffer, because the chains take
-  over the tie cell's net after the ports are buffered.
-- The top: routed and with a GDS, but its whole sign-off run is not made,
-  and it went to detailed routing without repair on the global-route
-  parasitics, which had stalled near -286 ps. After
-  its tree, setup misses by 185 ps (373 ps on global-route parasitics), led by
+- The lane's setup (-123.5 ps at SS, led by the loader's word gather). Its
+  clock round moved eleven leaf buffers off the detoured branch and took
+  hold from -229.9 to -33.1 ps and the port skew into its bar, but took away
+  the late capture clock that the route stage's repair had leant on; the
+  timing round's estimate (+5.2 ps) did not hold on extracted parasitics.
+- The top's setup (-947.2 ps at SS) and slew (1,182 pins at SS). Its fix
+  stage freed the HB delay cells before repair_design, which took 320 of
+  them as repeaters, with slews up to 0.8 ns on long nets; the lane's timing
+  round took 11. Both scripts now free them only for hold repair, for the
+  next run. Before that stage the top missed by 365.8 ps, led by
   `s_axis_tvalid`, which feeds the input stage's clock gate enables
   combinationally across 300 um of strip; loading those entries through a
-  data enable is the RTL change the paths call for. Sign-off's routing check
-  finds 32 shorts between the supply and west-edge pins on M4 at the die
-  edge. Placement left three
-  buffers on the clock port net (200 ps ahead of the root).
-- Four-state simulation passes on the RTL of both levels and on the final
-  lane netlist, but the top's synthesized netlist goes unknown after reset.
-  Tracing it found two registers whose synthesized loads keep reading their
-  old value (the lane loader's `remaining` and the top's count sums); in a
-  netlist started from concrete values the design behaves, so this is
-  simulation pessimism. Resetting both passes the check; the change touches
-  the lane and waits for its next run.
-- Size: the top is far over its 36,000-cell ceiling (`runs/sizing.rst`).
+  data enable is the RTL change the paths call for.
+- The top's hold (-34.9 ps at FF, 323 endpoints, input ports into the entry
+  registers, led by input ports) and its port register spread (107.1 ps at SS against 47.6).
+- Size: the top is far over its ceiling (`runs/sizing.rst`).
   `ENTRIES_PER_CYCLE` stays at 16.
-- The starting utilization is 32.8% against 47%, since the lane's outline
+- The starting utilization is 36.5% against 47%, since the lane's outline
   follows from its routing (T2 of the review). The outline that 47% would give
   over all levels is 168,640 um2, about 580.7 x 290.4 um at 2:1.
-- Not run: the top's whole sign-off run, the level checks, clock checks and
-  flat timing on the final databases, the top's scan shift and four-state
-  runs on its final netlist, and the ECO to 1.05 GHz.
+- Four-state simulation passes on the RTL of both levels and on the final
+  lane netlist; the top's netlists go unknown after reset. Tracing it found
+  two registers whose synthesized loads keep reading their old value (the
+  lane loader's `remaining` and the top's count sums); in a netlist started
+  from concrete values the design behaves, so this is simulation pessimism.
+  Resetting both passes the check; the change touches the lane RTL and waits
+  for its next full run.
+- The top's database was synthesized before two later commits to its
+  inputs: an assertion that only simulation reads (outside `SYNTHESIS`) and
+  the flow SDC's scan enable multicycle, which its clock tree stage already
+  read. Its stage stamps therefore call for a rebuild from synthesis, which
+  this pass did not make; the fix stage was run on the routed database as it
+  stood. The tree-stage script for SRAM clocks was corrected after both
+  levels' trees were built (the lane's taps are unchanged by the correction).
+- Flat timing over both levels fails: func setup -947.2 ps at SS and
+  -157.7 ps at FF (`rst_n`, which sign-off takes as asynchronous), func hold
+  -12.0 ps at FF and shift hold -0.0 ps at FF (`runs/fix.rst`). The script
+  names the first path it reports for a mode, which is not always the worst.
+- The top's lvs finds two supply shorts to `reg_rdata` pins on the west edge
+  after the fix stage removed the via stacks at the edge pins.
+- Not run: the ECO to 1.05 GHz.
 
 ## Using it
 
@@ -131,8 +143,9 @@ checks on the final databases and netlists; it takes hours and runs outside
 CI. `make handoff` collects each level's GDS, LEF, Liberty by corner,
 netlist, SPEF and SDC under `build/handoff/`.
 
-Other targets: `make ism_lane-final`, `make roatan_ism-final`, and the other
-stage targets in `flow/*/level.mk`. Stages rerun when the content of their
+Other targets: `make ism_lane-final`, `make ism_lane-fix ism_lane-fixed`
+(the lane's fix stage, clock and timing rounds), `make roatan_ism-final`,
+`make roatan_ism-fix`, and the other stage targets in `flow/*/level.mk`. Stages rerun when the content of their
 inputs changes. `build/` holds every database and report and is never
 committed.
 
