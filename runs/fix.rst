@@ -100,3 +100,10 @@ port's 1.0 ns maximum delay); that is a weakness of the script, listed here.
 sign-off takes it as an asynchronous input under its ``[[crossing]]`` entry.
 Hold inside the lanes passes; the top's input ports into the entry registers
 miss by 12.0 ps at FF, as in sign-off's top run.
+
+The top's sign-off run on top-fix-1 still finds 28 shorts between the
+supply and the west-edge pins on M4 at x = 0.224 um (32 before), and lvs two
+merged supply-signal nets at ``reg_rdata`` pins. After the stage, no supply
+shape but the M5 edge straps (x = 0.24 and 0.432 um) stands within 0.6 um of
+the pin ``scan_out[28]``, one of the shorted ones, so the shorts do not come
+from the removed stacks, and their cause was not found in this pass.

@@ -60,10 +60,13 @@ What the run found, with the cause read from its reports:
 - macros: ``u_lane3`` stands at x = 525.024 um and ends at 690.048 um, 36 nm
   east of the die. The floorplan asked for 524.988 um, flush with the east
   edge, and the macro placer rounded to the lane's M5 track grid upward.
-- lvs and routing: the edge straps of the top grid (M5 at x = 0.24 and
-  0.432 um) reach the M2 rails through via stacks whose M3 and M4 metal meets
-  the signal pins on the west edge: 32 shorts in the routing check, two
-  merged supply-signal nets in lvs.
+- lvs and routing: 32 shorts between the supply and signal pins on the west
+  edge in the routing check (M4 at x = 0.224 um), and two merged
+  supply-signal nets in lvs. The edge straps of the top grid (M5 at x = 0.24
+  and 0.432 um) reach the M2 rails through via stacks whose metal lies over
+  those pins, and that was taken as the cause; the fix stage removed the
+  stacks, and 28 of the shorts remained (see the fix record), so the cause is
+  not found.
 - size: 59,381 cells at the top, buffers and ties aside, against 54,000
   (36,000 planned).
 - slack: setup -365.8 ps at SS, led by ``s_axis_tvalid`` into the input
@@ -78,7 +81,7 @@ What the run found, with the cause read from its reports:
 - drc passed, after 70 minutes.
 
 The fix stage of the top (``flow/roatan_ism/fix.tcl``, run top-fix-1) takes
-up the SRAM clocks, lane 3's place, the edge vias, slew and hold. The SRAM
+up the SRAM clocks, lane 3's place, the via stacks at the edge pins, slew and hold. The SRAM
 clock tap of the tree stage (``scripts/sram_clock.tcl``) now takes only
 leaves of the tree that the SRAM's own clock feeds, and the floorplan rounds
 lane 3's place down to the track grid, for the next full run.

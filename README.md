@@ -111,8 +111,10 @@ Open, each listed in `signoff/pending` or below:
   -157.7 ps at FF (`rst_n`, which sign-off takes as asynchronous), func hold
   -12.0 ps at FF and shift hold -0.0 ps at FF (`runs/fix.rst`). The script
   names the first path it reports for a mode, which is not always the worst.
-- The top's lvs finds two supply shorts to `reg_rdata` pins on the west edge
-  after the fix stage removed the via stacks at the edge pins.
+- Shorts between the supply and west-edge pins of the top: 28 in the routing
+  check and two merged nets in lvs (`reg_rdata`). Removing the supply via
+  stacks over those pins in the fix stage did not clear them, so their cause
+  is not found.
 - Not run: the ECO to 1.05 GHz.
 
 ## Using it
