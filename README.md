@@ -12,13 +12,16 @@ SRAMs, 34 in all.
 
 ![routed lane](runs/images/ism_lane_routed.png)
 
+![routed top, lanes as blocks](runs/images/roatan_ism_fix_routed.png)
+
 The design is **not signed off**. Both levels are routed to GDS, fixed on
 their routed databases by scripted fix stages, and have been through the
 whole `signoff run` in both modes. The lane (run `lane-fix-2`) passes 20
 checks, among them DRC, LVS, IR drop, equivalence, the RTL comparison, hold
 and port skew; it misses setup by 123.5 ps at SS, clock slew at two register
 pins and the slew limit at 62 pins. The top (run `top-fix-1`) passes
-crossings, equivalence, power and the gate-level runs other than `encoder`;
+crossings, equivalence, the RTL comparison, power, IR drop and the
+gate-level runs other than `encoder`;
 its setup misses by 947 ps at SS, its worst paths behind slow repeaters that
 its fix stage inserted (see Open). Figures come from the flow and sign-off
 configuration of commit `e122d02` (runs `lane-fix-2` and `top-fix-1`),
