@@ -13,15 +13,16 @@ ism_lane,synth_cells,42641
 ism_lane,timed_endpoints,28976
 ism_lane,wire_length_um,689537
 roatan_ism,bench_cycles_per_container,257.84
-roatan_ism,cell_area_um2,10996.3
+roatan_ism,cell_area_um2,11088.2
 roatan_ism,core_area_um2,241449
 roatan_ism,die_area_um2,241635
-roatan_ism,excepted_endpoints,5978
+roatan_ism,excepted_endpoints,866
 roatan_ism,exceptions,20
-roatan_ism,hold_slack_ns,-0.066591
+roatan_ism,hold_slack_ns,-0.034919
 roatan_ism,max_delays_ns,15
 roatan_ism,period_ns,1
-roatan_ism,setup_slack_ns,-0.365774
+roatan_ism,power_mw,393.933
+roatan_ism,setup_slack_ns,-0.947243
 roatan_ism,synth_cells,64785
 roatan_ism,timed_endpoints,51052
-roatan_ism,wire_length_um,1.48989e+06
+roatan_ism,wire_length_um,1.49033e+06

@@ -85,3 +85,57 @@ up the SRAM clocks, lane 3's place, the via stacks at the edge pins, slew and ho
 clock tap of the tree stage (``scripts/sram_clock.tcl``) now takes only
 leaves of the tree that the SRAM's own clock feeds, and the floorplan rounds
 lane 3's place down to the track grid, for the next full run.
+
+Top sign-off run, top-fix-1
+---------------------------
+
+The fixed top (``build/roatan_ism/base/roatan_ism.fix.odb`` and its GDS,
+with the lane of lane-fix-2 merged in) went through the whole ``signoff run
+signoff/roatan_ism.toml --record`` in both modes with eight cores, in 65
+minutes, with the crossing entries and the allowance for ``s_axis_tkeep``
+in its configuration. The open-item rows for the top's size, lvs, clocks,
+slew, gate-level encoder runs, levels and goals were written after the run
+started, so it counts those checks as failed. The verdicts::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    FAIL  size         1 of 2 items passed, 41 s
+    PASS  design       14 of 14 items passed, 78 s
+    OPEN  coverage     1 of 2 items passed, 91 s
+    PASS  placement    4 of 4 items passed, 92 s
+    OPEN  bench        15 of 16 items passed, 96 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 130 s
+    PASS  crossings    8 of 8 items passed, 164 s
+    PASS  equiv        6 of 6 items passed, 197 s
+    PASS  macros       11 of 11 items passed, 416 s
+    OPEN  mutants      0 of 1 items passed, 417 s
+    PASS  parasitics   3 of 3 items passed, 624 s
+    FAIL  electrical   1 of 13 items passed, 631 s
+    OPEN  slack        28 of 36 items passed, 634 s
+    PASS  power        4 of 4 items passed, 635 s
+    PASS  corners      11 of 11 items passed, 635 s
+    FAIL  gatesim      22 of 24 items passed, 650 s
+    PASS  rtl          7 of 7 items passed, 987 s
+    PASS  ir           2 of 2 items passed, 1023 s
+    FAIL  lvs          6 of 7 items passed, 1286 s
+    PASS  constrained  19 of 19 items passed, 1367 s
+    FAIL  clocks       11 of 16 items passed, 1367 s
+    PASS  exceptions   3 of 3 items passed, 1367 s
+    PASS  sdc          21 of 21 items passed, 1369 s
+    OPEN  routing      5 of 6 items passed, 1873 s
+    PASS  drc          3 of 3 items passed, 3925 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF FAIL roatan_ism (not signed off): 17 passed; failed: gatesim, size, lvs, clocks, electrical, levels, goals; open: bench, coverage, mutants, routing, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against top-route-1: equivalence, the RTL comparison, crossings, macros,
+power and IR drop now pass, and the gate-level runs fail only the encoder
+test. drc passes again. Setup is worse (-947.2 ps at SS, from -365.8),
+behind the HB repeaters of the fix stage, and 28 of the 32 edge shorts
+remain.
