@@ -45,6 +45,7 @@ typical-only view are estimates.
 | Global route overflow | 0 | lane 0, top 0 | `lane-route-2`, `top-grt-2` |
 | Detailed route | no violation | lane 0, top 0 | `lane-fix-2`, `top-fix-1` |
 | Lane DRC, LVS, IR drop | clean, at most 1.5% | pass, pass, pass | `lane-fix-2` sign-off run |
+| Top DRC, LVS, IR drop | clean, at most 1.5% | pass; 2 supply shorts at west-edge pins; pass | `top-fix-1` sign-off run |
 | Port registers about the mean | within 47.6 ps | lane 21.6 ps at SS; top 107.1 ps at SS, 81.3 ps at FF | `make check-clocks` |
 | Scan chains | at most 1,500 flops | lane 5 x 1,304 to 1,308, top 29 chains of 75 to 1,361; the shift simulation of both final netlists passes | `make scan-shift-lane scan-shift-top` on the fixed databases |
 | Starting utilization over all levels | 47% | 36.5% of the die, routed | `make check-levels` |
