@@ -81,7 +81,9 @@ puts "$mode at $corner: [llength $lanes] copies of $lane_master, $lane_registers
 
 foreach {name side} {flat_setup max flat_hold min} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+    # the worst path of every group, worst first: the first group's path alone
+    # need not be the worst one
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
     set figure [format "%.1f ps in %s at %s" $slack $mode $corner]
     if {$path ne ""} {
         append figure " ([get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]])"

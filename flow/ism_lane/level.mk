@@ -116,9 +116,37 @@ $(ISM_LANE_BUILD)/ism_lane.fixed.odb: $(ISM_LANE_STAMPS)/fixed.sha $(ISM_LANE_BU
 	cp $(ISM_LANE_FIXED_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.fixed.v
 	cp $(ISM_LANE_FIXED_RESULTS)/6_final.odb $@
 
-.PHONY: ism_lane-fix ism_lane-fixed
+# its second timing round (flow/ism_lane/eco.tcl), on the first round's routed
+# database and parasitics, at 1.0 GHz
+ISM_LANE_ROUND2_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/round2
+ISM_LANE_ROUND2_SETTINGS = ECO_SDC=$(CURDIR)/constraints/ism_lane.func.sdc ECO_CLOCK_REACH=30 \
+	ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10
+$(eval $(call content_stamp,$(ISM_LANE_STAMPS)/round2.sha,$(ISM_LANE_STAMPS)/fixed.sha,flow/ism_lane/eco.tcl \
+	flow/lib/eco.tcl constraints/ism_lane.func.sdc,$(ISM_LANE_CONFIG),final,$(ISM_LANE_ROUND2_SETTINGS)))
+
+$(ISM_LANE_BUILD)/ism_lane.round2.odb: $(ISM_LANE_STAMPS)/round2.sha $(ISM_LANE_BUILD)/ism_lane.fixed.odb
+	rm -rf $(ISM_LANE_ROUND2_RESULTS)
+	mkdir -p $(ISM_LANE_ROUND2_RESULTS)
+	$(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/eco.tcl RUN_LOG_NAME_STEM=round2 \
+		$(ISM_LANE_ROUND2_SETTINGS) FIX_DATABASE=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.odb \
+		FIX_OUT=$(CURDIR)/$(ISM_LANE_ROUND2_RESULTS) \
+		FIX_SPEF='slow $(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.spef fast $(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.spef' \
+		| tee $(ISM_LANE_BUILD)/round2.log
+	test -s $(ISM_LANE_ROUND2_RESULTS)/5_route.odb
+	cp $(ISM_LANE_RESULTS)/5_route.sdc $(ISM_LANE_ROUND2_RESULTS)/5_route.sdc
+	$(ISM_LANE_ORFS) FLOW_VARIANT=round2 do-finish do-gds
+	cp $(ISM_LANE_ROUND2_RESULTS)/6_final.gds $(ISM_LANE_BUILD)/ism_lane.round2.gds
+	cp $(ISM_LANE_ROUND2_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.round2.v
+	cp $(ISM_LANE_ROUND2_RESULTS)/6_final.odb $@
+
+# the lane's database, GDS and netlist as handed on: those of its last round
+ISM_LANE_LAST = $(ISM_LANE_BUILD)/ism_lane.fixed
+ISM_LANE_LAST_RESULTS = $(ISM_LANE_FIXED_RESULTS)
+
+.PHONY: ism_lane-fix ism_lane-fixed ism_lane-round2
 ism_lane-fix: $(ISM_LANE_BUILD)/ism_lane.fix.odb
 ism_lane-fixed: $(ISM_LANE_BUILD)/ism_lane.fixed.odb
+ism_lane-round2: $(ISM_LANE_BUILD)/ism_lane.round2.odb
 
 .PHONY: ism_lane-synth ism_lane-floorplan ism_lane-gplace ism_lane-place ism_lane-cts \
 	ism_lane-route ism_lane-final ism_lane-report ism_lane-images ism_lane-early \
@@ -195,15 +223,15 @@ ism_lane-congestion: $(ISM_LANE_REPORTED)
 		CHECK_DATABASE=$(CURDIR)/$< CHECK_REPORT=$(CURDIR)/$(ISM_LANE_BUILD)/reports/congestion.rpt \
 		| tee $(ISM_LANE_BUILD)/reports/congestion.log
 
-# the top's views of the routed and fixed lane, one session a corner so that each view
+# the top's views of the lane after its last round, one session a corner so that each view
 # keeps its own corner's clock-to-output, from the SDC without its driving cell
 ISM_LANE_VIEWS = $(ISM_LANE_BUILD)/views
 ISM_LANE_VIEW_CORNERS = slow typical fast
-$(ISM_LANE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_BUILD)/ism_lane.fixed.odb flow/ism_lane/views.tcl constraints/ism_lane.func.sdc
+$(ISM_LANE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_LAST).odb flow/ism_lane/views.tcl constraints/ism_lane.func.sdc
 	ISM_LANE_VIEW=$* $(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		ISM_LANE_VIEW=$* ISM_LANE_VIEWS=$(CURDIR)/$(ISM_LANE_VIEWS) \
-		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.odb \
-		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS)/6_final.spef \
+		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_LAST_RESULTS)/6_final.odb \
+		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_LAST_RESULTS)/6_final.spef \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
 	test -s $@
 

@@ -4,7 +4,7 @@ LEVELS_OUT ?= build/levels
 
 # The checks read each database as it stands and build nothing, so that no
 # check reruns a level's flow. A database that is missing fails the check.
-LEVELS_LANE_DB ?= build/ism_lane/ism_lane.fixed.odb
+LEVELS_LANE_DB ?= $(ISM_LANE_LAST).odb
 LEVELS_TOP_DB ?= build/roatan_ism/base/roatan_ism.fix.odb
 LEVELS_LANE_VIEWS ?= build/ism_lane/views
 LEVELS_LANE_NETLIST ?= build/signoff/ism_lane/layout/final.v

@@ -12,7 +12,12 @@
 # 3. Supply vias in the band along the die edge whose extent meets a signal pin
 #    there (the via stacks from the edge straps down to the rails) are
 #    removed; the rails keep their other straps.
-# 4. repair_design for slew and capacitance, and hold repair.
+# 4. The west edge's pins stood in front of the west output buffer, whose M4
+#    supply pins run to its west edge at the die edge (28 shorts in run
+#    top-fix-1). They move into the longest stretch of the edge that no macro
+#    covers (west_pins.tcl, as the floorplan now places them), ahead of step 3,
+#    which reads the pins where they end up.
+# 5. repair_design for slew and capacitance, setup repair, and hold repair.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FIX_DATABASE)
@@ -27,6 +32,15 @@ foreach {corner spef} $::env(FIX_SPEF) {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+proc eco_nets_of_inst {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
 
 proc fix_report {label} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -135,6 +149,40 @@ foreach lane [instances_of $::lane_master] {
     utl::info FLW 986 "[$lane getName] ended [microns $over] um east of the die; moved west by [microns $step] um"
 }
 
+# 4. west edge pins, out of the macros' reach: each pin's box is redrawn on the
+#    nearest track of its layer, and its net is rerouted
+source [file dirname [info script]]/west_pins.tcl
+set pin_layer [$tech findLayer $::side_pin_layer]
+set pin_tracks [[$block findTrackGrid $pin_layer] getGridY]
+set moved_pins 0
+foreach pin [west_pin_plan $block 2.0] {
+    lassign $pin name y
+    set target [dbu $y]
+    set track [lindex $pin_tracks 0]
+    foreach t $pin_tracks {
+        if {abs($t - $target) < abs($track - $target)} { set track $t }
+    }
+    set bterm [$block findBTerm $name]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1} {
+        utl::error FLW 992 "west pin $name has [llength $bpins] pin shapes, not one"
+    }
+    set bpin [lindex $bpins 0]
+    set boxes [$bpin getBoxes]
+    set box [lindex $boxes 0]
+    if {[llength $boxes] != 1 || [$box getTechLayer] ne $pin_layer || [$box xMin] != [$die xMin]} {
+        utl::error FLW 993 "west pin $name is not one $::side_pin_layer box on the west edge"
+    }
+    set half [expr {([$box yMax] - [$box yMin]) / 2}]
+    if {[$box yMin] + $half == $track} continue
+    set x0 [$box xMin]; set x1 [$box xMax]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $pin_layer $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]
+    lappend touched [[$bterm getNet] getName]
+    incr moved_pins
+}
+utl::info FLW 994 "$moved_pins west edge pins moved"
+
 # 3. supply vias at signal pins on the die edge
 set pins {}
 set clearance [dbu $::env(FIX_PIN_CLEARANCE)]
@@ -195,33 +243,59 @@ foreach net [$block getNets] {
 }
 utl::info FLW 988 "$removed_vias supply vias removed at edge pins"
 
-# 4. slew, capacitance and hold; resizing keeps the cells in place
+# 5. slew, capacitance, setup and hold; resizing keeps the cells in place
 set before_insts [llength [$block getInsts]]
 set names_before {}
 foreach inst [$block getInsts] { dict set names_before [$inst getName] [[$inst getMaster] getName] }
 repair_design -verbose
+fix_report "after repair_design, estimated for the changed nets"
+repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns $::env(FIX_SETUP_TNS) \
+    -max_passes $::env(FIX_SETUP_PASSES) -skip_last_gasp -verbose
+fix_report "after setup repair, estimated for the changed nets"
 # HB delay cells serve hold repair only: freed before repair_design, they were
 # taken as its repeaters (run top-fix-1: 320 of them, with slews to 0.8 ns)
 unset_dont_use [get_lib_cells HB*]
 if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 3 -verbose} message]} {
     utl::warn FLW 989 "hold repair stopped: $message"
 }
+fix_report "after hold repair, estimated for the changed nets"
+# a swap to another threshold voltage keeps the cell's outline and pins, so
+# such a cell neither moves nor has its nets rerouted
+proc vt_family {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+    return $family
+}
 set added {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
     if {![dict exists $names_before $name]} {
         lappend added $inst
-    } elseif {[dict get $names_before $name] ne [[$inst getMaster] getName]} {
-        lappend added $inst
-    } else {
+    } elseif {[dict get $names_before $name] eq $master} {
         continue
+    } elseif {[vt_family [dict get $names_before $name]] eq [vt_family $master]} {
+        incr vt_swaps
+        continue
+    } else {
+        lappend added $inst
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
     }
 }
-utl::info FLW 990 "repair: [expr {[llength [$block getInsts]] - $before_insts}] cells added, [llength $added] new or resized"
+utl::info FLW 990 "repair: [expr {[llength [$block getInsts]] - $before_insts}] cells added, [llength $added] new or resized, $vt_swaps swapped in place to another threshold voltage"
+
+# cells at whose pins the router found no access point in an earlier attempt
+# of this stage (run top-fix-2): their nets are rerouted too
+foreach name {u_encoder.next_rest[149]$_DFFE_PP_} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 998 "no cell $name"
+    }
+    foreach net [eco_nets_of_inst $inst] { lappend touched [$net getName] }
+}
 
 # legalize only new and resized cells
 set movable {}
@@ -250,7 +324,35 @@ foreach name [lsort -unique $touched] {
 utl::info FLW 991 "$rerouted nets to reroute"
 global_route -end_incremental -verbose
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(FIX_OUT)/fix_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that the stage did not
+# touch (run top-fix-2, first attempt, after an hour). The pin is read from
+# this stage's log; the wires of every net of its cell are removed, so that
+# the cell's pins get access points, and the router runs again.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {[catch {detailed_route -output_drc $::env(FIX_OUT)/fix_drc.rpt -verbose 1} message]} {incr attempt} {
+    flush stdout
+    after 2000
+    set pin ""
+    if {[file readable $log_file]} {
+        set file [open $log_file]
+        foreach line [split [read $file] \n] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $file
+    }
+    if {$attempt > 3 || $pin eq ""} {
+        utl::error FLW 995 "detailed route stopped: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 996 "detailed route stopped at $pin, whose cell is not found"
+    }
+    foreach net [lsort -unique [eco_nets_of_inst $inst]] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::warn FLW 997 "detailed route stopped at $pin (attempt $attempt): the wires of [$inst getName]'s nets removed, routing again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

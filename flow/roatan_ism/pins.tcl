@@ -71,43 +71,13 @@ foreach name $order index [lsearch -all $order *] {
 }
 utl::info FLW 913 "$count pins on the south edge, [format %.3f [expr {[microns [$die dx]] / $count}]] um apart"
 
-# west edge: clock and reset, register port, scan
-set west {clk rst_n reg_clk reg_rst_n reg_req reg_we reg_ack}
-foreach bus {reg_addr reg_wdata reg_rdata} {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp "^${bus}\\\[(\\d+)\\\]$" [$bterm getName] -> bit]} {
-            lappend bits $bit
-        }
-    }
-    foreach bit [lsort -integer $bits] {
-        lappend west "$bus\[$bit\]"
-    }
-}
-lappend west scan_en scan_mode
-for {set chain 0} {$chain < 29} {incr chain} {
-    lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-foreach name $west {
-    if {[$block findBTerm $name] eq "NULL"} {
-        utl::error FLW 914 "west edge pin $name is no port of [$block getName]"
-    }
-}
-
-# between the height of an output buffer, so that one at the west end leaves
-# them free, and the lanes
-set strip_top [microns [$die yMax]]
-foreach lane [instances_of $::lane_master] {
-    set strip_top [expr {min($strip_top, [microns [[$lane getBBox] yMin]])}]
-}
-set bottom 38.0
-set top [expr {$strip_top - 4.0}]
-set pitch [expr {($top - $bottom) / ([llength $west] - 1)}]
-foreach name $west index [lsearch -all $west *] {
-    place_pin -pin_name $name -layer $::side_pin_layer -location [list 0.0 [expr {$top - $index * $pitch}]] \
+# west edge: clock and reset, register port, scan (west_pins.tcl)
+source [file dirname [info script]]/west_pins.tcl
+foreach pin [west_pin_plan $block 2.0] {
+    lassign $pin name y
+    place_pin -pin_name $name -layer $::side_pin_layer -location [list 0.0 $y] \
         -pin_size {0.4 0.024} -force_to_die_boundary
 }
-utl::info FLW 915 "[llength $west] pins on the west edge, [format %.3f $pitch] um apart"
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -16,7 +16,7 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # the lane, whole, then its views for the top
-signoff-lane: ism_lane-fixed ism_lane-abstract
+signoff-lane: $(ISM_LANE_LAST).odb ism_lane-abstract
 	signoff run signoff/ism_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ism_lane
 
 signoff-top: roatan_ism-fix
@@ -27,8 +27,8 @@ SIGNOFF_CHECKS = check-levels check-clocks flat-timing scan-shift-lane scan-shif
 signoff-checks:
 	@rm -f $(SIGNOFF_OUT)/checks_failed
 	@for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) $$check SCAN_LANE_DB=build/ism_lane/ism_lane.fixed.odb SCAN_TOP_DB=build/roatan_ism/base/roatan_ism.fix.odb \
-			FOUR_STATE_LANE_NETLIST=build/ism_lane/ism_lane.fixed.v \
+		$(MAKE) $$check SCAN_LANE_DB=$(ISM_LANE_LAST).odb SCAN_TOP_DB=build/roatan_ism/base/roatan_ism.fix.odb \
+			FOUR_STATE_LANE_NETLIST=$(ISM_LANE_LAST).v \
 			FOUR_STATE_TOP_NETLIST=build/roatan_ism/base/roatan_ism.fix.v \
 			|| echo $$check >> $(SIGNOFF_OUT)/checks_failed; done
 	@if [ -s $(SIGNOFF_OUT)/checks_failed ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/checks_failed)"; exit 1; fi
@@ -41,7 +41,7 @@ handoff: handoff-lane handoff-top
 
 handoff-lane: ism_lane-abstract
 	@mkdir -p $(HANDOFF_OUT)/ism_lane
-	cp build/ism_lane/ism_lane.fixed.gds build/ism_lane/ism_lane.fixed.v $(HANDOFF_OUT)/ism_lane/
+	cp $(ISM_LANE_LAST).gds $(ISM_LANE_LAST).v $(HANDOFF_OUT)/ism_lane/
 	cp build/ism_lane/views/ism_lane.lef build/ism_lane/views/ism_lane_*.lib $(HANDOFF_OUT)/ism_lane/
 	cp $(SIGNOFF_OUT)/ism_lane/parasitics/*.spef $(HANDOFF_OUT)/ism_lane/
 	cp constraints/ism_lane.func.sdc constraints/ism_lane.shift.sdc $(HANDOFF_OUT)/ism_lane/
