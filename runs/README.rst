@@ -201,6 +201,15 @@ hold figure is the worst at the fast corner.
      - 0 after 5 passes of the detailed router; 2 supply shorts in lvs
      - 991 cells added in the stage
      - not read
+   * - top-fix-2
+     - second fix stage on top-route-1: west edge pins moved, setup repair
+     - -631.2 (sign-off's slack check alone, extracted)
+     - -78,520 (1,007 endpoints)
+     - -51.6 (228 endpoints)
+     - incremental, 3,887 nets
+     - 0 after 10 passes of the detailed router; routing, lvs and ir pass; drc not run
+     - 929 cells added in the stage
+     - not read
 
 Records: ``placement.rst`` (both levels at first placement), ``sizing.rst``
 (cell counts and ``ENTRIES_PER_CYCLE``), ``bench.rst`` (bench and workload),

@@ -107,3 +107,92 @@ merged supply-signal nets at ``reg_rdata`` pins. After the stage, no supply
 shape but the M5 edge straps (x = 0.24 and 0.432 um) stands within 0.6 um of
 the pin ``scan_out[28]``, one of the shorted ones, so the shorts do not come
 from the removed stacks, and their cause was not found in this pass.
+
+Top, second fix (top-fix-2, ``flow/roatan_ism/fix.tcl``)
+--------------------------------------------------------
+
+The cause of the west edge shorts: the west output buffer ``u_outbuf0.u_mem``
+stands flush with the die's west edge (mirrored, y 0.288 to 84.288 um), and
+its M4 supply pins run from x = 0.048 um across the SRAM. 94 of the 139 west
+edge pins (M4, x 0 to 0.4 um) stood in front of it, from y = 38 um up, and
+each that met a supply pin shorted to it; the short's point, x = 0.224 um, is
+the middle of the overlap. The floorplan's pin script assumed that an output
+buffer at the west end would leave the edge free above 38 um. The pins now go
+in the longest stretch of the west edge that no macro covers
+(``flow/roatan_ism/west_pins.tcl``, used by the floorplan's pin script and by
+the fix stage): 86.288 to 108.160 um, between that SRAM and lane 0, 0.158 um
+apart.
+
+Run on top-route-1 with the views of lane-fix-2 (12 threads), in one session:
+
+- The three edits of top-fix-1 (SRAM clock buffers, lane 3, supply vias at
+  the edge pins), with the 139 west edge pins moved first, so that the via
+  step reads them where they end up: 790 supply vias removed (see below for
+  344 of them).
+- repair_design with the HB delay cells held back: 865 slew misses, 300
+  cells resized, 388 buffers in 770 nets, no HB cell among them. Estimated
+  setup -428.2 ps, as before it.
+- Setup repair of the worst 20% of 1,889 endpoints: 1,223 cells resized (277
+  up, 946 to another threshold voltage), 19 cloned, 83 pin swaps; estimated
+  -336.4 ps, still led by ``s_axis_tvalid`` into the entry clock gates'
+  enables.
+- Hold repair with the HB cells freed: 535 endpoints, 522 buffers, some left
+  within margin (RSZ-0064); estimated +9.5 ps.
+- 929 cells added, 1,442 new or resized; 684 cells swapped in place to
+  another threshold voltage kept their place and their wires. 3,887 nets
+  rerouted.
+
+Detailed routing took about 1 h 40 min at 12 threads (peak 30.1 GB):
+48,182 violations after the first pass, then 2,983, 2,165, 341, 82, 32, 21,
+16, 16 and none.
+
+Three attempts: the first, which rerouted the nets of the cells swapped to
+another threshold voltage too, stopped in the router's third pass with
+DRT-1231 (no access point on ``u_encoder.next_rest[149]``'s SI pin, a net
+the stage had not touched); the stage now reroutes that cell's nets and, on
+DRT-1231, reads the pin from its log, removes the wires of the cell's nets and
+routes again. The second stopped before routing on a lookup of that cell's
+name in the script. The third is the run above.
+
+The flow's final stage then stopped on its supply check: the 744 cells of
+the lowest row had no VSS. The lowest rail lies wholly inside the 2 um band
+along the south edge, so the via step took its M1 to M2 vias for edge vias
+beside a south pin and, as their stack, removed all 342 vias from that rail
+up to its straps. The 344 vias were put back on the routed database from
+top-route-1's by a one-off command (not part of the flow), after which both
+supplies were connected; the stage's script was then corrected to leave vias
+longer than the band is wide. The final stage and GDS ran on that database.
+
+Sign-off's checks on top-fix-2 (``signoff run signoff/roatan_ism.toml -j 11
+--only placement,routing,lvs,grid,parasitics,corners,slack,electrical,clocks,equiv,crossings,macros,ir``,
+not a sign-off; drc and the simulation checks were not run on this
+database)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    OPEN  electrical   1 of 13 items passed
+    OPEN  slack        26 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  clocks       11 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PARTIAL roatan_ism (not signed off): 10 passed; open: slack, clocks, electrical
+
+The routing check passes with no shorts, on the final database and, run
+alone, on the one before the supply vias were put back; lvs passes with no
+shorts. The clocks check still finds the entry registers up to 106.6 ps off
+the port registers' mean at SS and 225.9 ps of clock slew at 36 of the
+sequencer's register clock pins at TT, as on top-fix-1. Setup misses by 631.2 ps at SS (1,007 endpoints), led by
+``u_sequencer.lane_ready[3]`` into the current clock gate's enable through
+``wire35420``, an HB1xp67 with 0.63 ns of slew; hold misses by 51.6 ps at FF
+(228 endpoints). The netlist holds 320 HB cells under repair_design's names
+(``wire*``, ``load_slew*``), as top-fix-1 did: the cause is not the order of
+the repair steps, which this run changed, but that the flow sets its cells
+not to use in each of its own stage scripts and the fix stage loads the
+database itself, so no cell was held back. The fix stage and the lane's
+round script now set the flow's list after loading; that is not yet run.

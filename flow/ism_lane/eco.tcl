@@ -19,6 +19,10 @@ source $::env(FLOW_SETUP)
 source [file dirname [info script]]/../lib/odb.tcl
 source [file dirname [info script]]/../lib/eco.tcl
 
+# The flow's cells not to use are set where it loads a design, which this
+# stage does not do: without them repair_design took HB delay cells as
+# repeaters (run top-fix-2: 320, as in top-fix-1)
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]

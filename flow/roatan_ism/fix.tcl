@@ -24,6 +24,10 @@ read_db $::env(FIX_DATABASE)
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/../lib/odb.tcl
 
+# The flow's cells not to use are set where it loads a design, which this
+# stage does not do: without them repair_design took HB delay cells as
+# repeaters (run top-fix-2: 320, as in top-fix-1)
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(ROATAN_ISM_SDC)
 set_propagated_clock [all_clocks]
@@ -40,6 +44,15 @@ proc eco_nets_of_inst {inst} {
         if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
     }
     return $nets
+}
+
+# the cell of a name as the database keeps it, bracketed names with their
+# escapes, as the router's messages print them
+proc inst_named {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getName] eq $name} { return $inst }
+    }
+    return NULL
 }
 
 proc fix_report {label} {
@@ -204,8 +217,12 @@ foreach net [$block getNets] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} continue
             set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
-            # only vias wholly in the band along an edge: the rails' own M1 to
-            # M2 vias run from edge to edge and carry the rows' supply
+            # only vias wholly in the band along an edge, and no longer than
+            # the band is wide: the rails' own M1 to M2 vias run along the
+            # rails, and the lowest rail lies wholly in the south band (run
+            # top-fix-2 removed its M1 to M2 vias and, as their stack, all 342
+            # vias up to its straps, which left the lowest row without VSS)
+            if {$x1 - $x0 > $edge || $y1 - $y0 > $edge} continue
             if {!($x1 < [$die xMin] + $edge || $x0 > [$die xMax] - $edge ||
                   $y1 < [$die yMin] + $edge || $y0 > [$die yMax] - $edge)} continue
             foreach pin $pins {
@@ -289,8 +306,8 @@ utl::info FLW 990 "repair: [expr {[llength [$block getInsts]] - $before_insts}] 
 
 # cells at whose pins the router found no access point in an earlier attempt
 # of this stage (run top-fix-2): their nets are rerouted too
-foreach name {u_encoder.next_rest[149]$_DFFE_PP_} {
-    set inst [$block findInst $name]
+foreach name [list {u_encoder.next_rest\[149\]$_DFFE_PP_}] {
+    set inst [inst_named $name]
     if {$inst eq "NULL"} {
         utl::error FLW 998 "no cell $name"
     }
@@ -343,7 +360,8 @@ for {set attempt 1} {[catch {detailed_route -output_drc $::env(FIX_OUT)/fix_drc.
     if {$attempt > 3 || $pin eq ""} {
         utl::error FLW 995 "detailed route stopped: $message"
     }
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    # the database keeps the escapes of bracketed names, as the log prints them
+    set inst [inst_named [file dirname $pin]]
     if {$inst eq "NULL"} {
         utl::error FLW 996 "detailed route stopped at $pin, whose cell is not found"
     }

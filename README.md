@@ -19,13 +19,17 @@ their routed databases by scripted fix stages, and have been through the
 whole `signoff run` in both modes. The lane (run `lane-fix-2`) passes 20
 checks, among them DRC, LVS, IR drop, equivalence, the RTL comparison, hold
 and port skew; it misses setup by 123.5 ps at SS, clock slew at two register
-pins and the slew limit at 62 pins. The top (run `top-fix-1`) passes
-crossings, equivalence, the RTL comparison, power, IR drop and the
-gate-level runs other than `encoder`;
-its setup misses by 947 ps at SS, its worst paths behind slow repeaters that
-its fix stage inserted (see Open). Figures come from the flow and sign-off
-configuration of commit `e122d02` (runs `lane-fix-2` and `top-fix-1`),
-except where a row names another run; the bench figures from the same RTL.
+pins and the slew limit at 62 pins. The top's whole run (run `top-fix-1`) passed
+crossings, equivalence, the RTL comparison, power, IR drop, DRC and the
+gate-level runs other than `encoder`. Its second fix stage (run `top-fix-2`)
+moved the west edge pins off the output buffer SRAM's supply pins, and
+sign-off's routing, LVS, IR drop, equivalence and crossings checks, run alone
+on it, pass; its setup misses by 631 ps at SS, its worst paths behind HB
+delay cells that the stage's repair took as repeaters (see Open). Figures
+come from the flow and sign-off configuration of commit `e122d02` (runs
+`lane-fix-2` and `top-fix-1`) and, for `top-fix-2`, of the commit that
+records it, except where a row names another run; the bench figures from
+the same RTL.
 The RTL is frozen at tag `rtl-freeze-1`. Figures that involve the SRAMs'
 typical-only view are estimates.
 
@@ -39,13 +43,13 @@ typical-only view are estimates.
 | Top cells (lanes as blocks) | ceiling 36,000 | 59,381 at synthesis, buffers and ties aside, against sign-off's 54,000 | `top-fix-1` sign-off run |
 | Lane setup, SS, extracted | WNS 0 | -123.5 ps, 146 endpoints | `lane-fix-2` sign-off run |
 | Lane hold, all corners | 0 | passes | `lane-fix-2` sign-off run |
-| Top setup, SS, extracted | WNS 0 | -947.2 ps, 1,550 endpoints | `top-fix-1` sign-off run |
-| Top hold, FF, extracted | 0 | -34.9 ps, 323 endpoints | `top-fix-1` sign-off run |
+| Top setup, SS, extracted | WNS 0 | -631.2 ps, 1,007 endpoints (-947.2 ps in `top-fix-1`) | `top-fix-2`, sign-off's slack check alone |
+| Top hold, FF, extracted | 0 | -51.6 ps, 228 endpoints (-34.9 ps in `top-fix-1`) | `top-fix-2`, sign-off's slack check alone |
 | Flat setup and hold over both levels | WNS 0 | func: setup -947.2 ps at SS, -157.7 ps at FF (`rst_n` into its synchroniser); hold +7.8 ps at SS, -12.0 ps at FF; shift: setup +3,860.8 ps, hold +28.9 ps at SS | `make flat-timing` on `top-fix-1` and `lane-fix-2` |
 | Global route overflow | 0 | lane 0, top 0 | `lane-route-2`, `top-grt-2` |
-| Detailed route | no violation | lane 0, top 0 | `lane-fix-2`, `top-fix-1` |
+| Detailed route | no violation | lane 0, top 0 | `lane-fix-2`, `top-fix-2` |
 | Lane DRC, LVS, IR drop | clean, at most 1.5% | pass, pass, pass | `lane-fix-2` sign-off run |
-| Top DRC, LVS, IR drop | clean, at most 1.5% | pass; 2 supply shorts at west-edge pins; pass | `top-fix-1` sign-off run |
+| Top DRC, LVS, IR drop | clean, at most 1.5% | DRC passes on `top-fix-1`, not run on `top-fix-2`; LVS and IR drop pass on `top-fix-2` (2 supply shorts at west edge pins on `top-fix-1`) | sign-off runs of `top-fix-1` (whole) and `top-fix-2` (checks alone) |
 | Port registers about the mean | within 47.6 ps | lane 21.6 ps at SS; top 107.1 ps at SS, 81.3 ps at FF | `make check-clocks` |
 | Scan chains | at most 1,500 flops | lane 5 x 1,304 to 1,308, top 29 chains of 75 to 1,361; the shift simulation of both final netlists passes | `make scan-shift-lane scan-shift-top` on the fixed databases |
 | Starting utilization over all levels | 47% | 36.5% of the die, routed | `make check-levels` |
@@ -82,16 +86,21 @@ Open, each listed in `signoff/pending` or below:
   hold from -229.9 to -33.1 ps and the port skew into its bar, but took away
   the late capture clock that the route stage's repair had leant on; the
   timing round's estimate (+5.2 ps) did not hold on extracted parasitics.
-- The top's setup (-947.2 ps at SS) and slew (1,182 pins at SS). Its fix
-  stage freed the HB delay cells before repair_design, which took 320 of
-  them as repeaters, with slews up to 0.8 ns on long nets; the lane's timing
-  round took 11. Both scripts now free them only for hold repair, for the
-  next run. Before that stage the top missed by 365.8 ps, led by
-  `s_axis_tvalid`, which feeds the input stage's clock gate enables
-  combinationally across 300 um of strip; loading those entries through a
-  data enable is the RTL change the paths call for.
-- The top's hold (-34.9 ps at FF, 323 endpoints, input ports into the entry
-  registers, led by input ports) and its port register spread (107.1 ps at SS against 47.6).
+- The top's setup (-631.2 ps at SS on `top-fix-2`) and slew (1,056 pins at
+  SS). Its fix stage loads the routed database itself, and the flow sets its
+  cells not to use only in its own stage scripts, so repair_design took 320
+  HB delay cells as repeaters, with slews up to 1.1 ns, in both fix runs.
+  The stage's script and the lane's round script now set the flow's list
+  after loading; no run has used that yet. Before the fix stage the top
+  missed by 365.8 ps, led by `s_axis_tvalid`, which feeds the input stage's
+  clock gate enables combinationally across 300 um of strip; loading those
+  entries through a data enable is the RTL change the paths call for.
+- The top's second fix run (`top-fix-2`) left the lowest row without VSS:
+  its via step took that rail's own vias for edge vias. They were put back
+  on the routed database by a one-off command (`runs/fix.rst`), and the step
+  was corrected; DRC was not run on `top-fix-2`.
+- The top's hold (-51.6 ps at FF on `top-fix-2`, 228 endpoints; -34.9 ps
+  on `top-fix-1`, led by the input ports into the entry registers) and its port register spread (107.1 ps at SS against 47.6).
 - Size: the top is far over its ceiling (`runs/sizing.rst`).
   `ENTRIES_PER_CYCLE` stays at 16.
 - The starting utilization is 36.5% against 47%, since the lane's outline
@@ -113,12 +122,20 @@ Open, each listed in `signoff/pending` or below:
   levels' trees were built (the lane's taps are unchanged by the correction).
 - Flat timing over both levels fails: func setup -947.2 ps at SS and
   -157.7 ps at FF (`rst_n`, which sign-off takes as asynchronous), func hold
-  -12.0 ps at FF and shift hold -0.0 ps at FF (`runs/fix.rst`). The script
-  names the first path it reports for a mode, which is not always the worst.
-- Shorts between the supply and west-edge pins of the top: 28 in the routing
-  check and two merged nets in lvs (`reg_rdata`). Removing the supply via
-  stacks over those pins in the fix stage did not clear them, so their cause
-  is not found.
+  -12.0 ps at FF and shift hold -0.0 ps at FF (`runs/fix.rst`), on
+  `top-fix-1`; it was not run on `top-fix-2`. The script named the first
+  path it reported for a mode, which was not always the worst; it now names
+  the worst of all path groups, not yet run.
+- The top's west edge shorts had their cause in the pin placement: the west
+  output buffer SRAM stands flush with the die edge, its M4 supply pins run
+  to x = 0.048 um, and 94 west edge pins stood in front of it. The pins now
+  go in the longest stretch of the edge that no macro covers, at the
+  floorplan and in the fix stage (`runs/fix.rst`, run `top-fix-2`).
+- The lane's second timing round (`flow/ism_lane/eco.tcl`, `make
+  ism_lane-round2`: clock pins far from their leaf moved to a nearer leaf,
+  HB repeaters swapped to buffers, repair on the extracted parasitics with a
+  30 ps setup margin) is written and not yet run; the lane's figures are
+  those of `lane-fix-2`.
 - Not run: the ECO to 1.05 GHz.
 
 ## Using it
@@ -150,7 +167,7 @@ CI. `make handoff` collects each level's GDS, LEF, Liberty by corner,
 netlist, SPEF and SDC under `build/handoff/`.
 
 Other targets: `make ism_lane-final`, `make ism_lane-fix ism_lane-fixed`
-(the lane's fix stage, clock and timing rounds), `make roatan_ism-final`,
+(the lane's fix stage, clock and timing rounds), `make ism_lane-round2` (its second timing round, not yet run), `make roatan_ism-final`,
 `make roatan_ism-fix`, and the other stage targets in `flow/*/level.mk`. Stages rerun when the content of their
 inputs changes. `build/` holds every database and report and is never
 committed.
