@@ -27,8 +27,9 @@ sign-off's routing, LVS, IR drop, equivalence and crossings checks, run alone
 on it, pass; its setup misses by 631 ps at SS, its worst paths behind HB
 delay cells that the stage's repair took as repeaters (see Open). Figures
 come from the flow and sign-off configuration of commit `e122d02` (runs
-`lane-fix-2` and `top-fix-1`) and, for `top-fix-2`, of the commit that
-records it, except where a row names another run; the bench figures from
+`lane-fix-2` and `top-fix-1`) and, for `top-fix-2`, of commit `776b43e`,
+whose fix stage script holds two corrections made after that run (the via
+step and the cells not to use, `runs/fix.rst`), except where a row names another run; the bench figures from
 the same RTL.
 The RTL is frozen at tag `rtl-freeze-1`. Figures that involve the SRAMs'
 typical-only view are estimates.
