@@ -99,7 +99,7 @@ $(ISM_LANE_BUILD)/ism_lane.fix.odb: $(ISM_LANE_STAMPS)/fix.sha $(ISM_LANE_BUILD)
 
 # its second timing round, on the first round's routed database and parasitics
 ISM_LANE_FIXED_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/fix_timing
-ISM_LANE_FIXED_SETTINGS = FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=10 FIX_SLEW_MARGIN=10 FIX_MAX_DISPLACEMENT=5
+ISM_LANE_FIXED_SETTINGS = FIX_SETUP_MARGIN=10 FIX_HOLD_MARGIN=10 FIX_SLEW_MARGIN=10 FIX_MAX_DISPLACEMENT=5
 $(eval $(call content_stamp,$(ISM_LANE_STAMPS)/fixed.sha,$(ISM_LANE_STAMPS)/fix.sha,flow/ism_lane/fix_timing.tcl \
 	flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/odb.tcl,$(ISM_LANE_CONFIG),final,$(ISM_LANE_FIXED_SETTINGS)))
 

@@ -489,6 +489,7 @@ proc eco_round_end {touched out} {
     dict with ::eco_round {
         eco_repair_slew $::env(ECO_SLEW_MARGIN)
         eco_split_slew $::env(ECO_SLEW_MARGIN)
+        eco_repeat_slew $::env(ECO_SLEW_MARGIN) BUFx12f_ASAP7_75t_L
         eco_report "after slew repair"
         eco_repair_setup $frozen [expr {$budget - $hold_reserve}] $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_STEP) \
             $::env(ECO_SETUP_MOVES)
@@ -552,7 +553,7 @@ proc eco_next_size {cell} {
     return $best
 }
 
-proc eco_repair_slew {margin_percent {rounds 4}} {
+proc eco_repair_slew {margin_percent {rounds 10}} {
     set limit [expr {320.0 * (1.0 - $margin_percent / 100.0)}]
     set_max_transition $limit [current_design]
     set resized {}
@@ -578,12 +579,25 @@ proc eco_repair_slew {margin_percent {rounds 4}} {
     return [dict keys $resized]
 }
 
+# a name for a new cell and its net that no earlier round has taken
+proc eco_new_name {stem} {
+    set block [ord::get_db_block]
+    set name $stem
+    for {set count 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr count} {
+        set name ${stem}_$count
+    }
+    return $name
+}
+
 # Nets whose slew sizing cannot mend are long wires behind the largest buffer
 # (run lane-close-4's fix round: a BUFx24 with 69 loads, 0.338 ns at FF).
-# Each gets a second buffer of the same size on the same input, placed among
-# the loads farther from the first, which takes them over. The resizer's own
-# net repair chose BUFx2 repeaters for such nets, sized on a wire estimate
-# that lies about a third below the extracted slews.
+# Each gets a second buffer of the same size, placed among the loads farther
+# from the first, which takes them over and is driven by the first. A copy on
+# the first buffer's input put a long wire and a second BUFx24 on that net,
+# and its input read 0.52 to 0.66 ns at sign-off (run lane-fix-6 and its
+# ECO round). The resizer's own net repair chose BUFx2 repeaters for such
+# nets, sized on a wire estimate that lies about a third below the extracted
+# slews.
 proc eco_split_slew {margin_percent} {
     set block [ord::get_db_block]
     set limit [expr {320.0 * (1.0 - $margin_percent / 100.0)}]
@@ -593,7 +607,6 @@ proc eco_split_slew {margin_percent} {
         set inst [sta::sta_to_db_inst [get_cells $cell]]
         set master [$inst getMaster]
         if {![string match BUF* [$master getName]] || [eco_next_size $cell] ne ""} continue
-        set input [[$inst findITerm A] getNet]
         set net [[$inst findITerm Y] getNet]
         lassign [$inst getLocation] dx dy
         set loads {}
@@ -606,16 +619,19 @@ proc eco_split_slew {margin_percent} {
         set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
         set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
-        set name "[$inst getName]_split"
+        set name [eco_new_name "[$inst getName]_split"]
         set copy [odb::dbInst_create $block $master $name]
-        [$copy findITerm A] connect $input
         set copy_net [odb::dbNet_create $block "${name}_net"]
-        [$copy findITerm Y] connect $copy_net
+        if {$copy eq "NULL" || $copy_net eq "NULL"} {
+            utl::error FLW 1048 "cannot create $name and its net"
+        }
         foreach load $far {
             set iterm [lindex $load 0]
             $iterm disconnect
             $iterm connect $copy_net
         }
+        [$copy findITerm A] connect $net
+        [$copy findITerm Y] connect $copy_net
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr split
@@ -627,6 +643,98 @@ proc eco_split_slew {margin_percent} {
     utl::info FLW 1043 "$split nets split for slew"
 }
 
+# signal nets with a pin above the slew limit, by name
+proc eco_slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    return [dict keys $nets]
+}
+
+# Nets that stay above the limit once their driver is sized are long wires,
+# whose own resistance sets the slew at the far loads (run lane-close-4's fix
+# stage: a BUFx12 over 90 um to 16 loads read 336.6 ps, and 332.8 ps as a
+# BUFx24). A repeater halfway between the driver and the loads' centre takes
+# every load, so that each wire is about half as long. Behind a logic cell
+# that has no larger size, it stands a fifth of the way.
+proc eco_repeat_slew {margin_percent master} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $master]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 1045 "no master $master"
+    }
+    set limit [expr {320.0 * (1.0 - $margin_percent / 100.0)}]
+    set_max_transition $limit [current_design]
+    set repeated 0
+    foreach name [eco_slew_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] == 0} continue
+        lassign [$driver getLocation] dx dy
+        set cx 0.0
+        set cy 0.0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        # a logic driver that sizing could not mend is relieved next to it
+        set share [expr {[string match BUF* [[$driver getMaster] getName]] ? 0.5 : 0.2}]
+        set x [expr {round($dx + $share * ($cx / [llength $loads] - $dx))}]
+        set y [expr {round($dy + $share * ($cy / [llength $loads] - $dy))}]
+        set repeater_name [eco_new_name "[$driver getName]_repeat"]
+        set repeater [odb::dbInst_create $block $buffer $repeater_name]
+        set repeater_net [odb::dbNet_create $block "${repeater_name}_net"]
+        if {$repeater eq "NULL" || $repeater_net eq "NULL"} {
+            utl::error FLW 1048 "cannot create $repeater_name and its net"
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $repeater_net
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        incr repeated
+        utl::info FLW 1046 "$name ([[$driver getMaster] getName], [llength $loads] loads): repeater $repeater_name\
+            at ([format %.1f [microns $x]], [format %.1f [microns $y]]) um"
+    }
+    set_max_transition 320 [current_design]
+    global_connect
+    utl::info FLW 1047 "$repeated nets given a repeater for slew"
+}
+
+# Hold cells kept as they are, or released. Sizing may take a delay cell for
+# a buffer where hold allows it, but once hold repair has put new ones in, a
+# further setup pass must size around them: on cmd_word[7] the sized delay
+# cell got a new one behind it and the input missed setup by 9.0 ps at
+# sign-off (run lane-close-4's fix stage). Held in every setup pass, they
+# left the stream inputs 17.7 ps short behind two HB4 cells each.
+proc eco_hold_cells {mark} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $mark
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
 # A timing round of the 1.0 GHz fix stages. Slew and setup are repaired by
 # sizing and threshold swaps alone, which keep every net and its extracted
 # parasitics. Buffers that repair adds drive new nets, which the session
@@ -636,6 +744,7 @@ proc eco_split_slew {margin_percent} {
 proc eco_fix_timing {slew_margin setup_margin hold_margin} {
     eco_repair_slew $slew_margin
     eco_split_slew $slew_margin
+    eco_repeat_slew $slew_margin BUFx12f_ASAP7_75t_L
     repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -skip_last_gasp -verbose
     eco_report "after setup repair"
     # Port nets keep their wires: a delay cell that hold repair put on
@@ -648,6 +757,12 @@ proc eco_fix_timing {slew_margin setup_margin hold_margin} {
     }
     set_dont_use [get_lib_cells HB*]
     foreach net $port_nets { $net setDoNotTouch 0 }
+    eco_report "after hold repair"
+
+    # setup again around the new hold cells
+    eco_hold_cells 1
+    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -skip_last_gasp -verbose
+    eco_hold_cells 0
     eco_report_paths "after repair, estimated for the changed nets"
     report_check_types -max_slew -max_capacitance -violators
 }
