@@ -211,22 +211,14 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 report_clock_skew -include_internal_latency
 
-# HB delay cells, which the platform bars with its other small cells, serve
-# hold repair at half the count of buffer chains
-unset_dont_use [get_lib_cells HB*]
 set before [llength [$block getInsts]]
 repair_timing_helper -setup
 
-# Scan shift paths join neighbours that sit on different branches of the
-# tree, so nearly every flop needs hold delay. A first run spent its last
-# 6,000 buffers on 1.5 ns of hold TNS, so the buffers are capped at 12% of
-# the instances. The repair stops with RSZ-0060 at the cap and keeps what it
-# inserted, and the repair after global routing takes up the rest. The cap of
-# 1,500 iterations did not stop the repair of run top-clock-15, which went on
-# past 1,730 of the iterations that its log counts.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 12 -max_iterations 1500} message]} {
-    utl::warn FLW 957 "hold repair stopped: $message"
-}
+# No hold repair here. The paths between branches carry the derates of
+# about 1.1 ns of unshared insertion on both sides, so most hold misses have
+# no setup slack to spend: in run top-s16-1 the repair went 1,570 iterations
+# with 5 delay cells and its worst still at -131.7 ps, and its iteration cap
+# did not stop it. Hold is repaired on the extracted route in the fix stage.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

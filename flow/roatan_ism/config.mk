@@ -61,12 +61,14 @@ export POST_CTS_TCL = $(ROATAN_ISM_FLOW)/clock_tap.tcl
 # top-clock-7).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # route
 # The stock 30 congestion iterations, and no overflow allowed at the end.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The repair after global routing leaves hold alone, for the reason given at
+# the tree stage: a margin far below the worst miss gives it no endpoint.
+export HOLD_SLACK_MARGIN = -1000
 
 # final
 # The kit has no layout for the fakeram macros, so the SRAMs of both levels stay

@@ -55,7 +55,7 @@ $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/gplace.sha,$(ROATAN_ISM_STAMPS)
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/place.sha,$(ROATAN_ISM_STAMPS)/gplace.sha,$(ROATAN_ISM_PLACE_INPUTS),$(ROATAN_ISM_CONFIG),place,))
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/cts.sha,$(ROATAN_ISM_STAMPS)/place.sha,$(ROATAN_ISM_CTS_INPUTS),$(ROATAN_ISM_CONFIG),cts,))
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/grt.sha,$(ROATAN_ISM_STAMPS)/cts.sha,$(ROATAN_ISM_ROUTE_INPUTS),$(ROATAN_ISM_CONFIG),route,))
-$(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/route.sha,$(ROATAN_ISM_STAMPS)/grt.sha,$(ROATAN_ISM_ROUTE_INPUTS),$(ROATAN_ISM_CONFIG),route,))
+$(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/route.sha,$(ROATAN_ISM_STAMPS)/grt.sha,flow/roatan_ism/route_clean.tcl scripts/remove_dangling.tcl flow/lib/load.tcl,$(ROATAN_ISM_CONFIG),route,))
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/final.sha,$(ROATAN_ISM_STAMPS)/route.sha,$(ROATAN_ISM_FINAL_INPUTS),$(ROATAN_ISM_CONFIG),final,$(ROATAN_ISM_LANE_GDS)))
 
 # stages, each with its own database
@@ -88,6 +88,9 @@ $(ROATAN_ISM_OUT)/roatan_ism.grt.odb: $(ROATAN_ISM_STAMPS)/grt.sha $(ROATAN_ISM_
 	cp $(ROATAN_ISM_RESULTS)/5_1_grt.odb $@
 
 $(ROATAN_ISM_OUT)/roatan_ism.route.odb: $(ROATAN_ISM_STAMPS)/route.sha $(ROATAN_ISM_OUT)/roatan_ism.grt.odb
+	cp $(ROATAN_ISM_OUT)/roatan_ism.grt.odb $(ROATAN_ISM_RESULTS)/5_1_grt.odb
+	$(ROATAN_ISM_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/roatan_ism/route_clean.tcl RUN_LOG_NAME_STEM=route_clean \
+		ROUTE_CLEAN_DATABASE=$(CURDIR)/$(ROATAN_ISM_RESULTS)/5_1_grt.odb
 	$(ROATAN_ISM_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ROATAN_ISM_REPORTS)/drt_antennas.log $(ROATAN_ISM_OUT)/roatan_ism.antennas.log
 	cp $(ROATAN_ISM_LOGS)/5_2_route.log $(ROATAN_ISM_OUT)/roatan_ism.route.log
@@ -106,7 +109,10 @@ $(ROATAN_ISM_OUT)/roatan_ism.final.odb: $(ROATAN_ISM_STAMPS)/final.sha $(ROATAN_
 ROATAN_ISM_FIX_LANE_VIEWS ?= build/ism_lane/views
 ROATAN_ISM_FIX_LANE_GDS ?= $(ISM_LANE_LAST).gds
 ROATAN_ISM_FIX_RESULTS = $(ROATAN_ISM_BUILD)/orfs/results/asap7/roatan_ism/fix
-ROATAN_ISM_FIX_SETTINGS = FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=10 FIX_SLEW_MARGIN=10 FIX_MAX_DISPLACEMENT=5
+# Hold is left alone, as in the route stage: most of the top's hold misses
+# have no setup slack to give (flow/roatan_ism/clock_tap.tcl), and the repair
+# stalls on them. A margin far below the worst miss gives it no endpoint.
+ROATAN_ISM_FIX_SETTINGS = FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=-1000 FIX_SLEW_MARGIN=10 FIX_MAX_DISPLACEMENT=5
 ROATAN_ISM_FIX_ORFS = $(ROATAN_ISM_ORFS) FLOW_VARIANT=fix \
 	ROATAN_ISM_LANE_LEF=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane.lef \
 	ROATAN_ISM_LANE_SLOW_LIB=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane_slow.lib \
@@ -137,7 +143,7 @@ roatan_ism-fix: $(ROATAN_ISM_OUT)/roatan_ism.fix.odb
 
 .PHONY: roatan_ism-synth roatan_ism-floorplan roatan_ism-gplace roatan_ism-place roatan_ism-cts \
 	roatan_ism-grt roatan_ism-route roatan_ism-final roatan_ism-report roatan_ism-congestion roatan_ism-image \
-	roatan_ism-pin-order roatan_ism-early roatan_ism-clean
+	roatan_ism-pin-order roatan_ism-early roatan_ism-clean roatan_ism-picture
 roatan_ism-synth: $(ROATAN_ISM_OUT)/roatan_ism.synth.v
 roatan_ism-floorplan: $(ROATAN_ISM_OUT)/roatan_ism.floorplan.odb
 roatan_ism-gplace: $(ROATAN_ISM_OUT)/roatan_ism.gplace.odb
@@ -162,6 +168,15 @@ $(ROATAN_ISM_OUT)/congestion.rpt: $(ROATAN_ISM_OUT)/roatan_ism.place.odb flow/ro
 $(ROATAN_ISM_OUT)/placed.png: $(ROATAN_ISM_OUT)/roatan_ism.place.odb flow/roatan_ism/image.tcl
 	$(ROATAN_ISM_OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/roatan_ism/image.tcl \
 		ROATAN_ISM_DATABASE=$(CURDIR)/$< ROATAN_ISM_IMAGE=$(CURDIR)/$@
+
+# picture of the routed top from its GDS, the lanes' content included, with
+# the SRAMs' outlines from their LEFs (ROATAN_ISM_IMAGE_STAGE final or fix)
+ROATAN_ISM_IMAGE_STAGE ?= fix
+ROATAN_ISM_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+$(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).png: $(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).odb scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).gds $@ 1600 \
+		$(ROATAN_ISM_IMAGE_LEFS) --block ism_lane
+roatan_ism-picture: $(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).png
 
 roatan_ism-report: $(ROATAN_ISM_OUT)/placed.rpt
 roatan_ism-congestion: $(ROATAN_ISM_OUT)/congestion.rpt
