@@ -291,6 +291,33 @@ hold figure is the worst at the fast corner.
      - 20 in the router's count after two DRT-0206 retries; sign-off's DRC, LVS and routing pass
      - 328 resized, 1 net split, 22 hold cells
      - 14 pins over the slew limit at SS, 16 at FF; every other check passes
+   * - lane-fix-6
+     - fix stage on lane-close-4 (tree stage and global route rebuilt identical at the top's clock commit), hold cells held, splits on the buffer's input; sign-off slack and electrical
+     - -30.4 at sign-off (+1.5 by the round's estimate)
+     - -107.7, 9 endpoints
+     - +10.1 at FF
+     - not read
+     - 0 after its detailed route
+     - 26 added, 130 resized or new, 280 threshold swaps
+     - 8 pins over the slew limit at SS, worst 0.520 ns at a split copy's input
+   * - lane-fix-7
+     - fix stage as committed (splits on the buffer's output, second setup pass around the hold cells); sign-off slack and electrical
+     - -19.3 at sign-off (+15.0 by the round's estimate)
+     - -74.8, 9 endpoints
+     - +10.1 at FF
+     - not read
+     - 0 after its detailed route
+     - 29 added, 233 resized or new, 133 threshold swaps
+     - 4 pins over the slew limit at SS, none at TT and FF
+   * - lane-eco-1
+     - ECO round at 952 ps on lane-fix-6, routed; ECO sign-off slack and electrical
+     - -85.4 at sign-off (-36.9 by the round's estimate; -78.4 before)
+     - -1,528, 93 endpoints
+     - +6.0
+     - not read
+     - 0 after its detailed route
+     - 842 changed of 48,306 (1.7%): 5 added, 133 resized, 704 threshold swaps
+     - 12 pins over the slew limit at SS, worst 0.662 ns at a split copy's input
    * - top-clock-5
      - tree stage padded on a global route, route stage's repair stopped (stand-in lane views)
      - -343 before repair, -209 when stopped
@@ -327,6 +354,15 @@ hold figure is the worst at the fast corner.
      - not routed
      - not read
      - port registers 22.4 ps at SS and 24.8 ps at FF about their mean; lanes +28 to +39 ps at SS against the top's registers
+   * - top-route-1
+     - route stage on lane-close-4's views, tree and global-route repair without hold repair; detailed route stopped after its first pass
+     - -31.6 after the tree stage (placement estimate), -58.6 after the global route's repair
+     - -474.9 over 15 endpoints after the global route's repair
+     - -249.3 after the tree stage (placement estimate)
+     - 0, 1,422 mm
+     - 36,915 after the first pass (stopped)
+     - 703 buffers and 1,583 resized at the global route
+     - port registers 40.3 ps at SS and 58.7 ps at FF about their mean; lanes -13.9 to +70.7 ps at SS against the top's registers
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -1,5 +1,36 @@
-1.05 GHz ECO trial on the previous outline
-==========================================
+1.05 GHz ECO
+============
+
+lane-eco-1
+----------
+
+``make ism_lane-eco NUM_CORES=8`` (one round, settings of
+``flow/eco/level.mk``) on the database of lane-fix-6, the new outline's lane
+after a timing round at 1.0 GHz. At 952 ps the round found -78.4 ps of setup
+on the extracted route. Slew sizing and splitting changed 26 cells, and
+setup repair by threshold swaps and sizing stalled after two steps::
+
+    [INFO FLW-1015] 641 of 1160 cells changed, setup WNS -36.9 ps
+    [INFO FLW-1015] 842 of 1160 cells changed, setup WNS -36.9 ps
+
+The worst path by then was the stream input ``in_data[129]``, which runs
+through two HB4 delay cells that the round held fixed. Hold repair added
+nothing. 842 cells changed (1.7% of 48,306; 704 threshold swaps, 138 resized
+or new), and the detailed route ended clean. Sign-off of the ECO
+configuration (``--only slack,electrical``)::
+
+    fail setup/func/SS: -0.08544 ns, u_loader.u_gather.op_columns[54]$_DFF_P_/QN to u_loader.u_queue.slot[2][54]$_DFFE_PP_/D; 93 of 15662 endpoints miss, by 1.528 ns in all
+    fail slew/func/SS: 12 pins over; worst place13401_split/A 0.6619 ns (at most 0.32), place13152_split/A 0.6564 ns (at most 0.32)
+
+Hold passes (+6.0 ps). The estimate came out 48.5 ps above sign-off, and
+the cause is in the worst path: the split copy of ``place13152`` hung on
+that buffer's input, so a BUFx2 drove two BUFx24 inputs and a long wire
+(50.5 fF, 0.24 ns of slew) and the BUFx24 took 235 ps. The split now hangs
+on the first buffer's output. The round was not repeated on the lane's
+database after its fix stage, so the revision has no sign-off figure yet.
+
+Trial on the previous outline
+=============================
 
 The ECO round scripts and the change check were tried on the routed
 databases of the previous outline and RTL (lane ``lane-fix-2``, top

@@ -280,6 +280,59 @@ The routed lane before the rounds is in ``images/lane_close_4_routed.png``
 and its global route congestion in ``images/lane_close_4_congestion.png``
 (the flow's final pictures, reduced to 32 colours).
 
+Rebuild at the top's clock commit and further rounds
+----------------------------------------------------
+
+The top's clock structure changed ``scripts/clock_trunk.tcl`` and
+``scripts/sram_clock.tcl``, which the lane's tree stage reads, so ``make``
+runs the lane again from its tree stage. At ``NUM_CORES=8`` the tree stage
+and the global route gave databases identical to lane-close-4's (first 20
+digits of the SHA-1 of ``4_1_cts.odb``, ``ac5f70c82ca43fc24b48``, and of
+``5_1_grt.odb``, ``077795aad9a568718357``, in both logs), so the detailed
+route was stopped and lane-close-4's routed and final databases, kept from
+that run, were put back in its place. Every round below starts from them.
+
+lane-fix-6 held the hold cells in both setup passes, sized slew drivers in up
+to ten steps, put a repeater halfway along long nets that the largest buffer
+could not mend, and split nets with the copy on the first buffer's input.
+Its estimate was +1.5 ps of setup. Sign-off gave::
+
+    fail setup/func/SS: -0.03039 ns, u_loader.u_gather.item_entries[31]$_DFFE_PP_/QN to u_loader.u_gather.item_entries[98]$_DFFE_PP_/D; 9 of 15662 endpoints miss, by 0.1077 ns in all
+    fail slew/func/SS: 8 pins over; worst place12621_split/A 0.5198 ns (at most 0.32), place12621/A 0.4602 ns (at most 0.32)
+
+Two causes are in these lines. A split copy on the first buffer's input put
+a second BUFx24 and a long wire on that net, so the copy's own input became
+the worst slew. A repeater on the net of ``place9429`` (146 um to one load)
+sat on a path with no slack to spare and cost 84 ps there, while the
+repeater's new net was timed without wire. The copy now hangs on the first
+buffer's output, among the far loads. The second round on lane-fix-6,
+with the hold cells held again, stopped at -17.7 ps by its estimate on the
+stream input ``in_data[129]``, behind two HB4 cells that the first pass
+could no longer size, and was stopped before its route. The first setup
+pass now sizes freely, and only the pass after hold repair holds the hold
+cells.
+
+lane-fix-7 is the fix stage as committed: slew sizing in up to ten steps,
+splits that hang on the first buffer's output, repeaters, a first setup pass
+that may size hold cells, hold repair off the port nets and a second setup
+pass that holds the hold cells. Its estimate was +15.0 ps of setup and
++8.6 ps of hold after 233 resized or new cells, 133 threshold swaps and 29
+added cells. Sign-off (``--only slack,electrical``)::
+
+    fail setup/func/SS: -0.019304 ns, u_loader.u_gather.item_entries[31]$_DFFE_PP_/QN to u_loader.u_gather.item_entries[35]$_DFFE_PP_/D; 9 of 15662 endpoints miss, by 0.07476 ns in all
+    fail slew/func/SS: 4 pins over; worst place13202/A 0.33 ns (at most 0.32), place13200/A 0.3295 ns (at most 0.32)
+
+Hold is +10.1 ps and slew passes at TT and FF. The estimate came out 34 ps
+above sign-off on the gather's ``item_entries`` paths, which cross the
+40-load net of ``place9522``. At sign-off the stage from that buffer through
+an OA211 at the net's far end takes 180.8 ps for 5.0 fF of load, most of it
+the net's wire. Where the session's figure for that stage lay was not read.
+The second round
+(``make ism_lane-fixed``, 10 ps of margin) reads lane-fix-7's own extracted
+parasitics. Its first attempt stopped at the start of its repair, because a
+split and a repeater took the names that lane-fix-7 had given, and new cells
+now take a free name.
+
 What was not checked
 --------------------
 
