@@ -156,6 +156,15 @@ hold figure is the worst at the fast corner.
      - not routed
      - 75,815
      - not read
+   * - lane-eco-2
+     - ECO round at 952 ps on lane-fix-7; stopped in legalization (DPL-0036, 16 new delay cells beyond 5 um)
+     - -67.3 before, +1.9 after (round's estimate)
+     - not read
+     - -3.7 after (round's estimate)
+     - not routed
+     - not routed
+     - 1,184 changed of 48,306 (2.45%): 109 added, 585 threshold swaps
+     - not read
    * - top-route-1
      - detailed route and GDS of top-cts-6, no repair at global route
      - -373.4 at global route (estimate); sign-off not run
@@ -309,6 +318,15 @@ hold figure is the worst at the fast corner.
      - 0 after its detailed route
      - 29 added, 233 resized or new, 133 threshold swaps
      - 4 pins over the slew limit at SS, none at TT and FF
+   * - lane-fix-7, second round
+     - ``make ism_lane-fixed`` on lane-fix-7's extracted route, 10 ps of margin; whole sign-off (``-D round=fixed``)
+     - -105.8 at sign-off (+10.6 by the round's estimate)
+     - -2,453, 53 endpoints
+     - +10.1 at FF
+     - not read
+     - 0 after its detailed route
+     - 8 added, 28 resized or new, 21 threshold swaps
+     - 7 pins over the slew limit at SS, worst 0.581 ns behind a second split
    * - lane-eco-1
      - ECO round at 952 ps on lane-fix-6, routed; ECO sign-off slack and electrical
      - -85.4 at sign-off (-36.9 by the round's estimate; -78.4 before)

@@ -29,6 +29,28 @@ that buffer's input, so a BUFx2 drove two BUFx24 inputs and a long wire
 on the first buffer's output. The round was not repeated on the lane's
 database after its fix stage, so the revision has no sign-off figure yet.
 
+lane-eco-2
+----------
+
+The same round on lane-fix-7 (``make ism_lane-eco NUM_CORES=8``), with the
+splits on their buffers' outputs and the hold cells free to be sized. It
+found -67.3 ps at 952 ps. Setup repair reached +1.9 ps by its estimate at
+1,083 changed cells, and left 106 endpoints short of hold (-30.2 ps, from
+the threshold swaps), which hold repair took to -3.7 ps with about a hundred
+delay cells. 1,184 cells changed (2.45% of 48,306; 109 added, 585 threshold
+swaps). The legalizer then failed (DPL-0036): 16 of the new delay cells
+found no site within the 5 um that the ECO allows a cell to move, and the
+round stopped without a database::
+
+    [INFO DPL-0035]  hold14694
+    [ERROR DPL-0036] Detailed placement failed.
+
+The limit on moves is meant for cells that the frozen database holds. New
+cells have no place to keep, so they need a legalization of their own,
+without the limit, before the resized ones are legalized within it. That
+change was not made, so the revision still has no database on the new
+outline.
+
 Trial on the previous outline
 =============================
 

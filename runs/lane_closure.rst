@@ -322,7 +322,9 @@ added cells. Sign-off (``--only slack,electrical``)::
     fail setup/func/SS: -0.019304 ns, u_loader.u_gather.item_entries[31]$_DFFE_PP_/QN to u_loader.u_gather.item_entries[35]$_DFFE_PP_/D; 9 of 15662 endpoints miss, by 0.07476 ns in all
     fail slew/func/SS: 4 pins over; worst place13202/A 0.33 ns (at most 0.32), place13200/A 0.3295 ns (at most 0.32)
 
-Hold is +10.1 ps and slew passes at TT and FF. The estimate came out 34 ps
+Hold is +10.1 ps and slew passes at TT and FF. The whole sign-off run
+(``-j 6``, 12 minutes) gives SIGNOFF OPEN with 25 checks passing, DRC and
+LVS among them, and slack, electrical and the record open. The estimate came out 34 ps
 above sign-off on the gather's ``item_entries`` paths, which cross the
 40-load net of ``place9522``. At sign-off the stage from that buffer through
 an OA211 at the net's far end takes 180.8 ps for 5.0 fF of load, most of it
@@ -331,7 +333,23 @@ The second round
 (``make ism_lane-fixed``, 10 ps of margin) reads lane-fix-7's own extracted
 parasitics. Its first attempt stopped at the start of its repair, because a
 split and a repeater took the names that lane-fix-7 had given, and new cells
-now take a free name.
+now take a free name. The second attempt estimated +10.6 ps after 28
+resized or new cells, 21 threshold swaps, six splits and two repeaters, and
+sign-off (whole run, ``-D round=fixed``) came out far worse::
+
+    fail setup/func/SS: -0.10582 ns, u_loader.u_gather.op_rows[28]$_DFF_P_/QN to u_loader.u_merge.open_bits[96]$_DFFE_PP_/D; 53 of 15662 endpoints miss, by 2.453 ns in all
+    fail slew/func/SS: 7 pins over; worst place13152_split/A 0.5813 ns (at most 0.32), _56741_/A2 0.5808 ns (at most 0.32)
+
+The worst path shows the cause. The slew steps had sized the buffers of
+long nets up to BUFx16f and BUFx24, whose inputs load the nets ahead of
+them: ``op_rows[28]`` drives 18.3 fF at 0.234 ns, and an OR5 at the far end
+of the 51.6 fF net of ``place12099`` takes 286 ps. A second split of
+``place13152`` left its near loads at 0.58 ns. The round counts only the
+sized cells' own delay on the old wires, so the harm did not show in its
+estimate. The lane is handed on from lane-fix-7, and ``make
+ism_lane-fixed`` stays out of the chain. Sizing for slew needs a bound
+from the setup slack of the net ahead, or repeaters in its place, which
+was not tried.
 
 What was not checked
 --------------------

@@ -12,15 +12,16 @@ SRAMs, 34 in all.
 
 ![the routed lane of run lane-close-4 before its timing round, 125.82 x 214.11 um, the strip at the bottom](runs/images/lane_close_4_routed.png)
 
-No picture of the top is given yet: the top has not been routed on the new
-outline.
+No picture of the top is given yet: its detailed route on the new outline
+has not been run to the end.
 
 The design is **not signed off**. The lane on the new outline gives SIGNOFF
 OPEN after a timing round on its extracted route: every check passes but
-setup (9.0 ps short at SS on two endpoints), slew (14 pins at SS) and the
-record, each listed as open; the top
-has a new clock structure built against the routed lane's views, but has
-not yet been routed on the new outline.
+setup (19.3 ps short at SS on nine endpoints), slew (four pins at SS) and
+the record, each listed as open. The top routes globally on the new outline
+with no overflow, and its hold misses, which no repair can mend without the
+setup slack that the clock structure leaves them, are measured rather than
+repaired.
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2, with a 76.14 um strip, the output SRAMs in a
@@ -28,45 +29,50 @@ not yet been routed on the new outline.
   with 6.69 um channels (`runs/outline.rst`, the specification's floorplan
   section).
 - Lane: `make ism_lane-fix` takes it from RTL through its final stage and a
-  timing round on the extracted route. Run `lane-close-4` (`NUM_CORES=8`) pads
-  the clock trunk's taps on a global route and routes with no overflow and no
-  detailed route violation; its final stage misses setup by 75.5 ps at SS.
-  The timing round sizes cells and swaps thresholds only, which keeps every
-  net's extracted parasitics, so that its own estimate holds once routed,
-  splits long nets that sizing cannot mend, and adds hold cells off the port
-  nets. After it (commit `0b737ea`) sign-off gives SIGNOFF OPEN: 25 checks
-  pass, and what fails stands in `signoff/pending`, setup by 9.0 ps at SS on
-  two endpoints (an input port path, `cmd_word[7]`), 14 pins over the slew
-  limit at SS and 16 at FF (worst 0.337 ns), and the record
-  (`runs/lane_closure.rst`).
+  timing round on the extracted route. Its tree stage and global route at
+  this commit give databases identical to run `lane-close-4`
+  (`NUM_CORES=8`), which routes with no overflow and no detailed route
+  violation and misses setup by 75.5 ps at SS before the round. The round
+  (`flow/lib/eco.tcl`) sizes slew drivers, splits and repeats long nets,
+  repairs setup by sizing and threshold swaps, adds hold cells off the port
+  nets and repairs setup again around them. After it (run `lane-fix-7`,
+  commit `e36810c`) sign-off reads -19.3 ps on nine endpoints and four slew
+  pins at SS, hold +10.1 ps at FF (`runs/lane_closure.rst`). A second round
+  on that route made it worse (-105.8 ps), because the larger slew drivers
+  load the nets ahead of them, and is left out of the chain.
 - Top: the lanes' clock pins are held off the tree builder and fed by a
-  branch of their own, the builder makes one tree of the top's registers and
-  clock gates, and the top's tree, the port branch and the lanes are padded
-  at their roots on a global route, a lane counting with its view's
-  insertion (`runs/clock_structure.rst`). On that route of run
-  `top-clock-15` the port registers spread 22.4 ps about their mean at SS and
-  24.8 ps at FF, and the lanes' registers come 28 to 39 ps after the top's at
-  SS and 34 to 43 ps at FF. The lanes set the top's insertion near 1.1 ns at
-  SS, and with the 5% derates on paths between the branches the tree stage
-  finds about 5,000 endpoints failing hold (worst -233 ps, the stream inputs
-  into the port registers). Setup after the tree stage's repair is -72.2 ps
-  (seven endpoints, placement estimate). The top is not routed yet
-  (`runs/top_closure.rst`).
+  branch of their own, and the top's tree, the port branch and the lanes are
+  padded at their roots on a global route (`runs/clock_structure.rst`). On
+  the lane-close-4 views (run `top-route-1`) the port registers spread
+  40.3 ps at SS and 58.7 ps at FF about their mean, global route ends with no
+  overflow (1,422 mm) and -58.6 ps of setup on 15 endpoints after its repair,
+  and the placement estimate shows hold down to -249.3 ps. Those misses lie
+  between branches whose unshared insertion (about 1.1 ns at SS) carries the
+  derates on both sides and leaves no setup slack to spend, so the tree,
+  route and fix stages no longer run a hold repair, which had stalled on
+  them. The detailed route was stopped after its first pass to give the
+  machine to the lane's rounds (`runs/top_closure.rst`).
+- 1.05 GHz ECO: a round on the lane at 952 ps (run `lane-eco-1`, on
+  `lane-fix-6`) changed 1.7% of the cells and read -85.4 ps at sign-off,
+  against -36.9 ps by its estimate, because its split copies loaded their
+  buffers' inputs; the split now hangs on the buffer's output. On
+  `lane-fix-7` the round (`lane-eco-2`) reached +1.9 ps of setup and -3.7 ps
+  of hold by its estimate with 2.45% of the cells changed, and stopped in
+  legalization, where 16 new delay cells found no site within the 5 um that
+  the ECO allows a frozen cell to move (`runs/eco.rst`).
 - RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
   `rtl/` is unchanged after it): every bench run passes at both levels and
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
   Three directed cases (`make bench-directed`) cover the sequencer's early
   switch, an empty delete-only key with both pairs busy and `cmd_clear`.
-- The 1.05 GHz ECO stage (`flow/eco/level.mk`, `signoff/*_eco.toml`, `make
-  check-eco`) and the hand-off (`make handoff`, `doc/integration.rst`) are in
-  place and were tried on the previous outline's databases only
-  (`runs/eco.rst`, `runs/handoff.rst`).
+- The hand-off (`make handoff`, `doc/integration.rst`) is in place and was
+  tried on the previous outline's databases only (`runs/handoff.rst`).
 
 Figures come from commit `b097081` for the bench, coverage, mutants and
 directed cases, from the runs and commits named for the lane and the top,
 and from the commits named in `runs/README.rst` for the runs on the previous
-outline. CI (`.ci/run` on a fresh clone, empty home) passed on `9bc238f` in
-27 minutes. Figures that involve the SRAMs' typical-only view are estimates.
+outline. CI (`.ci/run` on a fresh clone, empty home) passed on `cf68fc4` in
+26 minutes. Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
@@ -78,17 +84,17 @@ outline. CI (`.ci/run` on a fresh clone, empty home) passed on `9bc238f` in
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis; sign-off's size check passes | `signoff run --only lock,size` |
 | Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,521 um2, 2.0), channels 6.69 um | `flow/roatan_ism/config.mk`, floorplan log of `top-outline-4`; `make check-levels` not yet run on it |
 | Starting utilization over all levels | 47% | 47.0% of the new die by the synthesized content at the first freeze; 36.5% routed on the previous die | `runs/outline.rst`; `make check-levels` on `lane-fix-2`, `top-fix-1` |
-| Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 at its tree stage's first route (`top-clock-15`) | new outline |
-| Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top not routed on the new outline | new outline |
-| Lane setup, SS | WNS 0 | -9.0 ps, 2 endpoints, TNS -12.8 ps, from the input `cmd_word[7]` (`lane-close-4`, fix stage, commit `0b737ea`); -75.5 ps, 380 endpoints before the round | `signoff run signoff/ism_lane.toml` |
-| Lane setup at 0.952 ns, SS | reported for the ECO | -123.5 ps, 1,104 endpoints, TNS -40.23 ns, output budget -26.9 ps (`lane-close-4`, final stage); after the first timing round not measured | `signoff run signoff/ism_lane.toml -D period=952 --only slack` |
-| Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-close-4`, fix stage) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -338 ps before and -72.2 ps after the tree stage's repair, placement estimate (`top-clock-15`); -631.2 ps extracted on the previous outline (`top-fix-2`) | tree stage log |
-| Lane sign-off, other checks | pass | every other check passes on `lane-close-4` after its fix stage (equivalence, structure, crossings, gate-level runs, coverage, mutants, power, IR drop, placement, macros, grid, routing, DRC, LVS, parasitics, corners, clocks, constraints); slew misses at 14 pins at SS, 9 at TT and 16 at FF, worst 0.337 ns; SIGNOFF OPEN | `signoff run signoff/ism_lane.toml` |
-| Top hold, FF | 0 | 4,982 endpoints, -233 ps before the tree stage's repair (`top-clock-15`); -51.6 ps extracted on the previous outline (`top-fix-2`) | tree stage log |
+| Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | new outline |
+| Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top stopped after its first pass (`top-route-1`) | new outline |
+| Lane setup, SS | WNS 0 | -19.3 ps, 9 endpoints, TNS -74.8 ps (`lane-fix-7`, commit `e36810c`); -75.5 ps, 380 endpoints before the round | `signoff run signoff/ism_lane.toml` |
+| Lane setup at 0.952 ns, SS | reported for the ECO | -78.4 ps by the session on the extracted route of `lane-fix-6` before the ECO round, -85.4 ps at sign-off after it (`lane-eco-1`); -123.5 ps on the final stage of `lane-close-4` | ECO round log, `signoff run signoff/ism_lane_eco.toml --only slack,electrical` |
+| Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fix-7`) | `signoff run signoff/ism_lane.toml` |
+| Top setup, SS | WNS 0 | -58.6 ps on 15 endpoints after the global route's repair (`top-route-1`); -631.2 ps extracted on the previous outline (`top-fix-2`) | route stage log |
+| Lane sign-off, other checks | pass | 25 checks pass on `lane-fix-7` (whole run, 12 minutes at `-j 6`): equivalence, structure, crossings, gate-level runs, coverage, mutants, power, IR drop, placement, macros, grid, routing, DRC, LVS, parasitics, corners, clocks, constraints and the rest; four slew pins at SS, worst 0.330 ns; SIGNOFF OPEN | `signoff run signoff/ism_lane.toml` |
+| Top hold, FF | 0 | -249.3 ps by the placement estimate after the tree stage (`top-route-1`), no repair; -51.6 ps extracted on the previous outline (`top-fix-2`) | tree stage log |
 | Flat setup and hold | WNS 0 | previous outline: func setup -631.2 ps at SS, hold -51.9 ps at FF; shift hold -47.4 ps at FF on a lane scan input | `make flat-timing` on `top-fix-2`, `lane-fix-2`, constrained as the levels are |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-close-4`, fix stage); top, previous outline: DRC passes on `top-fix-1`, LVS and IR drop on `top-fix-2` | sign-off runs |
-| Port registers about the mean | within 47.6 ps | lane: sign-off's port skew passes (`lane-close-4`), `make check-clocks` not run on it; top 22.4 ps at SS and 24.8 ps at FF on the tree stage's global route (`top-clock-15`) | sign-off's clocks check, tree stage log |
+| Port registers about the mean | within 47.6 ps | lane: sign-off's port skew passes (`lane-close-4`), `make check-clocks` not run on it; top 40.3 ps at SS and 58.7 ps at FF on the tree stage's global route (`top-route-1`) | sign-off's clocks check, tree stage log |
 | Scan chains | at most 1,500 flops | lane 5 chains of at most 1,456; top 8 `clk` chains of at most 1,429 and one `reg_clk` chain of 75 (synthesis) | specification, scan |
 | SLVT share | at most 35% | previous outline: lane 10.4%, top 8.7% | `make check-levels` |
 
@@ -99,51 +105,52 @@ floorplan and both levels' clock trees derived in the specification; the
 reference model and cases; the RTL revision after the freeze with its bench,
 coverage, mutants and three directed cases; the outline at the die-area
 goal; the lane from RTL to GDS on it, with a timing round on the extracted
-route whose estimate holds once routed (`lane-close-4`: SIGNOFF OPEN, 25 checks passing, setup 9.0 ps short and 14 to 16 pins over the slew limit); the flow's settings
-taken from one place by every stage that loads a database; flat timing
-constrained as the levels are; four-state simulation of the synthesized
-netlists; the ECO stage, its change check and its sign-off configurations,
-and the hand-off targets and integration notes, each tried on the previous
-outline only.
+route (`lane-fix-7`: SIGNOFF OPEN, setup 19.3 ps short and four pins over the
+slew limit); the top's global route on the new outline with no overflow;
+the flow's settings taken from one place by every stage that loads a
+database; flat timing constrained as the levels are; four-state simulation
+of the synthesized netlists; the ECO stage, its change check and its
+sign-off configurations, and the hand-off targets and integration notes.
 
 Open, each listed in `signoff/pending` or below:
 
-- Lane: setup misses by 9.0 ps at SS on two endpoints, the input
-  `cmd_word[7]` into its register, and 14 pins at SS (16 at FF, worst
-  0.337 ns) exceed the slew limit on long nets behind the largest buffer that
-  the round split only where it was already at that size (`lane-close-4`,
-  fix stage, commit `0b737ea`). Its strip taps arrive 79 ps apart at SS
-  before the round, because each is padded by a chain of its own below the
-  half buffer; padding shared by both taps of a half was not tried. The
-  round's detailed route stopped on DRT-1231 and twice on the port net
-  `in_data[356]` (DRT-0206) and ended after the retries with 20 violations
-  in the router's own count, where sign-off's DRC, LVS and routing checks
-  pass. `runs/signoff.csv` still holds the previous outline's figures; the
-  lane is recorded once it passes.
-- The 1.05 GHz ECO has not run on the new outline. Its rounds now repair
-  slew and setup as the fix stage does, by sizing and threshold swaps. On
-  the lane-close-3 final database a round's repair, not routed, took setup
-  at 952 ps from -128.1 to +11.6 ps by its estimate with 1,158 changed
-  cells, within its 2.7% budget.
-- The top has not been routed on the new outline. Its tree stage leaves
-  about 5,000 endpoints failing hold, from the derates on the unshared
-  insertion of its three clock branches (about 1.1 ns at SS), and its own
-  gated registers trail the plain ones, which are not padded. Until the top
-  is rebuilt, its slack, electrical, clock, gate-level, flat timing,
-  utilization and die-area rows in `signoff/pending` carry the previous
-  outline's figures. No picture of the top is given.
-- The shared clock scripts (`scripts/clock_trunk.tcl`,
-  `scripts/sram_clock.tcl`) changed after `lane-close-4` for the top's tree
-  (the padding's chains and a held pin list). The lane's path through them
-  is unchanged, but their content is part of the lane's tree stage inputs,
-  so a build at this commit runs the lane again from its tree stage.
+- Lane: setup misses by 19.3 ps at SS on nine endpoints of the gather's
+  `item_entries`, across the 40-load net of `place9522`, and four pins at SS
+  exceed the slew limit (worst 0.330 ns), on long nets whose largest buffer
+  cannot drive them within it (`lane-fix-7`). The round's estimate came out
+  34 ps above sign-off. Sizing for slew loads the nets ahead of the sized
+  buffers, which a second round showed (-105.8 ps); bounding it by the setup
+  slack of the net ahead, or repeaters in its place, was not tried. The
+  strip taps arrive 79 ps apart at SS before the round, each padded by a
+  chain of its own; padding shared by both taps of a half was not tried.
+  `runs/signoff.csv` still holds the previous outline's figures.
+- Lane rebuild: the tree stage and global route at this commit were rebuilt
+  and matched lane-close-4's databases exactly, and the detailed route was
+  then taken from lane-close-4 rather than run again.
+- The 1.05 GHz ECO has no database on the lane's current one: its round
+  (`lane-eco-2`) stops in legalization, because the 5 um limit on moves is
+  applied to the new delay cells too, which need a legalization of their
+  own. Its first round on the new outline (`lane-eco-1`) read -85.4 ps at
+  952 ps. The top's ECO, the hand-off on the new outline, the `v1.0` tags
+  and the release were not run.
+- The top: its detailed route, final stage, fix stage and sign-off on the
+  new outline were not run to the end, so its slack, electrical, clock,
+  gate-level, flat timing and utilization rows in `signoff/pending` carry
+  the previous outline's or the placement estimate's figures, and no picture
+  of the top is given. Its hold misses (-249.3 ps by the placement estimate)
+  come from the unshared clock insertion of its three branches (about 1.1 ns
+  at SS), where the derates act on both sides; sharing more of the padding
+  between the branches is the open design work. The port registers spread
+  40.3 ps at SS and 58.7 ps at FF on the tree stage's global route, against
+  47.6 ps.
 - Mutant survivors: in the lane the buffer's `header[0]` and `in_header_q`
   stuck at 1 and the pair state's `slot_first` stuck at 1 (equivalent from the
   top's ports, per the bench record); at the top the aligner's `read_valid`
   reset value and the merge's `track_clear` reset (equivalent under the
   16-cycle minimum reset).
 - The leaf buffer search of `scripts/sram_clock.tcl` is repeated in
-  `scripts/clock_trunk.tcl`.
+  `scripts/clock_trunk.tcl`, and the parse of the slew report in
+  `flow/lib/eco.tcl` in two of its procedures.
 - Not run: the hand-off, `make check-levels`, `make check-clocks` and `make
   flat-timing` on the new outline, and the release.
 
@@ -188,11 +195,11 @@ databases).
 
 Other targets: `make ism_lane-final`, `make ism_lane-fix` (the lane's
 timing round after its final stage, whose database is handed on), `make
-ism_lane-fixed` (a second such round, not in the chain), `make
+ism_lane-fixed` (a second such round, not in the chain, see `lane-fix-7`), `make
 ism_lane-round2` (a further timing round at 1.0 GHz with the ECO round
 script, not run), `make sram-hold` (the hold cells in front of the SRAM
 inputs), `make roatan_ism-final`,
-`make roatan_ism-fix`, and the other stage targets in `flow/*/level.mk`.
+`make roatan_ism-fix`, `make roatan_ism-picture` (the routed top's picture from its GDS), and the other stage targets in `flow/*/level.mk`.
 The 1.05 GHz revision is built by `make ism_lane-eco` and `make
 roatan_ism-eco` (`flow/eco/level.mk`): `ECO_ROUNDS` timing ECO rounds on each
 level's last 1.0 GHz database, each from the routed database and extracted
