@@ -324,14 +324,15 @@ added cells. Sign-off (``--only slack,electrical``)::
 
 Hold is +10.1 ps and slew passes at TT and FF. The whole sign-off run
 (``-j 6``, 12 minutes) gives SIGNOFF OPEN with 25 checks passing, DRC and
-LVS among them, and slack, electrical and the record open. The estimate came out 34 ps
-above sign-off on the gather's ``item_entries`` paths, which cross the
-40-load net of ``place9522``. At sign-off the stage from that buffer through
-an OA211 at the net's far end takes 180.8 ps for 5.0 fF of load, most of it
-the net's wire. Where the session's figure for that stage lay was not read.
-The second round
-(``make ism_lane-fixed``, 10 ps of margin) reads lane-fix-7's own extracted
-parasitics. Its first attempt stopped at the start of its repair, because a
+LVS among them, and slack, electrical and the record open. The estimate
+came out 34 ps above sign-off on the gather's ``item_entries`` paths, which
+cross the 40-load net of ``place9522``. At sign-off the stage from that
+buffer through an OA211 at the net's far end takes 180.8 ps for 5.0 fF of
+load, most of it the net's wire. The round's own figure for that stage was
+not read.
+
+The second round (``make ism_lane-fixed``, 10 ps of margin) reads
+lane-fix-7's own extracted parasitics. Its first attempt stopped at the start of its repair, because a
 split and a repeater took the names that lane-fix-7 had given, and new cells
 now take a free name. The second attempt estimated +10.6 ps after 28
 resized or new cells, 21 threshold swaps, six splits and two repeaters, and
@@ -344,9 +345,9 @@ The worst path shows the cause. The slew steps had sized the buffers of
 long nets up to BUFx16f and BUFx24, whose inputs load the nets ahead of
 them: ``op_rows[28]`` drives 18.3 fF at 0.234 ns, and an OR5 at the far end
 of the 51.6 fF net of ``place12099`` takes 286 ps. A second split of
-``place13152`` left its near loads at 0.58 ns. The round counts only the
-sized cells' own delay on the old wires, so the harm did not show in its
-estimate. The lane is handed on from lane-fix-7, and ``make
+``place13152`` left its near loads at 0.58 ns. Why the round's estimate
+(+10.6 ps) missed this was not traced; the nets of new splits and
+repeaters are timed without wire until they are routed. The lane is handed on from lane-fix-7, and ``make
 ism_lane-fixed`` stays out of the chain. Sizing for slew needs a bound
 from the setup slack of the net ahead, or repeaters in its place, which
 was not tried.
