@@ -72,7 +72,7 @@ Figures come from commit `b097081` for the bench, coverage, mutants and
 directed cases, from the runs and commits named for the lane and the top,
 and from the commits named in `runs/README.rst` for the runs on the previous
 outline. CI (`.ci/run` on a fresh clone, empty home) passed on `cf68fc4` in
-26 minutes. Figures that involve the SRAMs' typical-only view are estimates.
+26 minutes and on `f2135e8` in 31 minutes. Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
