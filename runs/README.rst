@@ -327,6 +327,24 @@ hold figure is the worst at the fast corner.
      - 0 after its detailed route
      - 8 added, 28 resized or new, 21 threshold swaps
      - 7 pins over the slew limit at SS, worst 0.581 ns behind a second split
+   * - lane-fixed-1
+     - second round on lane-fix-7: far loads on buffers of their own (ten slew splits at a 10% margin, seven setup splits), then the first round's passes; sign-off slack and electrical
+     - -47.3 at sign-off (+15.0 by the round's estimate)
+     - -729.1, 30 endpoints, each behind a new far buffer
+     - +10.1 at FF
+     - not read
+     - 0 after its detailed route
+     - 21 added, 36 resized or new, 25 threshold swaps
+     - no pin over the slew limit
+   * - lane-fixed-2
+     - second round with slew splits at the limit only, setup splits of eight loads or more and no slew sizing; whole sign-off with ``--record``
+     - +10.2 at sign-off (+15.0 by the round's estimate)
+     - 0
+     - +10.1 at FF
+     - not read
+     - 0 after its detailed route; DRC and LVS pass
+     - 5 added, 14 resized or new, 26 threshold swaps
+     - SIGNOFF PASS, 27 checks; die 26,939 um2, 86.3 mW
    * - lane-eco-1
      - ECO round at 952 ps on lane-fix-6, routed; ECO sign-off slack and electrical
      - -85.4 at sign-off (-36.9 by the round's estimate; -78.4 before)
@@ -381,6 +399,15 @@ hold figure is the worst at the fast corner.
      - 36,915 after the first pass (stopped)
      - 703 buffers and 1,583 resized at the global route
      - port registers 40.3 ps at SS and 58.7 ps at FF about their mean; lanes -13.9 to +70.7 ps at SS against the top's registers
+   * - top-final-1
+     - top-route-1's detailed route run to its end (NUM_CORES=12) and its final stage, on lane-close-4's views; sign-off without DRC and LVS
+     - -86.8 at SS
+     - -4,833, 206 endpoints
+     - -213.5 at SS, -176.5 at TT, -166.6 at FF (2,102 to 2,789 endpoints)
+     - 0; 1,261 mm after the detailed route
+     - 0 after 30 passes of the router; 13 shorts of west pins to VSS at sign-off
+     - 66,562 placed in the top (lanes as blocks)
+     - 365 pins over the slew limit at SS; port registers 64.8 ps off their mean at SS; die area goal met (168,520 um2)
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -352,6 +352,64 @@ ism_lane-fixed`` stays out of the chain. Sizing for slew needs a bound
 from the setup slack of the net ahead, or repeaters in its place, which
 was not tried.
 
+Far loads on buffers of their own (lane-fixed-1 and -2)
+-------------------------------------------------------
+
+Read at lane-fix-7's sign-off parasitics, the misses lie in wires rather than
+cells. The nine setup endpoints cross the 40-load net of ``place9522``
+(BUFx12), whose loads sit in two groups, 5 to 25 um and 40 to 81 um from it:
+the far group's pins switch 70 to 78 ps after the buffer's output. The four
+slew pins are on two nets whose driver stands beside most of its loads while
+a few lie 80 to 104 um away (``place13203`` to two buffers 104 um off, 0.330
+ns). Sizing mends neither, since the wire's resistance sets the delay and
+the slew at the far end.
+
+``flow/lib/eco_split.tcl`` cuts a net's loads, ordered by distance from the
+driver, at the widest step between neighbours (at least 10 um, the far group
+at least 30 um away) and moves the far group to a new buffer, halfway to the
+group's centre when it is 80 um or more away and four fifths of the way
+otherwise. The second round (``make ism_lane-fixed``,
+``flow/ism_lane/fix_again.tcl``) does this for slew misses and for the setup
+paths whose longest wire takes 30 ps or more, then runs the first round's
+setup, hold and setup passes, and legalizes new cells without a move limit.
+
+lane-fixed-1 split ten nets for slew at the round's 10% margin and seven for
+setup. It estimated +15.0 ps and came out at sign-off (``--only
+slack,electrical``) with every slew pin within the limit and setup worse::
+
+    fail setup/func/SS: -0.047348 ns, u_loader.u_gather.op_mask_y[2]$_DFF_P_/QN to u_loader.u_merge.open_bits[94]$_DFFE_PP_/D; 30 of 15662 endpoints miss, by 0.7291 ns in all
+
+All 30 endpoints run through one of two new buffers: a setup split of two
+loads 102 um away (``place10835_far``, 84 ps into 23.7 fF, and 81 ps in the
+OR3 at the wire's end) and a slew split of one load 154 um away whose slew
+was under the limit but over the round's margin (``place12099_far``). A
+buffer before one or two far loads adds its own delay and leaves most of the
+wire, and the round timed its new nets without wire. The first round's slew
+steps also sized seven drivers up, to BUFx24 where they could. lane-fixed-2
+splits for slew only at the limit itself, for setup only far groups of eight
+loads or more, and gives the first round's slew steps a limit that nothing
+reaches.
+
+lane-fixed-2 split two nets for slew (``place13203``, two loads 104 um
+away, and ``place13152``, nine loads 80 um away) and two for setup
+(``place9522``'s 23 far loads, and nine loads of a BUFx2 34 um away). Its
+estimate read -9.4 ps after the splits and +15.0 ps after the setup, hold
+and setup passes, with five cells added, 14 new or resized and 26
+threshold swaps; 14 cells were legalized and 27 nets rerouted, and the
+detailed route ended with no violation. The whole sign-off run
+(``signoff run signoff/ism_lane.toml -j 6 --record``, 17 minutes) gives
+SIGNOFF PASS with 27 checks passing::
+
+    figures: setup_slack_ns=0.010227 hold_slack_ns=0.010127 die_area_um2=26939.3 cell_area_um2=6995.59 power_mw=86.342 wire_length_um=679106
+    SIGNOFF PASS ism_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +10.2 ps at SS and hold +10.1 ps at FF, no pin is over the slew
+limit at any corner, DRC and LVS pass, and the figures are in
+``runs/signoff.csv``. The lane is handed on from this round
+(``ISM_LANE_LAST`` is ``build/ism_lane/ism_lane.fixed``): its scan shift
+simulation and four-state run were made on lane-fix-7's netlist this
+session (both pass) and not again on lane-fixed-2's.
+
 What was not checked
 --------------------
 

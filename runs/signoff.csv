@@ -1,17 +1,17 @@
 name,figure,value
-ism_lane,bench_cycles_per_container,257.84
-ism_lane,cell_area_um2,6656.95
-ism_lane,core_area_um2,39469.9
-ism_lane,die_area_um2,39610.7
+ism_lane,bench_cycles_per_container,256
+ism_lane,cell_area_um2,6995.59
+ism_lane,core_area_um2,26825.2
+ism_lane,die_area_um2,26939.3
 ism_lane,excepted_endpoints,0
 ism_lane,exceptions,2
-ism_lane,hold_slack_ns,0.009472
+ism_lane,hold_slack_ns,0.010127
 ism_lane,period_ns,1
-ism_lane,power_mw,84.3848
-ism_lane,setup_slack_ns,-0.123492
-ism_lane,synth_cells,42641
-ism_lane,timed_endpoints,28976
-ism_lane,wire_length_um,689537
+ism_lane,power_mw,86.342
+ism_lane,setup_slack_ns,0.010227
+ism_lane,synth_cells,43652
+ism_lane,timed_endpoints,31944
+ism_lane,wire_length_um,679106
 roatan_ism,bench_cycles_per_container,257.84
 roatan_ism,cell_area_um2,11088.2
 roatan_ism,core_area_um2,241449

@@ -5,7 +5,7 @@ patience = 2
 [vars]
 # the closure round judged, and the clk period (the ECO revision's 952 ps
 # reads a closure candidate as the ECO will find it)
-round = "fix"
+round = "fixed"
 period = "1000"
 
 [files]

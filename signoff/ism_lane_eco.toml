@@ -27,7 +27,7 @@ max = 0.952
 # known only after a round. check-eco holds every move to 5 um, and the macros,
 # pins, outline and clock tree to their frozen places.
 [frozen]
-start = "build/ism_lane/ism_lane.fix.odb"
+start = "build/ism_lane/ism_lane.fixed.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "1.05 GHz timing ECO of the frozen 1.0 GHz lane: only sizes, threshold swaps and buffers may differ"
 

@@ -11,10 +11,15 @@ ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
 # the frozen database, over all rounds, in percent of its cells. It stays
 # below the specification's 3% so that the rounds' last repair steps, which
 # are checked only between steps, cannot cross it. Setup repair leaves the
-# hold reserve to hold repair.
+# hold reserve to hold repair. New cells are legalized without a move
+# limit: with one of 5 um, 16 new delay cells found no site and the round
+# stopped (DPL-0036, run lane-eco-2); check-eco holds the cells of the frozen
+# database to 5 um. Far loads of long nets get a buffer of their own first
+# (flow/lib/eco_split.tcl), with the settings of the lane's second 1.0 GHz
+# round.
 ECO_SETTINGS = CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_CHANGE_BUDGET=2.7 ECO_HOLD_RESERVE=0.3 \
 	ECO_SETUP_MARGIN=20 ECO_SETUP_STEP=50 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 \
-	ECO_MAX_DISPLACEMENT=5 ECO_CLOCK_REACH=0
+	ECO_MAX_DISPLACEMENT= ECO_CLOCK_REACH=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8
 
 # lane: from its last closure round
 ECO_LANE_NAME = ism_lane
@@ -25,7 +30,8 @@ ECO_LANE_STAMPS = $(ISM_LANE_STAMPS)
 ECO_LANE_CONFIG = $(ISM_LANE_CONFIG)
 ECO_LANE_SCRIPT = flow/ism_lane/eco.tcl
 ECO_LANE_SDC = constraints/ism_lane.func.sdc
-ECO_LANE_INPUTS = flow/ism_lane/eco.tcl flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/odb.tcl \
+ECO_LANE_INPUTS = flow/ism_lane/eco.tcl flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl \
+	flow/lib/odb.tcl \
 	$(ECO_LANE_SDC)
 ECO_LANE_START ?= $(ISM_LANE_LAST_RESULTS)
 ECO_LANE_START_DB ?= $(ISM_LANE_LAST).odb

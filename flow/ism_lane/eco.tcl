@@ -4,6 +4,7 @@
 # round of the 1.0 GHz lane runs it with ECO_CLOCK_REACH set.
 source [file dirname [info script]]/../lib/load.tcl
 source [file dirname [info script]]/../lib/eco.tcl
+source [file dirname [info script]]/../lib/eco_split.tcl
 load_database $::env(ECO_DATABASE)
 time_routed $::env(ECO_SDC) $::env(ECO_SPEF)
 eco_report_paths "before the round"
@@ -25,5 +26,11 @@ if {$::env(ECO_CLOCK_REACH) > 0} {
 # HB delay cells that repair_design took as repeaters become BUFx2 (run
 # lane-fix-2: 11, with slews to 0.41 ns on paths that miss setup)
 eco_hb_repeaters BUFx2
+
+# far loads of long nets on a buffer of their own, for slew and then for the
+# setup paths whose delay lies in one wire; the new cells count in the budget
+eco_split_far_slew $::env(ECO_SLEW_MARGIN) $::env(ECO_FAR_GAP) $::env(ECO_FAR_REACH)
+eco_split_far_setup $::env(ECO_SETUP_MARGIN) 200 $::env(ECO_FAR_WIRE) $::env(ECO_FAR_GAP) $::env(ECO_FAR_REACH) \
+    $::env(ECO_FAR_LOADS)
 
 eco_round_end $touched $::env(ECO_OUT)

@@ -97,16 +97,24 @@ $(ISM_LANE_BUILD)/ism_lane.fix.odb: $(ISM_LANE_STAMPS)/fix.sha $(ISM_LANE_BUILD)
 	cp $(ISM_LANE_FIX_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.fix.v
 	cp $(ISM_LANE_FIX_RESULTS)/6_final.odb $@
 
-# its second timing round, on the first round's routed database and parasitics
+# its second timing round, on the first round's routed database and
+# parasitics: far loads of long nets moved to buffers of their own, then the
+# first round's passes (flow/ism_lane/fix_again.tcl). Far groups start at a
+# step of 10 um or more between neighbouring loads and 30 um or more from the
+# driver. Slew splits take the real limit (FIX_FAR_SLEW_MARGIN 0); a setup
+# path's wire is split where it takes 30 ps or more and the far group has
+# eight loads or more. FIX_SLEW_MARGIN of -100 sets the first round's own
+# slew steps a limit of 640 ps, so that they size nothing.
 ISM_LANE_FIXED_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/fix_timing
-ISM_LANE_FIXED_SETTINGS = FIX_SETUP_MARGIN=10 FIX_HOLD_MARGIN=10 FIX_SLEW_MARGIN=10 FIX_MAX_DISPLACEMENT=5
-$(eval $(call content_stamp,$(ISM_LANE_STAMPS)/fixed.sha,$(ISM_LANE_STAMPS)/fix.sha,flow/ism_lane/fix_timing.tcl \
-	flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/odb.tcl,$(ISM_LANE_CONFIG),final,$(ISM_LANE_FIXED_SETTINGS)))
+ISM_LANE_FIXED_SETTINGS = FIX_SETUP_MARGIN=15 FIX_HOLD_MARGIN=10 FIX_SLEW_MARGIN=-100 FIX_MAX_DISPLACEMENT= \
+	FIX_FAR_SLEW_MARGIN=0 FIX_FAR_GAP=10 FIX_FAR_REACH=30 FIX_FAR_WIRE=30 FIX_FAR_LOADS=8
+$(eval $(call content_stamp,$(ISM_LANE_STAMPS)/fixed.sha,$(ISM_LANE_STAMPS)/fix.sha,flow/ism_lane/fix_again.tcl \
+	flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl flow/lib/odb.tcl,$(ISM_LANE_CONFIG),final,$(ISM_LANE_FIXED_SETTINGS)))
 
 $(ISM_LANE_BUILD)/ism_lane.fixed.odb: $(ISM_LANE_STAMPS)/fixed.sha $(ISM_LANE_BUILD)/ism_lane.fix.odb
 	rm -rf $(ISM_LANE_FIXED_RESULTS)
 	mkdir -p $(ISM_LANE_FIXED_RESULTS)
-	$(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/fix_timing.tcl RUN_LOG_NAME_STEM=fix_timing \
+	$(ISM_LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ism_lane/fix_again.tcl RUN_LOG_NAME_STEM=fix_timing \
 		$(ISM_LANE_FIXED_SETTINGS) FIX_DATABASE=$(CURDIR)/$(ISM_LANE_FIX_RESULTS)/6_final.odb \
 		FIX_OUT=$(CURDIR)/$(ISM_LANE_FIXED_RESULTS) \
 		FIX_SPEF='slow $(CURDIR)/$(ISM_LANE_FIX_RESULTS)/6_final.spef fast $(CURDIR)/$(ISM_LANE_FIX_RESULTS)/6_final.spef' \
@@ -125,9 +133,9 @@ ISM_LANE_ROUND2_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/round2
 ISM_LANE_ROUND2_SETTINGS = ECO_SDC=$(CURDIR)/constraints/ism_lane.func.sdc ECO_CLOCK_REACH=30 \
 	ECO_SETUP_MARGIN=30 ECO_SETUP_STEP=100000 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 \
 	ECO_CHANGE_BUDGET=100 ECO_HOLD_RESERVE=0 \
-	ECO_MAX_DISPLACEMENT=
+	ECO_MAX_DISPLACEMENT= ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8
 $(eval $(call content_stamp,$(ISM_LANE_STAMPS)/round2.sha,$(ISM_LANE_STAMPS)/fixed.sha,flow/ism_lane/eco.tcl \
-	flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/odb.tcl constraints/ism_lane.func.sdc,$(ISM_LANE_CONFIG),final,$(ISM_LANE_ROUND2_SETTINGS)))
+	flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl flow/lib/odb.tcl constraints/ism_lane.func.sdc,$(ISM_LANE_CONFIG),final,$(ISM_LANE_ROUND2_SETTINGS)))
 
 $(ISM_LANE_BUILD)/ism_lane.round2.odb: $(ISM_LANE_STAMPS)/round2.sha $(ISM_LANE_BUILD)/ism_lane.fixed.odb
 	rm -rf $(ISM_LANE_ROUND2_RESULTS)
@@ -143,11 +151,10 @@ $(ISM_LANE_BUILD)/ism_lane.round2.odb: $(ISM_LANE_STAMPS)/round2.sha $(ISM_LANE_
 	cp $(ISM_LANE_ROUND2_RESULTS)/6_final.v $(ISM_LANE_BUILD)/ism_lane.round2.v
 	cp $(ISM_LANE_ROUND2_RESULTS)/6_final.odb $@
 
-# The lane's database, GDS and netlist as handed on: those of the fix stage,
-# whose timing round sizes cells and swaps thresholds on the extracted route
-# (runs/lane_closure.rst)
-ISM_LANE_LAST = $(ISM_LANE_BUILD)/ism_lane.fix
-ISM_LANE_LAST_RESULTS = $(ISM_LANE_FIX_RESULTS)
+# The lane's database, GDS and netlist as handed on: those of the second
+# timing round on the extracted route (runs/lane_closure.rst)
+ISM_LANE_LAST = $(ISM_LANE_BUILD)/ism_lane.fixed
+ISM_LANE_LAST_RESULTS = $(ISM_LANE_FIXED_RESULTS)
 
 .PHONY: ism_lane-fix ism_lane-fixed ism_lane-round2 ism_lane-abstract ism_lane-route-abstract
 ism_lane-fix: $(ISM_LANE_BUILD)/ism_lane.fix.odb

@@ -2,8 +2,10 @@
 # order from the north. They stay below the lowest macro that stands flush with
 # the edge, in the strip's rows, since an SRAM's M4 supply pins reach the die
 # edge (run top-fix-1: 28 shorts where the pins stood in front of the west
-# output buffer). Used by pins.tcl at the floorplan and by fix.tcl on the
-# routed top.
+# output buffer). Each pin stands in the middle of a row, clear of the via
+# stacks that join the rails to the first M5 straps at the edge (run
+# top-final-1: 13 shorts to VSS on pins that stood on a rail's line). Used by
+# pins.tcl at the floorplan and by fix_ports.tcl on the routed top.
 
 proc west_pin_names {block} {
     set west {clk rst_n reg_clk reg_rst_n reg_req reg_we reg_ack}
@@ -49,9 +51,17 @@ proc west_pin_plan {block margin} {
         utl::error FLW 917 "the west edge below its macros, [format %.3f $bottom] to [format %.3f $top] um, is too short for [llength $names] pins"
     }
     set pitch [expr {($top - $bottom) / ([llength $names] - 1)}]
+    if {$pitch < 0.3} {
+        utl::error FLW 918 "west edge pins [format %.3f $pitch] um apart cannot each have a row of their own"
+    }
+    set row [lindex [$block getRows] 0]
+    set row_y [lindex [$row getOrigin] 1]
+    set row_height [[$row getSite] getHeight]
     set plan {}
     foreach name $names index [lsearch -all $names *] {
-        lappend plan [list $name [expr {$top - $index * $pitch}]]
+        set y [dbu [expr {$top - $index * $pitch}]]
+        set middle [expr {$row_y + (floor(double($y - $row_y) / $row_height) + 0.5) * $row_height}]
+        lappend plan [list $name [microns $middle]]
     }
     utl::info FLW 915 "[llength $names] pins on the west edge from [format %.3f $bottom] to [format %.3f $top] um, [format %.3f $pitch] um apart"
     return $plan

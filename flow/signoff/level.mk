@@ -22,7 +22,7 @@ signoff-lane: $(ISM_LANE_LAST).odb ism_lane-abstract ism_lane-route-abstract
 	signoff run signoff/ism_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ism_lane
 
 signoff-top: roatan_ism-fix
-	signoff run signoff/roatan_ism.toml -j $(NUM_CORES) -D stage=fix -D lane_views=views -D lane_round=fix --out $(SIGNOFF_OUT)/roatan_ism
+	signoff run signoff/roatan_ism.toml -j $(NUM_CORES) -D stage=fix -D lane_views=views -D lane_round=$(patsubst ism_lane.%,%,$(notdir $(ISM_LANE_LAST))) --out $(SIGNOFF_OUT)/roatan_ism
 
 # checks that the command does not make, on the databases and netlists above
 SIGNOFF_CHECKS = check-levels check-clocks flat-timing scan-shift-lane scan-shift-top four-state-lane four-state-top check-eco
