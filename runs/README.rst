@@ -165,6 +165,15 @@ hold figure is the worst at the fast corner.
      - not routed
      - 1,184 changed of 48,306 (2.45%): 109 added, 585 threshold swaps
      - not read
+   * - lane-eco-3
+     - ECO round at 952 ps on lane-fixed-2, far-load buffers first, new cells legalized without a limit; ECO sign-off slack, electrical and frozen
+     - -37.8 before, +20.1 by the round's estimate, -72.8 at sign-off
+     - -870.7, 28 endpoints
+     - +5.1 at sign-off
+     - not read
+     - 0 after 21 passes
+     - 1,098 changed of 48,314 (2.27%): 114 added, 573 new or resized, 525 swapped; largest move 9.342 um, 36 cells over 5 um (``make check-eco-lane``)
+     - no slew pin over; SLVT 10.8%
    * - top-route-1
      - detailed route and GDS of top-cts-6, no repair at global route
      - -373.4 at global route (estimate); sign-off not run

@@ -51,6 +51,39 @@ without the limit, before the resized ones are legalized within it. That
 change was not made, so the revision still has no database on the new
 outline.
 
+lane-eco-3
+----------
+
+The round on lane-fixed-2, the lane's database after its second 1.0 GHz
+round (``make ism_lane-eco NUM_CORES=8``), with new cells legalized without
+a move limit and the far-load buffers of ``flow/lib/eco_split.tcl`` ahead of
+the repair (slew splits at the round's 10% margin, setup splits of eight far
+loads or more). It found -37.8 ps at 952 ps, split nine nets for slew and
+four for setup, and the slew steps sized seven drivers up. Setup repair
+reached +20.1 ps by its estimate at 1,000 changed cells; hold repair took
+the misses that the threshold swaps left (-29.9 ps) to -10.5 ps. 1,098
+cells changed (2.27% of 48,314: 114 added, 573 new or resized, 525 swapped
+in place). The detailed route ended with no violation after 21 passes, 47
+of them stubborn from the ninth to the twentieth. ECO sign-off (``--only
+slack,electrical,frozen``)::
+
+    fail setup/func/SS: -0.072844 ns, u_loader.u_gather.op_rows[28]$_DFF_P_/QN to u_loader.u_merge.open_bits[99]$_DFFE_PP_/D; 28 of 15662 endpoints miss, by 0.8707 ns in all
+    figures: period_ns=0.952 setup_slack_ns=-0.072844 hold_slack_ns=0.005062
+
+Slew and the frozen items pass and hold is +5.1 ps. The worst path runs
+through ``place12099_far``, a slew split of one load 154 um away whose slew
+was under the limit but over the 10% margin, which takes 147 ps, the same
+cause as in the lane's first second-round attempt (lane-fixed-1). ``make
+check-eco-lane`` on this database::
+
+    PASS lane_changed_cells 2.27% (1098 of 48314 cells)
+    FAIL lane_largest_move 9.342 um (hold14638) is above 5 um, 36 cells over
+
+With no move limit the legalizer moved resized cells too. The next round
+(lane-eco-4) splits for slew only at the limit, gives the slew steps a limit
+that nothing reaches, and legalizes the new cells first without a limit and
+the resized ones then within 5 um (``eco_legalize_new_first``).
+
 Trial on the previous outline
 =============================
 

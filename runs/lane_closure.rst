@@ -413,7 +413,11 @@ session (both pass) and not again on lane-fixed-2's.
 What was not checked
 --------------------
 
-- ``make check-levels``, ``make check-clocks``, ``make flat-timing`` and the
-  scan shift simulation on the new databases.
+- The scan shift simulation and the four-state run on lane-fixed-2's
+  netlist (both passed on lane-fix-7's, whose chains and control the second
+  round does not touch). ``make check-levels`` and ``make check-clocks``
+  were run with lane-fixed-2 and pass on the lane (port registers 18.4 ps
+  about their mean at FF); ``make flat-timing`` was run only with
+  lane-close-4's netlist, which the routed top carries (``top_closure.rst``).
 - Padding shared by the two strip taps of each half, which would leave only
   their residue unshared (lane-close-4).

@@ -104,13 +104,78 @@ and had 36,915 violations after its first pass; it was stopped after 27
 minutes, because the lane's timing rounds (about 22 GB) could not run beside
 it on this machine and were judged first.
 
+Detailed route to its end (top-final-1)
+---------------------------------------
+
+``make roatan_ism-final NUM_CORES=12`` continued from the saved global
+route: the router's first pass left 27,344 violations, 5,967 after its
+first optimization pass, 78 after the fourth, and none after 30 passes, at
+up to 23.0 GB and about two hours; the final stage then extracted 842,797
+wires. The routed top is in ``images/roatan_ism_final_routed.png`` (``make
+roatan_ism-picture ROATAN_ISM_IMAGE_STAGE=final``, reduced to 32 colours).
+
+Sign-off on it (``-j 4``, every check but DRC, LVS, frozen, rebuilt and
+record, in two runs of 26 and 19 minutes) gives::
+
+    fail setup/func/SS: -0.086794 ns, u_lane0/stat_pair0_key[3] to u_sequencer.next_limit[4]$_SDFF_PN1_/D; 206 of 25972 endpoints miss, by 4.833 ns in all
+    fail hold/func/SS: -0.21351 ns, scan_in[20] to u_encoder.g_slot[3].slot[19]$_SDFF_PN0_/SI; 2102 of 25997 endpoints miss, by 153.1 ns in all
+    fail hold/func/FF: -0.16655 ns, u_input_stage.in_header[0]$_SDFF_PN0_/QN to u_sequencer.current_source[14]$_DFF_P_/SI; 2789 of 25997 endpoints miss, by 132.6 ns in all
+    fail slew/func/SS: 365 pins over; worst place20338/A 0.4475 ns (at most 0.32), place22798/Y 0.4392 ns (at most 0.32)
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[20], scan_in[21], scan_in[22], scan_in[23]
+    fail shorts: 13 shorts: VSS to scan_out_25_port on M4 at 0.274 5.139 um, VSS to scan_in[25] on M4 at 0.274 5.673 um, ...
+    fail port_skew/func/SS/clk: 0.064783 ns (at most 0.05), u_input_stage.entry_valid[1]$_SDFF_PN0_/CLK at 0.9917, mean 1.056; 6 of 2146 port registers over
+
+Equivalence, the RTL proof, gate-level runs (so the pending row on them
+went), crossings, power (48.3 mW for the top's own cells), IR drop,
+placement, macros, grid, parasitics, corners, size, structure, the
+constraint checks and the die-area goal (168,520 um2) pass. ``make
+check-levels`` with lane-fixed-2 passes every item (52.7% of the die used
+over all levels), and ``make check-clocks`` reads the top's port registers
+52.8 ps about their mean at SS against 47.6 ps and 36.3 ps at FF.
+
+Three of the failures have causes in the flow rather than in the clock
+structure:
+
+- The 13 shorts are west edge pins that stood on a supply rail's line: the
+  rails' via stacks to the first M5 straps leave M4 pads at the edge, and
+  the pins, 0.534 um apart against rails every 0.27 um, fall on them in
+  runs. The pin plan (``flow/roatan_ism/west_pins.tcl``) now puts each pin
+  in the middle of a row, and the fix stage moves the pins within 0.07 um of
+  a rail's line there (74 of 139 in a trial on this database). The floorplan
+  stage's stamp does not hash ``west_pins.tcl``, which ``pins.tcl`` sources.
+- ``scan_in[20]`` to ``[23]`` lost their input buffers in the tree stage's
+  setup repair, which may remove buffers, and reach their first scan flop
+  straight from the pin. The fix stage puts a buffer back on each
+  (``flow/roatan_ism/fix_ports.tcl``).
+- The slew misses are long strip nets; the fix stage's far-load buffers
+  (``flow/lib/eco_split.tcl``, at the limit itself) and its sizing address
+  them.
+
+The project's checks on top-final-1: ``make scan-shift-top`` passes (29
+chains of 75 to 1,456 flops, 1,556 shift cycles, lanes as chain models,
+with lane-close-4's database), and ``make four-state-top`` passes (1,415
+cycles, 136 output beats, with lane-close-4's final netlist). ``make
+flat-timing`` with lane-close-4's final netlist and the parasitics of its
+final stage's own extraction, for both corners, gives::
+
+    FAIL flat_setup -448.1 ps in func at SS (u_input_stage.in_data[64]$_DFF_P_/QN to u_lane3/in_data_q[64]$_DFF_P_/D) 2254 endpoints at or below zero
+    FAIL flat_hold -215.1 ps in func at SS (scan_in[20] to u_encoder.g_slot[3].slot[19]$_SDFF_PN0_/SI) 2160 endpoints at or below zero
+    FAIL flat_hold -166.6 ps in func at FF (u_input_stage.in_header[0]$_SDFF_PN0_/QN to u_sequencer.current_source[14]$_DFF_P_/SI) 2863 endpoints at or below zero
+    FAIL flat_hold -132.5 ps in shift at SS (m_axis_tready to u_encoder.end_reg$_SDFF_PN0_/D) 46 endpoints at or below zero
+
+The flat setup on the input stage's ``in_data`` paths into lane 3 is
+361 ps worse than the top's own sign-off with the lane's view, which reads
+-86.8 ps on other paths; the cause of that gap was not traced.
+
+None of this has been run through the fix stage and a detailed route on
+this outline: the machine runs one detailed route at a time (23 GB each),
+and the lane's rounds went first.
+
 What was not run
 ----------------
 
-- The detailed route to its end, the final stage and sign-off of the top
-  on the new outline, so there is no sign-off figure of the routed top and
-  no picture of it. ``make roatan_ism-final`` continues from the saved
-  global route.
+- The top's fix stage on top-final-1, and DRC and LVS of the routed top on
+  the new outline.
 - The tree stage of top-clock-15 was run with the synthesis stamp held
   (``make -o build/roatan_ism/base/stamps/synth.sha``): the resets' input
   delays changed in the constraints after synthesis and placement, which

@@ -11,15 +11,20 @@ ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
 # the frozen database, over all rounds, in percent of its cells. It stays
 # below the specification's 3% so that the rounds' last repair steps, which
 # are checked only between steps, cannot cross it. Setup repair leaves the
-# hold reserve to hold repair. New cells are legalized without a move
-# limit: with one of 5 um, 16 new delay cells found no site and the round
-# stopped (DPL-0036, run lane-eco-2); check-eco holds the cells of the frozen
-# database to 5 um. Far loads of long nets get a buffer of their own first
+# hold reserve to hold repair. New cells are legalized first without a move
+# limit, and the resized ones then within ECO_MAX_DISPLACEMENT: with the
+# limit on every cell, 16 new delay cells found no site and the round stopped
+# (DPL-0036, run lane-eco-2); with none, 36 resized cells moved more than
+# 5 um (run lane-eco-3), which check-eco fails. Far loads of long nets get a buffer of their own first
 # (flow/lib/eco_split.tcl), with the settings of the lane's second 1.0 GHz
-# round.
+# round: slew splits at the limit itself, and the round's own slew steps
+# given a limit of 640 ps (ECO_SLEW_MARGIN -100), so that they size nothing.
+# At a 10% margin (run lane-eco-3) a split of one load 154 um away took
+# 147 ps on the worst path, and the slew steps sized seven drivers up to
+# BUFx24, as in the lane's second round.
 ECO_SETTINGS = CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_CHANGE_BUDGET=2.7 ECO_HOLD_RESERVE=0.3 \
-	ECO_SETUP_MARGIN=20 ECO_SETUP_STEP=50 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 \
-	ECO_MAX_DISPLACEMENT= ECO_CLOCK_REACH=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8
+	ECO_SETUP_MARGIN=20 ECO_SETUP_STEP=50 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=-100 ECO_HOLD_MARGIN=10 \
+	ECO_MAX_DISPLACEMENT=5 ECO_CLOCK_REACH=0 ECO_FAR_SLEW_MARGIN=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8
 
 # lane: from its last closure round
 ECO_LANE_NAME = ism_lane

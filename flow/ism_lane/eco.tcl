@@ -5,6 +5,13 @@
 source [file dirname [info script]]/../lib/load.tcl
 source [file dirname [info script]]/../lib/eco.tcl
 source [file dirname [info script]]/../lib/eco_split.tcl
+# eco_round_end legalizes through eco_legalize, which the 1.0 GHz stages
+# also use and whose change would rebuild their databases; the ECO's rounds
+# take new cells first without a limit and the resized ones within
+# ECO_MAX_DISPLACEMENT (eco_legalize_new_first)
+proc eco_legalize {changed {max_displacement {}}} {
+    eco_legalize_new_first $changed $max_displacement [dict get $::eco_round masters]
+}
 load_database $::env(ECO_DATABASE)
 time_routed $::env(ECO_SDC) $::env(ECO_SPEF)
 eco_report_paths "before the round"
@@ -29,7 +36,7 @@ eco_hb_repeaters BUFx2
 
 # far loads of long nets on a buffer of their own, for slew and then for the
 # setup paths whose delay lies in one wire; the new cells count in the budget
-eco_split_far_slew $::env(ECO_SLEW_MARGIN) $::env(ECO_FAR_GAP) $::env(ECO_FAR_REACH)
+eco_split_far_slew $::env(ECO_FAR_SLEW_MARGIN) $::env(ECO_FAR_GAP) $::env(ECO_FAR_REACH)
 eco_split_far_setup $::env(ECO_SETUP_MARGIN) 200 $::env(ECO_FAR_WIRE) $::env(ECO_FAR_GAP) $::env(ECO_FAR_REACH) \
     $::env(ECO_FAR_LOADS)
 

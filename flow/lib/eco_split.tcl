@@ -175,3 +175,49 @@ proc eco_split_far_setup {margin count wire_ps gap reach min_loads} {
     utl::info FLW 1064 "$split nets split for setup"
     return $split
 }
+
+# Legalization of an ECO round: the cells that the round added first, with no
+# move limit, since they have no frozen place to keep, and then the resized
+# ones within $max_displacement um, the new ones held where they landed; the
+# placement is checked once both are done. With the limit on every cell, 16
+# new delay cells found no site and the round stopped (DPL-0036, run
+# lane-eco-2); with none, resized cells moved up to 9.3 um, 36 of them over
+# 5 um (run lane-eco-3). $masters holds the cells of the round's start.
+proc eco_legalize_new_first {changed max_displacement masters} {
+    set added {}
+    set resized {}
+    foreach inst $changed {
+        if {[dict exists $masters [$inst getName]]} {
+            lappend resized $inst
+        } else {
+            lappend added $inst
+        }
+    }
+    utl::info FLW 1065 "[llength $added] new cells legalized first, then [llength $resized] resized ones within\
+        $max_displacement um"
+    eco_place_only $added {}
+    eco_place_only $resized $max_displacement
+    check_placement -verbose
+}
+
+# detailed placement of $insts alone, the other placed cells locked meanwhile
+proc eco_place_only {insts max_displacement} {
+    if {[llength $insts] == 0} {
+        return
+    }
+    set movable {}
+    foreach inst $insts { dict set movable [$inst getName] 1 }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {$max_displacement eq ""} {
+        detailed_placement
+    } else {
+        detailed_placement -max_displacement $max_displacement
+    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}

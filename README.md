@@ -12,54 +12,51 @@ SRAMs, 34 in all.
 
 ![the routed lane of run lane-close-4 before its timing round, 125.82 x 214.11 um, the strip at the bottom](runs/images/lane_close_4_routed.png)
 
-No picture of the top is given yet: its detailed route on the new outline
-has not been run to the end.
+![the routed top of run top-final-1, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
 
-The design is **not signed off**. The lane on the new outline gives SIGNOFF
-OPEN after a timing round on its extracted route: every check passes but
-setup (19.3 ps short at SS on nine endpoints), slew (four pins at SS) and
-the record, each listed as open. The top routes globally on the new outline
-with no overflow, and its hold misses, which no repair can mend without the
-setup slack that the clock structure leaves them, are measured rather than
-repaired.
+The design is **not signed off** as a whole. The lane is: after two timing
+rounds on its extracted route it gives SIGNOFF PASS at 1.0 GHz (run
+`lane-fixed-2`, commit `617542e`). The top is routed on the new outline with
+no router violation (run `top-final-1`), and fails sign-off on setup, hold,
+slew, 13 pin shorts and four unbuffered scan inputs; its fix stage, which
+repairs the last two and setup, has not been run on it. Its hold misses,
+which no repair can mend without the setup slack that the clock structure
+leaves them, are measured rather than repaired.
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
-  die-area goal of 168,640 um2, with a 76.14 um strip, the output SRAMs in a
-  column at the west end of the lane row and four lanes of 125.82 x 214.11 um
-  with 6.69 um channels (`runs/outline.rst`, the specification's floorplan
-  section).
-- Lane: `make ism_lane-fix` takes it from RTL through its final stage and a
-  timing round on the extracted route. Its tree stage and global route at
-  this commit give databases identical to run `lane-close-4`
-  (`NUM_CORES=8`), which routes with no overflow and no detailed route
-  violation and misses setup by 75.5 ps at SS before the round. The round
-  (`flow/lib/eco.tcl`) sizes slew drivers, splits and repeats long nets,
-  repairs setup by sizing and threshold swaps, adds hold cells off the port
-  nets and repairs setup again around them. After it (run `lane-fix-7`,
-  commit `e36810c`) sign-off reads -19.3 ps on nine endpoints and four slew
-  pins at SS, hold +10.1 ps at FF (`runs/lane_closure.rst`). A second round
-  on that route made it worse (-105.8 ps), because the larger slew drivers
-  load the nets ahead of them, and is left out of the chain.
+  die-area goal of 168,640 um2 (sign-off's goal item passes on
+  `top-final-1`), with a 76.14 um strip, the output SRAMs in a column at the
+  west end of the lane row and four lanes of 125.82 x 214.11 um with 6.7 um
+  channels (`runs/outline.rst`, the specification's floorplan section).
+  `make check-levels` passes every item on `top-final-1` with
+  `lane-fixed-2`: 52.7% of the die is used over all levels against the 47%
+  starting utilization.
+- Lane: `make ism_lane-fixed` takes it from RTL through its final stage and
+  two timing rounds on the extracted route. Its tree stage and global route
+  at this commit give databases identical to run `lane-close-4`
+  (`NUM_CORES=8`), which misses setup by 75.5 ps at SS before the rounds.
+  The first round (`flow/lib/eco.tcl`) sizes slew drivers, splits and
+  repeats long nets, repairs setup by sizing and threshold swaps and adds
+  hold cells off the port nets (`lane-fix-7`: -19.3 ps, four slew pins). The
+  second (`flow/ism_lane/fix_again.tcl`, `flow/lib/eco_split.tcl`) moves
+  the far loads of long nets to a buffer of their own where a slew pin is
+  over the limit or a setup path's delay lies in one wire with eight or more
+  far loads, then sizes again. Sign-off of `lane-fixed-2`: setup +10.2 ps at
+  SS, hold +10.1 ps at FF, no slew pin over, DRC and LVS clean, 86.3 mW,
+  27 checks passing (`runs/lane_closure.rst`).
 - Top: the lanes' clock pins are held off the tree builder and fed by a
   branch of their own, and the top's tree, the port branch and the lanes are
   padded at their roots on a global route (`runs/clock_structure.rst`). On
-  the lane-close-4 views (run `top-route-1`) the port registers spread
-  40.3 ps at SS and 58.7 ps at FF about their mean, global route ends with no
-  overflow (1,422 mm) and -58.6 ps of setup on 15 endpoints after its repair,
-  and the placement estimate shows hold down to -249.3 ps. Those misses lie
-  between branches whose unshared insertion (about 1.1 ns at SS) carries the
-  derates on both sides and leaves no setup slack to spend, so the tree,
-  route and fix stages no longer run a hold repair, which had stalled on
-  them. The detailed route was stopped after its first pass to give the
-  machine to the lane's rounds (`runs/top_closure.rst`).
-- 1.05 GHz ECO: a round on the lane at 952 ps (run `lane-eco-1`, on
-  `lane-fix-6`) changed 1.7% of the cells and read -85.4 ps at sign-off,
-  against -36.9 ps by its estimate, because its split copies loaded their
-  buffers' inputs; the split now hangs on the buffer's output. On
-  `lane-fix-7` the round (`lane-eco-2`) reached +1.9 ps of setup and -3.7 ps
-  of hold by its estimate with 2.45% of the cells changed, and stopped in
-  legalization, where 16 new delay cells found no site within the 5 um that
-  the ECO allows a frozen cell to move (`runs/eco.rst`).
+  lane-close-4's views the route ends with no violation after 30 passes of
+  the router (`top-final-1`, `NUM_CORES=12`, about two hours). Sign-off
+  without DRC and LVS reads setup -86.8 ps at SS on 206 endpoints, hold
+  -213.5 ps at SS and -166.6 ps at FF, 365 slew pins at SS, the port
+  registers 64.8 ps off their mean, and passes equivalence, the RTL and
+  gate-level runs, crossings, power, IR drop, placement, macros, grid,
+  parasitics and the constraint checks. The hold misses lie between clock
+  branches whose unshared insertion (about 1.1 ns at SS) carries the derates
+  on both sides and leaves no setup slack, so the tree, route and fix stages
+  run no hold repair (`runs/top_closure.rst`).
 - RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
   `rtl/` is unchanged after it): every bench run passes at both levels and
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
@@ -68,35 +65,36 @@ repaired.
 - The hand-off (`make handoff`, `doc/integration.rst`) is in place and was
   tried on the previous outline's databases only (`runs/handoff.rst`).
 
-Figures come from commit `b097081` for the bench, coverage, mutants and
-directed cases, from the runs and commits named for the lane and the top,
-and from the commits named in `runs/README.rst` for the runs on the previous
-outline. CI (`.ci/run` on a fresh clone, empty home) passed on `cf68fc4` in
-26 minutes and on `f2135e8` in 31 minutes. Figures that involve the SRAMs' typical-only view are estimates.
+Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
+top (`top-final-1`, built at commit `4c9d284`'s flow, whose route stage is
+unchanged since), from commit `b097081` for the bench, coverage, mutants and
+directed cases, and from the commits named in `runs/README.rst` for the
+other runs. CI (`.ci/run` on a fresh clone, empty home) passed on `617542e`.
+Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
-| Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate level not run on this RTL | `signoff run --only lock,design,bench` |
+| Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | ceiling 48,000 | 43,660 at synthesis | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis; sign-off's size check passes | `signoff run --only lock,size` |
-| Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,521 um2, 2.0), channels 6.69 um | `flow/roatan_ism/config.mk`, floorplan log of `top-outline-4`; `make check-levels` not yet run on it |
-| Starting utilization over all levels | 47% | 47.0% of the new die by the synthesized content at the first freeze; 36.5% routed on the previous die | `runs/outline.rst`; `make check-levels` on `lane-fix-2`, `top-fix-1` |
-| Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | new outline |
-| Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top stopped after its first pass (`top-route-1`) | new outline |
-| Lane setup, SS | WNS 0 | -19.3 ps, 9 endpoints, TNS -74.8 ps (`lane-fix-7`, commit `e36810c`); -75.5 ps, 380 endpoints before the round | `signoff run signoff/ism_lane.toml` |
-| Lane setup at 0.952 ns, SS | reported for the ECO | -78.4 ps by the session on the extracted route of `lane-fix-6` before the ECO round, -85.4 ps at sign-off after it (`lane-eco-1`); -123.5 ps on the final stage of `lane-close-4` | ECO round log, `signoff run signoff/ism_lane_eco.toml --only slack,electrical` |
-| Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fix-7`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -58.6 ps on 15 endpoints after the global route's repair (`top-route-1`); -631.2 ps extracted on the previous outline (`top-fix-2`) | route stage log |
-| Lane sign-off, other checks | pass | 25 checks pass on `lane-fix-7` (whole run, 12 minutes at `-j 6`): equivalence, structure, crossings, gate-level runs, coverage, mutants, power, IR drop, placement, macros, grid, routing, DRC, LVS, parasitics, corners, clocks, constraints and the rest; four slew pins at SS, worst 0.330 ns; SIGNOFF OPEN | `signoff run signoff/ism_lane.toml` |
-| Top hold, FF | 0 | -249.3 ps by the placement estimate after the tree stage (`top-route-1`), no repair; -51.6 ps extracted on the previous outline (`top-fix-2`) | tree stage log |
-| Flat setup and hold | WNS 0 | previous outline: func setup -631.2 ps at SS, hold -51.9 ps at FF; shift hold -47.4 ps at FF on a lane scan input | `make flat-timing` on `top-fix-2`, `lane-fix-2`, constrained as the levels are |
-| Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-close-4`, fix stage); top, previous outline: DRC passes on `top-fix-1`, LVS and IR drop on `top-fix-2` | sign-off runs |
-| Port registers about the mean | within 47.6 ps | lane: sign-off's port skew passes (`lane-close-4`), `make check-clocks` not run on it; top 40.3 ps at SS and 58.7 ps at FF on the tree stage's global route (`top-route-1`) | sign-off's clocks check, tree stage log |
+| Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,520 um2, 2.0), channels 6.7 um; sign-off's die-area goal passes | `make check-levels` and sign-off on `top-final-1` |
+| Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
+| Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
+| Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
+| Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
+| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -72.8 ps on 28 endpoints after the round (`lane-eco-3`), -37.8 ps before it on `lane-fixed-2`; largest move 9.342 um against 5 um | `signoff run signoff/ism_lane_eco.toml --only slack,electrical,frozen`, `make check-eco-lane` |
+| Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, before the fix stage) | `signoff run signoff/roatan_ism.toml --only timing,...` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`lane-fixed-2`, whole run with `--record`, 17 minutes at `-j 6`): no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
+| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`), no repair | sign-off's slack check |
+| Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
+| Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top: IR drop passes on `top-final-1`, DRC and LVS not run on the new outline | sign-off runs |
+| Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
 | Scan chains | at most 1,500 flops | lane 5 chains of at most 1,456; top 8 `clk` chains of at most 1,429 and one `reg_clk` chain of 75 (synthesis) | specification, scan |
-| SLVT share | at most 35% | previous outline: lane 10.4%, top 8.7% | `make check-levels` |
+| SLVT share | at most 35% | lane 9.0% (`lane-fixed-2`), top 11.8% (`top-final-1`) | `make check-levels` |
 
 ## What is closed and what is open
 
@@ -104,55 +102,63 @@ Closed: the specification, interface and review tables (`doc/`), with the
 floorplan and both levels' clock trees derived in the specification; the
 reference model and cases; the RTL revision after the freeze with its bench,
 coverage, mutants and three directed cases; the outline at the die-area
-goal; the lane from RTL to GDS on it, with a timing round on the extracted
-route (`lane-fix-7`: SIGNOFF OPEN, setup 19.3 ps short and four pins over the
-slew limit); the top's global route on the new outline with no overflow;
-the flow's settings taken from one place by every stage that loads a
-database; flat timing constrained as the levels are; four-state simulation
-of the synthesized netlists; the ECO stage, its change check and its
-sign-off configurations, and the hand-off targets and integration notes.
+goal, with `make check-levels` passing on both routed levels; the lane at
+1.0 GHz, from RTL through two timing rounds on its extracted route to
+SIGNOFF PASS (`lane-fixed-2`), with its scan shift and four-state runs
+passing on the round before it (`lane-fix-7`); the top's detailed route on
+the new outline with no router violation (`top-final-1`), whose four-state
+run passes; the flow's settings taken from one place by every stage that
+loads a database; the ECO stage, its change check and its sign-off
+configurations, and the hand-off targets and integration notes.
 
 Open, each listed in `signoff/pending` or below:
 
-- Lane: setup misses by 19.3 ps at SS on nine endpoints of the gather's
-  `item_entries`, across the 40-load net of `place9522`, and four pins at SS
-  exceed the slew limit (worst 0.330 ns), on long nets whose largest buffer
-  cannot drive them within it (`lane-fix-7`). The round's estimate came out
-  34 ps above sign-off. Sizing for slew loads the nets ahead of the sized
-  buffers, which a second round showed (-105.8 ps); bounding it by the setup
-  slack of the net ahead, or repeaters in its place, was not tried. The
-  strip taps arrive 79 ps apart at SS before the round, each padded by a
-  chain of its own; padding shared by both taps of a half was not tried.
-  `runs/signoff.csv` still holds the previous outline's figures.
-- Lane rebuild: the tree stage and global route at this commit were rebuilt
-  and matched lane-close-4's databases exactly, and the detailed route was
-  then taken from lane-close-4 rather than run again.
-- The 1.05 GHz ECO has no database on the lane's current one: its round
-  (`lane-eco-2`) stops in legalization, because the 5 um limit on moves is
-  applied to the new delay cells too, which need a legalization of their
-  own. Its first round on the new outline (`lane-eco-1`) read -85.4 ps at
-  952 ps. The top's ECO, the hand-off on the new outline, the `v1.0` tags
-  and the release were not run.
-- The top: its detailed route, final stage, fix stage and sign-off on the
-  new outline were not run to the end, so its slack, electrical, clock,
-  gate-level, flat timing and utilization rows in `signoff/pending` carry
-  the previous outline's or the placement estimate's figures, and no picture
-  of the top is given. Its hold misses (-249.3 ps by the placement estimate)
-  come from the unshared clock insertion of its three branches (about 1.1 ns
-  at SS), where the derates act on both sides; sharing more of the padding
-  between the branches is the open design work. The port registers spread
-  40.3 ps at SS and 58.7 ps at FF on the tree stage's global route, against
-  47.6 ps.
+- The top at 1.0 GHz (`top-final-1`, lane-close-4's views and GDS, before
+  its fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
+  SS and -166.6 ps at FF on 2,102 to 2,789 endpoints; 365 slew pins at SS
+  and one capacitance pin; 13 shorts of west pins to VSS; four scan inputs
+  without a buffer; port registers 64.8 ps off their mean at SS (52.8 ps
+  spread by `make check-clocks`, against 47.6 ps); clock slew 207.6 ps at
+  TT at the reset synchroniser; the lane's own run is on another GDS than
+  the one the top carries. DRC and LVS of the routed top were not run on
+  the new outline. The fix stage (`make roatan_ism-fix`), which now moves
+  the shorted pins off the rails' rows, buffers the bare scan inputs and
+  adds far-load buffers before its sizing, was tried up to its repair on
+  this database and not run to a routed database: on this machine it needs
+  the memory (30 GB in its last run) that the lane's rounds used.
+- The top's hold misses come from the unshared clock insertion of its three
+  branches (about 1.1 ns at SS), where the derates act on both sides;
+  sharing more of the padding between the branches means the tree stage and
+  everything after it again.
+- Flat timing (`make flat-timing` on `top-final-1` with lane-close-4's final
+  netlist): setup -448.1 ps at SS in func (2,254 endpoints) on the input
+  stage's `in_data` paths into lane 3, against -86.8 ps at the top's own
+  sign-off with the lane's view; hold -215.1 ps at SS and -166.6 ps at FF
+  in func, -132.5 ps at SS in shift. The gap between the flat and the
+  levelled setup was not traced.
+- The 1.05 GHz ECO on the lane: its third round on the new outline
+  (`lane-eco-3`, on `lane-fixed-2`) read -37.8 ps before and -72.8 ps at
+  ECO sign-off on 28 endpoints (hold +5.1 ps, slew and the frozen items
+  passing), with 2.27% of the cells changed; a slew split of one load 154 um
+  away, made at the round's 10% margin, takes 147 ps on the worst path, and
+  `make check-eco-lane` fails its largest move (9.342 um, 36 cells over
+  5 um), because new and resized cells were legalized without a limit. The
+  round script now splits for slew only at the limit, leaves slew sizing
+  out, and legalizes new cells first without a limit and resized ones then
+  within 5 um (`runs/eco.rst`). The top's ECO was not run.
 - Mutant survivors: in the lane the buffer's `header[0]` and `in_header_q`
   stuck at 1 and the pair state's `slot_first` stuck at 1 (equivalent from the
   top's ports, per the bench record); at the top the aligner's `read_valid`
   reset value and the merge's `track_clear` reset (equivalent under the
   16-cycle minimum reset).
-- The leaf buffer search of `scripts/sram_clock.tcl` is repeated in
-  `scripts/clock_trunk.tcl`, and the parse of the slew report in
-  `flow/lib/eco.tcl` in two of its procedures.
-- Not run: the hand-off, `make check-levels`, `make check-clocks` and `make
-  flat-timing` on the new outline, and the release.
+- Repeated code: the leaf buffer search of `scripts/sram_clock.tcl` in
+  `scripts/clock_trunk.tcl`, the parse of the slew report in two procedures
+  of `flow/lib/eco.tcl`, and the making of a new buffer and its net in
+  `flow/lib/eco_split.tcl` and `eco_split_slew` of `flow/lib/eco.tcl`.
+- The floorplan stage's stamp does not hash `flow/roatan_ism/west_pins.tcl`,
+  which its pin script sources.
+- Not run: the hand-off on the new outline, the top's ECO, the `v1.0` tags
+  and the release.
 
 ## Using it
 
@@ -194,8 +200,8 @@ handoff-rev1000` for the 1.0 GHz one alone; `rev1050` waits for the ECO
 databases).
 
 Other targets: `make ism_lane-final`, `make ism_lane-fix` (the lane's
-timing round after its final stage, whose database is handed on), `make
-ism_lane-fixed` (a second such round, not in the chain, see `lane-fix-7`), `make
+first timing round after its final stage), `make ism_lane-fixed` (the
+second, whose database is handed on), `make
 ism_lane-round2` (a further timing round at 1.0 GHz with the ECO round
 script, not run), `make sram-hold` (the hold cells in front of the SRAM
 inputs), `make roatan_ism-final`,
