@@ -405,7 +405,12 @@ SIGNOFF PASS with 27 checks passing::
 
 Setup is +10.2 ps at SS and hold +10.1 ps at FF, no pin is over the slew
 limit at any corner, DRC and LVS pass, and the figures are in
-``runs/signoff.csv``. The lane is handed on from this round
+``runs/signoff.csv``. The round ran a second time when procedures it does not
+call were added to ``flow/lib/eco_split.tcl``: at ``NUM_CORES=8`` its
+database and netlist came out identical (SHA-1 ``c6b4dbb9...`` and
+``8848bede...``); the GDS, streamed again from that database, has another SHA-1; a second whole sign-off run on it
+(``-j 4``, 20 minutes) again gives SIGNOFF PASS, with 28 checks passing, the
+record among them. The lane is handed on from this round
 (``ISM_LANE_LAST`` is ``build/ism_lane/ism_lane.fixed``): its scan shift
 simulation and four-state run were made on lane-fix-7's netlist this
 session (both pass) and not again on lane-fixed-2's.

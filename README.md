@@ -88,10 +88,10 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -72.8 ps on 28 endpoints after the round (`lane-eco-3`), -37.8 ps before it on `lane-fixed-2`; largest move 9.342 um against 5 um | `signoff run signoff/ism_lane_eco.toml --only slack,electrical,frozen`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
 | Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, before the fix stage) | `signoff run signoff/roatan_ism.toml --only timing,...` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`lane-fixed-2`, whole run with `--record`, 17 minutes at `-j 6`): no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
 | Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`), no repair | sign-off's slack check |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
-| Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top: IR drop passes on `top-final-1`, DRC and LVS not run on the new outline | sign-off runs |
+| Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): IR drop passes, LVS joins VSS to three west pins, DRC not finished | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
 | Scan chains | at most 1,500 flops | lane 5 chains of at most 1,456; top 8 `clk` chains of at most 1,429 and one `reg_clk` chain of 75 (synthesis) | specification, scan |
 | SLVT share | at most 35% | lane 9.0% (`lane-fixed-2`), top 11.8% (`top-final-1`) | `make check-levels` |
@@ -120,8 +120,9 @@ Open, each listed in `signoff/pending` or below:
   without a buffer; port registers 64.8 ps off their mean at SS (52.8 ps
   spread by `make check-clocks`, against 47.6 ps); clock slew 207.6 ps at
   TT at the reset synchroniser; the lane's own run is on another GDS than
-  the one the top carries. DRC and LVS of the routed top were not run on
-  the new outline. The fix stage (`make roatan_ism-fix`), which now moves
+  the one the top carries. LVS of the routed top joins VSS to three of the
+  same west pins; its DRC run had not finished when these figures were
+  written. The fix stage (`make roatan_ism-fix`), which now moves
   the shorted pins off the rails' rows, buffers the bare scan inputs and
   adds far-load buffers before its sizing, was tried up to its repair on
   this database and not run to a routed database: on this machine it needs
