@@ -69,7 +69,8 @@ Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
 top (`top-final-1`, built at commit `4c9d284`'s flow, whose route stage is
 unchanged since), from commit `b097081` for the bench, coverage, mutants and
 directed cases, and from the commits named in `runs/README.rst` for the
-other runs. CI (`.ci/run` on a fresh clone, empty home) passed on `617542e`.
+other runs. CI (`.ci/run` on a fresh clone, empty home) passed on `617542e` and on
+`dd34522`.
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
