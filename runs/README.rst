@@ -409,7 +409,7 @@ hold figure is the worst at the fast corner.
      - 703 buffers and 1,583 resized at the global route
      - port registers 40.3 ps at SS and 58.7 ps at FF about their mean; lanes -13.9 to +70.7 ps at SS against the top's registers
    * - top-final-1
-     - top-route-1's detailed route run to its end (NUM_CORES=12) and its final stage, on lane-close-4's views; sign-off without DRC and LVS
+     - top-route-1's detailed route run to its end (NUM_CORES=12) and its final stage, on lane-close-4's views; sign-off in three runs (DRC on 354 sampled windows passes, LVS one short)
      - -86.8 at SS
      - -4,833, 206 endpoints
      - -213.5 at SS, -176.5 at TT, -166.6 at FF (2,102 to 2,789 endpoints)

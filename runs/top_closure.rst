@@ -133,6 +133,10 @@ check-levels`` with lane-fixed-2 passes every item (52.7% of the die used
 over all levels), and ``make check-clocks`` reads the top's port registers
 52.8 ps about their mean at SS against 47.6 ps and 36.3 ps at FF.
 
+DRC and LVS ran after (``-j 2``): DRC passes on the 354 of the die's 1,770
+windows that sign-off draws (123 minutes), and LVS reads one short, VSS to
+``reg_rdata[20]`` to ``[22]``, the same west pins as the routing check's.
+
 Three of the failures have causes in the flow rather than in the clock
 structure:
 

@@ -92,7 +92,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
 | Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`), no repair | sign-off's slack check |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
-| Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): IR drop passes, LVS joins VSS to three west pins, DRC not finished | sign-off runs |
+| Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
 | Scan chains | at most 1,500 flops | lane 5 chains of at most 1,456; top 8 `clk` chains of at most 1,429 and one `reg_clk` chain of 75 (synthesis) | specification, scan |
 | SLVT share | at most 35% | lane 9.0% (`lane-fixed-2`), top 11.8% (`top-final-1`) | `make check-levels` |
@@ -122,8 +122,8 @@ Open, each listed in `signoff/pending` or below:
   spread by `make check-clocks`, against 47.6 ps); clock slew 207.6 ps at
   TT at the reset synchroniser; the lane's own run is on another GDS than
   the one the top carries. LVS of the routed top joins VSS to three of the
-  same west pins; its DRC run had not finished when these figures were
-  written. The fix stage (`make roatan_ism-fix`), which now moves
+  same west pins; DRC passes (on 354 of its 1,770 windows, as sign-off
+  samples them, in 123 minutes). The fix stage (`make roatan_ism-fix`), which now moves
   the shorted pins off the rails' rows, buffers the bare scan inputs and
   adds far-load buffers before its sizing, was tried up to its repair on
   this database and not run to a routed database: on this machine it needs
