@@ -174,6 +174,15 @@ hold figure is the worst at the fast corner.
      - 0 after 21 passes
      - 1,098 changed of 48,314 (2.27%): 114 added, 573 new or resized, 525 swapped; largest move 9.342 um, 36 cells over 5 um (``make check-eco-lane``)
      - no slew pin over; SLVT 10.8%
+   * - lane-eco-4
+     - ECO round at 952 ps on lane-fixed-2, slew splits at the limit only, no slew sizing, new cells legalized first and resized ones within 5 um; ECO sign-off slack, electrical, frozen, routing
+     - -37.8 before, +20.1 by the round's estimate, -38.5 at sign-off
+     - -176.5, 14 endpoints
+     - +5.3 at FF at sign-off (-10.5 by the round's estimate)
+     - not read
+     - 2,005 after 64 passes (two DRT-1231 retries)
+     - 1,068 changed of 48,314 (2.21%): 103 added, 451 resized, 514 swapped; largest move 0.918 um (``make check-eco-lane`` passes)
+     - 25 pins over the slew limit at SS; SLVT 10.8%
    * - top-route-1
      - detailed route and GDS of top-cts-6, no repair at global route
      - -373.4 at global route (estimate); sign-off not run

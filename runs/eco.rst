@@ -84,6 +84,40 @@ With no move limit the legalizer moved resized cells too. The next round
 that nothing reaches, and legalizes the new cells first without a limit and
 the resized ones then within 5 um (``eco_legalize_new_first``).
 
+lane-eco-4
+----------
+
+The round with those three changes, on lane-fixed-2. It made no slew split
+(nothing over the limit) and four setup splits, reached +20.1 ps of setup
+and -10.5 ps of hold by its estimate with 1,068 cells changed (2.21%: 103
+added, 451 resized, 514 swapped in place), and legalized the 103 new cells
+first and the 451 resized ones within 5 um without a failure. ``make
+check-eco-lane`` passes every item::
+
+    PASS lane_changed_cells 2.21% (1068 of 48314 cells)
+    PASS lane_largest_move 0.918 um (place10342)
+    PASS lane_clock_tree 571 cells on 572 nets unchanged
+    PASS lane_slvt_share 10.8% (5212 of 48417 cells)
+
+The detailed route stopped twice on a pin without access point (DRT-1231,
+the scan enable of ``u_loader.u_queue.slot[2][97]`` and the scan input of
+``u_buffer.beat[2][511]``); each time the stage removed the wires of that
+cell's nets and routed again. The third attempt came down to 2,005
+violations by its fourth pass and stayed there to its 64th (shorts,
+end-of-line and spacing on M2 to M5), so the database is not clean. ECO
+sign-off (``--only slack,electrical,frozen,routing``)::
+
+    fail setup/func/SS: -0.038464 ns, cmd_word_q[1]$_SDFFE_PP0P_/QN to u_pair1_del_hi.u_mem/ce_in; 14 of 15662 endpoints miss, by 0.1765 ns in all
+    fail slew/func/SS: 25 pins over; worst _74724_/B 0.3475 ns (at most 0.32), _74725_/A2 0.3473 ns (at most 0.32)
+
+    fail opens: 1 of 49674 signal nets open: word_data[89] (output874/Y on M1 at 38.160 1.314 um does not reach port word_data[89])
+
+Setup came out 58.6 ps under the estimate and 34.3 ps better than
+lane-eco-3; hold is +5.3 ps at FF and the frozen items pass. With the round's slew steps left out,
+25 pins at SS are over the limit. Why the router left 2,005 violations
+untouched after its fourth pass was not traced; the wires that the two
+retries removed included a leaf clock net's.
+
 Trial on the previous outline
 =============================
 

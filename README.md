@@ -86,7 +86,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
 | Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
-| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -72.8 ps on 28 endpoints after the round (`lane-eco-3`), -37.8 ps before it on `lane-fixed-2`; largest move 9.342 um against 5 um | `signoff run signoff/ism_lane_eco.toml --only slack,electrical,frozen`, `make check-eco-lane` |
+| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -38.5 ps on 14 endpoints after the round (`lane-eco-4`, largest move 0.918 um, 2.21% changed, 2,005 router violations left), -72.8 ps in `lane-eco-3`, -37.8 ps before the round on `lane-fixed-2` | `signoff run signoff/ism_lane_eco.toml --only slack,electrical,frozen,routing`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
 | Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, before the fix stage) | `signoff run signoff/roatan_ism.toml --only timing,...` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
@@ -147,7 +147,12 @@ Open, each listed in `signoff/pending` or below:
   5 um), because new and resized cells were legalized without a limit. The
   round script now splits for slew only at the limit, leaves slew sizing
   out, and legalizes new cells first without a limit and resized ones then
-  within 5 um (`runs/eco.rst`). The top's ECO was not run.
+  within 5 um. That round (`lane-eco-4`) passes `make check-eco-lane`
+  (2.21% changed, largest move 0.918 um) and the frozen items, and reads
+  -38.5 ps on 14 endpoints and 25 slew pins at SS, but its detailed route
+  stayed at 2,005 violations from its fourth pass to its 64th, after two
+  retries on pins without access (`runs/eco.rst`). The top's ECO was not
+  run.
 - Mutant survivors: in the lane the buffer's `header[0]` and `in_header_q`
   stuck at 1 and the pair state's `slot_first` stuck at 1 (equivalent from the
   top's ports, per the bench record); at the top the aligner's `read_valid`
