@@ -21,10 +21,14 @@ ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
 # given a limit of 640 ps (ECO_SLEW_MARGIN -100), so that they size nothing.
 # At a 10% margin (run lane-eco-3) a split of one load 154 um away took
 # 147 ps on the worst path, and the slew steps sized seven drivers up to
-# BUFx24, as in the lane's second round.
+# BUFx24, as in the lane's second round. The lane's round routes every
+# signal net again (ECO_REROUTE all, flow/ism_lane/eco.tcl): with only the
+# changed cells' nets rerouted, run lane-eco-4's router stayed at 2,005
+# violations between the middle SRAM columns.
 ECO_SETTINGS = CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_CHANGE_BUDGET=2.7 ECO_HOLD_RESERVE=0.3 \
 	ECO_SETUP_MARGIN=20 ECO_SETUP_STEP=50 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=-100 ECO_HOLD_MARGIN=10 \
-	ECO_MAX_DISPLACEMENT=5 ECO_CLOCK_REACH=0 ECO_FAR_SLEW_MARGIN=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8
+	ECO_MAX_DISPLACEMENT=5 ECO_CLOCK_REACH=0 ECO_FAR_SLEW_MARGIN=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8 \
+	ECO_REROUTE=all
 
 # lane: from its last closure round
 ECO_LANE_NAME = ism_lane

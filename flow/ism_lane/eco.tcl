@@ -40,4 +40,16 @@ eco_split_far_slew $::env(ECO_FAR_SLEW_MARGIN) $::env(ECO_FAR_GAP) $::env(ECO_FA
 eco_split_far_setup $::env(ECO_SETUP_MARGIN) 200 $::env(ECO_FAR_WIRE) $::env(ECO_FAR_GAP) $::env(ECO_FAR_REACH) \
     $::env(ECO_FAR_LOADS)
 
+# ECO_REROUTE all: the wires of every signal net go ahead of the detailed
+# route, which routes the whole lane again in the global route's guides; the
+# clock nets keep theirs. With only the nets of the changed cells rerouted
+# (run lane-eco-4: 554 cells, 1,090 nets), the router stayed at 2,005
+# violations in the channel between the middle SRAM columns from its eighth
+# pass to its 64th.
+if {$::env(ECO_REROUTE) eq "all"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    }
+}
+
 eco_round_end $touched $::env(ECO_OUT)

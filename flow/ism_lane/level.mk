@@ -133,7 +133,8 @@ ISM_LANE_ROUND2_RESULTS = $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/round2
 ISM_LANE_ROUND2_SETTINGS = ECO_SDC=$(CURDIR)/constraints/ism_lane.func.sdc ECO_CLOCK_REACH=30 \
 	ECO_SETUP_MARGIN=30 ECO_SETUP_STEP=100000 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 \
 	ECO_CHANGE_BUDGET=100 ECO_HOLD_RESERVE=0 \
-	ECO_MAX_DISPLACEMENT= ECO_FAR_SLEW_MARGIN=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8
+	ECO_MAX_DISPLACEMENT= ECO_FAR_SLEW_MARGIN=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8 \
+	ECO_REROUTE=changed
 $(eval $(call content_stamp,$(ISM_LANE_STAMPS)/round2.sha,$(ISM_LANE_STAMPS)/fixed.sha,flow/ism_lane/eco.tcl \
 	flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl flow/lib/odb.tcl constraints/ism_lane.func.sdc,$(ISM_LANE_CONFIG),final,$(ISM_LANE_ROUND2_SETTINGS)))
 

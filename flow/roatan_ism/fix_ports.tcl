@@ -68,3 +68,60 @@ proc fix_port_buffers {master_name} {
     global_connect
     return $changed
 }
+
+# Register clock pins far from their leaf buffer get a buffer beside them.
+# The tree stage left the reset synchronizer's two registers on a leaf whose
+# BUFx24 stands 160 um away, among seven input stage registers 53 um from it,
+# and sign-off read 207.6 ps of clock slew at them (run top-final-1). Where a
+# clock net's loads, ordered by distance from its driver, leave a step of at
+# least $gap um and the group beyond starts $reach um or more away, and that
+# group is registers only, it moves behind a $master_name standing among
+# them, so that the long wire ends on one buffer pin and the registers see a
+# short one. Returns the nets that changed.
+proc fix_clock_far_loads {gap reach master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 1074 "no master $master_name"
+    }
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set far [eco_far_loads $net $driver $gap $reach]
+        if {[llength $far] == 0} continue
+        set registers 1
+        foreach load $far {
+            set iterm [lindex $load 0]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+                set registers 0
+            }
+        }
+        if {!$registers} continue
+        set count [llength $far]
+        set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double($count))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double($count))}]
+        set name [eco_new_name "[$driver getName]_far"]
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffer_net [odb::dbNet_create $block "${name}_net"]
+        if {$buffer eq "NULL" || $buffer_net eq "NULL"} {
+            utl::error FLW 1075 "cannot create $name and its net"
+        }
+        $buffer_net setSigType CLOCK
+        foreach load $far {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        lappend changed [$net getName] "${name}_net"
+        utl::info FLW 1076 "[$net getName] ([$driver getName]): $count register clock pins from\
+            [format %.1f [lindex $far 0 1]] um on moved behind $name ($master_name)"
+    }
+    global_connect
+    return $changed
+}

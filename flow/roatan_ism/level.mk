@@ -109,13 +109,16 @@ $(ROATAN_ISM_OUT)/roatan_ism.final.odb: $(ROATAN_ISM_STAMPS)/final.sha $(ROATAN_
 ROATAN_ISM_FIX_LANE_VIEWS ?= build/ism_lane/views
 ROATAN_ISM_FIX_LANE_GDS ?= $(ISM_LANE_LAST).gds
 ROATAN_ISM_FIX_RESULTS = $(ROATAN_ISM_BUILD)/orfs/results/asap7/roatan_ism/fix
-# Hold is left alone, as in the route stage: most of the top's hold misses
-# have no setup slack to give (flow/roatan_ism/clock_tap.tcl), and the repair
-# stalls on them. A margin far below the worst miss gives it no endpoint.
+# The resizer's hold repair is left out, as in the route stage: it buffers at
+# the drivers, whose other loads have no setup slack to give, and stalled
+# (run top-s16-1). A margin far below the worst miss gives it no endpoint.
+# Hold is mended at the loads instead (flow/lib/eco_hold.tcl), to 10 ps with
+# 10 ps of setup slack kept at each pin, in up to eight rounds.
 # New cells are legalized without a move limit, as in the lane's second
 # round; far groups as there.
 ROATAN_ISM_FIX_SETTINGS = FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=-1000 FIX_SLEW_MARGIN=10 FIX_MAX_DISPLACEMENT= \
-	FIX_FAR_SLEW_MARGIN=0 FIX_FAR_GAP=10 FIX_FAR_REACH=30 FIX_FAR_WIRE=30 FIX_FAR_LOADS=8
+	FIX_FAR_SLEW_MARGIN=0 FIX_FAR_GAP=10 FIX_FAR_REACH=30 FIX_FAR_WIRE=30 FIX_FAR_LOADS=8 \
+	FIX_LOAD_HOLD_MARGIN=10 FIX_LOAD_SETUP_MARGIN=10 FIX_LOAD_HOLD_ROUNDS=8
 ROATAN_ISM_FIX_ORFS = $(ROATAN_ISM_ORFS) FLOW_VARIANT=fix \
 	ROATAN_ISM_LANE_LEF=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane.lef \
 	ROATAN_ISM_LANE_SLOW_LIB=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_VIEWS)/ism_lane_slow.lib \
@@ -123,7 +126,7 @@ ROATAN_ISM_FIX_ORFS = $(ROATAN_ISM_ORFS) FLOW_VARIANT=fix \
 	ROATAN_ISM_LANE_GDS=$(CURDIR)/$(ROATAN_ISM_FIX_LANE_GDS)
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/fix.sha,$(ROATAN_ISM_STAMPS)/final.sha,flow/roatan_ism/fix.tcl \
 	flow/roatan_ism/fix_ports.tcl flow/roatan_ism/west_pins.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl \
-	flow/lib/odb.tcl \
+	flow/lib/eco_hold.tcl flow/lib/odb.tcl \
 	$(addprefix $(ROATAN_ISM_FIX_LANE_VIEWS)/,$(ROATAN_ISM_LANE_FILES)),$(ROATAN_ISM_CONFIG),final,$(ROATAN_ISM_FIX_SETTINGS)))
 
 $(ROATAN_ISM_OUT)/roatan_ism.fix.odb: $(ROATAN_ISM_STAMPS)/fix.sha $(ROATAN_ISM_OUT)/roatan_ism.final.odb
