@@ -411,16 +411,18 @@ database and netlist came out identical (SHA-1 ``c6b4dbb9...`` and
 ``8848bede...``); the GDS, streamed again from that database, has another SHA-1; a second whole sign-off run on it
 (``-j 4``, 20 minutes) again gives SIGNOFF PASS, with 28 checks passing, the
 record among them. The lane is handed on from this round
-(``ISM_LANE_LAST`` is ``build/ism_lane/ism_lane.fixed``): its scan shift
-simulation and four-state run were made on lane-fix-7's netlist this
-session (both pass) and not again on lane-fixed-2's.
+(``ISM_LANE_LAST`` is ``build/ism_lane/ism_lane.fixed``). On its database
+and netlist, ``make scan-shift-lane SCAN_LANE_DB=build/ism_lane/ism_lane.fixed.odb``
+passes (5 chains of 1,454 to 1,456 flops, 1,556 shift cycles, none
+inverting) and ``make four-state-lane
+FOUR_STATE_LANE_NETLIST=build/ism_lane/ism_lane.fixed.v`` passes (1,285
+cycles, four containers loaded, 1,024 slots read, no unknown control
+output).
 
 What was not checked
 --------------------
 
-- The scan shift simulation and the four-state run on lane-fixed-2's
-  netlist (both passed on lane-fix-7's, whose chains and control the second
-  round does not touch). ``make check-levels`` and ``make check-clocks``
+- ``make check-levels`` and ``make check-clocks``
   were run with lane-fixed-2 and pass on the lane (port registers 18.4 ps
   about their mean at FF); ``make flat-timing`` was run only with
   lane-close-4's netlist, which the routed top carries (``top_closure.rst``).

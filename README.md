@@ -106,7 +106,7 @@ coverage, mutants and three directed cases; the outline at the die-area
 goal, with `make check-levels` passing on both routed levels; the lane at
 1.0 GHz, from RTL through two timing rounds on its extracted route to
 SIGNOFF PASS (`lane-fixed-2`), with its scan shift and four-state runs
-passing on the round before it (`lane-fix-7`); the top's detailed route on
+passing on its netlist; the top's detailed route on
 the new outline with no router violation (`top-final-1`), whose four-state
 run passes; the flow's settings taken from one place by every stage that
 loads a database; the ECO stage, its change check and its sign-off
