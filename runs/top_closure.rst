@@ -175,6 +175,62 @@ None of this has been run through the fix stage and a detailed route on
 this outline: the machine runs one detailed route at a time (23 GB each),
 and the lane's rounds went first.
 
+Fix stage on top-final-1 (top-fix-3)
+------------------------------------
+
+``make roatan_ism-fix NUM_CORES=12`` on top-final-1's database and
+extracted parasitics, with the views of lane-fixed-2 (``make
+ism_lane-abstract``, one corner a session). The stage now mends hold by
+delay cells in front of each endpoint that misses it (``flow/lib/eco_hold.tcl``):
+each round judges every endpoint before any cell goes in, sizes the cell by
+the miss (HB1 to HB4, RVT) and bounds it by that pin's own setup slack less
+10 ps, since a cell in front of a pin delays only the paths into it. The
+resizer's hold repair buffers at the drivers, whose other loads have no
+setup slack, and had stalled on the same misses (top-s16-1). A probe of the
+new repair on top-final-1, after the port buffers, took hold from -199.7 ps
+to -15.5 ps in six rounds and 20 seconds with 7,675 cells, setup unchanged
+at -86.8 ps (estimated; new nets without parasitics). The stage also gives
+the two reset synchronizer registers, 184.2 um from their clock leaf, a
+BUFx12f beside them (``fix_clock_far_loads``), the cause of the clock slew
+item (207.6 ps at TT).
+
+The round's log (``build/roatan_ism/base/fix.log``), estimated::
+
+    before the round: setup WNS -154.3 ps, hold WNS -215.6 ps
+    74 west edge pins moved off the rails' rows; scan_in[20] to [23] given a buffer each
+    clkbuf_near_4: 2 register clock pins from 184.2 um on moved behind clkbuf_near_4_buf_far
+    514 nets split for slew, 1 for setup; slew sizing 825 drivers over 288 ps, 364 after ten steps; 287 repeaters
+    after setup repair: setup WNS -166.2 ps
+    hold at the loads: 7,578 delay cells in eight rounds, 27 endpoints without setup room; hold WNS -23.8 ps
+    8,389 cells added, 9,296 new or resized, 407 threshold swaps; 13,340 nets to reroute
+
+With lane-fixed-2's views the top starts 67.5 ps worse than with
+lane-close-4's (-154.3 against -86.8 ps): the lane's ``stat_pair_valid[1]``
+leaves 116 ps later in the slow view (818.8 against 702.4 ps at 5.76 fF);
+its output buffer stands 73 um from the pin in both rounds. The top was
+built against the views of the lane's final stage, so no repair before
+this round saw the later output.
+
+The incremental global route of the 12,145 changed nets took 30 minutes on
+one thread and left 520 gcells over capacity (M2 183, M4 152, M6 86), and
+the detailed route went badly: its first two attempts stopped after their
+first pass on scan enable pins with no access point (DRT-1231,
+``u_counters.flags0[152]`` and ``u_sequencer.next_limit[16]``, neither
+beside a new cell; the retries removed those cells' nets' wires, clock leaf
+nets among them), and the third read 159,384 violations after its first
+pass and 102,817 after its second (27 minutes a pass, 30.3 GB), against
+27,344 and 5,967 in top-final-1's whole route. It was stopped 2.5 hours in.
+Clock skew by leaf was weighed as a setup repair and not run: on top-final-1
+the register clock pins arrive from 0.90 to 1.15 ns at SS, and of the 960
+leaf buffers the worst read -86.8 ps of setup into their registers and
++30.3 ps out of them (``clkbuf_leaf_39_clk``), -85.4 and +10.8 ps
+(``clkbuf_leaf_38_clk``), -76.4 and +13.1 ps, -48.6 and +0.3 ps: a delay
+that balances each leaf alone leaves them near -30 ps, so the misses need
+shorter paths rather than another clock arrival.
+
+Thousands of delay cells put into a routed top are a route of their own;
+the route stage now takes them before its detailed route (next section).
+
 What was not run
 ----------------
 

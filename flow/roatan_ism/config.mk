@@ -69,6 +69,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The repair after global routing leaves hold alone, for the reason given at
 # the tree stage: a margin far below the worst miss gives it no endpoint.
 export HOLD_SLACK_MARGIN = -1000
+export POST_GLOBAL_ROUTE_TCL = $(ROATAN_ISM_FLOW)/route_hold.tcl
 
 # final
 # The kit has no layout for the fakeram macros, so the SRAMs of both levels stay

@@ -2,15 +2,19 @@
 ROATAN_ISM_VERILOG := $(shell tclsh flow/roatan_ism/sources.tcl rtl)
 ROATAN_ISM_BUILD ?= build/roatan_ism
 
-# the routed lane's abstract, or the stand-in until the lane flow writes one
+# the abstract of the lane after its last timing round (make ism_lane-abstract),
+# or the stand-in until the lane flow writes one. The top was built on the
+# views of the lane's final stage before (views_route), and lane-fixed-2's
+# views then moved its worst setup from -86.8 to -154.3 ps (stat_pair_valid[1]
+# 116 ps later), which the top's own repairs never saw.
 ROATAN_ISM_LANE_FILES = ism_lane.lef ism_lane_slow.lib ism_lane_fast.lib
-ROATAN_ISM_LANE_VIEWS ?= $(if $(filter 3,$(words $(wildcard $(addprefix build/ism_lane/views_route/,$(ROATAN_ISM_LANE_FILES))))),build/ism_lane/views_route,build/roatan_ism_stub)
+ROATAN_ISM_LANE_VIEWS ?= $(if $(filter 3,$(words $(wildcard $(addprefix build/ism_lane/views/,$(ROATAN_ISM_LANE_FILES))))),build/ism_lane/views,build/roatan_ism_stub)
 ROATAN_ISM_LANE_LEF = $(ROATAN_ISM_LANE_VIEWS)/ism_lane.lef
 ROATAN_ISM_LANE_SLOW_LIB = $(ROATAN_ISM_LANE_VIEWS)/ism_lane_slow.lib
 ROATAN_ISM_LANE_FAST_LIB = $(ROATAN_ISM_LANE_VIEWS)/ism_lane_fast.lib
 
-# the routed lane's layout, merged into the top's GDS once the lane flow writes it
-ROATAN_ISM_LANE_GDS ?= build/ism_lane/ism_lane.final.gds
+# the layout of the lane after its last timing round, merged into the top's GDS once the lane flow writes it
+ROATAN_ISM_LANE_GDS ?= $(ISM_LANE_LAST).gds
 
 # output buffers in a column at the west end of the lane row, or at the strip's west end as before
 ROATAN_ISM_OUTBUF_SITE ?= column
@@ -40,13 +44,14 @@ ROATAN_ISM_CONFIG = flow/roatan_ism/config.mk
 ROATAN_ISM_SYNTH_INPUTS = $(ROATAN_ISM_VERILOG) rtl/ism_params.vh constraints/roatan_ism.func.sdc \
 	$(ROATAN_ISM_LANE_LEF) $(ROATAN_ISM_LANE_SLOW_LIB) $(ROATAN_ISM_LANE_FAST_LIB) \
 	flow/roatan_ism/setup.tcl flow/roatan_ism/sources.tcl flow/lib/odb.tcl
-ROATAN_ISM_FLOORPLAN_INPUTS = $(addprefix flow/roatan_ism/, floorplan.tcl pdn.tcl pins.tcl pin_order.txt) \
+ROATAN_ISM_FLOORPLAN_INPUTS = $(addprefix flow/roatan_ism/, floorplan.tcl pdn.tcl pins.tcl west_pins.tcl pin_order.txt) \
 	scripts/scan_swap.tcl
 ROATAN_ISM_GPLACE_INPUTS = flow/roatan_ism/scan_stitch.tcl scripts/scan_stitch.tcl
 ROATAN_ISM_PLACE_INPUTS = flow/roatan_ism/place_repair.tcl
 ROATAN_ISM_CTS_INPUTS = flow/roatan_ism/clock.tcl flow/roatan_ism/clock_tap.tcl scripts/sram_clock.tcl scripts/clock_leaves.tcl \
 	scripts/clock_trunk.tcl scripts/port_registers.tcl
-ROATAN_ISM_ROUTE_INPUTS = /dev/null
+ROATAN_ISM_ROUTE_INPUTS = flow/roatan_ism/route_hold.tcl flow/roatan_ism/fix_ports.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl \
+	flow/lib/eco_hold.tcl flow/lib/odb.tcl
 ROATAN_ISM_FINAL_INPUTS = /dev/null $(wildcard $(ROATAN_ISM_LANE_GDS))
 
 $(eval $(call content_stamp,$(ROATAN_ISM_STAMPS)/synth.sha,,$(ROATAN_ISM_SYNTH_INPUTS),$(ROATAN_ISM_CONFIG),synth,$(ROATAN_ISM_DONT_USE)))

@@ -1,0 +1,28 @@
+# After the global route's repairs, on its parasitics: the port repairs that
+# the fix stage made on the routed top, and hold mended at the loads
+# (flow/lib/eco_hold.tcl), so that the detailed route takes the new cells with
+# everything else. The same repairs made as a round on the routed top-final-1
+# (run top-fix-3) put in 7,578 delay cells and rerouted 13,340 nets: the
+# incremental global route left 520 gcells over capacity and the detailed
+# route read 102,817 violations after its second pass, far from an end.
+source [file dirname [info script]]/../lib/eco.tcl
+source [file dirname [info script]]/../lib/eco_split.tcl
+source [file dirname [info script]]/../lib/eco_hold.tcl
+source [file dirname [info script]]/fix_ports.tcl
+
+global_route -start_incremental
+fix_port_buffers BUFx2_ASAP7_75t_L
+fix_clock_far_loads 40 100 BUFx12f_ASAP7_75t_L
+eco_report "global route, before hold at the loads"
+eco_hold_at_loads 10 10 8
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_incremental.rpt
+# The delay cells crowd their endpoints' gcells, which the incremental route
+# of the new nets alone cannot relieve (run top-fix-3: 520 gcells over). The
+# whole design is routed again, and the stage stops on any overflow left.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+estimate_parasitics -global_routing
+eco_report_paths "global route, after hold at the loads"
+report_check_types -max_slew -max_capacitance -violators
