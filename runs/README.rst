@@ -183,6 +183,15 @@ hold figure is the worst at the fast corner.
      - 2,005 after 64 passes (two DRT-1231 retries)
      - 1,068 changed of 48,314 (2.21%): 103 added, 451 resized, 514 swapped; largest move 0.918 um (``make check-eco-lane`` passes)
      - 25 pins over the slew limit at SS; SLVT 10.8%
+   * - lane-eco-5
+     - lane-eco-4's round with every signal net routed again (``ECO_REROUTE=all``); whole ECO sign-off
+     - +20.1 by the round's estimate, -52.6 at sign-off
+     - -189.8, 13 endpoints
+     - +4.5 at sign-off
+     - not read
+     - 0 after 20 passes (33,689 after the first)
+     - 1,068 changed of 48,314 (2.21%), as lane-eco-4; ``make check-eco-lane`` passes
+     - 26 checks pass (DRC, LVS, routing, electrical with no slew pin, frozen); slack fails; power at 952 ps passes once the workload runs at that period
    * - top-route-1
      - detailed route and GDS of top-cts-6, no repair at global route
      - -373.4 at global route (estimate); sign-off not run
@@ -426,6 +435,24 @@ hold figure is the worst at the fast corner.
      - 0 after 30 passes of the router; 13 shorts of west pins to VSS at sign-off
      - 66,562 placed in the top (lanes as blocks)
      - 365 pins over the slew limit at SS; port registers 64.8 ps off their mean at SS; die area goal met (168,520 um2)
+   * - top-fix-3
+     - fix stage on top-final-1 with lane-fixed-2's views: port and pin repairs, far-load buffers, sizing, hold at the loads; detailed route stopped
+     - -154.3 before, -166.2 after (estimates)
+     - -3,689 after (estimate)
+     - -215.6 before, -23.8 after, 7,578 delay cells (estimates)
+     - 520 gcells over after the incremental global route of 12,145 nets
+     - two DRT-1231 stops, then 159,384 after the first pass and 102,817 after the second (stopped)
+     - 8,389 added, 9,296 new or resized
+     - 30.3 GB
+   * - top-grt-1
+     - top from synthesis on lane-fixed-2's views through the global route, with the route stage's port repairs and hold at the loads, then a second whole global route
+     - -232.3 after the global route's repair, -343.0 after the hold cells (estimates)
+     - -53,409 after (estimate)
+     - -214.8 before, -63.0 after, 11,574 delay cells, 271 endpoints without setup room (estimates)
+     - 0 after the second global route
+     - not routed
+     - delay cells of the lanes' inputs stood at the lanes' origin, up to 214 um from their pins (711 ps of slew on ``u_lane2/in_data[469]``)
+     - port registers 107.5 ps about their mean at SS after the tree's padding
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

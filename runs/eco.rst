@@ -118,6 +118,38 @@ lane-eco-3; hold is +5.3 ps at FF and the frozen items pass. With the round's sl
 untouched after its fourth pass was not traced; the wires that the two
 retries removed included a leaf clock net's.
 
+lane-eco-5
+----------
+
+The same round with every signal net routed again
+(``ECO_REROUTE=all`` in ``flow/eco/level.mk``, ``flow/ism_lane/eco.tcl``;
+``make ism_lane-eco NUM_CORES=12``). lane-eco-4's incremental global route
+had rerouted only the 219 nets whose connections changed, while the wires
+of 1,090 nets were removed, so most of them went back in the old guides
+around cells that had moved or grown, and the router stalled in the channel
+between the middle SRAM columns. The round's repair is lane-eco-4's to the
+cell (103 added, 451 resized, 514 swapped, the same estimate of +20.1 ps);
+the wires of all 49,102 signal nets were then removed, the clock nets'
+kept, and the router went from 33,689 violations after its first pass to
+none after 20 passes (49 minutes, 27.7 GB), like the lane's own route.
+``make check-eco-lane`` passes every item as for lane-eco-4 (2.21%
+changed, largest move 0.918 um, clock tree unchanged, SLVT 10.8%). The
+whole ECO sign-off (``signoff run signoff/ism_lane_eco.toml -j 4``, 21
+minutes) passes 26 checks, DRC, LVS, routing, electrical (no slew pin),
+frozen, equivalence and gate-level runs among them, and fails::
+
+    fail setup/func/SS: -0.052633 ns, u_loader.u_gather.op_rows[41]$_DFF_P_/QN to u_loader.u_merge.open_bits[83]$_DFFE_PP_/D; 13 of 15662 endpoints miss, by 0.1898 ns in all
+    fail period/clk: the workload test=workload,seed=2 runs clk at 1 ns, and the mode func signs it off at 0.952 ns; pass the bench that period in power.workload
+
+Hold is +4.5 ps. The power check's workload now runs at the revision's
+period (``+period_ns=0.952`` under ``[power]`` in
+``signoff/ism_lane_eco.toml``). Setup came out 72.7 ps under the round's
+estimate, 14.1 ps worse than lane-eco-4's tangled route: the worst path
+starts at a scan flop's QN with 15.5 fF on it (0.204 ns of slew) and runs
+through two long buffered wires of the loader's merge, with the change
+budget (2.7%) 236 cells from its end. The revision is still open at
+952 ps.
+
 Trial on the previous outline
 =============================
 

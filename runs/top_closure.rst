@@ -231,11 +231,41 @@ shorter paths rather than another clock arrival.
 Thousands of delay cells put into a routed top are a route of their own;
 the route stage now takes them before its detailed route (next section).
 
+Rebuild on lane-fixed-2's views with hold at the global route (top-grt-1)
+-------------------------------------------------------------------------
+
+The top is now built on the views and GDS of the lane after its last round
+(``build/ism_lane/views``, ``ism_lane.fixed.gds``), and the route stage
+makes the fix stage's port repairs and the hold repair at the loads after
+the global route's own repairs, then routes the whole design globally again
+(``flow/roatan_ism/route_hold.tcl``), so that the detailed route takes the
+new cells with everything else. The floorplan stamp now hashes
+``west_pins.tcl``, so the rebuild starts from pins in the middle of their
+rows. ``make roatan_ism-grt NUM_CORES=4`` from synthesis, 39 minutes for
+the global route stage::
+
+    lanes on the global route after balancing, slow: u_lane0 +24.6 ps, u_lane1 +21.4 ps, u_lane2 +65.0 ps, u_lane3 +52.0 ps
+    port registers after padding, slow: 2147, mean 1012.2 ps, spread 107.5 ps, latest u_reset_sync.stage1 +107.5
+    global route, before hold at the loads: setup WNS -232.3 ps, hold WNS -214.8 ps
+    hold at the loads: 11,574 delay cells in seven rounds, 271 endpoints without setup room
+    global route, after hold at the loads: setup WNS -343.0 ps, hold WNS -63.0 ps (TNS -53.4 ns and -2.3 ns)
+
+The second global route ends with no overflow (M4 the fullest at 40.1%).
+Setup before the hold cells is -232.3 ps against -58.6 ps at the same
+point of top-route-1 on lane-close-4's views. After them it is -343.0 ps,
+and the cause is in the repair: a delay cell went to its endpoint cell's
+origin, which for a lane is its corner, up to 214 um from the input pin, so
+the lanes' inputs got long wires behind their delay cells
+(``u_input_stage.in_data[469]`` to ``u_lane2/in_data[469]``: a BUFx4 into
+88.1 fF, an HB1 with 711.8 ps of slew at the pin). The cells now go to the
+pin itself (``eco_hold_insert``).
+
 What was not run
 ----------------
 
-- The top's fix stage on top-final-1, and DRC and LVS of the routed top on
-  the new outline.
+- A detailed route of the top with the delay cells in it; the top's fix
+  stage to its end on any routed top of the new outline (top-fix-3 was
+  stopped in its detailed route).
 - The tree stage of top-clock-15 was run with the synthesis stamp held
   (``make -o build/roatan_ism/base/stamps/synth.sha``): the resets' input
   delays changed in the constraints after synthesis and placement, which

@@ -21,6 +21,11 @@ sdc = ["constraints/ism_lane.shift.sdc"]
 figure = "period_ns"
 max = 0.952
 
+# the workload's activity at the revision's own period (the bench takes
+# +period_ns); at the bench's default of 1 ns the power check refuses it
+[power]
+workload = "test=workload,seed=2 +period_ns=0.952"
+
 # The ECO resizes, swaps and adds buffers on the 1.0 GHz database and keeps
 # the rest. Placement is left out: legalizing a resized or added cell moves it
 # by up to 5 um, which the placement item would fail, and which cells move is

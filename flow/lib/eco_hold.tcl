@@ -66,8 +66,11 @@ proc eco_hold_insert {iterm master_name} {
     $iterm connect $cell_net
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $cell_net
-    lassign [$inst getLocation] x y
-    $cell setLocation $x $y
+    # at the pin, not at the cell's origin: a lane's origin lies up to
+    # 214 um from its input pins, and delay cells put there drove those pins
+    # over long wires (run top-grt-1: 711 ps of slew, setup -232 to -343 ps)
+    set box [$iterm getBBox]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setPlacementStatus PLACED
     return $cell
 }

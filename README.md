@@ -17,11 +17,15 @@ SRAMs, 34 in all.
 The design is **not signed off** as a whole. The lane is: after two timing
 rounds on its extracted route it gives SIGNOFF PASS at 1.0 GHz (run
 `lane-fixed-2`, commit `617542e`). The top is routed on the new outline with
-no router violation (run `top-final-1`), and fails sign-off on setup, hold,
-slew, 13 pin shorts and four unbuffered scan inputs; its fix stage, which
-repairs the last two and setup, has not been run on it. Its hold misses,
-which no repair can mend without the setup slack that the clock structure
-leaves them, are measured rather than repaired.
+no router violation (run `top-final-1`, on the views of an earlier lane
+round), and fails sign-off on setup, hold, slew, 13 pin shorts and four
+unbuffered scan inputs. Hold is now mended by delay cells in front of each
+endpoint that misses it, bounded by that pin's own setup slack
+(`flow/lib/eco_hold.tcl`); put into the routed top (`top-fix-3`) they left
+a detailed route that did not converge, so the route stage now takes them
+before its detailed route, and the top is being rebuilt on the lane's final
+views, with which its setup at the global route reads -232.3 ps before
+them (`top-grt-1`).
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2 (sign-off's goal item passes on
@@ -44,7 +48,7 @@ leaves them, are measured rather than repaired.
   far loads, then sizes again. Sign-off of `lane-fixed-2`: setup +10.2 ps at
   SS, hold +10.1 ps at FF, no slew pin over, DRC and LVS clean, 86.3 mW,
   27 checks passing (`runs/lane_closure.rst`).
-- Top: the lanes' clock pins are held off the tree builder and fed by a
+- Top, last routed run: the lanes' clock pins are held off the tree builder and fed by a
   branch of their own, and the top's tree, the port branch and the lanes are
   padded at their roots on a global route (`runs/clock_structure.rst`). On
   lane-close-4's views the route ends with no violation after 30 passes of
@@ -55,8 +59,21 @@ leaves them, are measured rather than repaired.
   gate-level runs, crossings, power, IR drop, placement, macros, grid,
   parasitics and the constraint checks. The hold misses lie between clock
   branches whose unshared insertion (about 1.1 ns at SS) carries the derates
-  on both sides and leaves no setup slack, so the tree, route and fix stages
-  run no hold repair (`runs/top_closure.rst`).
+  on both sides, and the resizer's hold repair, which buffers at the
+  drivers, stalls on them (`runs/top_closure.rst`).
+- Top, this revision: the fix stage on `top-final-1` with the lane's final
+  views (`top-fix-3`) started at -154.3 ps of setup (the lane's
+  `stat_pair_valid[1]` 116 ps later than in the view the top was built on)
+  and took hold from -215.6 to -23.8 ps by its estimate with 7,578 delay
+  cells, but its incremental global route left 520 gcells over capacity and
+  its detailed route 102,817 violations after two passes; it was stopped.
+  The top is now built on the lane's final views and GDS, its floorplan
+  stamp hashes the west pin plan, and its route stage makes the port
+  repairs and the hold repair at the global route and routes globally again
+  (`flow/roatan_ism/route_hold.tcl`): `top-grt-1` read -232.3 ps of setup
+  before the delay cells and -343.0 ps after, with no overflow, because the
+  cells of the lanes' inputs stood at the lanes' origins; they now go to the
+  pin.
 - RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
   `rtl/` is unchanged after it): every bench run passes at both levels and
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
@@ -66,11 +83,11 @@ leaves them, are measured rather than repaired.
   tried on the previous outline's databases only (`runs/handoff.rst`).
 
 Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
-top (`top-final-1`, built at commit `4c9d284`'s flow, whose route stage is
-unchanged since), from commit `b097081` for the bench, coverage, mutants and
-directed cases, and from the commits named in `runs/README.rst` for the
-other runs. CI (`.ci/run` on a fresh clone, empty home) passed on `617542e` and on
-`dd34522`.
+top (`top-final-1`, built at commit `4c9d284`'s flow), from commit `5288f32`
+for `top-fix-3` and `lane-eco-5`, from commit `bd281ac` for `top-grt-1`, from
+commit `b097081` for the bench, coverage, mutants and directed cases, and
+from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
+on a fresh clone, empty home) passed on `617542e`, `dd34522` and `6b71ca4`.
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
@@ -86,11 +103,11 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
 | Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
-| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -38.5 ps on 14 endpoints after the round (`lane-eco-4`, largest move 0.918 um, 2.21% changed, 2,005 router violations left), -72.8 ps in `lane-eco-3`, -37.8 ps before the round on `lane-fixed-2` | `signoff run signoff/ism_lane_eco.toml --only slack,electrical,frozen,routing`, `make check-eco-lane` |
+| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -52.6 ps on 13 endpoints after the round with every signal net routed again (`lane-eco-5`: router clean, largest move 0.918 um, 2.21% changed, 26 checks passing); -38.5 ps on the tangled route of `lane-eco-4`, -37.8 ps before the round on `lane-fixed-2` | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, before the fix stage) | `signoff run signoff/roatan_ism.toml --only timing,...` |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); -232.3 ps at the global route on the lane's final views (`top-grt-1`, estimate) | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
-| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`), no repair | sign-off's slack check |
+| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -63.0 ps at the global route after 11,574 delay cells (`top-grt-1`, estimate) | sign-off's slack check; route stage log |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
@@ -115,7 +132,7 @@ configurations, and the hand-off targets and integration notes.
 Open, each listed in `signoff/pending` or below:
 
 - The top at 1.0 GHz (`top-final-1`, lane-close-4's views and GDS, before
-  its fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
+  a fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
   SS and -166.6 ps at FF on 2,102 to 2,789 endpoints; 365 slew pins at SS
   and one capacitance pin; 13 shorts of west pins to VSS; four scan inputs
   without a buffer; port registers 64.8 ps off their mean at SS (52.8 ps
@@ -123,15 +140,17 @@ Open, each listed in `signoff/pending` or below:
   TT at the reset synchroniser; the lane's own run is on another GDS than
   the one the top carries. LVS of the routed top joins VSS to three of the
   same west pins; DRC passes (on 354 of its 1,770 windows, as sign-off
-  samples them, in 123 minutes). The fix stage (`make roatan_ism-fix`), which now moves
-  the shorted pins off the rails' rows, buffers the bare scan inputs and
-  adds far-load buffers before its sizing, was tried up to its repair on
-  this database and not run to a routed database: on this machine it needs
-  the memory (30 GB in its last run) that the lane's rounds used.
+  samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
+  stopped in a detailed route that did not converge. The rebuild on the
+  lane's final views has reached the global route only (`top-grt-1`:
+  -232.3 ps of setup before the delay cells); its setup misses start at the
+  lanes' outputs and in the top's own paths, and are not yet mended.
 - The top's hold misses come from the unshared clock insertion of its three
-  branches (about 1.1 ns at SS), where the derates act on both sides;
-  sharing more of the padding between the branches means the tree stage and
-  everything after it again.
+  branches (about 1.1 ns at SS), where the derates act on both sides. The
+  delay cells at the loads mend all but the endpoints without setup room
+  (271 in `top-grt-1`); sharing more of the padding between the branches
+  would need fewer of them. Clock skew by leaf was weighed and not run: the
+  worst leaves have too little slack on their outputs (`runs/top_closure.rst`).
 - Flat timing (`make flat-timing` on `top-final-1` with lane-close-4's final
   netlist): setup -448.1 ps at SS in func (2,254 endpoints) on the input
   stage's `in_data` paths into lane 3, against -86.8 ps at the top's own
@@ -151,8 +170,11 @@ Open, each listed in `signoff/pending` or below:
   (2.21% changed, largest move 0.918 um) and the frozen items, and reads
   -38.5 ps on 14 endpoints and 25 slew pins at SS, but its detailed route
   stayed at 2,005 violations from its fourth pass to its 64th, after two
-  retries on pins without access (`runs/eco.rst`). The top's ECO was not
-  run.
+  retries on pins without access. The same round with every signal net
+  routed again (`lane-eco-5`) routes clean in 20 passes and passes 26
+  checks of the ECO sign-off, electrical among them, and reads -52.6 ps of
+  setup on 13 endpoints with 236 cells of the change budget left
+  (`runs/eco.rst`). The top's ECO was not run.
 - Mutant survivors: in the lane the buffer's `header[0]` and `in_header_q`
   stuck at 1 and the pair state's `slot_first` stuck at 1 (equivalent from the
   top's ports, per the bench record); at the top the aligner's `read_valid`
@@ -161,9 +183,13 @@ Open, each listed in `signoff/pending` or below:
 - Repeated code: the leaf buffer search of `scripts/sram_clock.tcl` in
   `scripts/clock_trunk.tcl`, the parse of the slew report in two procedures
   of `flow/lib/eco.tcl`, and the making of a new buffer and its net in
-  `flow/lib/eco_split.tcl` and `eco_split_slew` of `flow/lib/eco.tcl`.
-- The floorplan stage's stamp does not hash `flow/roatan_ism/west_pins.tcl`,
-  which its pin script sources.
+  `flow/lib/eco_split.tcl`, `eco_split_slew` of `flow/lib/eco.tcl`,
+  `flow/lib/eco_hold.tcl` and the two port repairs of
+  `flow/roatan_ism/fix_ports.tcl` (the shared files are inputs of the
+  lane's signed-off stages, whose edit would rebuild them).
+- The router's stops on pins without access point (DRT-1231) after a round
+  on a routed database: each costs a first pass (about 30 minutes at the
+  top); their cause was not found.
 - Not run: the hand-off on the new outline, the top's ECO, the `v1.0` tags
   and the release.
 
