@@ -453,6 +453,15 @@ hold figure is the worst at the fast corner.
      - not routed
      - delay cells of the lanes' inputs stood at the lanes' origin, up to 214 um from their pins (711 ps of slew on ``u_lane2/in_data[469]``)
      - port registers 107.5 ps about their mean at SS after the tree's padding
+   * - top-grt-2
+     - top-grt-1's global route stage again, the delay cells at their endpoint pins
+     - -232.3 after the global route's repair, -249.6 after the hold cells (estimates)
+     - -74,575 after (estimate)
+     - -214.8 before, -85.7 after, 11,574 delay cells, 271 endpoints without setup room (estimates)
+     - 0 after the second global route
+     - not routed (setup far from met)
+     - worst path u_lane3/stat_pair_valid[1] to a sequencer register clocked at 750.8 ps, against the port registers' mean of 1,012.2 ps
+     - the top's core leaves about 260 ps before the padded branches
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

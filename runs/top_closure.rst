@@ -260,6 +260,27 @@ the lanes' inputs got long wires behind their delay cells
 88.1 fF, an HB1 with 711.8 ps of slew at the pin). The cells now go to the
 pin itself (``eco_hold_insert``).
 
+The global route stage again with the cells at their pins (top-grt-2,
+``make roatan_ism-grt NUM_CORES=12``, 31 minutes; the tree stage's database
+is top-grt-1's)::
+
+    global route, before hold at the loads: setup WNS -232.3 ps, hold WNS -214.8 ps
+    hold at the loads: 11,574 delay cells in seven rounds, 271 endpoints without setup room
+    global route, after hold at the loads: setup WNS -249.6 ps, hold WNS -85.7 ps (TNS -74.6 ns and -1.7 ns)
+
+with no overflow after the second global route (M4 the fullest at 38.5%).
+The delay cells now cost 17 ps of worst setup rather than 111, but the
+total grows from the wires that the estimate without them left out, and
+the 271 endpoints without room keep hold at -85.7 ps. The worst setup path
+is the clock structure's: ``u_lane3/stat_pair_valid[1]`` leaves the lane at
+856.1 ps after the lane's clock pin (589.4 ps), and the sequencer register
+it reaches is clocked at 750.8 ps, against the port registers' mean of
+1,012.2 ps and the lanes' registers 21 to 65 ps after that mean: the top's
+own core leaves stand about 260 ps before the branches that the tree stage
+pads. A detailed route was not started, since setup is far from met; the
+next step is the tree stage's padding of the core leaves, judged at the
+global route.
+
 What was not run
 ----------------
 

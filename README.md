@@ -72,8 +72,13 @@ them (`top-grt-1`).
   repairs and the hold repair at the global route and routes globally again
   (`flow/roatan_ism/route_hold.tcl`): `top-grt-1` read -232.3 ps of setup
   before the delay cells and -343.0 ps after, with no overflow, because the
-  cells of the lanes' inputs stood at the lanes' origins; they now go to the
-  pin.
+  cells of the lanes' inputs stood at the lanes' origins; with them at the
+  pin (`top-grt-2`) it reads -249.6 ps of setup and -85.7 ps of hold (271
+  endpoints without setup room), no overflow. Its worst path runs from a
+  lane's output into a sequencer register clocked at 750.8 ps, about 260 ps
+  before the port registers and the lanes that the tree stage pads, so the
+  next step is the tree stage's padding of the top's core leaves; no
+  detailed route was started on it.
 - RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
   `rtl/` is unchanged after it): every bench run passes at both levels and
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
@@ -84,7 +89,7 @@ them (`top-grt-1`).
 
 Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
 top (`top-final-1`, built at commit `4c9d284`'s flow), from commit `5288f32`
-for `top-fix-3` and `lane-eco-5`, from commit `bd281ac` for `top-grt-1`, from
+for `top-fix-3` and `lane-eco-5`, from commit `bd281ac` for `top-grt-1`, from commit `356a85f` for `top-grt-2`, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522` and `6b71ca4`.
@@ -105,9 +110,9 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
 | Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -52.6 ps on 13 endpoints after the round with every signal net routed again (`lane-eco-5`: router clean, largest move 0.918 um, 2.21% changed, 26 checks passing); -38.5 ps on the tangled route of `lane-eco-4`, -37.8 ps before the round on `lane-fixed-2` | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); -232.3 ps at the global route on the lane's final views (`top-grt-1`, estimate) | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); -232.3 ps at the global route on the lane's final views before the delay cells, -249.6 ps after (`top-grt-2`, estimates) | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
-| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -63.0 ps at the global route after 11,574 delay cells (`top-grt-1`, estimate) | sign-off's slack check; route stage log |
+| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -85.7 ps at the global route after 11,574 delay cells (`top-grt-2`, estimate) | sign-off's slack check; route stage log |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
@@ -142,13 +147,14 @@ Open, each listed in `signoff/pending` or below:
   same west pins; DRC passes (on 354 of its 1,770 windows, as sign-off
   samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
   stopped in a detailed route that did not converge. The rebuild on the
-  lane's final views has reached the global route only (`top-grt-1`:
-  -232.3 ps of setup before the delay cells); its setup misses start at the
-  lanes' outputs and in the top's own paths, and are not yet mended.
+  lane's final views has reached the global route only (`top-grt-2`:
+  -249.6 ps of setup and -85.7 ps of hold with the delay cells, estimated):
+  the top's core leaves are clocked about 260 ps before the port registers
+  and the lanes, which the tree stage pads and the core leaves not.
 - The top's hold misses come from the unshared clock insertion of its three
   branches (about 1.1 ns at SS), where the derates act on both sides. The
   delay cells at the loads mend all but the endpoints without setup room
-  (271 in `top-grt-1`); sharing more of the padding between the branches
+  (271 in `top-grt-2`); sharing more of the padding between the branches
   would need fewer of them. Clock skew by leaf was weighed and not run: the
   worst leaves have too little slack on their outputs (`runs/top_closure.rst`).
 - Flat timing (`make flat-timing` on `top-final-1` with lane-close-4's final
