@@ -225,9 +225,10 @@ insertion delay and port register spread) and `make flat-timing` (both levels'
 final netlists in one session) and `make check-eco` (each level's 1.05 GHz
 database against its 1.0 GHz one: cells added, removed, resized and swapped
 and their share, the largest move, macros, pins, outline, clock tree and SLVT
-share). Each has a `-bad` target that shows it failing on a faulted input. `make ism_lane-abstract` writes the lane's views for the
-top, one corner a session, and `make ism_lane-route-abstract` the views of the
-routed lane that the top's flow is built against.
+share). Each has a `-bad` target that shows it failing on a faulted input. `make ism_lane-abstract` writes the views of the lane
+after its last round, one corner a session, which the top's flow is built
+against, and `make ism_lane-route-abstract` those of the lane's final stage,
+which the top was built against up to `top-final-1`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on the lane and then the top, and runs the project's own
