@@ -462,6 +462,15 @@ hold figure is the worst at the fast corner.
      - not routed (setup far from met)
      - worst path u_lane3/stat_pair_valid[1] to a sequencer register clocked at 750.8 ps, against the port registers' mean of 1,012.2 ps
      - the top's core leaves about 260 ps before the padded branches
+   * - top-grt-3
+     - top-grt-2 with the top's own tree padded to its latest branch at the tree stage (not kept); stopped in the global route's repair
+     - -233.5 after the tree stage (placement estimate), -328.3 in the global route's repair
+     - -106,087 in the global route's repair
+     - -405.9 after the tree stage (placement estimate)
+     - not read
+     - not routed
+     - 3,141 delay buffers on 207 branches, 154 ps between the branches after four rounds
+     - the padding's target rose from 893.8 to 1,196.8 ps over its rounds
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

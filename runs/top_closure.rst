@@ -277,9 +277,29 @@ is the clock structure's: ``u_lane3/stat_pair_valid[1]`` leaves the lane at
 it reaches is clocked at 750.8 ps, against the port registers' mean of
 1,012.2 ps and the lanes' registers 21 to 65 ps after that mean: the top's
 own core leaves stand about 260 ps before the branches that the tree stage
-pads. A detailed route was not started, since setup is far from met; the
-next step is the tree stage's padding of the core leaves, judged at the
-global route.
+pads. A detailed route was not started, since setup is far from met.
+
+The tree stage's padding of the core leaves was then tried (top-grt-3, not
+kept): the top's own tree, its clock gates and leaf buffers, padded to the
+latest of them with ``pad_branches`` as the port branch is, ahead of the
+balance of the three branches (``make roatan_ism-grt NUM_CORES=8`` from the
+tree stage)::
+
+    branches from 533.3 to 893.8 ps, 30.0 ps a stage
+    branches from 752.0 to 950.6 ps, 23.5 ps a stage
+    branches from 885.9 to 1060.4 ps, 30.6 ps a stage
+    branches from 979.7 to 1146.0 ps, 31.5 ps a stage
+    branches from 1042.6 to 1196.8 ps, 27.3 ps a stage
+    207 branches of the top's tree, 3141 delay buffers
+
+The latest branch moved later with every round, so the padding chased it
+and left 154 ps between the branches after 3,141 delay buffers. After the
+tree stage's repair the placement estimate read -233.5 ps of setup and
+-405.9 ps of hold (-232.3 and -214.8 ps at top-grt-2's global route), and
+the global route's repair stood at -328.3 ps after 2,630 iterations, where
+it was stopped. The change was taken back. Padding to a fixed target (the
+port registers' mean) rather than the latest branch, with the chains along
+the rows, was not tried.
 
 What was not run
 ----------------

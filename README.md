@@ -76,9 +76,11 @@ them (`top-grt-1`).
   pin (`top-grt-2`) it reads -249.6 ps of setup and -85.7 ps of hold (271
   endpoints without setup room), no overflow. Its worst path runs from a
   lane's output into a sequencer register clocked at 750.8 ps, about 260 ps
-  before the port registers and the lanes that the tree stage pads, so the
-  next step is the tree stage's padding of the top's core leaves; no
-  detailed route was started on it.
+  before the port registers and the lanes that the tree stage pads; no
+  detailed route was started on it. Padding the top's own leaves to their
+  latest at the tree stage (`top-grt-3`, not kept) chased a target that
+  rose with each round (3,141 delay buffers, 154 ps left between the
+  branches) and made setup worse (-328.3 ps in the global route's repair).
 - RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
   `rtl/` is unchanged after it): every bench run passes at both levels and
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
