@@ -3,7 +3,7 @@
 # parasitics of round N, and the top's rounds take the lane's views after
 # its last round.
 
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 4
 ECO_PERIOD_PS = 952
 ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
 
@@ -29,6 +29,18 @@ ECO_SETTINGS = CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_CHANGE_BUDGET=2.7 ECO_HOLD_RES
 	ECO_SETUP_MARGIN=20 ECO_SETUP_STEP=50 ECO_SETUP_MOVES=vt_swap,sizeup ECO_SLEW_MARGIN=-100 ECO_HOLD_MARGIN=10 \
 	ECO_MAX_DISPLACEMENT=5 ECO_CLOCK_REACH=0 ECO_FAR_SLEW_MARGIN=0 ECO_FAR_GAP=10 ECO_FAR_REACH=30 ECO_FAR_WIRE=30 ECO_FAR_LOADS=8 \
 	ECO_REROUTE=all
+# From the second round on only the nets of the changed cells are routed
+# again, so that the repair, which reads the round before's extracted
+# parasitics, finds the rest of the route as it timed it. Run lane-eco-5's
+# full route took its last path from -37.8 ps before the round and +20.1 ps
+# by the repair's estimate to -52.6 ps at sign-off; the threshold voltage
+# swaps that path asks for keep their footprint.
+eco_round_settings = $(if $(filter 1,$(1)),, ECO_REROUTE=changed)
+# From the fourth round on, the lane's round script first takes delay cells
+# on paths that miss setup a size down where hold allows
+# (flow/ism_lane/eco_trade.tcl); the top's rounds keep their script.
+eco_late = $(filter-out 1 2 3,$(1))
+eco_script = $(if $(call eco_late,$(2)),$(ECO_$(1)_LATE_SCRIPT),$(ECO_$(1)_SCRIPT))
 
 # lane: from its last closure round
 ECO_LANE_NAME = ism_lane
@@ -38,6 +50,7 @@ ECO_LANE_OUT = $(ISM_LANE_BUILD)/eco
 ECO_LANE_STAMPS = $(ISM_LANE_STAMPS)
 ECO_LANE_CONFIG = $(ISM_LANE_CONFIG)
 ECO_LANE_SCRIPT = flow/ism_lane/eco.tcl
+ECO_LANE_LATE_SCRIPT = flow/ism_lane/eco_trade.tcl
 ECO_LANE_SDC = constraints/ism_lane.func.sdc
 ECO_LANE_INPUTS = flow/ism_lane/eco.tcl flow/ism_lane/route.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/eco_split.tcl \
 	flow/lib/odb.tcl \
@@ -60,6 +73,7 @@ ECO_TOP_OUT = $(ROATAN_ISM_OUT)/eco
 ECO_TOP_STAMPS = $(ROATAN_ISM_STAMPS)
 ECO_TOP_CONFIG = $(ROATAN_ISM_CONFIG)
 ECO_TOP_SCRIPT = flow/roatan_ism/eco.tcl
+ECO_TOP_LATE_SCRIPT = $(ECO_TOP_SCRIPT)
 ECO_TOP_SDC = constraints/roatan_ism.func.sdc
 ECO_TOP_INPUTS = flow/roatan_ism/eco.tcl flow/lib/load.tcl flow/lib/eco.tcl flow/lib/odb.tcl $(ECO_TOP_SDC) \
 	$(addprefix $(ECO_LANE_VIEWS)/,$(ROATAN_ISM_LANE_FILES)) $(ECO_LANE_LAST).gds
@@ -73,15 +87,15 @@ ECO_TOP_LAST = $(ECO_TOP_OUT)/roatan_ism.eco
 # next round reads.
 eco_from = $(if $(filter 1,$(2)),$(ECO_$(1)_START),$(ECO_$(1)_RESULTS)/eco$(shell expr $(2) - 1))
 define eco_round
-$$(eval $$(call content_stamp,$(ECO_$(1)_STAMPS)/eco$(2).sha,$(if $(filter 1,$(2)),$(ECO_$(1)_START_STAMP),$(ECO_$(1)_STAMPS)/eco$(shell expr $(2) - 1).sha),$(ECO_$(1)_INPUTS),$(ECO_$(1)_CONFIG),final,$(ECO_SETTINGS)))
+$$(eval $$(call content_stamp,$(ECO_$(1)_STAMPS)/eco$(2).sha,$(if $(filter 1,$(2)),$(ECO_$(1)_START_STAMP),$(ECO_$(1)_STAMPS)/eco$(shell expr $(2) - 1).sha),$(ECO_$(1)_INPUTS) $(if $(call eco_late,$(2)),$(ECO_$(1)_LATE_SCRIPT)),$(ECO_$(1)_CONFIG),final,$(ECO_SETTINGS)$(call eco_round_settings,$(2))))
 
 $(ECO_$(1)_OUT)/$(ECO_$(1)_NAME).eco$(2).odb: $(ECO_$(1)_STAMPS)/eco$(2).sha \
 	$(if $(filter 1,$(2)),$(ECO_$(1)_START_DB),$(ECO_$(1)_OUT)/$(ECO_$(1)_NAME).eco$(shell expr $(2) - 1).odb) \
 	$(if $(filter TOP,$(1)),$(addprefix $(ECO_LANE_VIEWS)/,$(ROATAN_ISM_LANE_FILES)) $(ECO_LANE_LAST).gds)
 	rm -rf $(ECO_$(1)_RESULTS)/eco$(2)
 	mkdir -p $(ECO_$(1)_RESULTS)/eco$(2) $(ECO_$(1)_OUT)
-	$(ECO_$(1)_ORFS) FLOW_VARIANT=eco$(2) run RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)_SCRIPT) RUN_LOG_NAME_STEM=eco$(2) \
-		$(ECO_SETTINGS) ECO_SDC=$(CURDIR)/$(ECO_$(1)_SDC) \
+	$(ECO_$(1)_ORFS) FLOW_VARIANT=eco$(2) run RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1),$(2)) RUN_LOG_NAME_STEM=eco$(2) \
+		$(ECO_SETTINGS)$(call eco_round_settings,$(2)) ECO_SDC=$(CURDIR)/$(ECO_$(1)_SDC) \
 		ECO_DATABASE=$(CURDIR)/$(call eco_from,$(1),$(2))/6_final.odb \
 		ECO_SPEF='slow $(CURDIR)/$(call eco_from,$(1),$(2))/6_final.spef fast $(CURDIR)/$(call eco_from,$(1),$(2))/6_final.spef' \
 		ECO_FROZEN=$(CURDIR)/$(ECO_$(1)_START)/6_final.odb ECO_OUT=$(CURDIR)/$(ECO_$(1)_RESULTS)/eco$(2) \

@@ -123,3 +123,97 @@ proc eco_hold_at_loads {margin setup_margin rounds {count 100000}} {
     utl::info FLW 1083 "hold at the loads: $total delay cells in all"
     return $total
 }
+
+# Setup given back. The cells are sized from tables at 10 ps of input slew
+# and bounded by the setup slack of the estimate before they go in; behind a
+# slow driver a cell takes about twice its table delay, and the global route
+# after them lengthens some wires. On top-grt-4's global route an HB4 and an
+# HB3 behind a NOR2x1 with 138 ps of slew took 159.7 and 85.5 ps, and the
+# reset synchronizer's path into u_input_stage.in_valid[3] went to -280.9 ps
+# of setup (-101.3 ps over the design before the cells). Each endpoint left
+# under $setup_margin of setup slack loses delay cells in front of it, the
+# slowest first, until the delay taken out covers its miss; the design is
+# timed again and this repeats. Hold at those endpoints is left to the fix
+# stage, which times the extracted route.
+proc eco_hold_cell {inst} {
+    expr {[string match hold_* [$inst getName]] && [string match HB* [[$inst getMaster] getName]]}
+}
+
+proc eco_hold_cell_delay {inst} {
+    set name [$inst getName]
+    set input [sta::find_pin $name/A]
+    set output [sta::find_pin $name/Y]
+    if {$input eq "NULL" || $input eq "" || $output eq "NULL" || $output eq ""} {
+        utl::error FLW 1084 "no timing pins on $name"
+    }
+    set arrive_in [expr {max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
+    set arrive_out [expr {max([get_property $output arrival_max_rise], [get_property $output arrival_max_fall])}]
+    expr {$arrive_out - $arrive_in}
+}
+
+proc eco_hold_remove {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+proc eco_hold_give_back {setup_margin rounds {count 100000}} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends {}
+        foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                -slack_max $setup_margin] {
+            lappend ends [get_property $path endpoint] [get_property $path slack]
+        }
+        set chosen {}
+        set endpoints 0
+        foreach {pin slack} $ends {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            # the delay cells in front of the pin, nearest first
+            set cells {}
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver [eco_driver $net]
+                if {$driver eq "NULL" || ![eco_hold_cell $driver]} {
+                    break
+                }
+                lappend cells [list $driver [eco_hold_cell_delay $driver]]
+                set net [[$driver findITerm A] getNet]
+            }
+            if {[llength $cells] == 0} {
+                continue
+            }
+            incr endpoints
+            set need [expr {$setup_margin - $slack}]
+            foreach entry [lsort -real -decreasing -index 1 $cells] {
+                if {$need <= 0} {
+                    break
+                }
+                lappend chosen [lindex $entry 0]
+                set need [expr {$need - [lindex $entry 1]}]
+            }
+        }
+        foreach inst $chosen {
+            eco_hold_remove $inst
+        }
+        incr total [llength $chosen]
+        utl::info FLW 1085 "setup given back, round $round: [llength $chosen] delay cells taken out at $endpoints endpoints"
+        if {[llength $chosen] == 0} {
+            break
+        }
+    }
+    utl::info FLW 1086 "setup given back: $total delay cells taken out in all"
+    return $total
+}

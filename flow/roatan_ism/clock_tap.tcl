@@ -161,6 +161,101 @@ set branches [tree_branches [$block findNet clk_ports]]
 set padded [pad_branches $branches BUFx4f_ASAP7_75t_L 10.0 30.0 4 global]
 utl::info FLW 973 "[llength $branches] port branches, $padded delay buffers"
 
+# The top's own tree: registers clocked straight from a leaf buffer come
+# one clock gate and its subtree before the registers behind the gates, which
+# hold most of the tree's registers, and the balance below evens out means
+# only. On top-grt-2's global route the sequencer's plain registers stood
+# about 260 ps before the port registers and the lanes, and the paths from
+# the lanes' status outputs into them led setup at -249.6 ps; on its
+# placement estimate the plain registers of the top's tree averaged 890 ps
+# against 1,040 ps behind the gates. The plain registers of each leaf go
+# behind a chain of delay buffers, laid along the row from their leaf buffer,
+# up to the mean of the gated registers, a fixed target: padding every branch
+# to the latest one (top-grt-3) padded branches nested in others and chased a
+# target that rose by about 60 ps a round. Clock gates on a leaf stay in
+# front of its chain, so that their enables keep the time they had.
+proc core_leaves {roots} {
+    set leaves {}
+    set gated {}
+    set pending {}
+    foreach root $roots {
+        set master [[$root getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend pending [[[$root getInst] findITerm Y] getNet]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[string match ICG* [$master getName]]} {
+                set gated [concat $gated [branch_sinks $iterm]]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                dict lappend leaves [$net getName] $iterm
+            }
+        }
+    }
+    list $leaves [lmap iterm $gated {if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm}]
+}
+proc pad_core_leaves {roots master tolerance stage rounds step} {
+    lassign [core_leaves $roots] leaves gated
+    set target [mean_arrival $gated]
+    set added 0
+    set padded {}
+    for {set round 0} {$round <= $rounds} {incr round} {
+        reroute_changed
+        set means {}
+        dict for {net iterms} $leaves {
+            dict set means $net [mean_arrival $iterms]
+        }
+        set gains {}
+        dict for {net stages} $padded {
+            lappend gains [expr {([dict get $means $net] - [dict get $previous $net]) / $stages}]
+        }
+        if {[llength $gains] > 0} {
+            set stage [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+        }
+        set values [dict values $means]
+        utl::info FLW 993 [format "plain leaves of the top's tree from %.1f to %.1f ps against %.1f ps behind the gates (%d leaves, %d gated registers), %.1f ps a stage" \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target [dict size $leaves] [llength $gated] $stage]
+        if {$round == $rounds} {
+            break
+        }
+        set previous $means
+        set padded {}
+        dict for {net mean} $means {
+            set stages [expr {int(($target - $mean) / $stage)}]
+            if {$target - $mean <= $tolerance || $stages == 0} {
+                continue
+            }
+            set iterms [dict get $leaves $net]
+            set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+            lassign [[$driver getInst] getLocation] x y
+            delay_ahead $iterms $master $stages $x $y $step
+            dict set padded $net $stages
+            incr added $stages
+        }
+        if {[dict size $padded] == 0} {
+            break
+        }
+    }
+    return $added
+}
+set padded [pad_core_leaves $core_loads BUFx4f_ASAP7_75t_L 10.0 30.0 3 3.0]
+utl::info FLW 994 "$padded delay buffers in front of plain registers of the top's tree"
+
 # The three branches of the clock pin (the top's tree, the port branch and
 # the lanes, each lane with its own insertion) are balanced in the same way,
 # each by one chain of delay buffers at its root. The top's tree and the port

@@ -24,5 +24,12 @@ global_route -end_incremental -allow_congestion \
 # whole design is routed again, and the stage stops on any overflow left.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
-eco_report_paths "global route, after hold at the loads"
+eco_report "global route, after hold at the loads"
+# cells that cost an endpoint its setup on the new route come out again
+global_route -start_incremental
+eco_hold_give_back 0 3
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_give_back.rpt
+estimate_parasitics -global_routing
+eco_report_paths "global route, after setup given back"
 report_check_types -max_slew -max_capacitance -violators
