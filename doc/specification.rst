@@ -677,7 +677,13 @@ clocked at the depth of the registers around it, among them the registers
 that drive its enable. With its handling of insertion delay the builder
 puts every clock gate on a macro tree of its own and delays the registers to
 the deepest gated subtree, which clocks some gates 300 ps before their
-enable registers.
+enable registers. Built that way, the registers behind a gate come one gate
+and its subtree after the plain registers, and the root balance below evens
+out means only, so the plain registers of each leaf go behind a chain of
+delay buffers, laid along the row from their leaf buffer, up to the mean of
+the gated registers on the global route, with the leaf's clock gates left in
+front of the chain. On the lane's final views that takes 381 buffers on 74
+leaves, from 533 to 705 ps up to 791 ps at SS (run top-grt-4).
 
 Every register on a path from or to a signal port, and every clock gate in
 front of one, hangs on the port branch (``clk_ports``), which the tree

@@ -192,6 +192,33 @@ hold figure is the worst at the fast corner.
      - 0 after 20 passes (33,689 after the first)
      - 1,068 changed of 48,314 (2.21%), as lane-eco-4; ``make check-eco-lane`` passes
      - 26 checks pass (DRC, LVS, routing, electrical with no slew pin, frozen); slack fails; power at 952 ps passes once the workload runs at that period
+   * - lane-eco-6
+     - second ECO round on lane-eco-5, only the changed cells' nets rerouted; whole ECO sign-off
+     - -52.6 before, +2.6 by the round's estimate, -8.1 at sign-off
+     - -18.9, 3 endpoints
+     - +5.1 at sign-off
+     - not read
+     - 0 (916 after the first pass)
+     - 1,148 changed of 48,314 (2.38%)
+     - 25 checks pass; slack fails and 13 pins over the slew limit on one net (``place14208``, 87 loads)
+   * - lane-eco-7
+     - third ECO round on lane-eco-6; whole ECO sign-off
+     - -3.6 before, +18.1 by the round's estimate, -3.6 at sign-off
+     - -3.6, 1 endpoint (``base_q[13]`` behind a chain of hold buffers)
+     - +5.8 at sign-off
+     - not read
+     - 0
+     - 1,151 changed of 48,314 (2.38%)
+     - 28 checks pass, electrical with no slew pin; slack and record fail
+   * - lane-eco-8
+     - fourth ECO round on lane-eco-7, delay cells on failing paths a size down where hold allows; whole ECO sign-off with the record
+     - -4.5 before (round's timing), +20.4 at sign-off
+     - 0
+     - +5.8 at sign-off
+     - not read
+     - 0
+     - 1,151 changed of 48,314 (2.38%); largest move 0.918 um; SLVT 10.9% (``make check-eco-lane`` passes)
+     - SIGNOFF PASS at 0.952 ns: 29 checks; 88.3 mW, IR drop 0.52%
    * - top-route-1
      - detailed route and GDS of top-cts-6, no repair at global route
      - -373.4 at global route (estimate); sign-off not run
@@ -471,6 +498,24 @@ hold figure is the worst at the fast corner.
      - not routed
      - 3,141 delay buffers on 207 branches, 154 ps between the branches after four rounds
      - the padding's target rose from 893.8 to 1,196.8 ps over its rounds
+   * - top-grt-4
+     - top-grt-2's flow with the plain registers of the top's tree padded to the mean of the gated ones at the tree stage, through the global route stage
+     - -101.3 after the global route's repair, -280.9 after the hold cells (estimates)
+     - not read
+     - -196.0 before, -82.2 after, 6,695 delay cells, 273 endpoints without setup room and 159 ports (estimates)
+     - 0 after the second global route
+     - not routed
+     - 381 delay buffers in front of the plain registers of 74 leaves, within 10 ps of the gated mean in three rounds
+     - an HB4 and an HB3 behind a slow NOR2x1 took 245 ps on the reset synchronizer's path into ``u_input_stage.in_valid[3]``; 169 slew pins
+   * - top-grt-5
+     - top-grt-4's global route stage with the delay cells that leave an endpoint short of setup taken out again
+     - -155.9 after setup given back (estimate)
+     - -8,493 (estimate)
+     - -82.2 (estimate), TNS -35,863
+     - 0
+     - not routed (setup far from met)
+     - 223 of 6,695 delay cells taken out at 208 endpoints
+     - worst path ``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``: the lane's register about 190 ps after the sequencer's, 547 ps in the top's cells; 169 slew pins
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

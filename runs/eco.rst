@@ -150,6 +150,90 @@ through two long buffered wires of the loader's merge, with the change
 budget (2.7%) 236 cells from its end. The revision is still open at
 952 ps.
 
+lane-eco-6
+----------
+
+A second round on lane-eco-5's routed database and its extracted
+parasitics (``make ECO_ROUNDS=2 NUM_CORES=8``), with only the nets of the
+changed cells routed again: from the second round on, ``flow/eco/level.mk``
+sets ``ECO_REROUTE=changed``, so that the rest of the route stays as the
+repair timed it. The round read -52.6 ps of setup and +3.0 ps of hold,
+reached +20.2 ps by its estimate after setup repair and +2.6 ps after hold
+repair, and changed 4 cells added, 26 new or resized and 68 swapped in
+place (1,148 changed since the frozen database, 2.38%). The router took the
+57 rerouted nets from 916 violations to none. The whole ECO sign-off
+(``make signoff-eco-lane NUM_CORES=6``, 13 minutes) passes 25 checks, power
+and IR drop among them (88.3 mW), and fails::
+
+    fail setup/func/SS: -0.008055 ns, cmd_word_q[1]$_SDFFE_PP0P_/QN to u_pair1_del_hi.u_mem/ce_in; 3 of 15662 endpoints miss, by 0.01886 ns in all
+    fail slew/func/SS: 13 pins over; worst place14203/A 0.3404 ns (at most 0.32), _74724_/B 0.34 ns (at most 0.32)
+
+Hold is +5.1 ps. The 13 slew pins are loads of ``place14208`` (a BUFx10 with
+87 loads and 84.8 fF), whose far loads were not over the limit when the
+round started, and the worst setup path runs through the same net (an
+OA211x2 at 221 ps behind that slew).
+
+lane-eco-7
+----------
+
+A third round on lane-eco-6 (``make ECO_ROUNDS=3 NUM_CORES=6``). The far
+loads of ``place14208`` went behind a buffer of their own (one slew split
+at the limit), setup repair reached +20.4 ps by its estimate and hold
+repair changed nothing; 2 cells added, 8 new or resized and 1 swapped in
+place (1,151 changed since the frozen database, 2.38%), 14 nets rerouted
+and the router clean after its passes. The whole ECO sign-off (``make
+signoff-eco-lane NUM_CORES=6``) passes 28 checks, electrical with no slew
+pin among them, and fails::
+
+    fail setup/func/SS: -0.003589 ns (at least 0), base_offset[13] to base_q[13]$_DFF_P_/D; 1 of 15662 endpoints miss, by 0.003589 ns in all
+    figures: power_mw=88.287 period_ns=0.952 setup_slack_ns=-0.003589 hold_slack_ns=0.005777
+
+and the record, which is written only by a run that passes. The one path
+runs from the register port's input ``base_offset[13]`` through a chain of
+hold buffers with an HB4 (120.7 ps at SS) into ``base_q[13]``, whose hold
+slack at FF is +50.7 ps. The round's moves, threshold swaps and sizing up,
+cannot make a delay cell smaller.
+
+lane-eco-8
+----------
+
+A fourth round on lane-eco-7 (``make ECO_ROUNDS=4 NUM_CORES=6``) with
+``flow/ism_lane/eco_trade.tcl``: before the round's repairs, the delay
+cells on a path that misses setup go a size down, same threshold voltage,
+where the hold slack at their output stays above the hold margin after the
+table's cost::
+
+    [INFO FLW-1001] before the round: setup WNS -4.5 ps, hold WNS 4.2 ps
+    [INFO FLW-1090] hold17234: HB4xp67_ASAP7_75t_R to HB3xp67_ASAP7_75t_R, setup -4.5 ps at base_q[13]$_DFF_P_/D, hold 49.2 ps behind it
+    [INFO FLW-1001] after the delay cells' trade: setup WNS 20.5 ps, hold WNS 4.2 ps
+
+Setup repair then had nothing under its 20 ps margin and hold repair
+changed nothing; one cell resized, two nets rerouted, the router clean.
+``make check-eco-lane``::
+
+    PASS lane_changed_cells 2.38% (1151 of 48314 cells)
+    PASS lane_largest_move 0.918 um (place10342)
+    PASS lane_macros 8 in place
+    PASS lane_pins 895 unchanged
+    PASS lane_outline die 125.820 x 214.110 um, die and core unchanged
+    PASS lane_clock_tree 571 cells on 572 nets unchanged
+    PASS lane_slvt_share 10.9% (5295 of 48423 cells)
+
+The whole ECO sign-off with the record (``make ECO_ROUNDS=4 NUM_CORES=6
+ism_lane-eco ism_lane-eco-abstract``, then ``signoff run
+signoff/ism_lane_eco.toml -j 6 --record``, 17 minutes)::
+
+    figures: bench_cycles_per_container=256 synth_cells=43652 die_area_um2=26939 core_area_um2=26825 cell_area_um2=7010.7 wire_length_um=6.7507e+05 power_mw=88.287 period_ns=0.952 setup_slack_ns=0.020402 hold_slack_ns=0.005772 timed_endpoints=31944 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS ism_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +20.4 ps at SS and hold +5.8 ps, DRC (on 58 of the die's 286
+windows, as sign-off samples them), LVS, routing, electrical, frozen,
+equivalence, the bench and gate-level runs, coverage and mutants pass,
+power is 88.3 mW and IR drop 0.52% (estimates, on the SRAMs' typical-only
+view and their Liberty power). The record wrote the revision's 13 figures
+to ``runs/signoff.csv``. The four rounds ran at different thread counts
+(12, 8, 6 and 6), and a rebuild of the chain at one count was not run.
+
 Trial on the previous outline
 =============================
 

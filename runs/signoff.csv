@@ -12,6 +12,19 @@ ism_lane,setup_slack_ns,0.010227
 ism_lane,synth_cells,43652
 ism_lane,timed_endpoints,31944
 ism_lane,wire_length_um,679106
+ism_lane_eco,bench_cycles_per_container,256
+ism_lane_eco,cell_area_um2,7010.75
+ism_lane_eco,core_area_um2,26825.2
+ism_lane_eco,die_area_um2,26939.3
+ism_lane_eco,excepted_endpoints,0
+ism_lane_eco,exceptions,2
+ism_lane_eco,hold_slack_ns,0.005772
+ism_lane_eco,period_ns,0.952
+ism_lane_eco,power_mw,88.2866
+ism_lane_eco,setup_slack_ns,0.020402
+ism_lane_eco,synth_cells,43652
+ism_lane_eco,timed_endpoints,31944
+ism_lane_eco,wire_length_um,675071
 roatan_ism,bench_cycles_per_container,257.84
 roatan_ism,cell_area_um2,11088.2
 roatan_ism,core_area_um2,241449

@@ -301,6 +301,76 @@ it was stopped. The change was taken back. Padding to a fixed target (the
 port registers' mean) rather than the latest branch, with the chains along
 the rows, was not tried.
 
+Plain leaves padded to the gated registers (top-grt-4)
+------------------------------------------------------
+
+The clock arrivals of the top's own tree were probed on top-grt-2's global route
+database with the placement estimate (``make`` not used; a session on the
+stage's database): the top's registers clocked straight from a leaf buffer
+averaged about 890 ps at SS, those behind clock gates 990 to 1,075 ps by
+block (the sequencer's 939 and 1,042 ps), and the failing setup paths
+mostly ran from the lanes' status outputs (``stat_pair_valid``,
+``stat_pair0_key``, ``stat_load_words``) into plain sequencer registers
+(``current_limit``, ``next_limit``, ``current_owed``). The tree stage now
+puts the plain registers of each leaf behind a chain of delay buffers, laid
+along the row from the leaf buffer, up to the mean of the gated registers,
+a fixed target, with the leaf's clock gates left in front of the chain
+(``pad_core_leaves`` in ``flow/roatan_ism/clock_tap.tcl``). ``make
+roatan_ism-grt NUM_CORES=7`` from the tree stage::
+
+    plain leaves of the top's tree from 533.3 to 705.2 ps against 790.9 ps behind the gates (74 leaves, 7683 gated registers), 30.0 ps a stage
+    plain leaves of the top's tree from 702.1 to 776.6 ps against 790.9 ps behind the gates (74 leaves, 7683 gated registers), 24.9 ps a stage
+    plain leaves of the top's tree from 758.9 to 783.7 ps against 790.9 ps behind the gates (74 leaves, 7683 gated registers), 18.0 ps a stage
+    plain leaves of the top's tree from 773.2 to 791.0 ps against 790.9 ps behind the gates (74 leaves, 7683 gated registers), 17.9 ps a stage
+    381 delay buffers in front of plain registers of the top's tree
+    port registers on the global route after padding, slow: 2147, mean 1059.9 ps, spread 107.5 ps
+    lanes on the global route after balancing, slow: u_lane0 +18.1 ps, u_lane1 +14.9 ps, u_lane2 +58.6 ps, u_lane3 +45.5 ps
+    global route, before hold at the loads: setup WNS -101.3 ps, hold WNS -196.0 ps
+    hold at the loads: 6695 delay cells in all (273 endpoints without room, 159 ports)
+    global route, after hold at the loads: setup WNS -280.9 ps, hold WNS -82.2 ps
+
+The target was met within 10 ps in three rounds with 381 buffers, and
+setup before the delay cells came to -101.3 ps against -232.3 ps on
+top-grt-2; the global route has no overflow (M4 38.6%). The delay cells
+then took setup to -280.9 ps: the worst path runs from the reset
+synchronizer (clocked at 1,229 ps, the latest port register) through the
+reset's buffer tree and a NOR2x1 with 138 ps of slew into
+``u_input_stage.in_valid[3]``, where an HB4 and an HB3 took 159.7 and
+85.5 ps against the 80 and 60 ps of the table that sized them at 10 ps of
+input slew. The worst hold path is a scan hop inside the encoder
+(``drop_card_reg[0]`` into ``emit_card_reg[1]/SI``, clocks 631.7 and
+754.4 ps at FF, -82.2 ps), and 169 pins read over the slew limit.
+The route stage now takes out again, after its second global route, the
+delay cells in front of any endpoint that they leave short of setup, the
+slowest first (``eco_hold_give_back`` in ``flow/lib/eco_hold.tcl``). Tried
+on top-grt-4's database with the placement estimate, it took 15 cells out at
+15 endpoints and setup from -82.8 to -17.8 ps, hold staying at -66.5 ps.
+
+The global route stage again with the setup given back (top-grt-5,
+``make roatan_ism-grt NUM_CORES=7``, the tree stage's database is
+top-grt-4's)::
+
+    global route, before hold at the loads: setup WNS -101.3 ps, hold WNS -196.0 ps
+    hold at the loads: 6695 delay cells in all
+    global route, after hold at the loads: setup WNS -280.9 ps, hold WNS -82.2 ps
+    setup given back, round 1: 222 delay cells taken out at 207 endpoints
+    setup given back, round 2: 1 delay cells taken out at 1 endpoints
+    global route, after setup given back: setup WNS -155.9 ps, hold WNS -82.2 ps
+
+Setup TNS is -8.49 ns (-74.6 ns on top-grt-2) and hold TNS -35.86 ns, with
+no overflow and 169 pins over the slew limit (estimates). The worst setup
+path is again a lane's status output into the sequencer
+(``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``), whose
+register is now clocked at 987.4 ps rather than 750.8 ps; the lane's pin is
+clocked at 663.9 ps and its output leaves 880.5 ps later, so the lane's
+register stands about 190 ps after the sequencer's (the lane's insertion of
+514 ps at SS), and the top's part of the path takes 547 ps through eight
+cells, a BUFx16f with 16 loads and a NAND3x1 at 135.7 ps among them,
+against the 40% of the period that the top's share of a lane-to-top hop
+allows. No detailed route was started. The path wants the lanes' status
+outputs registered at the top's side, or the lanes' branch clocked earlier
+against the top's tree, neither of which was made.
+
 What was not run
 ----------------
 

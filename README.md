@@ -16,16 +16,18 @@ SRAMs, 34 in all.
 
 The design is **not signed off** as a whole. The lane is: after two timing
 rounds on its extracted route it gives SIGNOFF PASS at 1.0 GHz (run
-`lane-fixed-2`, commit `617542e`). The top is routed on the new outline with
-no router violation (run `top-final-1`, on the views of an earlier lane
-round), and fails sign-off on setup, hold, slew, 13 pin shorts and four
-unbuffered scan inputs. Hold is now mended by delay cells in front of each
-endpoint that misses it, bounded by that pin's own setup slack
-(`flow/lib/eco_hold.tcl`); put into the routed top (`top-fix-3`) they left
-a detailed route that did not converge, so the route stage now takes them
-before its detailed route, and the top is being rebuilt on the lane's final
-views, with which its setup at the global route reads -232.3 ps before
-them (`top-grt-1`).
+`lane-fixed-2`, commit `617542e`), and its 1.05 GHz revision, four timing
+ECO rounds on that routed database, gives SIGNOFF PASS at 0.952 ns (run
+`lane-eco-8`, commit `4ede03c`: 2.38% of the cells changed, largest move
+0.918 um). The top is routed on the new outline with no router violation
+(run `top-final-1`, on the views of an earlier lane round) and fails
+sign-off on setup, hold, slew, 13 pin shorts and four unbuffered scan
+inputs. Rebuilt on the lane's final views, with the plain registers of its
+own tree padded to those behind clock gates and the hold cells that cost
+setup taken out again, it reads -155.9 ps of setup and -82.2 ps of hold at
+the global route (`top-grt-5`, estimates, no overflow); its worst paths run
+from the lanes' status outputs into the sequencer, and no detailed route
+was started on it.
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2 (sign-off's goal item passes on
@@ -62,25 +64,36 @@ them (`top-grt-1`).
   on both sides, and the resizer's hold repair, which buffers at the
   drivers, stalls on them (`runs/top_closure.rst`).
 - Top, this revision: the fix stage on `top-final-1` with the lane's final
-  views (`top-fix-3`) started at -154.3 ps of setup (the lane's
-  `stat_pair_valid[1]` 116 ps later than in the view the top was built on)
-  and took hold from -215.6 to -23.8 ps by its estimate with 7,578 delay
-  cells, but its incremental global route left 520 gcells over capacity and
-  its detailed route 102,817 violations after two passes; it was stopped.
-  The top is now built on the lane's final views and GDS, its floorplan
-  stamp hashes the west pin plan, and its route stage makes the port
-  repairs and the hold repair at the global route and routes globally again
-  (`flow/roatan_ism/route_hold.tcl`): `top-grt-1` read -232.3 ps of setup
-  before the delay cells and -343.0 ps after, with no overflow, because the
-  cells of the lanes' inputs stood at the lanes' origins; with them at the
-  pin (`top-grt-2`) it reads -249.6 ps of setup and -85.7 ps of hold (271
-  endpoints without setup room), no overflow. Its worst path runs from a
-  lane's output into a sequencer register clocked at 750.8 ps, about 260 ps
-  before the port registers and the lanes that the tree stage pads; no
-  detailed route was started on it. Padding the top's own leaves to their
-  latest at the tree stage (`top-grt-3`, not kept) chased a target that
-  rose with each round (3,141 delay buffers, 154 ps left between the
-  branches) and made setup worse (-328.3 ps in the global route's repair).
+  views (`top-fix-3`) started at -154.3 ps of setup and took hold from
+  -215.6 to -23.8 ps by its estimate with 7,578 delay cells, but its
+  detailed route did not converge (102,817 violations after two passes);
+  it was stopped. The top is now built on the lane's final views and GDS,
+  and its route stage makes the port repairs and the hold repair at the
+  global route and routes globally again
+  (`flow/roatan_ism/route_hold.tcl`). On that rebuild (`top-grt-2`) the
+  top's plain registers stood about 260 ps before the port registers and
+  the lanes. The tree stage now puts each leaf's plain registers behind a
+  chain of delay buffers up to the mean of the gated ones (`top-grt-4`: 381
+  buffers, setup -101.3 ps before the delay cells against -232.3 ps), and
+  the route stage takes out the delay cells that leave their endpoint short
+  of setup on the second global route (`top-grt-5`: 223 of 6,695, setup
+  -280.9 to -155.9 ps, hold -82.2 ps, TNS -8.49 and -35.86 ns, estimates).
+  The worst paths run from a lane's status outputs into the sequencer: the
+  lane's register stands about 190 ps after the sequencer's and the top's
+  cells take 547 ps (`runs/top_closure.rst`). Padding the top's own leaves
+  to their latest (`top-grt-3`, not kept) chased a rising target.
+- Lane, 1.05 GHz revision: `make ism_lane-eco` runs four rounds on
+  `lane-fixed-2`'s routed database at 952 ps (`flow/eco/level.mk`): the
+  first sizes, swaps and buffers within the change budget and routes every
+  signal net again (`lane-eco-5`: -52.6 ps at sign-off), the second and
+  third reroute only the changed cells' nets (`lane-eco-6`: -8.1 ps and 13
+  slew pins; `lane-eco-7`: -3.6 ps on one endpoint behind a chain of hold
+  buffers), and the fourth first takes delay cells on failing paths a size
+  down where hold allows (`flow/ism_lane/eco_trade.tcl`, `lane-eco-8`: one
+  HB4 to HB3). `make check-eco-lane` passes on it (1,151 of 48,314 cells
+  changed, 2.38%; largest move 0.918 um; macros, pins, outline and the 571
+  clock tree cells unchanged; SLVT 10.9%) and the whole ECO sign-off gives
+  SIGNOFF PASS (`runs/eco.rst`).
 - RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
   `rtl/` is unchanged after it): every bench run passes at both levels and
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
@@ -91,7 +104,9 @@ them (`top-grt-1`).
 
 Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
 top (`top-final-1`, built at commit `4c9d284`'s flow), from commit `5288f32`
-for `top-fix-3` and `lane-eco-5`, from commit `bd281ac` for `top-grt-1`, from commit `356a85f` for `top-grt-2`, from
+for `top-fix-3` and `lane-eco-5`, from commit `bd281ac` for `top-grt-1`, from commit `356a85f` for `top-grt-2`, from commit `4ede03c` for `lane-eco-6`
+to `lane-eco-8`, `top-grt-4` and `top-grt-5` (`top-grt-4` without the route
+stage's give-back, which that commit adds), from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522` and `6b71ca4`.
@@ -110,11 +125,12 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
 | Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
-| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | -52.6 ps on 13 endpoints after the round with every signal net routed again (`lane-eco-5`: router clean, largest move 0.918 um, 2.21% changed, 26 checks passing); -38.5 ps on the tangled route of `lane-eco-4`, -37.8 ps before the round on `lane-fixed-2` | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
+| Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | +20.4 ps (hold +5.8 ps) after four rounds (`lane-eco-8`, commit `4ede03c`: 2.38% changed, largest move 0.918 um, SIGNOFF PASS); -3.6 ps on one endpoint after three (`lane-eco-7`), -52.6 ps after one (`lane-eco-5`), -37.8 ps before the rounds | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); -232.3 ps at the global route on the lane's final views before the delay cells, -249.6 ps after (`top-grt-2`, estimates) | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -155.9 ps after the hold cells and the give-back (`top-grt-5`), -249.6 ps before the plain registers were padded (`top-grt-2`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
-| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -85.7 ps at the global route after 11,574 delay cells (`top-grt-2`, estimate) | sign-off's slack check; route stage log |
+| Lane sign-off, 1.05 GHz revision | SIGNOFF PASS | SIGNOFF PASS at 0.952 ns (`lane-eco-8`, commit `4ede03c`): 29 checks in the run with `--record`; setup +20.4 ps, hold +5.8 ps, 88.3 mW, IR drop 0.52% | `signoff run signoff/ism_lane_eco.toml --record` |
+| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate) | sign-off's slack check; route stage log |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
@@ -130,7 +146,9 @@ coverage, mutants and three directed cases; the outline at the die-area
 goal, with `make check-levels` passing on both routed levels; the lane at
 1.0 GHz, from RTL through two timing rounds on its extracted route to
 SIGNOFF PASS (`lane-fixed-2`), with its scan shift and four-state runs
-passing on its netlist; the top's detailed route on
+passing on its netlist; the lane's 1.05 GHz revision, four timing ECO
+rounds on that database to SIGNOFF PASS at 0.952 ns (`lane-eco-8`) with
+`make check-eco-lane` passing; the top's detailed route on
 the new outline with no router violation (`top-final-1`), whose four-state
 run passes; the flow's settings taken from one place by every stage that
 loads a database; the ECO stage, its change check and its sign-off
@@ -149,10 +167,12 @@ Open, each listed in `signoff/pending` or below:
   same west pins; DRC passes (on 354 of its 1,770 windows, as sign-off
   samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
   stopped in a detailed route that did not converge. The rebuild on the
-  lane's final views has reached the global route only (`top-grt-2`:
-  -249.6 ps of setup and -85.7 ps of hold with the delay cells, estimated):
-  the top's core leaves are clocked about 260 ps before the port registers
-  and the lanes, which the tree stage pads and the core leaves not.
+  lane's final views has reached the global route only (`top-grt-5`:
+  -155.9 ps of setup and -82.2 ps of hold, estimated, 169 slew pins): the
+  lanes' status outputs reach the sequencer through 547 ps of the top's
+  cells, with the lane's register about 190 ps after the sequencer's. A
+  register stage at the top's side of those outputs, or the lanes' branch
+  clocked earlier against the top's tree, was not made.
 - The top's hold misses come from the unshared clock insertion of its three
   branches (about 1.1 ns at SS), where the derates act on both sides. The
   delay cells at the loads mend all but the endpoints without setup room
@@ -165,24 +185,10 @@ Open, each listed in `signoff/pending` or below:
   sign-off with the lane's view; hold -215.1 ps at SS and -166.6 ps at FF
   in func, -132.5 ps at SS in shift. The gap between the flat and the
   levelled setup was not traced.
-- The 1.05 GHz ECO on the lane: its third round on the new outline
-  (`lane-eco-3`, on `lane-fixed-2`) read -37.8 ps before and -72.8 ps at
-  ECO sign-off on 28 endpoints (hold +5.1 ps, slew and the frozen items
-  passing), with 2.27% of the cells changed; a slew split of one load 154 um
-  away, made at the round's 10% margin, takes 147 ps on the worst path, and
-  `make check-eco-lane` fails its largest move (9.342 um, 36 cells over
-  5 um), because new and resized cells were legalized without a limit. The
-  round script now splits for slew only at the limit, leaves slew sizing
-  out, and legalizes new cells first without a limit and resized ones then
-  within 5 um. That round (`lane-eco-4`) passes `make check-eco-lane`
-  (2.21% changed, largest move 0.918 um) and the frozen items, and reads
-  -38.5 ps on 14 endpoints and 25 slew pins at SS, but its detailed route
-  stayed at 2,005 violations from its fourth pass to its 64th, after two
-  retries on pins without access. The same round with every signal net
-  routed again (`lane-eco-5`) routes clean in 20 passes and passes 26
-  checks of the ECO sign-off, electrical among them, and reads -52.6 ps of
-  setup on 13 endpoints with 236 cells of the change budget left
-  (`runs/eco.rst`). The top's ECO was not run.
+- The 1.05 GHz revision of the top: its ECO waits for the top at 1.0 GHz
+  and was not run. Whether the lane's rounds still reproduce from a clean
+  build at one pinned thread count was not checked: its four rounds ran at
+  `NUM_CORES` 12, 8, 6 and 6 (`runs/eco.rst`).
 - Mutant survivors: in the lane the buffer's `header[0]` and `in_header_q`
   stuck at 1 and the pair state's `slot_first` stuck at 1 (equivalent from the
   top's ports, per the bench record); at the top the aligner's `read_valid`
@@ -194,7 +200,12 @@ Open, each listed in `signoff/pending` or below:
   `flow/lib/eco_split.tcl`, `eco_split_slew` of `flow/lib/eco.tcl`,
   `flow/lib/eco_hold.tcl` and the two port repairs of
   `flow/roatan_ism/fix_ports.tcl` (the shared files are inputs of the
-  lane's signed-off stages, whose edit would rebuild them).
+  lane's signed-off stages, whose edit would rebuild them); the round
+  skeleton of `flow/ism_lane/eco.tcl` in `flow/ism_lane/eco_trade.tcl` (an
+  edit of the first would rebuild the ECO's first three rounds), and the
+  padding loop of `pad_branches` (`scripts/clock_trunk.tcl`, an input of
+  the lane's tree stage) in `pad_core_leaves`
+  (`flow/roatan_ism/clock_tap.tcl`).
 - The router's stops on pins without access point (DRT-1231) after a round
   on a routed database: each costs a first pass (about 30 minutes at the
   top); their cause was not found.
