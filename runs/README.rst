@@ -219,6 +219,15 @@ hold figure is the worst at the fast corner.
      - 0
      - 1,151 changed of 48,314 (2.38%); largest move 0.918 um; SLVT 10.9% (``make check-eco-lane`` passes)
      - SIGNOFF PASS at 0.952 ns: 29 checks; 88.3 mW, IR drop 0.52%
+   * - lane-release-1
+     - ``signoff run --release`` on lane-fixed-2 (1.0 GHz) and lane-eco-8 (0.952 ns)
+     - +10.2 and +20.4 at sign-off
+     - 0
+     - +10.1 and +5.8
+     - not read
+     - 0
+     - as lane-fixed-2 and lane-eco-8
+     - SIGNOFF PASS at both revisions (28 and 30 checks, records compared)
    * - top-route-1
      - detailed route and GDS of top-cts-6, no repair at global route
      - -373.4 at global route (estimate); sign-off not run

@@ -1,3 +1,29 @@
+Lane hand-off on the current outline
+====================================
+
+The lane's two revisions, from the databases that sign off: the 1.0 GHz
+lane of run lane-fixed-2 and the 1.05 GHz lane of run lane-eco-8
+(``make handoff-rev1000-ism_lane handoff-rev1050-ism_lane NUM_CORES=3``,
+about 7 minutes). The 1.05 GHz revision's files now follow the ECO's last
+round (``ECO_LANE_LAST``, its flow variant's SPEF), and both revisions'
+constraints are the lane's own SDC files with the revision's period given to
+their sessions (``HANDOFF_ENV_rev1000``, ``HANDOFF_ENV_rev1050``); the
+period check reads the resolved functional SDC back::
+
+    build/handoff/rev1000/ism_lane/ism_lane.func.sdc: clk period 1000.0000 ps
+    build/handoff/rev1050/ism_lane/ism_lane.func.sdc: clk period 952.0001 ps
+
+Each tree holds the GDS, LEF, netlist, Liberty and SPEF at the slow,
+typical and fast corners, the SDC of both modes, ``revision.txt`` and the
+manifest. ``revision.txt`` names the commit, the database and the
+constraints::
+
+    revision rev1050, ism_lane, clk period 952 ps in mode func
+    database build/ism_lane/eco/ism_lane.eco.odb
+
+The top's hand-off waits for a top that closes; the trial below is the only
+one of the rules at the top.
+
 Hand-off trial on the previous outline
 ======================================
 

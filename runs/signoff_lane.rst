@@ -118,3 +118,21 @@ setup misses by 123.5 ps at SS (146 endpoints, -84.5 ps and 401 before),
 clock slew at two register pins at TT (337.5 ps), and 62 pins miss the slew
 limit at SS (131 before). The gate-level runs fail only the encoder test, as
 the RTL run does.
+
+Release runs of both revisions (lane-release-1)
+-----------------------------------------------
+
+``signoff run signoff/ism_lane.toml -j 4 --release`` on lane-fixed-2 and
+``signoff run signoff/ism_lane_eco.toml -j 4 --release`` on lane-eco-8, side
+by side at commit ``daf1503`` (the hand-off rules' change in the working
+tree, which neither run reads), about 21 minutes each::
+
+    figures: ... cell_area_um2=6995.6 wire_length_um=6.7911e+05 power_mw=86.342 period_ns=1 setup_slack_ns=0.010227 hold_slack_ns=0.010127 ...
+    SIGNOFF PASS ism_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+    figures: ... cell_area_um2=7010.7 wire_length_um=6.7507e+05 power_mw=88.287 period_ns=0.952 setup_slack_ns=0.020402 hold_slack_ns=0.005772 ...
+    SIGNOFF PASS ism_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record item compares each run's figures with its rows in
+``runs/signoff.csv`` and passes (15 of 15 items in both). DRC ran on 58 of
+the die's 286 windows, as sign-off samples them. The top has no release run.

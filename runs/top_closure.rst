@@ -371,6 +371,26 @@ allows. No detailed route was started. The path wants the lanes' status
 outputs registered at the top's side, or the lanes' branch clocked earlier
 against the top's tree, neither of which was made.
 
+The failing endpoints of top-grt-5's database were grouped by the blocks at
+their ends, in a session that routed it globally again (the same settings,
+so its worst setup reads -125.6 ps rather than the stage's -155.9 ps)::
+
+    setup   sequencer to sequencer     11 endpoints, worst -125.6 ps (current_expect[3] into the enable of u_current_gate)
+    setup   lanes to sequencer         30 endpoints, worst -102.5 ps
+    setup   merge to encoder           79 endpoints, worst  -93.0 ps
+    setup   input stage to itself      97 endpoints, worst  -66.5 ps
+    setup   input stage to lanes       30 endpoints, worst  -64.3 ps
+    hold    input stage to itself     150 endpoints, worst  -47.6 ps
+    hold    encoder to itself          60 endpoints, worst  -29.5 ps
+    hold    lanes to merge            169 endpoints, worst  -24.1 ps
+    hold    stream ports to input stage 225 endpoints, worst -16.6 ps
+
+Setup fails both ways across the lanes' pins, so moving the lanes' branch
+against the top's tree would trade one side for the other; the paths
+between lanes and top want fewer of the top's cells, and the clock gates'
+enables (the sequencer's ``u_current_gate``) want their gates clocked
+later, nearer their registers. Neither was made.
+
 What was not run
 ----------------
 

@@ -25,19 +25,24 @@ HANDOFF_rev1000_roatan_ism_SPEF ?= $(ROATAN_ISM_FIX_RESULTS)/6_final.spef
 HANDOFF_rev1000_roatan_ism_SDC_func ?= constraints/roatan_ism.func.sdc
 HANDOFF_rev1000_roatan_ism_SDC_shift ?= constraints/roatan_ism.shift.sdc
 
-# 1.05 GHz: the databases of the ECO rounds on the 1.0 GHz ones
-HANDOFF_rev1050_ism_lane_DB ?= $(ISM_LANE_BUILD)/ism_lane.eco.odb
-HANDOFF_rev1050_ism_lane_GDS ?= $(ISM_LANE_BUILD)/ism_lane.eco.gds
-HANDOFF_rev1050_ism_lane_NETLIST ?= $(ISM_LANE_BUILD)/ism_lane.eco.v
-HANDOFF_rev1050_ism_lane_SPEF ?= $(ISM_LANE_BUILD)/orfs/results/asap7/ism_lane/eco/6_final.spef
-HANDOFF_rev1050_ism_lane_SDC_func ?= constraints/ism_lane.eco.func.sdc
-HANDOFF_rev1050_ism_lane_SDC_shift ?= constraints/ism_lane.eco.shift.sdc
-HANDOFF_rev1050_roatan_ism_DB ?= $(ROATAN_ISM_OUT)/roatan_ism.eco.odb
-HANDOFF_rev1050_roatan_ism_GDS ?= $(ROATAN_ISM_OUT)/roatan_ism.eco.gds
-HANDOFF_rev1050_roatan_ism_NETLIST ?= $(ROATAN_ISM_OUT)/roatan_ism.eco.v
-HANDOFF_rev1050_roatan_ism_SPEF ?= $(ROATAN_ISM_BUILD)/orfs/results/asap7/roatan_ism/eco/6_final.spef
-HANDOFF_rev1050_roatan_ism_SDC_func ?= constraints/roatan_ism.eco.func.sdc
-HANDOFF_rev1050_roatan_ism_SDC_shift ?= constraints/roatan_ism.eco.shift.sdc
+# 1.05 GHz: the databases of the last ECO round on the 1.0 GHz ones, timed
+# with the same constraints at the revision's period
+HANDOFF_rev1050_ism_lane_DB ?= $(ECO_LANE_LAST).odb
+HANDOFF_rev1050_ism_lane_GDS ?= $(ECO_LANE_LAST).gds
+HANDOFF_rev1050_ism_lane_NETLIST ?= $(ECO_LANE_LAST).v
+HANDOFF_rev1050_ism_lane_SPEF ?= $(ECO_LANE_RESULTS)/eco$(ECO_ROUNDS)/6_final.spef
+HANDOFF_rev1050_ism_lane_SDC_func ?= constraints/ism_lane.func.sdc
+HANDOFF_rev1050_ism_lane_SDC_shift ?= constraints/ism_lane.shift.sdc
+HANDOFF_rev1050_roatan_ism_DB ?= $(ECO_TOP_LAST).odb
+HANDOFF_rev1050_roatan_ism_GDS ?= $(ECO_TOP_LAST).gds
+HANDOFF_rev1050_roatan_ism_NETLIST ?= $(ECO_TOP_LAST).v
+HANDOFF_rev1050_roatan_ism_SPEF ?= $(ECO_TOP_RESULTS)/eco$(ECO_ROUNDS)/6_final.spef
+HANDOFF_rev1050_roatan_ism_SDC_func ?= constraints/roatan_ism.func.sdc
+HANDOFF_rev1050_roatan_ism_SDC_shift ?= constraints/roatan_ism.shift.sdc
+
+# the functional constraints take the revision's period from the environment
+HANDOFF_ENV_rev1000 = CLK_PERIOD_PS=$(HANDOFF_PERIOD_rev1000)
+HANDOFF_ENV_rev1050 = CLK_PERIOD_PS=$(HANDOFF_PERIOD_rev1050)
 
 # The kit has one set of extraction rules, so the SPEF of every corner is the
 # same extraction unless a level names its own.
@@ -106,7 +111,7 @@ $(HANDOFF_OUT)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF_OUT)/stamps/$(1)_$(2).sha flow/ha
 	$(call handoff_lane_view,$(1),$(2),%)
 	@mkdir -p $$(@D)
 	@echo "$$@: flow/handoff/views.tcl on $$(HANDOFF_$(1)_$(2)_DB)"
-	@$(HANDOFF_VIEW_FLAG_$(2))=$$* VIEW_CORNER=$$* VIEW_LIBRARY=$(2)_$$* \
+	@$(HANDOFF_ENV_$(1)) $(HANDOFF_VIEW_FLAG_$(2))=$$* VIEW_CORNER=$$* VIEW_LIBRARY=$(2)_$$* \
 		VIEW_DATABASE=$$(HANDOFF_$(1)_$(2)_DB) VIEW_SPEF=$$(HANDOFF_$(1)_$(2)_SPEF_$$*) \
 		VIEW_SDC=$$(HANDOFF_$(1)_$(2)_SDC_func) VIEW_LIBERTY='$$(call handoff_liberty,$(1),$(2),$$*)' \
 		VIEW_OUT=$$@.new $(HANDOFF_OPENROAD) flow/handoff/views.tcl > $(HANDOFF_OUT)/logs/$(1)/$(2)_$$*.lib.log 2>&1 \
@@ -125,7 +130,7 @@ $(HANDOFF_OUT)/$(1)/$(2)/$(2).%.sdc: $(HANDOFF_OUT)/stamps/$(1)_$(2).sha flow/ha
 	$(call handoff_lane_view,$(1),$(2),slow)
 	@mkdir -p $$(@D)
 	@echo "$$@: flow/handoff/constraints.tcl on $$(HANDOFF_$(1)_$(2)_DB)"
-	@SIGNOFF_MODE=$$* VIEW_DATABASE=$$(HANDOFF_$(1)_$(2)_DB) VIEW_SPEF=$$(HANDOFF_$(1)_$(2)_SPEF_slow) \
+	@$(HANDOFF_ENV_$(1)) SIGNOFF_MODE=$$* VIEW_DATABASE=$$(HANDOFF_$(1)_$(2)_DB) VIEW_SPEF=$$(HANDOFF_$(1)_$(2)_SPEF_slow) \
 		VIEW_SDC=$$(HANDOFF_$(1)_$(2)_SDC_$$*) VIEW_LIBERTY='$$(call handoff_liberty,$(1),$(2),slow)' \
 		VIEW_OUT=$$@.new $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl > $(HANDOFF_OUT)/logs/$(1)/$(2).$$*.sdc.log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_OUT)/logs/$(1)/$(2).$$*.sdc.log; exit 1; }

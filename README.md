@@ -99,8 +99,11 @@ was started on it.
   the workload measures 256.00 cycles per container (`runs/bench.rst`).
   Three directed cases (`make bench-directed`) cover the sequencer's early
   switch, an empty delete-only key with both pairs busy and `cmd_clear`.
-- The hand-off (`make handoff`, `doc/integration.rst`) is in place and was
-  tried on the previous outline's databases only (`runs/handoff.rst`).
+- The hand-off (`make handoff`, `doc/integration.rst`): the lane's trees of
+  both revisions are built on the current outline from `lane-fixed-2` and
+  `lane-eco-8` (`make handoff-rev1000-ism_lane handoff-rev1050-ism_lane`);
+  the top's rules were tried on the previous outline's databases only
+  (`runs/handoff.rst`).
 
 Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
 top (`top-final-1`, built at commit `4c9d284`'s flow), from commit `5288f32`
@@ -109,7 +112,8 @@ to `lane-eco-8`, `top-grt-4` and `top-grt-5` (`top-grt-4` without the route
 stage's give-back, which that commit adds), from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
-on a fresh clone, empty home) passed on `617542e`, `dd34522` and `6b71ca4`.
+on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4` and
+`daf1503`.
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
@@ -130,6 +134,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -155.9 ps after the hold cells and the give-back (`top-grt-5`), -249.6 ps before the plain registers were padded (`top-grt-2`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
 | Lane sign-off, 1.05 GHz revision | SIGNOFF PASS | SIGNOFF PASS at 0.952 ns (`lane-eco-8`, commit `4ede03c`): 29 checks in the run with `--record`; setup +20.4 ps, hold +5.8 ps, 88.3 mW, IR drop 0.52% | `signoff run signoff/ism_lane_eco.toml --record` |
+| Lane release runs | SIGNOFF PASS with `--release` | both revisions pass (`lane-release-1`: 28 checks at 1.0 GHz on `lane-fixed-2`, 30 at 0.952 ns on `lane-eco-8`, records compared) | `signoff run ... --release` |
 | Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate) | sign-off's slack check; route stage log |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
@@ -148,7 +153,8 @@ goal, with `make check-levels` passing on both routed levels; the lane at
 SIGNOFF PASS (`lane-fixed-2`), with its scan shift and four-state runs
 passing on its netlist; the lane's 1.05 GHz revision, four timing ECO
 rounds on that database to SIGNOFF PASS at 0.952 ns (`lane-eco-8`) with
-`make check-eco-lane` passing; the top's detailed route on
+`make check-eco-lane` passing, both revisions passing `signoff run
+--release` (`lane-release-1`) and their hand-off trees built; the top's detailed route on
 the new outline with no router violation (`top-final-1`), whose four-state
 run passes; the flow's settings taken from one place by every stage that
 loads a database; the ECO stage, its change check and its sign-off
@@ -209,8 +215,8 @@ Open, each listed in `signoff/pending` or below:
 - The router's stops on pins without access point (DRT-1231) after a round
   on a routed database: each costs a first pass (about 30 minutes at the
   top); their cause was not found.
-- Not run: the hand-off on the new outline, the top's ECO, the `v1.0` tags
-  and the release.
+- Not run: the top's hand-off on the new outline, the top's ECO, the top's
+  release runs, the `v1.0` tags and the release as a whole.
 
 ## Using it
 
@@ -249,8 +255,8 @@ checks on the final databases and netlists; it takes hours and runs outside
 CI. `make handoff` writes each level's GDS, LEF, Liberty by corner,
 netlist, SPEF by corner, SDC by mode and a manifest, and the top's pin file,
 under `build/handoff/REVISION/LEVEL/` for both revisions (`make
-handoff-rev1000` for the 1.0 GHz one alone; `rev1050` waits for the ECO
-databases).
+handoff-rev1000` or `handoff-rev1050` for one revision, `make
+handoff-REVISION-LEVEL` for one level of it).
 
 Other targets: `make ism_lane-final`, `make ism_lane-fix` (the lane's
 first timing round after its final stage), `make ism_lane-fixed` (the
