@@ -362,34 +362,48 @@ no overflow and 169 pins over the slew limit (estimates). The worst setup
 path is again a lane's status output into the sequencer
 (``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``), whose
 register is now clocked at 987.4 ps rather than 750.8 ps; the lane's pin is
-clocked at 663.9 ps and its output leaves 880.5 ps later, so the lane's
-register stands about 190 ps after the sequencer's (the lane's insertion of
-514 ps at SS), and the top's part of the path takes 547 ps through eight
-cells, a BUFx16f with 16 loads and a NAND3x1 at 135.7 ps among them,
+clocked at 663.9 ps and its output leaves 880.5 ps later, so by this
+report the lane's register stands about 190 ps after the sequencer's (the
+lane's insertion of 514 ps at SS; see the fresh global route below, which
+does not confirm it), and the top's part of the path takes 547 ps through
+eight cells, a BUFx16f with 16 loads and a NAND3x1 at 135.7 ps among them,
 against the 40% of the period that the top's share of a lane-to-top hop
-allows. No detailed route was started. The path wants the lanes' status
-outputs registered at the top's side, or the lanes' branch clocked earlier
-against the top's tree, neither of which was made.
+allows. No detailed route was started.
 
 The failing endpoints of top-grt-5's database were grouped by the blocks at
 their ends, in a session that routed it globally again (the same settings,
-so its worst setup reads -125.6 ps rather than the stage's -155.9 ps)::
+so its worst setup reads -125.6 ps rather than the stage's -155.9 ps), with
+the capture register's clock less the launch register's (a lane's pin
+arrival plus the 514 ps of its view) at the worst path and on average::
 
-    setup   sequencer to sequencer     11 endpoints, worst -125.6 ps (current_expect[3] into the enable of u_current_gate)
-    setup   lanes to sequencer         30 endpoints, worst -102.5 ps
-    setup   merge to encoder           79 endpoints, worst  -93.0 ps
-    setup   input stage to itself      97 endpoints, worst  -66.5 ps
-    setup   input stage to lanes       30 endpoints, worst  -64.3 ps
-    hold    input stage to itself     150 endpoints, worst  -47.6 ps
-    hold    encoder to itself          60 endpoints, worst  -29.5 ps
-    hold    lanes to merge            169 endpoints, worst  -24.1 ps
-    hold    stream ports to input stage 225 endpoints, worst -16.6 ps
+    setup   sequencer to sequencer      11 endpoints, worst -125.6 ps, skew -142.7 ps (mean  -80.8), into u_current_gate's enable
+    setup   lanes to sequencer          30 endpoints, worst -102.5 ps, skew   +1.5 ps (mean   +2.1)
+    setup   merge to encoder            79 endpoints, worst  -93.0 ps, skew  -22.7 ps (mean  -18.2)
+    setup   input stage to itself       97 endpoints, worst  -66.5 ps, skew -131.7 ps (mean  -46.1)
+    setup   input stage to lanes        30 endpoints, worst  -64.3 ps, skew  -12.6 ps (mean   -4.1)
+    setup   reset synchronizer to input stage 3 endpoints, worst -30.9 ps, skew -162.4 ps
+    hold    input stage to itself      150 endpoints, worst  -47.6 ps, skew  +41.9 ps (mean   -1.2)
+    hold    encoder to itself           60 endpoints, worst  -29.5 ps, skew  -52.0 ps (mean   -3.2)
+    hold    lanes to merge             169 endpoints, worst  -24.1 ps, skew  +62.2 ps (mean  +67.4)
 
-Setup fails both ways across the lanes' pins, so moving the lanes' branch
-against the top's tree would trade one side for the other; the paths
-between lanes and top want fewer of the top's cells, and the clock gates'
-enables (the sequencer's ``u_current_gate``) want their gates clocked
-later, nearer their registers. Neither was made.
+On the same database's placement estimate the top's registers lie between
+1,098 and 1,214 ps for 90% of them (median 1,143 ps) and the lanes'
+registers at about 1,100 to 1,147 ps, so the branches are now balanced.
+The paths between lanes and top fail on their data alone, in both
+directions: the sequencer's registers spread over 400 um of the strip
+(x 120 to 521 um) and take the four lanes' status outputs through a chain
+of cells in one cycle. The remaining skew failures are clock gates' enables
+(the sequencer's ``u_current_gate``, clocked 143 ps before the register
+that drives its enable) and the reset synchronizer, clocked late on its own
+buffer. A register stage at the top's side of the lanes' status outputs is
+an RTL change, and was not made.
+
+The stage's own report and the fresh global route of its database disagree
+on the clock: the stage clocks ``u_sequencer.next_limit[31]`` at 987.4 ps
+and lane 3's pin at 663.9 ps, the fresh route at 1,147.1 and 631.6 ps (the
+lane's register at 1,145.6 ps), so the 190 ps between lane and sequencer
+in the stage's report were not confirmed. The cause of the difference was
+not found; a detailed route would settle it.
 
 What was not run
 ----------------

@@ -78,9 +78,8 @@ was started on it.
   the route stage takes out the delay cells that leave their endpoint short
   of setup on the second global route (`top-grt-5`: 223 of 6,695, setup
   -280.9 to -155.9 ps, hold -82.2 ps, TNS -8.49 and -35.86 ns, estimates).
-  The worst paths run from a lane's status outputs into the sequencer: the
-  lane's register stands about 190 ps after the sequencer's and the top's
-  cells take 547 ps (`runs/top_closure.rst`). Padding the top's own leaves
+  The worst paths run from a lane's status outputs into the sequencer, on
+  their data (`runs/top_closure.rst`). Padding the top's own leaves
   to their latest (`top-grt-3`, not kept) chased a rising target.
 - Lane, 1.05 GHz revision: `make ism_lane-eco` runs four rounds on
   `lane-fixed-2`'s routed database at 952 ps (`flow/eco/level.mk`): the
@@ -112,8 +111,8 @@ to `lane-eco-8`, `top-grt-4` and `top-grt-5` (`top-grt-4` without the route
 stage's give-back, which that commit adds), from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
-on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4` and
-`daf1503`.
+on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
+`daf1503` and `87564c9`.
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
@@ -174,11 +173,14 @@ Open, each listed in `signoff/pending` or below:
   samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
   stopped in a detailed route that did not converge. The rebuild on the
   lane's final views has reached the global route only (`top-grt-5`:
-  -155.9 ps of setup and -82.2 ps of hold, estimated, 169 slew pins): the
-  lanes' status outputs reach the sequencer through 547 ps of the top's
-  cells, with the lane's register about 190 ps after the sequencer's. A
-  register stage at the top's side of those outputs, or the lanes' branch
-  clocked earlier against the top's tree, was not made.
+  -155.9 ps of setup and -82.2 ps of hold, estimated, 169 slew pins). On
+  a fresh global route of that database the branches are balanced (90% of
+  the top's registers within 1,098 to 1,214 ps, the lanes' at about 1,100
+  to 1,147 ps) and the paths between lanes and top fail on their data in
+  both directions (lanes to sequencer -102.5 ps at +1.5 ps of skew, input
+  stage to lanes -64.3 ps); clock gates' enables and the reset synchronizer
+  fail on skew. A register stage at the top's side of the lanes' status
+  outputs, an RTL change, was not made.
 - The top's hold misses come from the unshared clock insertion of its three
   branches (about 1.1 ns at SS), where the derates act on both sides. The
   delay cells at the loads mend all but the endpoints without setup room
