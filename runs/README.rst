@@ -524,7 +524,7 @@ hold figure is the worst at the fast corner.
      - 0
      - not routed (setup far from met)
      - 223 of 6,695 delay cells taken out at 208 endpoints
-     - worst path ``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``: 547 ps in the top's cells; on a fresh global route the branches are balanced and it fails on its data (-102.5 ps at +1.5 ps of skew); 169 slew pins
+     - worst path ``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``: 547 ps in the top's cells; the branches' late arrivals balanced, the path failing on its data and the derates; 169 slew pins
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

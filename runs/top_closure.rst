@@ -361,20 +361,23 @@ Setup TNS is -8.49 ns (-74.6 ns on top-grt-2) and hold TNS -35.86 ns, with
 no overflow and 169 pins over the slew limit (estimates). The worst setup
 path is again a lane's status output into the sequencer
 (``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``), whose
-register is now clocked at 987.4 ps rather than 750.8 ps; the lane's pin is
-clocked at 663.9 ps and its output leaves 880.5 ps later, so by this
-report the lane's register stands about 190 ps after the sequencer's (the
-lane's insertion of 514 ps at SS; see the fresh global route below, which
-does not confirm it), and the top's part of the path takes 547 ps through
-eight cells, a BUFx16f with 16 loads and a NAND3x1 at 135.7 ps among them,
+register is now clocked at 987.4 ps rather than 750.8 ps (early); the
+lane's pin is clocked at 663.9 ps (late) and its output leaves 880.5 ps
+later, so as the check takes them the lane's register stands about 190 ps
+after the sequencer's (the lane's insertion is 514 ps at SS), and the top's
+part of the path takes 547 ps through eight cells, a BUFx16f with 16 loads and a NAND3x1 at 135.7 ps among them,
 against the 40% of the period that the top's share of a lane-to-top hop
 allows. No detailed route was started.
 
 The failing endpoints of top-grt-5's database were grouped by the blocks at
-their ends, in a session that routed it globally again (the same settings,
-so its worst setup reads -125.6 ps rather than the stage's -155.9 ps), with
-the capture register's clock less the launch register's (a lane's pin
-arrival plus the 514 ps of its view) at the worst path and on average::
+their ends, in a session that routed it globally again with the same
+settings and read the project's SDC (``constraints/roatan_ism.func.sdc``),
+so its worst setup reads -125.6 ps rather than the stage's -155.9 ps. The
+skew column is the capture register's late clock arrival less the launch
+register's (a lane's pin arrival plus the 514 ps of its view), at the worst
+path and on average; the check itself takes the capture clock early and the
+launch clock late, which over about 1.1 ns of unshared branches is about
+110 ps more against setup::
 
     setup   sequencer to sequencer      11 endpoints, worst -125.6 ps, skew -142.7 ps (mean  -80.8), into u_current_gate's enable
     setup   lanes to sequencer          30 endpoints, worst -102.5 ps, skew   +1.5 ps (mean   +2.1)
@@ -387,23 +390,27 @@ arrival plus the 514 ps of its view) at the worst path and on average::
     hold    lanes to merge             169 endpoints, worst  -24.1 ps, skew  +62.2 ps (mean  +67.4)
 
 On the same database's placement estimate the top's registers lie between
-1,098 and 1,214 ps for 90% of them (median 1,143 ps) and the lanes'
-registers at about 1,100 to 1,147 ps, so the branches are now balanced.
-The paths between lanes and top fail on their data alone, in both
-directions: the sequencer's registers spread over 400 um of the strip
-(x 120 to 521 um) and take the four lanes' status outputs through a chain
-of cells in one cycle. The remaining skew failures are clock gates' enables
-(the sequencer's ``u_current_gate``, clocked 143 ps before the register
-that drives its enable) and the reset synchronizer, clocked late on its own
+1,098 and 1,214 ps for 90% of them (median 1,143 ps), and the lanes'
+registers at about 1,100 to 1,147 ps, so the branches' late arrivals are
+now balanced. The paths between lanes and top fail in both directions with
+almost no difference between the late arrivals at their two ends: their
+data and the derates on the unshared branches make the miss. The
+sequencer's registers spread over 400 um of the strip (x 120 to 521 um)
+and take the four lanes' status outputs through a chain of cells in one
+cycle. The failures with skew of their own are clock gates' enables (the
+sequencer's ``u_current_gate``, clocked 143 ps before the register that
+drives its enable) and the reset synchronizer, clocked late on its own
 buffer. A register stage at the top's side of the lanes' status outputs is
 an RTL change, and was not made.
 
-The stage's own report and the fresh global route of its database disagree
-on the clock: the stage clocks ``u_sequencer.next_limit[31]`` at 987.4 ps
-and lane 3's pin at 663.9 ps, the fresh route at 1,147.1 and 631.6 ps (the
-lane's register at 1,145.6 ps), so the 190 ps between lane and sequencer
-in the stage's report were not confirmed. The cause of the difference was
-not found; a detailed route would settle it.
+The same fresh route read with the SDC that the flow writes
+(``5_1_grt.sdc``) instead of the project's gives setup -148.6 ps and hold
+-60.1 ps, with lane 3's pin at 665.1 ps rather than 631.6 ps and
+``u_sequencer.next_limit[31]``'s clock at 1,133.0 ps rather than 1,147.1 ps
+(late arrivals): the stage's figures stand. The two SDC files set the
+same 5% derates on cells and nets, and why the sessions differ on the
+clock arrivals was not found; the grouping above reads about 20 ps better
+than the stage's SDC.
 
 What was not run
 ----------------

@@ -173,14 +173,15 @@ Open, each listed in `signoff/pending` or below:
   samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
   stopped in a detailed route that did not converge. The rebuild on the
   lane's final views has reached the global route only (`top-grt-5`:
-  -155.9 ps of setup and -82.2 ps of hold, estimated, 169 slew pins). On
-  a fresh global route of that database the branches are balanced (90% of
-  the top's registers within 1,098 to 1,214 ps, the lanes' at about 1,100
-  to 1,147 ps) and the paths between lanes and top fail on their data in
-  both directions (lanes to sequencer -102.5 ps at +1.5 ps of skew, input
-  stage to lanes -64.3 ps); clock gates' enables and the reset synchronizer
-  fail on skew. A register stage at the top's side of the lanes' status
-  outputs, an RTL change, was not made.
+  -155.9 ps of setup and -82.2 ps of hold, estimated, 169 slew pins). The
+  branches' late arrivals are now balanced (90% of the top's registers
+  within 1,098 to 1,214 ps on the placement estimate, the lanes' at about
+  1,100 to 1,147 ps), and the paths between lanes and top fail in both
+  directions on their data and the derates of the unshared branches (lanes
+  to sequencer -102.5 ps, input stage to lanes -64.3 ps on a fresh global
+  route); clock gates' enables and the reset synchronizer fail on skew. A
+  register stage at the top's side of the lanes' status outputs, an RTL
+  change, was not made.
 - The top's hold misses come from the unshared clock insertion of its three
   branches (about 1.1 ns at SS), where the derates act on both sides. The
   delay cells at the loads mend all but the endpoints without setup room
