@@ -219,6 +219,10 @@ changed nothing; one cell resized, two nets rerouted, the router clean.
     PASS lane_clock_tree 571 cells on 572 nets unchanged
     PASS lane_slvt_share 10.9% (5295 of 48423 cells)
 
+``make check-eco-bad`` on the same database: the check fails a copy with one
+cell moved 6 um, one with a clock buffer of another drive, a missing and a
+truncated database, and names each fault.
+
 The whole ECO sign-off with the record (``make ECO_ROUNDS=4 NUM_CORES=6
 ism_lane-eco ism_lane-eco-abstract``, then ``signoff run
 signoff/ism_lane_eco.toml -j 6 --record``, 17 minutes)::
