@@ -525,6 +525,15 @@ hold figure is the worst at the fast corner.
      - not routed (setup far from met)
      - 223 of 6,695 delay cells taken out at 208 endpoints
      - worst path ``u_lane3/stat_pair_valid[1]`` to ``u_sequencer.next_limit[31]``: 547 ps in the top's cells; the branches' late arrivals balanced, the path failing on its data and the derates; 169 slew pins
+   * - top-grt-6
+     - top-grt-5's stage with a setup repair after the give-back (not kept)
+     - -155.9 after the give-back, as top-grt-5; the repair stopped at its start (EST-0104)
+     - not read
+     - -82.2
+     - 0
+     - not routed
+     - no change kept
+     - the parasitics were estimated before the incremental route was opened again
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

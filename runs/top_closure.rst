@@ -412,6 +412,14 @@ same 5% derates on cells and nets, and why the sessions differ on the
 clock arrivals was not found; the grouping above reads about 20 ps better
 than the stage's SDC.
 
+A setup repair after the give-back, with the delay cells held as they are,
+was tried on the same stage (top-grt-6, ``make roatan_ism-grt
+NUM_CORES=7``): the stage repeated top-grt-5 to the give-back figure by
+figure (-155.9 ps), and ``repair_timing`` then stopped the stage at its
+start with ``[ERROR EST-0104] inconsistent parasitics state``, since the
+parasitics were estimated before the incremental route was opened again.
+The change was taken back and not run again.
+
 What was not run
 ----------------
 
