@@ -7,7 +7,7 @@ module ism_encoder (
     input  wire         write_last,
     input  wire         write_buffer,
     input  wire [7:0]   write_word,
-    input  wire [255:0] write_data,
+    input  wire         write_nonzero,
     input  wire [1:0]   buffer_drop,
     input  wire         job_valid,
     output wire         job_ready,
@@ -77,7 +77,6 @@ module ism_encoder (
     genvar chunk;
 
     // early word lists, one for each buffer, built from the merge's writes
-    wire        write_nonzero = |write_data;
     wire [1:0]  list_ready;
     wire [1:0]  list_taken;
     wire [2:0]  list_count_next [0:1];

@@ -19,6 +19,7 @@ module ism_merge (
     output wire         merged_buffer,
     output wire         merged_clear,
     output reg  [255:0] merged_data,
+    output reg          merged_nonzero,
     output reg  [1:0]   write_ahead
 );
 
@@ -76,7 +77,9 @@ module ism_merge (
         input3 <= lane3_word;
     end
 
-    // merged word, edge 5
+    // merged word, edge 5, with a flag for any set bit in it, registered here
+    // so that the encoder's early word lists do not reduce 256 bits in the
+    // cycle that uses them
     wire merged_clk;
 
     ism_clock_gate u_merged_gate (
@@ -88,6 +91,7 @@ module ism_merge (
 
     always @(posedge merged_clk) begin
         merged_data <= input0 | input1 | input2 | input3;
+        merged_nonzero <= |(input0 | input1 | input2 | input3);
     end
 
     assign merged_valid = track_valid[7];

@@ -356,6 +356,7 @@ module roatan_ism (
     wire         merged_buffer;
     wire         merged_clear;
     wire [255:0] merged_data;
+    wire         merged_nonzero;
     wire [1:0]   write_ahead;
 
     ism_merge u_merge (
@@ -379,6 +380,7 @@ module roatan_ism (
         .merged_buffer(merged_buffer),
         .merged_clear(merged_clear),
         .merged_data(merged_data),
+        .merged_nonzero(merged_nonzero),
         .write_ahead(write_ahead)
     );
 
@@ -497,7 +499,7 @@ module roatan_ism (
         .write_last(merged_last),
         .write_buffer(merged_buffer),
         .write_word(merged_word),
-        .write_data(merged_data),
+        .write_nonzero(merged_nonzero),
         .buffer_drop({buffer1_key[16], buffer0_key[16]}),
         .job_valid(job_valid),
         .job_ready(job_ready),
