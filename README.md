@@ -247,7 +247,9 @@ insertion delay and port register spread) and `make flat-timing` (both levels'
 final netlists in one session) and `make check-eco` (each level's 1.05 GHz
 database against its 1.0 GHz one: cells added, removed, resized and swapped
 and their share, the largest move, macros, pins, outline, clock tree and SLVT
-share). Each has a `-bad` target that shows it failing on a faulted input. `make ism_lane-abstract` writes the views of the lane
+share) and `make prove-merge-flag` (the merge and encoder with the merged
+word's registered nonzero flag against those of the revision before it, a
+sequential equivalence in Yosys of about a minute). Each has a `-bad` target that shows it failing on a faulted input. `make ism_lane-abstract` writes the views of the lane
 after its last round, one corner a session, which the top's flow is built
 against, and `make ism_lane-route-abstract` those of the lane's final stage,
 which the top was built against up to `top-final-1`.
