@@ -295,7 +295,7 @@ The rows below record the changes of the architecture made after the RTL
 freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
-architecture get.
+architecture get. U9 had the fifth round.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +447,24 @@ architecture get.
        ``stalls`` (its second merge), and the output buffer control's
        assertion that every release names the buffer reported as read, finds
        a pending key in it and alternates with the key order
+   * - U9
+     - serious
+     - At the top's global route (run top-grt-5) 79 endpoints of the
+       encoder's early word lists and read engine missed setup from the
+       merged word register, the worst by 93.0 ps with the project's
+       constraints. The encoder reduced the 256 merged bits to one flag in the
+       cycle that builds its early word lists.
+     - The merge registers the flag beside the merged word, from the same four
+       merge input registers under the same clock gate, and the encoder reads
+       the flag. No port, and no register that the specification names, takes
+       another value in any cycle. The top's ``clk`` flops rise from 11,425 to
+       11,426.
+     - Every bench run, the merge probe of the directed bench, which checks
+       the flag against the word whenever the word is valid and fails on a
+       copy that leaves the fourth lane out of the flag (``make
+       bench-directed-bad``), and ``make prove-merge-flag``, a sequential
+       equivalence of the merge and encoder against those of the revision
+       before, which fails on the same copy (``make prove-merge-flag-bad``)
 
 Fourth round
 ------------
@@ -661,3 +679,82 @@ The scratch testbench is not part of the repository.
        sit behind clock gates and change in none (commit ``2754363``).
      - Every bench run for function. The idle activity is checked by the
        scratch case only.
+
+Fifth round
+-----------
+
+U9 was reviewed from the specification and the change alone. The review
+found no functional fault. It proved by k-induction, on a copy of the new
+merge with reset, ``scan_en``, the slot inputs and the lane words left free,
+that the flag equals the reduction of the merged word whenever
+``merged_valid`` is high, and it ran the old and new pairs of merge and
+encoder side by side for 440,000 cycles with unknown values on the lane words
+and at power-up, with no difference at any encoder output. Both are scratch
+runs outside the repository. Its findings are listed as W1 to W8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - W1
+     - minor
+     - The specification's new sentence was not yet committed with the RTL,
+       and one of its lines was too long.
+     - The paragraph is rewrapped and lands with the revision.
+     - Reading only
+   * - W2
+     - minor
+     - The flop counts in the specification are one low, and the block's
+       total was a rounded figure.
+     - The top has 11,426 ``clk`` flops at synthesis (chains of 1,429 and
+       one of 1,423 after the tree stage of run top-grt-7) and the block
+       40,613. The specification and the integration notes give both.
+     - The tree stage's chain report
+   * - W3
+     - not given
+     - The word path table does not name the flag.
+     - Row 5 now names it.
+     - Reading only
+   * - W4
+     - not given
+     - Nothing checks the flag against the word once the encoder no longer
+       reduces the word itself.
+     - The directed bench binds a probe into the merge that checks the flag
+       against the word in every cycle that the word is valid, and ``make
+       prove-merge-flag`` proves the same from any start.
+     - ``make bench-directed`` on every landing, and ``make
+       bench-directed-bad``, where a copy without the fourth lane's word in
+       the flag fails the ``workload`` case at cycle 215
+   * - W5
+     - not given
+     - A scan load sets the flag and the word independently, so capture
+       patterns computed for the old netlist no longer hold.
+     - The project keeps no capture patterns. The scan check shifts each
+       chain through, which the change does not affect.
+     - The scan shift simulation at sign-off
+   * - W6
+     - not given
+     - The change gives no timing figures for the new paths: the merge input
+       registers through the reduction into the flag, and the flag into the
+       early word lists.
+     - Run top-grt-7 gives them (runs record of the top's closure).
+     - The top's global route and sign-off timing
+   * - W7
+     - not given
+     - Another instance of the encoder would no longer elaborate with the
+       256-bit input.
+     - The encoder is instantiated once, in the top, and has no bench of its
+       own.
+     - Every bench run
+   * - W8
+     - not given
+     - The top's 1.0 GHz database must be rebuilt from synthesis, and the
+       top's ECO must start from the new one.
+     - The top had not closed at 1.0 GHz before the change, and no ECO round
+       of the top exists yet.
+     - The top's flow from synthesis (run top-grt-7)

@@ -323,7 +323,7 @@ latches the read.
    * - 5
      - top
      - merged word, which drives the output SRAM's data, address and write
-       enable
+       enable, and its nonzero flag, which the encoder's early word lists read
    * - 6
      - top
      - output SRAM latches the write
@@ -454,14 +454,17 @@ Merge, counters and output buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge ORs the four merge input registers into the merged word register,
-which writes word ``j`` of the output buffer of the key. Output keys use the
-two ``ism_sram_256x256`` buffers in turn, starting with buffer 0 after the
-fabric reset. The order runs on across merges and is never reset by
-``cmd_clear``, because the counters hand over their jobs and the encoder takes
-its early word lists in the same alternating order. Every visited key counts,
-those above 0xFFFF and those with ``C = 0`` included. A key that started into
-the same buffer as the key before it would leave the encoder waiting for a job
-that never comes, and the RTL asserts the rule at every key's first write.
+which writes word ``j`` of the output buffer of the key. A flag register
+beside it holds whether any bit of the merged word is set, and the encoder's
+early word lists read the flag rather than reducing the 256 bits themselves.
+Output keys use the two ``ism_sram_256x256`` buffers in turn, starting with
+buffer 0 after the fabric reset. The order runs on across merges and is never
+reset by ``cmd_clear``, because the counters hand over their jobs and the
+encoder takes its early word lists in the same alternating order. Every
+visited key counts, those above 0xFFFF and those with ``C = 0`` included. A
+key that started into the same buffer as the key before it would leave the
+encoder waiting for a job that never comes, and the RTL asserts the rule at
+every key's first write.
 
 The counters follow the merged words and give, for each output key:
 
@@ -639,11 +642,11 @@ cycles cover the bridge's synchronizer.
 
 Every flop but the synchronizers is on a scan chain, and no chain holds more
 than 1,500 flops. At synthesis a lane has 7,278 flops, so it needs five chains
-(at most 1,456 flops each), and the top has 11,425 ``clk`` flops, which need
+(at most 1,456 flops each), and the top has 11,426 ``clk`` flops, which need
 eight (at most 1,429 each). With the ``reg_clk`` chain of 75 flops that makes
 29 chains. ``scan_in[5s+4:5s]`` and ``scan_out[5s+4:5s]`` belong to lane
 ``s``, indices 20 to 27 to the top's ``clk`` chains and 28 to its ``reg_clk``
-chain. The block's 40,600 flops need at least 28 chains of 1,500, and the
+chain. The block's 40,613 flops need at least 28 chains of 1,500, and the
 split by level and by clock gives 29. Clock gates are ``ism_clock_gate``
 wrappers of the kit's integrated clock gate, with its test enable on
 ``scan_en``, so that every gated register shifts in ``shift`` mode.

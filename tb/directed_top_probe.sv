@@ -312,3 +312,43 @@ bind ism_sequencer ism_sequencer_probe u_probe (
     .cmd_key(cmd_key),
     .cmd_clear(cmd_clear)
 );
+
+// the flag beside the merged word, wherever the encoder can read it
+module ism_merge_probe (
+    input wire         clk,
+    input wire         merged_valid,
+    input wire [255:0] merged_data,
+    input wire         merged_nonzero
+);
+
+    integer cycle = 0;
+    integer flagged = 0;
+    integer clear = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (merged_valid) begin
+            if (merged_nonzero !== |merged_data) begin
+                $display("BENCH FAIL probe %m: nonzero flag %b for a word with %0d set bits at cycle %0d",
+                         merged_nonzero, $countones(merged_data), cycle);
+                $finish;
+            end
+            if (merged_nonzero)
+                flagged <= flagged + 1;
+            else
+                clear <= clear + 1;
+        end
+    end
+
+    final begin
+        $display("probe %m: %0d merged words flagged nonzero, %0d zero", flagged, clear);
+    end
+
+endmodule
+
+bind ism_merge ism_merge_probe u_merge_probe (
+    .clk(clk),
+    .merged_valid(merged_valid),
+    .merged_data(merged_data),
+    .merged_nonzero(merged_nonzero)
+);

@@ -106,6 +106,9 @@ DIRECTED_FAULT_DELETE = -e 's/wire        settled = drained & ~take_pending;/wir
 # the loader's progress report keeps its value through cmd_clear
 DIRECTED_FAULT_STATUS = -e "/^ *load_pair <= 1'b0;$$/d" -e "0,/^ *load_words <= 9'd0;$$/{//d}"
 
+# the merge's nonzero flag leaves out the fourth lane's word
+DIRECTED_FAULT_FLAG = -e 's/merged_nonzero <= |(input0 | input1 | input2 | input3);/merged_nonzero <= |(input0 | input1 | input2);/'
+
 bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_flipped,early_switch,top,$(DIRECTED_OUT)/top/obj/sim)
 	$(call directed_flipped,delete_busy,top,$(DIRECTED_OUT)/top/obj/sim)
@@ -122,4 +125,5 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,switch_without_done,ism_sequencer.v,$(DIRECTED_FAULT_SWITCH),early_switch,'differs|probe')
 	$(call directed_fault,delete_leaves_untaken,ism_loader.v,$(DIRECTED_FAULT_DELETE),delete_busy,'probe|watchdog|differs')
 	$(call directed_fault,status_kept,ism_loader.v,$(DIRECTED_FAULT_STATUS),clear,'status after cmd_clear')
+	$(call directed_fault,flag_without_lane3,ism_merge.v,$(DIRECTED_FAULT_FLAG),workload,'nonzero flag')
 	@echo "bench-directed-bad: every bad input failed"

@@ -38,6 +38,25 @@ proc split_by_location {sinks span} {
         [split_by_location [lrange $sorted $half end] $span]]
 }
 
+# The net that a gate's enable leaves its logic on, ahead of the buffers that
+# the placement's repair put in front of the enable's other loads: on
+# top-grt-5 the sequencer's switch passed three such buffers (260 ps) before
+# its gates' enable buffer. Only buffers are passed, so the sense stays.
+proc enable_root {net} {
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
 set block [ord::get_db_block]
 set patch [dbu 60.0]
 set fast_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
@@ -95,14 +114,14 @@ foreach gate [$block getInsts] {
     }
 
     # The enable leaves its driver through a buffer in the middle of the
-    # copies and runs both ways along the strip through repeaters at least
+    # copies and runs both ways along the strip through repeaters at most
     # 60 um apart, each driving the copies next to it. The timer's repair
     # leaves a plain buffer chain along the strip instead, 100 ps a stage.
     set xs [lmap member $family {lindex [$member getLocation] 0}]
     set ys [lmap member $family {lindex [$member getLocation] 1}]
     set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set enable [[$gate findITerm ENA] getNet]
+    set enable [enable_root [[$gate findITerm ENA] getNet]]
     set buffer [odb::dbInst_create $block $enable_buffer "[$gate getName]_enable"]
     [$buffer findITerm A] connect $enable
     set centre [odb::dbNet_create $block "[$enable getName]_gates"]
@@ -124,16 +143,19 @@ foreach gate [$block getInsts] {
         set count 0
         foreach entry [lsort -integer -index 1 $reach] {
             lassign $entry member distance
-            if {$distance - $last > $step} {
+            while {$distance - $last > $step} {
+                # no stretch of the enable longer than the step: a repeater at
+                # the last copy's distance left up to 143 um to one buffer
+                # with 304 ps of slew at its end (run top-grt-5)
+                set last [expr {min($distance, $last + $step)}]
                 incr count
                 set repeater [odb::dbInst_create $block $enable_repeater \
                     "[$gate getName]_enable_[expr {$side < 0 ? "west" : "east"}]_$count"]
                 [$repeater findITerm A] connect $net
                 set net [odb::dbNet_create $block "[$repeater getName]_net"]
                 [$repeater findITerm Y] connect $net
-                $repeater setLocation [expr {$centre_x + $side * $distance}] $centre_y
+                $repeater setLocation [expr {$centre_x + $side * $last}] $centre_y
                 $repeater setPlacementStatus PLACED
-                set last $distance
             }
             [$member findITerm ENA] connect $net
         }

@@ -294,6 +294,32 @@ foreach pair [concat [sram_clock_tap $::buffer_keep_out] $near] {
     set padded [pad_branches [list $input [$leaf findITerm A]] BUFx4f_ASAP7_75t_L 10.0 30.0 4]
     utl::info FLW 990 "[[$input getInst] getName] padded with $padded delay buffers to the registers of [$leaf getName]"
 }
+# A chain output whose buffers share their first stages with the last flop's
+# other loads (repair buffers of in_data[69] on top-grt-7) gets its own branch
+# from the flop, so that the reorder below moves the output alone.
+foreach chain $::scan_chains {
+    set net [[$block findBTerm [lindex $chain 1]] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        set upstream [$input getNet]
+        set upstream_driver [$upstream getFirstOutput]
+        if {[llength [$upstream getITerms]] > 2 && $upstream_driver ne "NULL" && [is_buffer [$upstream_driver getInst]]} {
+            set root $upstream
+            while {[set root_driver [$root getFirstOutput]] ne "NULL" && [is_buffer [$root_driver getInst]]} {
+                set root [[[$root_driver getInst] findITerm A] getNet]
+            }
+            $input disconnect
+            $input connect $root
+            utl::info FLW 965 "[lindex $chain 1] branches from [$root getName] on its own"
+            break
+        }
+        set net $upstream
+    }
+}
 scan_order_by_leaf $::scan_chains
 global_connect
 detailed_placement

@@ -48,7 +48,8 @@ export POST_FLOORPLAN_TCL = $(ROATAN_ISM_ROOT)/scripts/scan_swap.tcl
 # place
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(ROATAN_ISM_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(ROATAN_ISM_FLOW)/place_anchor.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROATAN_ISM_FLOW)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(ROATAN_ISM_FLOW)/place_repair.tcl
 
 # cts

@@ -46,7 +46,7 @@ ROATAN_ISM_SYNTH_INPUTS = $(ROATAN_ISM_VERILOG) rtl/ism_params.vh constraints/ro
 	flow/roatan_ism/setup.tcl flow/roatan_ism/sources.tcl flow/lib/odb.tcl
 ROATAN_ISM_FLOORPLAN_INPUTS = $(addprefix flow/roatan_ism/, floorplan.tcl pdn.tcl pins.tcl west_pins.tcl pin_order.txt) \
 	scripts/scan_swap.tcl
-ROATAN_ISM_GPLACE_INPUTS = flow/roatan_ism/scan_stitch.tcl scripts/scan_stitch.tcl
+ROATAN_ISM_GPLACE_INPUTS = flow/roatan_ism/place_anchor.tcl flow/roatan_ism/place_release.tcl flow/roatan_ism/scan_stitch.tcl scripts/scan_stitch.tcl flow/lib/odb.tcl
 ROATAN_ISM_PLACE_INPUTS = flow/roatan_ism/place_repair.tcl
 ROATAN_ISM_CTS_INPUTS = flow/roatan_ism/clock.tcl flow/roatan_ism/clock_tap.tcl scripts/sram_clock.tcl scripts/clock_leaves.tcl \
 	scripts/clock_trunk.tcl scripts/port_registers.tcl
