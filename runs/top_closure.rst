@@ -420,6 +420,86 @@ start with ``[ERROR EST-0104] inconsistent parasitics state``, since the
 parasitics were estimated before the incremental route was opened again.
 The change was taken back and not run again.
 
+Top-grt-7: the lanes' status logic under the lanes, and the merge's flag
+--------------------------------------------------------------------------
+
+A path probe of top-grt-5's database (a fresh global route read with the
+flow's SDC) found each failing class behind one startpoint or one clock
+gate: ``u_lane3/stat_pair_valid[1]`` into lane 3's limit registers (-148.6
+ps), ``u_merge.merged_data[23]`` into the encoder's early word lists (-123.5
+ps), and the enables of the sequencer's ``u_current_gate`` (-108.0 ps) and the
+input stage's ``u_data_gate`` (-82.9 ps). The forty limit registers of all
+four lanes sat together at x 257 to 340 um, so lane 3's status (pin at x 518
+um) crossed 190 um of the strip and a buffer with 16 loads inside the top's
+share of the cycle. The early word lists reduced the 256 merged bits in the
+cycle that uses them. The enable of ``u_current_gate`` reached its gates
+through three repair buffers (260 ps) and then a 143 um stretch to one
+repeater, with 304 ps of slew at its end.
+
+Four changes went into one run from synthesis (``make roatan_ism-grt
+NUM_CORES=7``):
+
+- RTL (commit ``6e716cd``, design review U9): the merge registers a flag for
+  any set bit of the merged word beside it, and the encoder reads the flag.
+  The outputs are unchanged in every cycle (``make prove-merge-flag``).
+- Placement (``flow/roatan_ism/place_anchor.tcl``): before global placement,
+  the sequencer registers that a single lane's status outputs reach through
+  logic alone (28 a lane: both limits, both owed counts, done and tail) are
+  held in a block 2.5 um under that lane's status pins, and released after
+  it.
+- Tree stage (``flow/roatan_ism/clock.tcl``): each split gate's enable buffer
+  takes the enable where its logic drives it, ahead of the placement's
+  repair buffers, and the repeaters along the strip stand at most 60 um
+  apart.
+- Route stage (``flow/roatan_ism/route_hold.tcl``): a repair of slew and setup
+  with the delay cells held.
+
+The sequencer's logic followed the held registers: at the placement's
+estimate with ideal clocks the path from ``u_lane3/stat_pair_valid[1]`` to
+``next_limit[31]`` takes 287 ps in the top's cells (541 ps on top-grt-5), and
+the placed design's worst setup with ideal clocks is -4.7 ps. The first tree
+stage stopped on a chain output (``FLW-0963 scan_out[20] moved 0 times``):
+the chain's last flop, ``in_data[69]``, drove the output through repair
+buffers that also drove its functional loads, and the reorder follows one
+buffer a net. The tree stage now gives such an output its own branch from
+the flop before the reorder (``scan_out[20]`` and ``[21]``)::
+
+    u_lane0: 28 registers held under its status pins at x 123.7 um
+    442 delay buffers in front of plain registers of the top's tree
+    port registers on the global route after padding, slow: 2147, mean 1017.4 ps, spread 17.5 ps
+    lanes on the global route after balancing, slow: u_lane0 +8.5 ps, u_lane1 +7.7 ps, u_lane2 +43.3 ps, u_lane3 +43.6 ps
+    tree stage's repair (placement estimate): wns max -31.05, tns max -250.75
+    global route's repair: WNS -299.0 ps at 1823 endpoints before, -96.1 ps at 15 endpoints after (u_input_stage.u_data_gate.u_icg_14/ENA)
+    global route, before hold at the loads: setup WNS -196.8 ps, hold WNS -194.0 ps
+    hold at the loads: 12192 delay cells in all
+    global route, after hold at the loads: setup WNS -186.7 ps, hold WNS -54.8 ps
+    setup given back: 224 delay cells taken out in all
+    global route, after setup given back: setup WNS -186.7 ps, hold WNS -63.5 ps
+    [ERROR EST-0104] inconsistent parasitics state
+
+Setup TNS after the give-back is -16.2 ns and hold TNS -36.3 ns (estimates).
+The worst path runs from ``u_input_stage.in_data[19]`` into
+``u_lane3/in_data[19]`` through a BUFx6f that drives 92.9 fF with 1,646 ps of
+slew and 549 ps of wire: the global route's repair had estimated it at -96.1
+ps, and the net came out of the incremental route that closed the repair far
+longer. The delay cells doubled (12,192 against 6,695 on top-grt-4), and 495
+endpoints had no room for one. The repair after the give-back stopped again
+at its start, although the parasitics were now estimated after the
+incremental route was closed. Holding cells alone does not cause it (a repair
+on the tree stage's database after ``set_dont_touch`` on 51 cells ran). The
+likely cause, not confirmed, is that the give-back destroys cells and nets
+inside an incremental route and leaves them in the estimator's list of
+invalid nets.
+
+Top-grt-8 moved the repair before the give-back and repeated top-grt-7 figure
+by figure up to ``global route, after hold at the loads: setup WNS -186.7
+ps, hold WNS -54.8 ps``, where its first repair stopped with the same
+EST-0104. That repair was the first command after ``set_dont_touch`` on the
+delay cells, and in both runs the cells were held after the last estimate.
+The estimator watches the database once it has estimated, so holding the
+cells after it leaves their nets invalid. The route stage now holds the
+delay cells before the global route and the estimate that the repair reads.
+
 What was not run
 ----------------
 

@@ -22,18 +22,18 @@ global_route -end_incremental -allow_congestion \
 # The delay cells crowd their endpoints' gcells, which the incremental route
 # of the new nets alone cannot relieve (run top-fix-3: 520 gcells over). The
 # whole design is routed again, and the stage stops on any overflow left.
+#
+# Slew and setup are then repaired around the delay cells, which are held as
+# they are, in the order of the flow's own repair after the global route:
+# repair on the estimate, then the incremental route of what changed. The
+# cells are held before the estimate: the estimate watches the database from
+# then on, and any edit after it, holding cells included, leaves nets that
+# the repair finds invalid at its start (EST-0104, runs top-grt-6 to -8).
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+set_dont_touch $delay_cells
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
 eco_report "global route, after hold at the loads"
-
-# Slew and setup are repaired around the delay cells, which are held as they
-# are, in the order of the flow's own repair after the global route: repair on
-# the estimate, then the incremental route of what changed. It comes before the
-# give-back below, which destroys cells and nets inside an incremental route
-# and leaves the estimator's list of invalid nets behind, so that a repair
-# after it stops at its start (EST-0104, runs top-grt-6 and -7).
-set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
-set_dont_touch $delay_cells
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 unset_dont_touch $delay_cells
