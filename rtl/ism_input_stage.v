@@ -201,11 +201,15 @@ module ism_input_stage (
         end
     end
 
+    // in_data loads whenever a valid entry waits at the read pointer, so that
+    // its gate enable comes straight from registers. A lane takes in_data
+    // only with its in_valid, which still follows send, and the waiting entry
+    // holds its beat until it is sent.
     wire data_clk;
 
     ism_clock_gate u_data_gate (
         .clk(clk),
-        .enable(send),
+        .enable(entry_valid[read_pointer]),
         .scan_en(scan_en),
         .gclk(data_clk)
     );
