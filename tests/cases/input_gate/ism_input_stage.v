@@ -1,0 +1,469 @@
+module ism_input_stage (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+    input  wire         lane_ready,
+    input  wire [511:0] s_axis_tdata,
+    input  wire         s_axis_tlast,
+    input  wire         s_axis_tvalid,
+    output reg          ready,
+    input  wire [127:0] base_value,
+    output reg  [127:0] work_base,
+    input  wire         end_done,
+    output reg          busy,
+    input  wire [3:0]   in_credit,
+    output reg  [3:0]   in_valid,
+    output reg  [3:0]   in_header,
+    output reg  [511:0] in_data,
+    output wire [3:0]   push,
+    output wire [16:0]  push_key,
+    output reg  [32:0]  last_address,
+    output reg  [1:0]   last_segment,
+    output reg          last_posting,
+    output reg          last_valid,
+    output reg  [3:0]   ended,
+    output reg  [3:0]   delete_only,
+    output reg  [67:0]  delete_key,
+    output reg          order_error,
+    output reg          frame_error
+);
+
+`include "ism_params.vh"
+
+    // skid buffer, written straight from the port
+    reg [1:0]   entry_valid;
+    reg [1:0]   entry_header;
+    reg [3:0]   entry_lane;
+    reg         write_pointer;
+    reg         read_pointer;
+    reg [511:0] entry0_data;
+    reg [511:0] entry1_data;
+    reg         entry0_last;
+    reg         entry1_last;
+
+    wire accept;
+    wire load0;
+    wire load1;
+    wire capture0;
+    wire capture1;
+    wire entry0_clk;
+    wire entry1_clk;
+
+    assign accept = s_axis_tvalid & ready;
+    assign load0 = accept & ~write_pointer;
+    assign load1 = accept & write_pointer;
+
+    // while ready is high the entry at the write pointer is free, so it takes
+    // the bus at every edge and only its valid flag depends on s_axis_tvalid.
+    // This keeps the port, which arrives late, off the far entry gates.
+    assign capture0 = ready & ~write_pointer;
+    assign capture1 = ready & write_pointer;
+
+    ism_clock_gate u_entry0_gate (
+        .clk(clk),
+        .enable(capture0),
+        .scan_en(scan_en),
+        .gclk(entry0_clk)
+    );
+
+    ism_clock_gate u_entry1_gate (
+        .clk(clk),
+        .enable(capture1),
+        .scan_en(scan_en),
+        .gclk(entry1_clk)
+    );
+
+    always @(posedge entry0_clk) begin
+        entry0_data <= s_axis_tdata;
+        entry0_last <= s_axis_tlast;
+    end
+
+    always @(posedge entry1_clk) begin
+        entry1_data <= s_axis_tdata;
+        entry1_last <= s_axis_tlast;
+    end
+
+    // framing of the beat accepted at the previous edge
+    reg        parse_valid;
+    reg        parse_entry;
+    reg [12:0] remaining;
+    reg [1:0]  current_lane;
+
+    wire [47:0] parse_bits;
+    wire        parse_last;
+    wire        parse_header;
+    wire [1:0]  parse_kind;
+    wire [1:0]  parse_segment;
+    wire [15:0] parse_count;
+    wire [16:0] array_sum;
+    wire [16:0] run_sum;
+    reg  [12:0] payload_beats;
+    wire [1:0]  parse_lane;
+    wire        expect_last;
+
+    assign parse_bits = parse_entry ? entry1_data[47:0] : entry0_data[47:0];
+    assign parse_last = parse_entry ? entry1_last : entry0_last;
+    assign parse_header = (remaining == 13'd0);
+    assign parse_kind = parse_bits[1:0];
+    assign parse_segment = parse_bits[5:4];
+    assign parse_count = parse_bits[47:32];
+    assign array_sum = {1'b0, parse_count} + 17'd31;
+    assign run_sum = {1'b0, parse_count} + 17'd15;
+
+    always @(*) begin
+        case (parse_kind)
+            2'd0: payload_beats = {1'b0, array_sum[16:5]};
+            2'd1: payload_beats = 13'd128;
+            2'd2: payload_beats = run_sum[16:4];
+            default: payload_beats = 13'd0;
+        endcase
+    end
+
+    assign parse_lane = parse_header ? parse_segment : current_lane;
+    assign expect_last = parse_header ? (payload_beats == 13'd0) : (remaining == 13'd1);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            parse_valid <= 1'b0;
+            remaining <= 13'd0;
+            current_lane <= 2'd0;
+            frame_error <= 1'b0;
+        end else begin
+            parse_valid <= accept;
+            frame_error <= parse_valid & (parse_last ^ expect_last);
+            if (~busy)
+                remaining <= 13'd0;
+            else if (parse_valid & parse_header)
+                remaining <= payload_beats;
+            else if (parse_valid)
+                remaining <= remaining - 13'd1;
+            if (parse_valid & parse_header)
+                current_lane <= parse_segment;
+        end
+    end
+
+    always @(posedge clk) begin
+        parse_entry <= write_pointer;
+    end
+
+    // send the head beat to its lane
+    reg  [3:0] credit0;
+    reg  [3:0] credit1;
+    reg  [3:0] credit2;
+    reg  [3:0] credit3;
+    wire [3:0] credit_ok;
+    wire       head_parsing;
+    wire       head_header;
+    wire [1:0] head_lane;
+    wire       send;
+    wire [3:0] sent;
+
+    assign credit_ok = {credit3 != 4'd0, credit2 != 4'd0, credit1 != 4'd0, credit0 != 4'd0};
+    assign head_parsing = parse_valid & (parse_entry == read_pointer);
+    assign head_header = head_parsing ? parse_header : entry_header[read_pointer];
+    assign head_lane = head_parsing ? parse_lane : (read_pointer ? entry_lane[3:2] : entry_lane[1:0]);
+    assign send = entry_valid[read_pointer] & credit_ok[head_lane];
+    assign sent = {4{send}} & (4'b0001 << head_lane);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_valid <= 2'b00;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            in_valid <= 4'd0;
+            in_header <= 4'd0;
+            credit0 <= LANE_BUFFER_BEATS[3:0];
+            credit1 <= LANE_BUFFER_BEATS[3:0];
+            credit2 <= LANE_BUFFER_BEATS[3:0];
+            credit3 <= LANE_BUFFER_BEATS[3:0];
+        end else begin
+            entry_valid[0] <= (entry_valid[0] & ~(send & ~read_pointer)) | load0;
+            entry_valid[1] <= (entry_valid[1] & ~(send & read_pointer)) | load1;
+            write_pointer <= write_pointer ^ accept;
+            read_pointer <= read_pointer ^ send;
+            in_valid <= sent;
+            in_header <= sent & {4{head_header}};
+            credit0 <= credit0 + {3'd0, in_credit[0]} - {3'd0, sent[0]};
+            credit1 <= credit1 + {3'd0, in_credit[1]} - {3'd0, sent[1]};
+            credit2 <= credit2 + {3'd0, in_credit[2]} - {3'd0, sent[2]};
+            credit3 <= credit3 + {3'd0, in_credit[3]} - {3'd0, sent[3]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (parse_valid & ~parse_entry) begin
+            entry_header[0] <= parse_header;
+            entry_lane[1:0] <= parse_lane;
+        end
+        if (parse_valid & parse_entry) begin
+            entry_header[1] <= parse_header;
+            entry_lane[3:2] <= parse_lane;
+        end
+    end
+
+    wire data_clk;
+
+    ism_clock_gate u_data_gate (
+        .clk(clk),
+        .enable(send),
+        .scan_en(scan_en),
+        .gclk(data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        in_data <= read_pointer ? entry1_data : entry0_data;
+    end
+
+    // merge state and s_axis_tready
+    reg  [3:0] end_seen;
+    reg        closed;
+    wire       end_now;
+    wire [3:0] ends_after;
+    wire [2:0] end_count;
+    wire       three_ended;
+    wire       closed_next;
+    wire       drained;
+
+    assign end_now = parse_valid & parse_header & (parse_kind == 2'd3);
+    assign ends_after = end_seen | ({4{end_now}} & (4'b0001 << parse_segment));
+    assign end_count = {2'd0, ends_after[0]} + {2'd0, ends_after[1]} + {2'd0, ends_after[2]} + {2'd0, ends_after[3]};
+    assign three_ended = end_count[2] | (end_count[1] & end_count[0]);
+    assign closed_next = closed | (&ends_after);
+    assign drained = (~entry_valid[0] | (send & ~read_pointer)) & (~entry_valid[1] | (send & read_pointer));
+
+    // ready is a register, so it allows for one more beat arriving in this cycle.
+    // with three segments ended every beat may be the last end header, so ready
+    // stays low in the cycle after each high cycle until that beat is parsed.
+    // s_axis_tvalid is left out of it to keep the port a single gate from a flop.
+    always @(posedge clk) begin
+        if (rst) begin
+            busy <= 1'b0;
+            end_seen <= 4'd0;
+            closed <= 1'b0;
+            ready <= 1'b0;
+        end else begin
+            busy <= (busy & ~end_done) | accept;
+            if (~busy) begin
+                end_seen <= 4'd0;
+                closed <= 1'b0;
+            end else begin
+                end_seen <= ends_after;
+                closed <= closed_next;
+            end
+            ready <= lane_ready & ~(busy & closed_next) & drained & ~(three_ended & ready);
+        end
+    end
+
+    // working base offsets, loaded while idle
+    wire base_clk;
+
+    ism_clock_gate u_base_gate (
+        .clk(clk),
+        .enable(rst | ~busy),
+        .scan_en(scan_en),
+        .gclk(base_clk)
+    );
+
+    always @(posedge base_clk) begin
+        if (rst)
+            work_base <= 128'd0;
+        else
+            work_base <= base_value;
+    end
+
+    // header fields for the order check
+    reg  [31:0] parse_base;
+
+    always @(*) begin
+        case (parse_segment)
+            2'd0: parse_base = work_base[31:0];
+            2'd1: parse_base = work_base[63:32];
+            2'd2: parse_base = work_base[95:64];
+            default: parse_base = work_base[127:96];
+        endcase
+    end
+
+    reg        header_valid;
+    reg [31:0] header_base;
+    reg        header_end;
+    reg        header_posting;
+    reg [1:0]  header_segment;
+    reg [15:0] header_key;
+
+    always @(posedge clk) begin
+        if (rst)
+            header_valid <= 1'b0;
+        else
+            header_valid <= parse_valid & parse_header;
+    end
+
+    // The header and check stages load only with a header. The entry at the
+    // write pointer follows the bus while the block waits, and these stages
+    // would otherwise follow it too.
+    wire header_clk;
+
+    ism_clock_gate u_header_gate (
+        .clk(clk),
+        .enable(parse_valid & parse_header),
+        .scan_en(scan_en),
+        .gclk(header_clk)
+    );
+
+    always @(posedge header_clk) begin
+        header_base <= parse_base;
+        header_end <= (parse_kind == 2'd3);
+        header_posting <= ~parse_bits[2];
+        header_segment <= parse_segment;
+        header_key <= parse_bits[31:16];
+    end
+
+    // moved start address and key queue filter
+    reg  [15:0] last_key0;
+    reg  [15:0] last_key1;
+    reg  [15:0] last_key2;
+    reg  [15:0] last_key3;
+    reg  [3:0]  last_key_valid;
+    reg  [15:0] segment_last_key;
+    wire [16:0] moved_key;
+    wire        repeated;
+
+    always @(*) begin
+        case (header_segment)
+            2'd0: segment_last_key = last_key0;
+            2'd1: segment_last_key = last_key1;
+            2'd2: segment_last_key = last_key2;
+            default: segment_last_key = last_key3;
+        endcase
+    end
+
+    assign moved_key = {1'b0, header_key} + {1'b0, header_base[31:16]};
+    assign repeated = last_key_valid[header_segment] & (segment_last_key == header_key);
+
+    always @(posedge clk) begin
+        if (rst)
+            last_key_valid <= 4'd0;
+        else if (~busy)
+            last_key_valid <= 4'd0;
+        else if (header_valid & ~header_end)
+            last_key_valid[header_segment] <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (header_valid & ~header_end & (header_segment == 2'd0))
+            last_key0 <= header_key;
+        if (header_valid & ~header_end & (header_segment == 2'd1))
+            last_key1 <= header_key;
+        if (header_valid & ~header_end & (header_segment == 2'd2))
+            last_key2 <= header_key;
+        if (header_valid & ~header_end & (header_segment == 2'd3))
+            last_key3 <= header_key;
+    end
+
+    reg        check_valid;
+    reg        check_end;
+    reg        check_posting;
+    reg        check_push;
+    reg [1:0]  check_segment;
+    reg [32:0] check_address;
+
+    always @(posedge clk) begin
+        if (rst)
+            check_valid <= 1'b0;
+        else
+            check_valid <= header_valid;
+    end
+
+    wire check_clk;
+
+    ism_clock_gate u_check_gate (
+        .clk(clk),
+        .enable(header_valid),
+        .scan_en(scan_en),
+        .gclk(check_clk)
+    );
+
+    always @(posedge check_clk) begin
+        check_end <= header_end;
+        check_posting <= header_posting;
+        check_push <= ~header_end & ~repeated;
+        check_segment <= header_segment;
+        check_address <= {moved_key, header_base[15:0]};
+    end
+
+    // order check, triple update and key push on one edge, so that the
+    // sequencer always sees a queue that agrees with the last triple
+    wire rising;
+    wire segment_ended;
+
+    assign rising = ~last_valid
+                  | (check_address > last_address)
+                  | ((check_address == last_address) & ({check_segment, check_posting} > {last_segment, last_posting}));
+    assign segment_ended = ended[check_segment];
+    assign push = {4{check_valid & check_push}} & (4'b0001 << check_segment);
+    assign push_key = check_address[32:16];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_valid <= 1'b0;
+            ended <= 4'd0;
+            order_error <= 1'b0;
+        end else begin
+            order_error <= check_valid & (segment_ended | (~check_end & ~rising));
+            if (~busy) begin
+                last_valid <= 1'b0;
+                ended <= 4'd0;
+            end else if (check_valid & check_end) begin
+                ended[check_segment] <= 1'b1;
+            end else if (check_valid) begin
+                last_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (check_valid & ~check_end) begin
+            last_address <= check_address;
+            last_segment <= check_segment;
+            last_posting <= check_posting;
+        end
+    end
+
+    // delete-only keys. By the order rule a posting of the deleted key can only
+    // be the next header of the whole stream, so any other header, or the end
+    // header of that segment, shows that none follows. The lane's own next
+    // header can wait behind other lanes' beats, so the lane cannot tell in time.
+    // An open delete is the last triple, which gives its key.
+    reg [3:0] delete_open;
+
+    wire same_key = (check_address[32:16] == last_address[32:16]);
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : deletes
+            wire own_header = check_valid & ~check_end & (check_segment == lane);
+            wire own_end = check_valid & check_end & (check_segment == lane);
+            wire posting_follows = own_header & check_posting & same_key;
+            wire decide = delete_open[lane] & ((check_valid & ~check_end) | own_end) & ~posting_follows;
+
+            always @(posedge clk) begin
+                if (rst | ~busy) begin
+                    delete_open[lane] <= 1'b0;
+                    delete_only[lane] <= 1'b0;
+                end else begin
+                    if (own_header)
+                        delete_open[lane] <= ~check_posting;
+                    else if (decide)
+                        delete_open[lane] <= 1'b0;
+                    if (decide)
+                        delete_only[lane] <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (decide)
+                    delete_key[17*lane+16:17*lane] <= last_address[32:16];
+            end
+        end
+    endgenerate
+
+endmodule

@@ -249,7 +249,8 @@ database against its 1.0 GHz one: cells added, removed, resized and swapped
 and their share, the largest move, macros, pins, outline, clock tree and SLVT
 share) and `make prove-merge-flag` (the merge and encoder with the merged
 word's registered nonzero flag against those of the revision before it, a
-sequential equivalence in Yosys of about a minute). Each has a `-bad` target that shows it failing on a faulted input. `make ism_lane-abstract` writes the views of the lane
+sequential equivalence in Yosys of about a minute) and `make prove-input-gate`
+(the input stage whose in_data gate follows the waiting entry against the revision before it, at its ports and at the lanes' input registers, about 30 s). Each has a `-bad` target that shows it failing on a faulted input. `make ism_lane-abstract` writes the views of the lane
 after its last round, one corner a session, which the top's flow is built
 against, and `make ism_lane-route-abstract` those of the lane's final stage,
 which the top was built against up to `top-final-1`.
