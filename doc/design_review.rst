@@ -295,7 +295,7 @@ The rows below record the changes of the architecture made after the RTL
 freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
-architecture get. U9 had the fifth round.
+architecture get. U9 and U10 had the fifth round.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +465,21 @@ architecture get. U9 had the fifth round.
        bench-directed-bad``), and ``make prove-merge-flag``, a sequential
        equivalence of the merge and encoder against those of the revision
        before, which fails on the same copy (``make prove-merge-flag-bad``)
+   * - U10
+     - serious
+     - After the global route's repair on runs top-grt-7 and -8 the only
+       setup misses left were the enables of the 15 copies of the input
+       stage's ``u_data_gate`` (worst -96.1 ps): the enable, ``send``, came
+       through about fifteen levels of the send decision and then a
+       repeater chain along the whole strip, to gates clocked a gated
+       subtree before their registers.
+     - The gate is enabled by the valid flag of the entry at the read
+       pointer, from registers. ``in_data`` then also loads while a valid
+       entry waits at the read pointer, whose beat stays in place until it is
+       sent, and a lane takes ``in_data`` only with its ``in_valid``, which
+       still follows the send. While the block is idle no entry is valid, so
+       ``in_data`` still never follows the bus (V15).
+     - Every bench run, the directed bench, and ``make prove-input-gate``
 
 Fourth round
 ------------
@@ -683,14 +698,15 @@ The scratch testbench is not part of the repository.
 Fifth round
 -----------
 
-U9 was reviewed from the specification and the change alone. The review
+U9 and U10 were each reviewed from the specification and the change alone.
+U9's findings are listed as W1 to W8 and U10's as X1 to X5. U9's review
 found no functional fault. It proved by k-induction, on a copy of the new
 merge with reset, ``scan_en``, the slot inputs and the lane words left free,
 that the flag equals the reduction of the merged word whenever
 ``merged_valid`` is high, and it ran the old and new pairs of merge and
 encoder side by side for 440,000 cycles with unknown values on the lane words
 and at power-up, with no difference at any encoder output. Both are scratch
-runs outside the repository. Its findings are listed as W1 to W8.
+runs outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -758,3 +774,68 @@ runs outside the repository. Its findings are listed as W1 to W8.
      - The top had not closed at 1.0 GHz before the change, and no ECO round
        of the top exists yet.
      - The top's flow from synthesis (run top-grt-7)
+
+U10's review found no functional fault either. Its scratch k-induction proof
+(depth 16, with ``scan_en`` held low and with it free) showed ``in_data``
+equal to the old design's whenever an ``in_valid`` bit is high, and the entry
+at the read pointer unchanged while it waits, and side-by-side simulations at
+several credit return rates showed no difference at ``in_valid``,
+``in_header``, ``s_axis_tready`` or ``busy``, and the same ``in_data`` bit
+toggles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - X1
+     - minor
+     - ``in_data`` is now clocked in every cycle that a beat waits for a
+       credit: with a lane model returning credits in 10% of cycles, the
+       gate was on in 13,883 cycles against 1,629, with the same data
+       toggles. A flag that holds the gate off once the waiting beat is
+       loaded would keep one load a beat for one more flop.
+     - Accepted as a cost and stated in the specification. The held flag
+       was not adopted: it makes ``in_data`` depend on the waiting entry
+       staying in place across a change of ``scan_en``, and it was not
+       proven here. The clock power of the stall cycles has not been
+       measured on a routed top.
+     - Not measured
+   * - X2
+     - minor
+     - Between beats ``in_data`` now carries the beat waiting at the read
+       pointer rather than the last one sent, at the lane's ``in_data``
+       port too.
+     - The lane writes ``in_data_q`` into its buffer only under
+       ``in_valid_q`` (its waiting beats under that write, its head register
+       straight from the input only when a write comes with no beat
+       waiting). The lane port table now says ``in_data`` is defined only in
+       a cycle with ``in_valid``.
+     - ``make prove-input-gate``, which includes a model of the lane's input
+       registers, and every bench run
+   * - X3
+     - minor
+     - The specification's paragraph gave the wrong reason for the enable,
+       said that a lane takes ``in_data`` only with ``in_valid``, and did not
+       give the clocking cost.
+     - Reworded.
+     - Reading only
+   * - X4
+     - not given
+     - The change must enter the 1.0 GHz database before it is frozen, and
+       an equivalence against the old netlist flags ``in_data``.
+     - The top had not closed at 1.0 GHz, and its flow runs again from
+       synthesis (run top-grt-10).
+     - The top's flow
+   * - X5
+     - not given
+     - ``read_pointer`` also selects the 512-bit data, so the enable could
+       come off that net's buffer tree and lose part of the gain.
+     - The tree stage takes each gate's enable where its logic drives it,
+       ahead of the repair buffers (``flow/roatan_ism/clock.tcl``). The
+       global route of run top-grt-10 gives the figure.
+     - The top's global route

@@ -97,7 +97,8 @@ its own registers.
    * - ``in_data``
      - in
      - 512
-     - Beat data, shared by the four lanes.
+     - Beat data, shared by the four lanes, and defined only in a cycle
+       with ``in_valid``.
    * - ``in_credit``
      - out
      - 1
@@ -357,10 +358,18 @@ flag, which can be placed next to the pin. An entry that is loaded without a
 beat holds whatever the bus carried, unknown values included, and is never
 parsed or sent, because the parse stage and the send path act only on valid
 entries. The header and check stages behind the parse stage load only when a
-header has been parsed, each behind its own clock gate, and ``in_data`` loads
-only when a beat is sent to a lane. While the block waits with
-``s_axis_tready`` high, one entry (513 flops) is therefore still clocked and
-follows the bus, and no register behind the entries does.
+header has been parsed, each behind its own clock gate. ``in_data`` loads
+while a valid entry waits at the read pointer, so that its clock gate is
+enabled by that entry's valid flag and the read pointer, both registers,
+rather than by the send decision. The waiting entry holds its beat until it
+is sent, so ``in_data`` holds the sent beat in the cycle of ``in_valid``. A
+lane registers ``in_data`` at every edge but writes it into its buffer only
+in the cycle after its ``in_valid``, so what ``in_data`` carries between
+beats is never used. The cost is that the 512 flops of ``in_data`` are
+clocked in every cycle that a beat waits for a credit, although they change
+once a beat. While the block waits with ``s_axis_tready`` high and no entry
+valid, one entry (513 flops) is still clocked and follows the bus, and no
+register behind the entries does.
 
 While the block is idle the working base offsets load from ``BASE0`` to
 ``BASE3`` and the order state is cleared. After the fourth end header has been
