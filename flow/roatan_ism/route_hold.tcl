@@ -26,12 +26,14 @@ global_route -end_incremental -allow_congestion \
 # Slew and setup are then repaired around the delay cells, which are held as
 # they are, in the order of the flow's own repair after the global route:
 # repair on the estimate, then the incremental route of what changed. The
-# cells are held before the estimate: the estimate watches the database from
-# then on, and any edit after it, holding cells included, leaves nets that
-# the repair finds invalid at its start (EST-0104, runs top-grt-6 to -8).
+# edits made in an incremental route after the flow's last estimate stay on
+# the estimator's list of invalid nets through a new estimate from the global
+# route, and the repair then stops at its start (EST-0104, runs top-grt-6 to
+# -9). An estimate from the placement empties the list first.
 set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
 set_dont_touch $delay_cells
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 eco_report "global route, after hold at the loads"
 repair_design
@@ -41,6 +43,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup.rpt
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 eco_report "global route, after setup repaired"
 
@@ -49,6 +52,7 @@ global_route -start_incremental
 eco_hold_give_back 0 3
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_give_back.rpt
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 eco_report_paths "global route, after setup given back"
 report_check_types -max_slew -max_capacitance -violators

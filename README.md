@@ -93,9 +93,17 @@ was started on it.
   changed, 2.38%; largest move 0.918 um; macros, pins, outline and the 571
   clock tree cells unchanged; SLVT 10.9%) and the whole ECO sign-off gives
   SIGNOFF PASS (`runs/eco.rst`).
-- RTL revision after the freeze, tagged `rtl-freeze-2` (commit `9e49a83`;
-  `rtl/` is unchanged after it): every bench run passes at both levels and
-  the workload measures 256.00 cycles per container (`runs/bench.rst`).
+- RTL revision after the freeze, tagged `rtl-freeze-3` (commit `c6a93e4`;
+  `rtl/` is unchanged after it). After `rtl-freeze-2` (commit `9e49a83`) two
+  changes at the top, for timing, each reviewed from the specification and
+  the change alone (design review U9 and U10): the merge registers a flag
+  for any set bit of the merged word, which the encoder reads instead of
+  reducing the word itself, and the input stage's `in_data` gate is enabled
+  by the valid flag of the waiting entry instead of the send decision. `make
+  prove-merge-flag` and `make prove-input-gate` prove each equal to the
+  revision before at what it drives, and fail on a faulted copy. Every bench
+  run passes at both levels and the workload measures 256.00 cycles per
+  container (`runs/bench.rst`).
   Three directed cases (`make bench-directed`) cover the sequencer's early
   switch, an empty delete-only key with both pairs busy and `cmd_clear`.
 - The hand-off (`make handoff`, `doc/integration.rst`): the lane's trees of
