@@ -534,6 +534,42 @@ hold figure is the worst at the fast corner.
      - not routed
      - no change kept
      - the parasitics were estimated before the incremental route was opened again
+   * - top-grt-7
+     - from synthesis: the merge's registered nonzero flag (U9), the sequencer's status registers held under their lanes in global placement, gate enables taken ahead of the repair buffers, a repair after the give-back (commit ``d1fee96`` with that repair's earlier place, which was not committed)
+     - -31.1 after the tree (placement estimate); -96.1 after the global route's repair (15 endpoints, ``u_data_gate`` enables); -186.7 after the delay cells and the give-back (estimates)
+     - -250.8 after the tree; -16,210 after the give-back (estimates)
+     - -63.5 after the give-back (estimate), TNS -36,295
+     - 0
+     - not routed
+     - 112 registers held, 442 delay buffers in the tree, 12,192 delay cells, 224 taken out again
+     - the repair after the give-back stopped at its start (EST-0104); the worst path after the give-back is ``in_data[19]`` into lane 3 through a net of 92.9 fF with 1,646 ps of slew
+   * - top-grt-8
+     - top-grt-7 with the repair before the give-back (commit ``d1fee96``)
+     - -186.7 after the delay cells, as top-grt-7
+     - not read
+     - -54.8
+     - 0
+     - not routed
+     - no change kept
+     - stopped at EST-0104 at the repair after the delay cells
+   * - top-grt-9
+     - top-grt-8 with the delay cells held before the global route and its estimate (commit ``ef1ab7e``)
+     - -186.7 after the delay cells, as top-grt-7
+     - not read
+     - -54.8
+     - 0
+     - not routed
+     - no change kept
+     - stopped at EST-0104 again; an estimate from the placement before the one from the global route clears the stale list (``est`` session on the tree stage's database)
+   * - top-grt-10
+     - from synthesis: top-grt-9 with the input stage's data gate enabled from registers (U10) and an estimate from the placement before each one from the global route (commit ``59864dc``)
+     - -0.3 after the tree (placement estimate); -25.3 at 7 endpoints after the global route's repair; -205.7 at 2,306 endpoints after the delay cells (estimates)
+     - -63.9 after the global route's repair (estimate)
+     - -246.9 before the delay cells, -62.2 after (estimates)
+     - 0
+     - not routed (hold and setup far from met together)
+     - 416 delay buffers in the tree, 9,845 delay cells (1,723 endpoints without room)
+     - hold leads: the encoder's own paths (787 endpoints on a probe of top-grt-9's tree stage), the merge into the output SRAMs, the input stage's own paths
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

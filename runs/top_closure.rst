@@ -487,18 +487,63 @@ endpoints had no room for one. The repair after the give-back stopped again
 at its start, although the parasitics were now estimated after the
 incremental route was closed. Holding cells alone does not cause it (a repair
 on the tree stage's database after ``set_dont_touch`` on 51 cells ran). The
-likely cause, not confirmed, is that the give-back destroys cells and nets
-inside an incremental route and leaves them in the estimator's list of
-invalid nets.
+give-back, which destroys cells and nets inside an incremental route, was
+taken for the cause.
 
 Top-grt-8 moved the repair before the give-back and repeated top-grt-7 figure
 by figure up to ``global route, after hold at the loads: setup WNS -186.7
 ps, hold WNS -54.8 ps``, where its first repair stopped with the same
 EST-0104. That repair was the first command after ``set_dont_touch`` on the
-delay cells, and in both runs the cells were held after the last estimate.
-The estimator watches the database once it has estimated, so holding the
-cells after it leaves their nets invalid. The route stage now holds the
-delay cells before the global route and the estimate that the repair reads.
+delay cells, and in both runs the cells were held after the last estimate,
+so holding them was taken for the cause.
+
+Top-grt-9 held the delay cells before the global route and its estimate,
+repeated the same figures, and stopped at the same place: only a report
+stood between that estimate and the repair. A session on the tree stage's
+database (``global_route``, an estimate from it, then a buffer added inside
+``global_route -start_incremental`` and ``-end_incremental`` as the hold
+repair adds its cells) showed the cause: ``repair_timing`` after a new
+estimate from the global route stops with EST-0104, and after an estimate
+from the placement followed by one from the global route it runs. The edits
+that the route stage makes after the flow's last estimate stay on the
+estimator's list of invalid nets until an estimate from the placement
+empties it. The route stage now makes one before each estimate from the
+global route that a repair or a report reads.
+
+Top-grt-10: the input stage's data gate enabled from registers
+--------------------------------------------------------------
+
+After the global route's repair of top-grt-7 to -9 the only setup misses
+left were the enables of the 15 copies of the input stage's ``u_data_gate``
+(-96.1 ps): the enable, ``send``, came through about fifteen levels of the
+send decision and a repeater chain along the whole strip. The gate is now
+enabled by the valid flag of the entry at the read pointer (commit
+``c6a93e4``, design review U10, ``make prove-input-gate``). The run went
+from synthesis with the route stage of commit ``59864dc`` (``make
+roatan_ism-grt NUM_CORES=6``, in a second checkout, with the lane's views and
+GDS of ``lane-fixed-2``)::
+
+    synthesis: 59816 cells, 85,674 um2
+    416 delay buffers in front of plain registers of the top's tree
+    port registers on the global route after padding, slow: 2147, mean 1053.5 ps, spread 17.9 ps
+    lanes on the global route after balancing, slow: u_lane0 +15.8 ps, u_lane1 +18.4 ps, u_lane2 +57.6 ps, u_lane3 +43.7 ps
+    tree stage's repair (placement estimate): wns max -0.31, tns max -0.31
+    global route's repair: WNS -200.7 ps at 1074 endpoints before, -25.3 ps at 7 endpoints after (m_axis_tkeep[61]), TNS -63.9 ps
+    global route, before hold at the loads: setup WNS -25.3 ps, hold WNS -246.9 ps
+    hold at the loads: 9845 delay cells in all (1723 endpoints without room or a net to take one)
+    global route, after hold at the loads: setup WNS -205.7 ps, hold WNS -62.2 ps
+
+Before the delay cells the top's setup is within 25.3 ps at seven endpoints
+(-101.3 ps on top-grt-4, -96.1 ps on top-grt-7), with no overflow (26.9% of
+the routing resource used). Hold is now what stands between the top and
+its closure: the delay cells that mend -246.9 ps of hold cost setup at
+2,306 endpoints (-205.7 ps), and 1,723 endpoints have no room for one. A
+probe of top-grt-9's tree stage database (placement estimate, FF) grouped the hold
+misses by block: the encoder's paths among its own registers lead with 787
+endpoints (worst -113.4 ps), then the merge's writes into the output SRAMs
+(142 endpoints) and the input stage's own paths (86, worst -143.6 ps). The
+encoder's registers sit behind many copies of its clock gates, whose
+subtrees end up to about 100 ps apart.
 
 What was not run
 ----------------

@@ -23,11 +23,13 @@ ECO rounds on that routed database, gives SIGNOFF PASS at 0.952 ns (run
 (run `top-final-1`, on the views of an earlier lane round) and fails
 sign-off on setup, hold, slew, 13 pin shorts and four unbuffered scan
 inputs. Rebuilt on the lane's final views, with the plain registers of its
-own tree padded to those behind clock gates and the hold cells that cost
-setup taken out again, it reads -155.9 ps of setup and -82.2 ps of hold at
-the global route (`top-grt-5`, estimates, no overflow); its worst paths run
-from the lanes' status outputs into the sequencer, and no detailed route
-was started on it.
+own tree padded to those behind clock gates, the sequencer's status
+registers held under their lanes in placement, and two RTL changes for
+timing (`rtl-freeze-3`), it reads -25.3 ps of setup at seven endpoints at
+the global route before its hold cells (`top-grt-10`, estimates, no
+overflow), against -155.9 ps on `top-grt-5`. Its hold misses (-246.9 ps)
+now stand in the way: the delay cells that mend them cost setup at 2,306
+endpoints (-205.7 ps), and no detailed route was started.
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2 (sign-off's goal item passes on
@@ -64,23 +66,24 @@ was started on it.
   on both sides, and the resizer's hold repair, which buffers at the
   drivers, stalls on them (`runs/top_closure.rst`).
 - Top, this revision: the fix stage on `top-final-1` with the lane's final
-  views (`top-fix-3`) started at -154.3 ps of setup and took hold from
-  -215.6 to -23.8 ps by its estimate with 7,578 delay cells, but its
-  detailed route did not converge (102,817 violations after two passes);
-  it was stopped. The top is now built on the lane's final views and GDS,
-  and its route stage makes the port repairs and the hold repair at the
-  global route and routes globally again
-  (`flow/roatan_ism/route_hold.tcl`). On that rebuild (`top-grt-2`) the
-  top's plain registers stood about 260 ps before the port registers and
-  the lanes. The tree stage now puts each leaf's plain registers behind a
-  chain of delay buffers up to the mean of the gated ones (`top-grt-4`: 381
-  buffers, setup -101.3 ps before the delay cells against -232.3 ps), and
-  the route stage takes out the delay cells that leave their endpoint short
-  of setup on the second global route (`top-grt-5`: 223 of 6,695, setup
-  -280.9 to -155.9 ps, hold -82.2 ps, TNS -8.49 and -35.86 ns, estimates).
-  The worst paths run from a lane's status outputs into the sequencer, on
-  their data (`runs/top_closure.rst`). Padding the top's own leaves
-  to their latest (`top-grt-3`, not kept) chased a rising target.
+  views (`top-fix-3`) did not converge in its detailed route and was
+  stopped. The top is now built on the lane's final views and GDS; its tree
+  stage pads the plain registers of each leaf to the gated ones
+  (`top-grt-4`), and its route stage makes the port repairs and the hold
+  repair at the global route (`flow/roatan_ism/route_hold.tcl`). A path
+  probe of `top-grt-5` found each failing class behind one startpoint or
+  one clock gate, and four changes followed (`top-grt-7`): the merge
+  registers the merged word's nonzero flag for the encoder (U9), the
+  sequencer registers that one lane's status reaches are held under that
+  lane during global placement (`flow/roatan_ism/place_anchor.tcl`), clock
+  gate enables leave their logic ahead of the repair buffers, and the route
+  stage repairs slew and setup around the delay cells. The input stage's
+  data gate is now enabled from registers (U10, `top-grt-10`). At the
+  global route before the delay cells the top reads -25.3 ps at seven
+  endpoints (TNS -63.9 ps); the delay cells that mend -246.9 ps of hold
+  take setup to -205.7 ps at 2,306 endpoints. The repairs after them
+  stopped at EST-0104 in `top-grt-6` to `-9`, until an estimate from the
+  placement cleared the estimator's stale list (`runs/top_closure.rst`).
 - Lane, 1.05 GHz revision: `make ism_lane-eco` runs four rounds on
   `lane-fixed-2`'s routed database at 952 ps (`flow/eco/level.mk`): the
   first sizes, swaps and buffers within the change budget and routes every
@@ -116,7 +119,11 @@ Figures come from commit `617542e` for the lane (`lane-fixed-2`) and the
 top (`top-final-1`, built at commit `4c9d284`'s flow), from commit `5288f32`
 for `top-fix-3` and `lane-eco-5`, from commit `bd281ac` for `top-grt-1`, from commit `356a85f` for `top-grt-2`, from commit `4ede03c` for `lane-eco-6`
 to `lane-eco-8`, `top-grt-4` and `top-grt-5` (`top-grt-4` without the route
-stage's give-back, which that commit adds), from
+stage's give-back, which that commit adds), from commit `d1fee96` for
+`top-grt-7` (with the route stage's repair after the give-back, not
+committed) and `top-grt-8`, from commit `ef1ab7e` for `top-grt-9`, from
+commit `59864dc` for `top-grt-10` and the top's bench, coverage and
+mutants at `rtl-freeze-3`, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
@@ -128,9 +135,9 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (`rtl-freeze-3`); lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | ceiling 48,000 | 43,660 at synthesis | synthesis of the current RTL |
-| Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis; sign-off's size check passes | `signoff run --only lock,size` |
+| Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`), not yet judged by sign-off | `signoff run --only lock,size` |
 | Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,520 um2, 2.0), channels 6.7 um; sign-off's die-area goal passes | `make check-levels` and sign-off on `top-final-1` |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
@@ -138,11 +145,11 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
 | Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | +20.4 ps (hold +5.8 ps) after four rounds (`lane-eco-8`, commit `4ede03c`: 2.38% changed, largest move 0.918 um, SIGNOFF PASS); -3.6 ps on one endpoint after three (`lane-eco-7`), -52.6 ps after one (`lane-eco-5`), -37.8 ps before the rounds | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -155.9 ps after the hold cells and the give-back (`top-grt-5`), -249.6 ps before the plain registers were padded (`top-grt-2`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -25.3 ps at 7 endpoints before the hold cells and -205.7 ps after them (`top-grt-10`), -155.9 ps after the hold cells and the give-back (`top-grt-5`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
 | Lane sign-off, 1.05 GHz revision | SIGNOFF PASS | SIGNOFF PASS at 0.952 ns (`lane-eco-8`, commit `4ede03c`): 29 checks in the run with `--record`; setup +20.4 ps, hold +5.8 ps, 88.3 mW, IR drop 0.52% | `signoff run signoff/ism_lane_eco.toml --record` |
 | Lane release runs | SIGNOFF PASS with `--release` | both revisions pass (`lane-release-1`: 28 checks at 1.0 GHz on `lane-fixed-2`, 30 at 0.952 ns on `lane-eco-8`, records compared) | `signoff run ... --release` |
-| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate) | sign-off's slack check; route stage log |
+| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate); -246.9 ps before and -62.2 ps after 9,845 delay cells (`top-grt-10`, estimate) | sign-off's slack check; route stage log |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
@@ -180,16 +187,12 @@ Open, each listed in `signoff/pending` or below:
   same west pins; DRC passes (on 354 of its 1,770 windows, as sign-off
   samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
   stopped in a detailed route that did not converge. The rebuild on the
-  lane's final views has reached the global route only (`top-grt-5`:
-  -155.9 ps of setup and -82.2 ps of hold, estimated, 169 slew pins). The
-  branches' late arrivals are now balanced (90% of the top's registers
-  within 1,098 to 1,214 ps on the placement estimate, the lanes' at about
-  1,100 to 1,147 ps), and the paths between lanes and top fail in both
-  directions on their data and the derates of the unshared branches (lanes
-  to sequencer -102.5 ps, input stage to lanes -64.3 ps on a fresh global
-  route); clock gates' enables and the reset synchronizer fail on skew. A
-  register stage at the top's side of the lanes' status outputs, an RTL
-  change, was not made.
+  lane's final views has reached the global route only (`top-grt-10`:
+  -25.3 ps of setup before the delay cells, -246.9 ps of hold before them
+  and -62.2 ps after, with setup then at -205.7 ps on 2,306 endpoints,
+  estimates). The hold misses lead in the encoder's paths among its own
+  registers, whose clock gates' copies end their subtrees up to about 100
+  ps apart (787 endpoints on a probe of `top-grt-9`'s tree stage).
 - The top's hold misses come from the unshared clock insertion of its three
   branches (about 1.1 ns at SS), where the derates act on both sides. The
   delay cells at the loads mend all but the endpoints without setup room
