@@ -542,21 +542,24 @@ probe of top-grt-9's tree stage database (placement estimate, FF) grouped the ho
 misses by block: the encoder's paths among its own registers lead with 787
 endpoints (worst -113.4 ps), then the merge's writes into the output SRAMs
 (142 endpoints) and the input stage's own paths (86, worst -143.6 ps). On
-top-grt-10's own tree stage database the encoder leads with 1,111 endpoints
-(worst -153.8 ps) and the input stage has 167 (-163.2 ps). The worst paths
-run from the core's registers into registers of the port branch: the
-launch ``u_encoder.g_header[1].slot[47]`` is clocked at 811.7 ps behind its
-header gate on a core leaf, and the capture ``u_encoder.entry1_data[77]``,
-a register on a path to ``m_axis_tdata``, at 1,051.5 ps behind a copy of
-``u_entry1_gate`` that the port branch's padding puts 240 ps later (-111.8
-ps). The tree stage pads the port branch and the lanes to one latency (port
-registers' mean 1,053.5 ps at SS on the global route), and the core's plain
-leaves only to the mean of the core's gated registers (774.8 ps at the
-placement estimate), so the core runs about 250 ps ahead of the port
-registers and the lanes, which the delay cells then pay for on every path
-from the core into them. The next step is a tree stage that brings the
-core's leaves, gated ones included through their gates' clock pins, to the
-latency of the port branch and the lanes.
+top-grt-10's own tree stage database, at the same estimate, the encoder
+leads with 1,111 endpoints (worst -153.8 ps) and the input stage has 167
+(-163.2 ps). The worst paths run from the core's registers into registers of
+the port branch. Read again on a fresh global route of that database with
+the project's SDC, the launch ``u_encoder.g_header[1].slot[47]``, behind its
+header gate on a core leaf, is clocked at 922.2 ps, and the capture
+``u_encoder.entry1_data[77]``, a register on a path to ``m_axis_tdata``
+behind a copy of ``u_entry1_gate`` on the port branch, at 1,180.6 ps (hold
+-128.5 ps). The two branches part at ``clkpad_665_buf``, and the port
+branch's next stage alone takes 248.3 ps over a long wire. The tree stage
+balances the means of the three branches, and the core's plain leaves only
+to the mean of the core's gated registers, so the registers at the two ends
+of such a path can stand about 250 ps apart; the stage's own report of the
+port registers (mean 1,053.5 ps, spread 17.9 ps) reads the flow's SDC, which
+gave other clock arrivals before (top-grt-5), and the difference was not
+resolved. The next step is a tree stage that brings every core leaf, gated
+ones through their gates' clock pins, to the port branch's latency, with the
+chain's stages kept short.
 
 What was not run
 ----------------

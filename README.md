@@ -192,11 +192,10 @@ Open, each listed in `signoff/pending` or below:
   and -62.2 ps after, with setup then at -205.7 ps on 2,306 endpoints,
   estimates). The hold misses lead in the encoder (1,111 endpoints on a
   probe of the tree stage) and run from the core's registers into those of
-  the port branch: the tree stage pads the port branch and the lanes to one
-  latency (1,053.5 ps at SS) and the core's plain leaves only to the mean
-  of its gated registers (774.8 ps at the placement estimate), so the core
-  runs about 250 ps early. A tree stage that brings the core to the port
-  branch's latency was not made (`runs/top_closure.rst`).
+  the port branch, clocked about 250 ps later on a fresh global route (922.2
+  against 1,180.6 ps at the worst such path). A tree stage that brings the
+  core's leaves to the port branch's latency was not made
+  (`runs/top_closure.rst`).
 - The top's hold misses come from the unshared clock insertion of its three
   branches (about 1.1 ns at SS), where the derates act on both sides. The
   delay cells at the loads mend all but the endpoints without setup room
