@@ -42,7 +42,7 @@ proc registers_reached {lane_inst} {
         }
     }
     if {[llength $nets] == 0} {
-        utl::error FLW 990 "no status outputs on [$lane_inst getName]"
+        utl::error FLW 1020 "no status outputs on [$lane_inst getName]"
     }
     while {[llength $nets] > 0} {
         set next {}
@@ -118,8 +118,8 @@ foreach lane $lanes {
         incr index
         incr held
     }
-    utl::info FLW 991 "$lane: [llength $names] registers held under its status pins at x [format %.1f [expr {$centre / 1000.0}]] um"
+    utl::info FLW 1021 "$lane: [llength $names] registers held under its status pins at x [format %.1f [expr {$centre / 1000.0}]] um"
 }
 if {$held == 0} {
-    utl::error FLW 992 "no register is reached from a single lane's status outputs"
+    utl::error FLW 1022 "no register is reached from a single lane's status outputs"
 }

@@ -8,5 +8,5 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr released
     }
 }
-utl::info FLW 993 "$released held registers released after global placement"
+utl::info FLW 1023 "$released held registers released after global placement"
 source [file dirname [info script]]/scan_stitch.tcl
