@@ -563,12 +563,12 @@ hold figure is the worst at the fast corner.
      - stopped at EST-0104 again; an estimate from the placement before the one from the global route clears the stale list (``est`` session on the tree stage's database)
    * - top-grt-10
      - from synthesis: top-grt-9 with the input stage's data gate enabled from registers (U10) and an estimate from the placement before each one from the global route (commit ``59864dc``)
-     - -0.3 after the tree (placement estimate); -25.3 at 7 endpoints after the global route's repair; -205.7 at 2,306 endpoints after the delay cells (estimates)
-     - -63.9 after the global route's repair (estimate)
-     - -246.9 before the delay cells, -62.2 after (estimates)
+     - -0.3 after the tree (placement estimate); -25.3 at 7 endpoints after the global route's repair; -205.7 after the delay cells, -130.0 after the repair around them, -70.8 after the give-back (estimates)
+     - -63.9 after the global route's repair; -2,770 at the end (estimates)
+     - -246.9 before the delay cells, -64.0 at the end (estimate), TNS -25,014
      - 0
-     - not routed (hold and setup far from met together)
-     - 416 delay buffers in the tree, 9,845 delay cells (1,723 endpoints without room)
+     - not routed (setup and hold not yet met together)
+     - 416 delay buffers in the tree, 9,845 delay cells, 1,167 taken out again; 106 slew pins (worst 4.2 ps over)
      - hold leads: the encoder's own paths (787 endpoints on a probe of top-grt-9's tree stage), the merge into the output SRAMs, the input stage's own paths
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)

@@ -532,12 +532,28 @@ GDS of ``lane-fixed-2``)::
     global route, before hold at the loads: setup WNS -25.3 ps, hold WNS -246.9 ps
     hold at the loads: 9845 delay cells in all (1723 endpoints without room or a net to take one)
     global route, after hold at the loads: setup WNS -205.7 ps, hold WNS -62.2 ps
+    repair after the delay cells: WNS -205.7 ps at 2306 endpoints before, -118.6 ps at 1273 after (repair's estimate)
+    global route, after setup repaired: setup WNS -130.0 ps, hold WNS -64.0 ps
+    setup given back: 1167 delay cells taken out in all
+    global route, after setup given back: setup WNS -70.8 ps, hold WNS -64.0 ps
+    tns max -2769.8
+    tns min -25014.4
+
+The repair after the delay cells ran without EST-0104 and took about 60
+minutes (2,415 cells resized, 414 buffers). The stage ends with setup -70.8
+ps (TNS -2.77 ns) and hold -64.0 ps (TNS -25.0 ns), against -155.9 and -82.2
+ps on top-grt-5, with no overflow and 106 pins over the 320 ps slew limit,
+the worst by 4.2 ps (estimates). The worst setup path runs from lane 3's
+status into ``u_sequencer.current_limit[38]`` through ten cells held under
+the lane, and the worst hold path from ``u_input_stage.in_data[175]`` into
+lane 1.
 
 Before the delay cells the top's setup is within 25.3 ps at seven endpoints
 (-101.3 ps on top-grt-4, -96.1 ps on top-grt-7), with no overflow (26.9% of
 the routing resource used). Hold is now what stands between the top and
 its closure: the delay cells that mend -246.9 ps of hold cost setup at
-2,306 endpoints (-205.7 ps), and 1,723 endpoints have no room for one. A
+2,306 endpoints (-205.7 ps), 1,723 endpoints have no room for one, and the
+give-back returns 1,167 of them. A
 probe of top-grt-9's tree stage database (placement estimate, FF) grouped the hold
 misses by block: the encoder's paths among its own registers lead with 787
 endpoints (worst -113.4 ps), then the merge's writes into the output SRAMs

@@ -27,9 +27,11 @@ own tree padded to those behind clock gates, the sequencer's status
 registers held under their lanes in placement, and two RTL changes for
 timing (`rtl-freeze-3`), it reads -25.3 ps of setup at seven endpoints at
 the global route before its hold cells (`top-grt-10`, estimates, no
-overflow), against -155.9 ps on `top-grt-5`. Its hold misses (-246.9 ps)
-now stand in the way: the delay cells that mend them cost setup at 2,306
-endpoints (-205.7 ps), and no detailed route was started.
+overflow), against -101.3 ps on `top-grt-4`. Its hold misses (-246.9 ps)
+now stand in the way: after the delay cells, a repair around them and the
+give-back the stage ends at -70.8 ps of setup and -64.0 ps of hold
+(against -155.9 and -82.2 ps on `top-grt-5`), and no detailed route was
+started.
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2 (sign-off's goal item passes on
@@ -81,7 +83,9 @@ endpoints (-205.7 ps), and no detailed route was started.
   data gate is now enabled from registers (U10, `top-grt-10`). At the
   global route before the delay cells the top reads -25.3 ps at seven
   endpoints (TNS -63.9 ps); the delay cells that mend -246.9 ps of hold
-  take setup to -205.7 ps at 2,306 endpoints. The repairs after them
+  take setup to -205.7 ps at 2,306 endpoints, and after a repair around
+  them and the give-back the stage ends at -70.8 ps of setup (TNS -2.77 ns)
+  and -64.0 ps of hold (TNS -25.0 ns), estimates. The repairs after them
   stopped at EST-0104 in `top-grt-6` to `-9`, until an estimate from the
   placement cleared the estimator's stale list (`runs/top_closure.rst`).
 - Lane, 1.05 GHz revision: `make ism_lane-eco` runs four rounds on
@@ -145,11 +149,11 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
 | Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | +20.4 ps (hold +5.8 ps) after four rounds (`lane-eco-8`, commit `4ede03c`: 2.38% changed, largest move 0.918 um, SIGNOFF PASS); -3.6 ps on one endpoint after three (`lane-eco-7`), -52.6 ps after one (`lane-eco-5`), -37.8 ps before the rounds | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -25.3 ps at 7 endpoints before the hold cells and -205.7 ps after them (`top-grt-10`), -155.9 ps after the hold cells and the give-back (`top-grt-5`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -25.3 ps at 7 endpoints before the hold cells and -70.8 ps at the end of the stage (`top-grt-10`), -155.9 ps after the hold cells and the give-back (`top-grt-5`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
 | Lane sign-off, 1.05 GHz revision | SIGNOFF PASS | SIGNOFF PASS at 0.952 ns (`lane-eco-8`, commit `4ede03c`): 29 checks in the run with `--record`; setup +20.4 ps, hold +5.8 ps, 88.3 mW, IR drop 0.52% | `signoff run signoff/ism_lane_eco.toml --record` |
 | Lane release runs | SIGNOFF PASS with `--release` | both revisions pass (`lane-release-1`: 28 checks at 1.0 GHz on `lane-fixed-2`, 30 at 0.952 ns on `lane-eco-8`, records compared) | `signoff run ... --release` |
-| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate); -246.9 ps before and -62.2 ps after 9,845 delay cells (`top-grt-10`, estimate) | sign-off's slack check; route stage log |
+| Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate); -246.9 ps before 9,845 delay cells and -64.0 ps at the end of the stage (`top-grt-10`, estimate) | sign-off's slack check; route stage log |
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
@@ -188,9 +192,8 @@ Open, each listed in `signoff/pending` or below:
   samples them, in 123 minutes). The fix stage on it (`top-fix-3`) was
   stopped in a detailed route that did not converge. The rebuild on the
   lane's final views has reached the global route only (`top-grt-10`:
-  -25.3 ps of setup before the delay cells, -246.9 ps of hold before them
-  and -62.2 ps after, with setup then at -205.7 ps on 2,306 endpoints,
-  estimates). The hold misses lead in the encoder (1,111 endpoints on a
+  -25.3 ps of setup before the delay cells and -246.9 ps of hold, -70.8
+  and -64.0 ps at the end of the stage, estimates). The hold misses lead in the encoder (1,111 endpoints on a
   probe of the tree stage) and run from the core's registers into those of
   the port branch, clocked about 250 ps later on a fresh global route (922.2
   against 1,180.6 ps at the worst such path). A tree stage that brings the
