@@ -106,8 +106,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
-# resets assert asynchronously and enter their domain through a two-flop
-# synchronizer, so each is bounded by one period of its own clock
+# each reset enters its domain through a two-flop synchronizer without reset,
+# on assertion as well as release, so each is bounded by one period of its clock
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the fabric reset, which is asynchronous to clk
 set_false_path -hold -from [get_ports rst_n]

@@ -108,9 +108,10 @@ synchronizer can reset the domain.
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Fabric and lanes. The merge in progress is abandoned, and
-       ``s_axis_tready`` and ``m_axis_tvalid`` are 0 until two cycles after
-       the reset ends.
+     - Fabric and lanes. The merge in progress is abandoned.
+       ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the second rising
+       edge of ``clk`` after ``rst_n`` falls, and ``s_axis_tready`` is 1 again
+       from the fourth rising edge after it rises.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Register bridge only. ``reg_ack`` is 0, and the fabric continues.

@@ -157,10 +157,10 @@ following.
 
 Every container starts with a header beat. On the input the number of payload
 beats follows from the header: ``ceil(count/32)`` for an array,
-``ceil(count/16)`` for runs, 128 for a bitmap and none for an end header. An
-array or run header with a count of zero has no payload. ``tlast`` is high on
-the last beat of the container, which is the header itself when there is no
-payload.
+``ceil(count/16)`` for runs, 128 for a bitmap and none for an end header.
+Entries or runs past ``count`` on the last beat are ignored. An array or run
+header with a count of zero has no payload. ``tlast`` is high on the last
+beat of the container, which is the header itself when there is no payload.
 
 Header beat
 ~~~~~~~~~~~
@@ -184,7 +184,8 @@ Header beat
      - Input only. Segment and lane number, 0 to 3. 0 on the output.
    * - ``[31:16]``
      - ``key``
-     - Key of the container. 0 in an output end header.
+     - Key of the container. 0 in an output end header and ignored in an
+       input end header.
    * - ``[47:32]``
      - ``count``
      - Entries of an array or runs of a run list. 0 for a bitmap and an end
@@ -262,7 +263,11 @@ the cycle after ``reg_ack`` has been seen low. Accesses take about four
      - Bit 0 ``BUSY``: a merge is in progress. Bit 1 ``ORDER_ERROR`` and bit 2
        ``FRAME_ERROR`` are sticky and cleared by writing 1. ``FRAME_ERROR`` is
        set when ``s_axis_tlast`` disagrees with the length given by the
-       header.
+       header, at the second rising edge of ``clk`` after the beat whose
+       ``s_axis_tlast`` is wrong is accepted. The header's length still
+       frames the stream, and the merge goes on unaffected. ``ORDER_ERROR``
+       is set at the fourth rising edge after the header that breaks the
+       stream ordering is accepted.
    * - 0x04 to 0x07
      - ``BASE0`` to ``BASE3``
      - RW
@@ -288,6 +293,11 @@ the cycle after ``reg_ack`` has been seen low. Accesses take about four
      - RO
      - 0
      - Moved IDs above ``2^32 - 1``, counted once each after the union.
+
+``CONTAINERS`` and ``IDS`` count a container at the second rising edge of
+``clk`` after its header beat is taken, ``MERGES`` counts a merge at the second
+after the output end header is taken, and ``DROPPED`` has counted the IDs that
+a merge drops before its output end header is presented.
 
 Counters wrap at ``2^32``. Reads of unmapped addresses return 0, and writes
 to them and to read-only registers are ignored.
@@ -356,10 +366,11 @@ clocks must run during a reset.
      - While it is low, and until it has taken effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the cycle in which
-       the reset takes effect until two cycles after it ends. The merge in
-       progress is abandoned. Base offsets, status and counters return to
-       their reset values. Register accesses wait.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the second rising
+       edge of ``clk`` after ``rst_n`` falls, and ``s_axis_tready`` is 1 again
+       from the fourth rising edge after it rises. The merge in progress is
+       abandoned. Base offsets, status and counters return to their reset
+       values. Register accesses wait.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - ``reg_ack`` is 0. The fabric continues undisturbed.

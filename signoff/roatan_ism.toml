@@ -68,14 +68,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1"]
 modes = ["func"]
-reason = "the fabric reset is asynchronous to every clock; it is asserted at once and released through a two-stage reset synchroniser in clk"
+reason = "the fabric reset is asynchronous to every clock; it is synchronised on assertion as well as release by a two-flop synchroniser in clk that has no reset of its own"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_bridge.u_reset_sync.stage1"]
 modes = ["func"]
-reason = "the register port's reset is asynchronous; it is asserted at once and released through a two-stage reset synchroniser in reg_clk"
+reason = "the register port's reset is asynchronous; it is synchronised on assertion as well as release by a two-flop synchroniser in reg_clk that has no reset of its own"
 
 [[crossing]]
 scheme = "static"
