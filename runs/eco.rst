@@ -238,6 +238,45 @@ view and their Liberty power). The record wrote the revision's 13 figures
 to ``runs/signoff.csv``. The four rounds ran at different thread counts
 (12, 8, 6 and 6), and a rebuild of the chain at one count was not run.
 
+Power grid, rows and halos
+--------------------------
+
+The change check also holds the frozen floor plan. It compares every special
+wire and via of the power and ground nets (by net, layer or via, shape type
+and box), the rows (by site, orientation, direction, site count, pitch and
+box) and the instances' halos and placement blockages of the ECO database
+with the frozen one, in the items ``lane_power_grid``, ``lane_rows`` and
+``lane_halos`` and their ``top_`` twins. The ECO sign-off configurations keep
+no grid item, because sign-off's ``layers`` item would compare the rerouted
+signal wires too.
+
+The check has not yet been run on a revision's pair: lane-fixed-2 and
+lane-eco-8 are not in the current build, and a rebuild of the lane (``make
+ism_lane-fixed``) had reached its global route. On that rebuild's tree stage
+database compared with itself (``make check-eco-lane`` with
+``ECO_CHECK_LANE_FROZEN`` and ``ECO_CHECK_LANE_DB`` both set to
+``build/ism_lane/ism_lane.cts.odb``) every item passes::
+
+    PASS lane_clock_tree 571 cells on 572 nets unchanged
+    PASS lane_power_grid VDD 6226 wires and 18492 vias, VSS 6226 wires and 18736 vias unchanged
+    PASS lane_rows 1427 unchanged
+    PASS lane_halos 0 halos and 0 placement blockages unchanged
+
+The floorplan database against the tree stage's gives the same three lines,
+so placement and the tree leave the grid and the rows as the floorplan made
+them. The lane has no halo or placement blockage, so ``lane_halos`` holds
+none. ``make check-eco-bad`` on the same database fails every copy, the
+three new ones with one VSS via removed, the first row moved one site east
+and the first SRAM given a halo 1 um wider::
+
+    FAIL lane_power_grid VDD 6226 wires and 18492 vias, VSS 6226 wires and 18736 vias changed in 1 places, first VSS via VIA45_1_2_58_58 M4-M5 STRIPE (59.748 128.209 59.868 128.255 um) removed
+    FAIL lane_rows 1427 rows changed in 2 places, first row of asap7sc7p5t R0 HORIZONTAL 2326 sites at 0.054 um (0.108 0.270 125.712 0.540 um) removed
+    FAIL lane_halos 0 halos and 0 placement blockages changed in 1 places, first halo of u_pair0_del_hi.u_mem (1.000 1.000 1.000 1.000 um) added
+
+The same three faults fail on the floorplan database, which passes against
+itself. The top's items have not been run, since no top database of the
+current outline is built.
+
 Trial on the previous outline
 =============================
 

@@ -25,7 +25,9 @@ proc microns {block units} {
 set level $::env(ECO_CHECK_LEVEL)
 set frozen_path $::env(ECO_CHECK_FROZEN)
 set eco_path $::env(ECO_CHECK_DB)
-set items [lmap item {changed_cells largest_move macros pins outline clock_tree slvt_share} { string cat $level _ $item }]
+set items [lmap item {changed_cells largest_move macros pins outline clock_tree slvt_share power_grid rows halos} {
+    string cat $level _ $item
+}]
 set missing {}
 foreach path [list $frozen_path $eco_path] {
     if {![file readable $path]} {
@@ -283,6 +285,123 @@ if {$share > $::env(ECO_CHECK_SLVT)} {
     fail ${level}_slvt_share $figure "is above $::env(ECO_CHECK_SLVT)%"
 } else {
     pass ${level}_slvt_share $figure
+}
+
+# Items are counted, since two equal shapes may lie on one another. An
+# item's last four values are a box in database units.
+proc changes {block frozen_items eco_items} {
+    set differ {}
+    foreach {from to verb} [list $frozen_items $eco_items removed $eco_items $frozen_items added] {
+        dict for {item count} $from {
+            if {![dict exists $to $item] || [dict get $to $item] < $count} {
+                set box [lmap value [lrange $item end-3 end] { format %.3f [microns $block $value] }]
+                lappend differ "[join [lrange $item 0 end-4]] ([join $box { }] um) $verb"
+            }
+        }
+    }
+    return $differ
+}
+
+# power grid: every special wire and via of the power and ground nets
+proc grid_shapes {block} {
+    set shapes {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set shape [list [$net getName] via [$via getName] \
+                        [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]]
+                } else {
+                    set shape [list [$net getName] wire [[$box getTechLayer] getName]]
+                }
+                lappend shape [$box getWireShapeType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                dict incr shapes $shape
+            }
+        }
+    }
+    return $shapes
+}
+set frozen_grid [grid_shapes $frozen]
+set eco_grid [grid_shapes $eco]
+set tally {}
+dict for {shape count} $frozen_grid {
+    lassign $shape net kind
+    if {![dict exists $tally $net]} {
+        dict set tally $net {wire 0 via 0}
+    }
+    dict set tally $net $kind [expr {[dict get $tally $net $kind] + $count}]
+}
+set figure [join [lmap {net counts} $tally {
+    format "%s %d wires and %d vias" $net [dict get $counts wire] [dict get $counts via]
+}] {, }]
+set differ [changes $frozen $frozen_grid $eco_grid]
+if {[dict size $frozen_grid] == 0} {
+    fail ${level}_power_grid - "the frozen database holds no special wire of a power or ground net"
+} elseif {[llength $differ] > 0} {
+    fail ${level}_power_grid $figure "changed in [llength $differ] places, first [lindex $differ 0]"
+} else {
+    pass ${level}_power_grid "$figure unchanged"
+}
+
+# rows, by site, orientation, direction, site count, pitch and box
+proc rows_of {block} {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict incr rows [list row of [[$row getSite] getName] [$row getOrient] [$row getDirection] \
+            [$row getSiteCount] sites at [format %.3f [microns $block [$row getSpacing]]] um \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $rows
+}
+set frozen_rows [rows_of $frozen]
+set eco_rows [rows_of $eco]
+set count [tcl::mathop::+ 0 {*}[dict values $frozen_rows]]
+set differ [changes $frozen $frozen_rows $eco_rows]
+if {$count == 0} {
+    fail ${level}_rows - "the frozen database holds no row"
+} elseif {[llength $differ] > 0} {
+    fail ${level}_rows "$count rows" "changed in [llength $differ] places, first [lindex $differ 0]"
+} else {
+    pass ${level}_rows "$count unchanged"
+}
+
+# Halos and placement blockages. A halo's box holds its margins around the
+# instance, not a place on the die.
+proc halos_of {block} {
+    set halos {}
+    foreach inst [$block getInsts] {
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            dict incr halos [list halo of [$inst getName] [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set owner [$blockage getInstance]
+        set box [$blockage getBBox]
+        dict incr halos [list [expr {[$blockage isSoft] ? "soft" : "hard"}] blockage \
+            of [expr {$owner eq "NULL" ? "the block" : [$owner getName]}] at density [$blockage getMaxDensity] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $halos
+}
+set frozen_halos [halos_of $frozen]
+set eco_halos [halos_of $eco]
+set tally {halo 0 blockage 0}
+dict for {item count} $frozen_halos {
+    dict incr tally [expr {[lindex $item 0] eq "halo" ? "halo" : "blockage"}] $count
+}
+set figure "[dict get $tally halo] halos and [dict get $tally blockage] placement blockages"
+set differ [changes $frozen $frozen_halos $eco_halos]
+if {[llength $differ] > 0} {
+    fail ${level}_halos $figure "changed in [llength $differ] places, first [lindex $differ 0]"
+} else {
+    pass ${level}_halos "$figure unchanged"
 }
 
 finish

@@ -156,6 +156,43 @@ switch $fault {
         $driver swapMaster [[ord::get_db] findMaster $twin]
         puts "[$driver getName] swapped from $master to $twin"
     }
+    eco_via {
+        # the first via of the ground net's grid removed
+        foreach box [[lindex [[$block findNet VSS] getSWires] 0] getWires] {
+            if {[$box isVia]} {
+                break
+            }
+        }
+        puts "VSS via at [$box getViaXY] removed"
+        odb::dbSBox_destroy $box
+    }
+    eco_row {
+        # the first row moved one site east
+        set row [lindex [$block getRows] 0]
+        set site [$row getSite]
+        lassign [$row getOrigin] x y
+        set settings [list [$row getName] $site [expr {$x + [$site getWidth]}] $y [$row getOrient] [$row getDirection] \
+            [$row getSiteCount] [$row getSpacing]]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block {*}$settings
+        puts "row [lindex $settings 0] moved one site east"
+    }
+    eco_halo {
+        # the first macro given a halo 1 um wider on every side
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                break
+            }
+        }
+        set halo [$inst getHalo]
+        set margins {0 0 0 0}
+        if {$halo ne "NULL"} {
+            set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+            odb::dbBox_destroy $halo
+        }
+        odb::dbBox_create $inst {*}[lmap margin $margins { expr {$margin + [$block getDbUnitsPerMicron]} }]
+        puts "[$inst getName] given a halo 1 um wider"
+    }
     default {
         error "unknown fault $fault"
     }

@@ -165,8 +165,10 @@ roatan_ism-eco: $(ECO_TOP_LAST).odb
 $(ECO_TOP_STAMPS)/eco1.sha: $(addprefix $(ECO_LANE_VIEWS)/,$(ROATAN_ISM_LANE_FILES)) $(ECO_LANE_LAST).gds
 
 # changes of each level's last round against its frozen database: cells by
-# kind and their share, the largest move, macros, pins, outline, clock tree and
-# SLVT share. The check builds nothing, and a missing database fails it.
+# kind and their share, the largest move, macros, pins, outline, clock tree,
+# SLVT share, the power grid's special wires and vias, rows, and halos and
+# placement blockages. The check builds nothing, and a missing database fails
+# it.
 ECO_CHECK_OUT ?= build/eco_check
 ECO_CHECK_LANE_FROZEN ?= $(ECO_LANE_START)/6_final.odb
 ECO_CHECK_LANE_DB ?= $(ECO_LANE_LAST).odb
@@ -192,8 +194,9 @@ check-eco-top:
 	$(LEVELS_GATE) $(ECO_CHECK_OUT)/top.log roatan_ism signoff/pending
 
 # The check must fail on copies of the lane's ECO database with one cell
-# moved 6 um and with a clock buffer of another drive, and on a missing and a
-# truncated one, and name each fault. $(1) fault, $(2) line that must appear.
+# moved 6 um, a clock buffer of another drive, one ground via removed, one row
+# moved a site and one macro's halo widened, and on a missing and a truncated
+# one, and name each fault. $(1) fault, $(2) line that must appear.
 ECO_CHECK_BAD = $(ECO_CHECK_OUT)/bad
 define eco_fault
 	FAULT=$(1) FAULT_INPUT=$(ECO_CHECK_LANE_DB) FAULT_OUTPUT=$(ECO_CHECK_BAD)/$(1).odb \
@@ -208,6 +211,9 @@ check-eco-bad:
 	@mkdir -p $(ECO_CHECK_BAD)
 	$(call eco_fault,eco_move,lane_largest_move 6.[0-9]* um .* is above 5 um)
 	$(call eco_fault,eco_clock,lane_clock_tree .* changed)
+	$(call eco_fault,eco_via,lane_power_grid .* first VSS via .* removed)
+	$(call eco_fault,eco_row,lane_rows .* first row of)
+	$(call eco_fault,eco_halo,lane_halos .* first halo of)
 	$(call eco_check,lane,$(ECO_CHECK_LANE_FROZEN),$(ECO_CHECK_BAD)/none.odb,$(ECO_CHECK_BAD)/missing.log)
 	grep -q '^FAIL lane_changed_cells - .*none.odb missing' $(ECO_CHECK_BAD)/missing.log
 	head -c 1000000 $(ECO_CHECK_LANE_DB) > $(ECO_CHECK_BAD)/truncated.odb

@@ -12,6 +12,10 @@ LEVELS_TOP_NETLIST ?= build/signoff/roatan_ism/layout/final.v
 LEVELS_LANE_PARASITICS ?= build/signoff/ism_lane/parasitics
 LEVELS_TOP_PARASITICS ?= build/signoff/roatan_ism/parasitics
 
+# SPEF of a corner, % for the corner's name
+LEVELS_LANE_SPEF ?= $(LEVELS_LANE_PARASITICS)/%.spef
+LEVELS_TOP_SPEF ?= $(LEVELS_TOP_PARASITICS)/%.spef
+
 # empty for parasitics estimated from placement
 LEVELS_LANE_CLOCK_SPEF ?=
 LEVELS_TOP_CLOCK_SPEF ?=
@@ -49,7 +53,8 @@ define levels_run
 
 endef
 
-.PHONY: check-levels check-clocks flat-timing check-levels-bad check-clocks-bad flat-timing-bad
+.PHONY: check-levels check-clocks flat-timing flat-timing-eco check-levels-bad check-clocks-bad flat-timing-bad \
+	flat-timing-eco-bad
 
 # utilization, outline, channels, pins, routing layers and SLVT share
 check-levels:
@@ -84,14 +89,21 @@ check-clocks:
 		| grep -E '^(PASS|FAIL|FIGURE)|(checks failed|targets met)$$' > $(LEVELS_OUT)/clocks.log
 	$(LEVELS_GATE) $(LEVELS_OUT)/clocks.log roatan_ism signoff/pending
 
+# The functional constraints take clk's period from the environment, as the
+# sign-off configurations set it. A flat timing miss is held open only by the
+# pending row LEVELS_FLAT_REVISION followed by _flat_timing.
+LEVELS_FLAT_PERIOD ?= 1000
+LEVELS_FLAT_REVISION ?= roatan_ism
+
 # flat setup and hold across the hierarchy, each mode at each corner, from
 # the final netlists and parasitics of both levels. A session of the top
 # alone, with the lane's view of the corner, first resolves the top's SDC as
 # the top level reads it, so that the flat session times the top's ports from
 # the top's own registers.
 levels_flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=roatan_ism FLAT_LANE_MASTER=ism_lane \
+	$(if $(filter func,$(1)),CLK_PERIOD_PS=$(LEVELS_FLAT_PERIOD)) \
 	FLAT_TOP_NETLIST=$(LEVELS_TOP_NETLIST) FLAT_LANE_NETLIST=$(LEVELS_LANE_NETLIST) \
-	FLAT_TOP_SPEF=$(LEVELS_TOP_PARASITICS)/$(2).spef FLAT_LANE_SPEF=$(LEVELS_LANE_PARASITICS)/$(2).spef \
+	FLAT_TOP_SPEF=$(subst %,$(2),$(LEVELS_TOP_SPEF)) FLAT_LANE_SPEF=$(subst %,$(2),$(LEVELS_LANE_SPEF)) \
 	FLAT_SDC=constraints/roatan_ism.$(1).sdc FLAT_LANE_VIEW=$(LEVELS_LANE_VIEWS)/ism_lane_$(LEVELS_VIEW_$(2)).lib \
 	FLAT_TOP_CONSTRAINTS=$(LEVELS_OUT)/flat_$(1)_$(2).sdc \
 	FLAT_LIBERTY='$(call levels_cells,$(2)) $(LEVELS_LANE_SRAM_LIB) $(LEVELS_TOP_SRAM_LIB)'
@@ -110,7 +122,23 @@ flat-timing:
 	$(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS),$(call levels_flat,$(mode),$(corner))))
 	cat $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS),$(LEVELS_OUT)/flat_$(mode)_$(corner).log)) \
 		| grep -E '^(PASS|FAIL)|(checks failed|targets met)$$' > $(LEVELS_OUT)/flat.log
-	$(LEVELS_GATE) $(LEVELS_OUT)/flat.log roatan_ism signoff/pending
+	$(LEVELS_GATE) $(LEVELS_OUT)/flat.log $(LEVELS_FLAT_REVISION) signoff/pending
+
+# The 1.05 GHz revision: the last ECO round's netlist and extraction of each
+# level and the lane's views after its rounds, clk at the revision's period.
+# The rounds extract once for both corners, as the kit has one set of rules.
+LEVELS_ECO_OUT ?= $(LEVELS_OUT)/eco
+LEVELS_ECO_LANE_NETLIST ?= $(ECO_LANE_LAST).v
+LEVELS_ECO_TOP_NETLIST ?= $(ECO_TOP_LAST).v
+LEVELS_ECO_LANE_SPEF ?= $(ECO_LANE_RESULTS)/eco$(ECO_ROUNDS)/6_final.spef
+LEVELS_ECO_TOP_SPEF ?= $(ECO_TOP_RESULTS)/eco$(ECO_ROUNDS)/6_final.spef
+LEVELS_ECO_LANE_VIEWS ?= $(ECO_LANE_VIEWS)
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing LEVELS_OUT=$(LEVELS_ECO_OUT) LEVELS_FLAT_REVISION=roatan_ism_eco \
+		LEVELS_FLAT_PERIOD=$(ECO_PERIOD_PS) LEVELS_LANE_NETLIST=$(LEVELS_ECO_LANE_NETLIST) \
+		LEVELS_TOP_NETLIST=$(LEVELS_ECO_TOP_NETLIST) LEVELS_LANE_SPEF=$(LEVELS_ECO_LANE_SPEF) \
+		LEVELS_TOP_SPEF=$(LEVELS_ECO_TOP_SPEF) LEVELS_LANE_VIEWS=$(LEVELS_ECO_LANE_VIEWS)
 
 # Each check must fail on a copy of the databases with one fault, and name
 # it. $(1) fault, $(2) level of the copy, $(3) line that must appear.
@@ -160,3 +188,14 @@ flat-timing-bad:
 		LEVELS_LANE_VIEWS=$(LEVELS_BAD)/none || true
 	grep -q '^FAIL flat_setup - .*flat_func_SS.sdc missing' $(LEVELS_BAD)/flat_view/flat_func_SS.log
 	@echo "flat-timing-bad: the missing netlist and the missing view failed"
+
+# the same two faults in the 1.05 GHz revision's inputs
+flat-timing-eco-bad:
+	@mkdir -p $(LEVELS_BAD)
+	if $(MAKE) --no-print-directory flat-timing-eco LEVELS_ECO_OUT=$(LEVELS_BAD)/eco_flat LEVELS_MODES=func LEVELS_CORNERS=SS \
+		LEVELS_ECO_LANE_NETLIST=$(LEVELS_BAD)/none.v; then echo "flat-timing-eco passed without the lane's netlist"; exit 1; fi
+	grep -q '^FAIL flat_setup - .*none.v.* missing' $(LEVELS_BAD)/eco_flat/flat_func_SS.log
+	if $(MAKE) --no-print-directory flat-timing-eco LEVELS_ECO_OUT=$(LEVELS_BAD)/eco_flat_view LEVELS_MODES=func LEVELS_CORNERS=SS \
+		LEVELS_ECO_LANE_VIEWS=$(LEVELS_BAD)/none; then echo "flat-timing-eco passed without the lane's view"; exit 1; fi
+	grep -q '^FAIL flat_setup - .*flat_func_SS.sdc missing' $(LEVELS_BAD)/eco_flat_view/flat_func_SS.log
+	@echo "flat-timing-eco-bad: the missing netlist and the missing view failed"

@@ -25,7 +25,7 @@ signoff-top: roatan_ism-fix
 	signoff run signoff/roatan_ism.toml -j $(NUM_CORES) -D stage=fix -D lane_views=views -D lane_round=$(patsubst ism_lane.%,%,$(notdir $(ISM_LANE_LAST))) --out $(SIGNOFF_OUT)/roatan_ism
 
 # checks that the command does not make, on the databases and netlists above
-SIGNOFF_CHECKS = check-levels check-clocks flat-timing scan-shift-lane scan-shift-top four-state-lane four-state-top check-eco
+SIGNOFF_CHECKS = check-levels check-clocks flat-timing flat-timing-eco scan-shift-lane scan-shift-top four-state-lane four-state-top check-eco
 signoff-checks:
 	@rm -f $(SIGNOFF_OUT)/checks_failed
 	@for check in $(SIGNOFF_CHECKS); do \
