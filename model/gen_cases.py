@@ -21,6 +21,11 @@ RECORD_WORDS = 16
 FLAG_UNDEFINED = 1
 FLAG_FRAME_ERROR = 2
 
+# memory depths of the testbench
+IN_DEPTH = 8192
+OUT_DEPTH = 8192
+PARAM_DEPTH = 256
+
 
 # container builders
 
@@ -332,6 +337,9 @@ class Run:
         return stats
 
     def write(self):
+        assert len(self.inputs) <= IN_DEPTH, "%s: %d input beats" % (self.name, len(self.inputs))
+        assert len(self.outputs) <= OUT_DEPTH, "%s: %d output beats" % (self.name, len(self.outputs))
+        assert RECORD_WORDS * (len(self.records) + 1) <= PARAM_DEPTH, "%s: too many merges" % self.name
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "in.hex"), "w") as handle:
@@ -858,6 +866,202 @@ RUNS_IN_ORDER = [run_basic, run_workload, run_sparse, run_stalls, run_overrun, r
                  run_order, run_rst_fabric, run_rst_reg, run_rst_both, run_merges, run_regs]
 
 
+# merge ends and output rate, run by make bench-directed outside sign-off
+
+def each_word(rng, entries):
+    """An array with the given number of entries in every word."""
+    bits = 0
+    for index in range(256):
+        bits |= model.bits_from_offsets(256 * index + offset for offset in rng.sample(range(256), entries))
+    return bits
+
+
+def full_words(rng):
+    """A bitmap with about a quarter of its bits set and no zero word."""
+    while True:
+        bits = dense(rng, 2)
+        if all(model.word(bits, index) for index in range(256)):
+            return bits
+
+
+def lane_alone(lane, containers, ended_first=False):
+    """Segments with one lane fed, and the other lanes' end header positions."""
+    segments = [[] for _ in range(4)]
+    segments[lane] = containers
+    position = 0 if ended_first else len(containers)
+    return segments, {other: position for other in range(4) if other != lane}
+
+
+def run_delete_end():
+    run = Run("delete_end")
+    rng = random.Random(1616)
+    bases = [0, 0, 0, 0]
+
+    # Merge A ends on a delete-only key of 20 words, one ID in each, whose slots can all be issued
+    # before its delete container has loaded. Merge B then uses the same lane.
+    twenty = model.bits_from_offsets(256 * index + 3 for index in range(20))
+    pair_b = model.bits_from_offsets([11, 4000])
+
+    def alone(lane, containers):
+        segments, ends = lane_alone(lane, containers, ended_first=True)
+        run.add(segments, bases, empty_end_positions=ends)
+
+    # right after, then after an idle gap
+    alone(0, [Container(0, ARRAY, twenty, delete=True)])
+    alone(0, [Container(0, ARRAY, pair_b)])
+    alone(0, [Container(0, ARRAY, twenty, delete=True)])
+    alone(0, [Container(0, ARRAY, pair_b)])
+
+    # a run list over 160 words, loaded a word a cycle
+    long_runs = model.bits_from_runs([(2048 * index + 17, 1200) for index in range(32)])
+    alone(2, [Container(0, RUNS, long_runs, delete=True)])
+    alone(2, [Container(0, ARRAY, pair_b)])
+
+    # two delete-only keys in a row, of 60 words each
+    alone(1, [Container(0, ARRAY, model.bits_from_offsets(256 * index + 3 for index in range(60)), delete=True),
+              Container(1, ARRAY, model.bits_from_offsets(256 * index + 200 for index in range(60)), delete=True)])
+    alone(1, [Container(0, ARRAY, pair_b), Container(1, ARRAY, clustered(rng, 40, 70, 4))])
+
+    # a bitmap in merge B
+    alone(0, [Container(0, ARRAY, twenty, delete=True)])
+    alone(0, [Container(0, BITMAP, full_words(rng))])
+
+    # a merge of the other lanes between the two
+    alone(3, [Container(0, ARRAY, twenty, delete=True)])
+    others = [[Container(key, ARRAY, clustered(rng, 30, rng.randrange(250), 4)) for key in range(3)]
+              for _ in range(3)] + [[]]
+    run.add(others, bases, empty_end_positions={3: 0})
+    alone(3, [Container(0, ARRAY, pair_b)])
+    return run
+
+
+def rate_load_merges():
+    """The merges of rate_load and rate_lanes, drawn from one generator so that each keeps its contents."""
+    rng = random.Random(1717)
+    bases = [0, 0, 0, 0]
+    keys = range(12)
+    merges = []
+
+    def alone(lane, containers, ended_first=False, lane_bases=bases):
+        segments, ends = lane_alone(lane, containers, ended_first)
+        merges.append((segments, lane_bases, {"empty_end_positions": ends}))
+
+    # a lone bitmap into an idle block
+    alone(3, [Container(0, BITMAP, full_words(rng))])
+    alone(0, [Container(0, BITMAP, full_words(rng))], ended_first=True)
+
+    # bitmaps from one lane, chosen as soon as they are parsed
+    alone(3, [Container(key, BITMAP, full_words(rng)) for key in keys])
+    alone(1, [Container(key, BITMAP, full_words(rng)) for key in keys], ended_first=True)
+
+    # every lane on every key, one entry in each word
+    merges.append(([[Container(key, ARRAY, each_word(rng, 1)) for key in keys] for _ in range(4)], bases,
+                   {"end_mode": "end"}))
+
+    # p entries in every word from one lane
+    for entries in (1, 2, 4, 8):
+        alone(0, [Container(key, ARRAY, each_word(rng, entries)) for key in keys])
+
+    # B[15:0] above 0, so that a later output key's header follows each load
+    alone(2, [Container(key, BITMAP, full_words(rng)) for key in keys], lane_bases=[0, 0, 0x00040DFA, 0])
+    return merges
+
+
+def rate_choice_merges():
+    """The merges of rate_choice and rate_entries."""
+    rng = random.Random(1818)
+    keys = range(24)
+    merges = []
+    for lane, containers in ((0, [Container(key, BITMAP, full_words(rng)) for key in keys]),
+                             (2, [Container(key, ARRAY, each_word(rng, 16)) for key in keys])):
+        segments, ends = lane_alone(lane, containers)
+        merges.append((segments, [0, 0, 0, 0], {"empty_end_positions": ends}))
+    return merges
+
+
+def run_of(name, merges, chosen):
+    run = Run(name)
+    for index in chosen:
+        segments, bases, options = merges[index]
+        run.add(segments, bases, **options)
+    return run
+
+
+# The four-lane merge of rate_load and the arrays of 4,096 entries of rate_choice miss 256 cycles
+# on the lane buffer and on the loader rather than on the sequencer, and are runs of their own.
+RATE_LANES_MERGE = 4
+RATE_ENTRIES_MERGE = 1
+
+
+def run_rate_load():
+    merges = rate_load_merges()
+    return run_of("rate_load", merges, [index for index in range(len(merges)) if index != RATE_LANES_MERGE])
+
+
+def run_rate_lanes():
+    return run_of("rate_lanes", rate_load_merges(), [RATE_LANES_MERGE])
+
+
+def run_rate_choice():
+    merges = rate_choice_merges()
+    return run_of("rate_choice", merges, [index for index in range(len(merges)) if index != RATE_ENTRIES_MERGE])
+
+
+def run_rate_entries():
+    return run_of("rate_entries", rate_choice_merges(), [RATE_ENTRIES_MERGE])
+
+
+def idle_lane_key(rng):
+    """A load of at most 66 words: IDs inside 64 words, and one each in words 0 and 255."""
+    first_word = rng.randrange(1, 255 - 64)
+    ends = model.bits_from_offsets([rng.randrange(256), 256 * 255 + rng.randrange(256)])
+    if rng.random() < 0.5:
+        return Container(0, ARRAY, clustered(rng, rng.randint(50, 950), first_word, 64) | ends)
+    return Container(0, RUNS, random_runs(rng, rng.randint(1, 40), first_word, 64, 400) | ends)
+
+
+def run_rate_idle():
+    run = Run("rate_idle")
+    bases = [0x0000EB6D, 0x0010EFC3, 0, 0]
+    for seed in (1919, 1920):
+        rng = random.Random(seed)
+        containers = []
+        for key in range(24):
+            container = idle_lane_key(rng)
+            container.key = key
+            containers.append(container)
+        segments, ends = lane_alone(0, containers)
+        run.add(segments, bases, empty_end_positions=ends)
+    return run
+
+
+def mixed_key(rng, key):
+    shape = rng.randrange(3)
+    if shape == 0:
+        return Container(key, ARRAY, model.bits_from_offsets(rng.sample(range(65536), rng.randint(300, 1800))))
+    if shape == 1:
+        return Container(key, BITMAP, full_words(rng))
+    number = rng.randint(10, 200)
+    return Container(key, RUNS, random_runs(rng, number, 0, 256, 40000 // number))
+
+
+def run_rate_mix():
+    run = Run("rate_mix")
+
+    # contents in which a key's first slot waits for the encoder's reads of the key two places back
+    for seed in (2023, 2026):
+        rng = random.Random(seed)
+        segments = [[] for _ in range(4)]
+        for key in range(64):
+            segments[key % 4].append(mixed_key(rng, key))
+        run.add(segments, [0, 0, 0, 0])
+    return run
+
+
+MERGE_END_AND_RATE = [run_delete_end, run_rate_load, run_rate_lanes, run_rate_choice, run_rate_entries,
+                      run_rate_idle, run_rate_mix]
+
+
 # directed cases, run by make bench-directed outside sign-off
 
 def spaced_runs(count, first_word, last_word):
@@ -867,17 +1071,23 @@ def spaced_runs(count, first_word, last_word):
     return model.bits_from_runs([(low + stride * index, 1 + index % 5) for index in range(count)])
 
 
+def packed_runs(first_word, last_word):
+    """128 runs of one ID in every word from first_word to last_word."""
+    return model.bits_from_runs([(256 * word + 2 * index, 1) for word in range(first_word, last_word + 1)
+                                 for index in range(128)])
+
+
 def run_early_switch():
     run = Run("early_switch")
     rng = random.Random(1313)
 
-    # Lane 0's key 1 is a list of 1,400 runs, loaded at one run a cycle, whose words from 64 up are
-    # the tail of output key 2. Its head words are final once word 64 is written, so key 1's slots
-    # all go out early. Lane 0's key 2 heads its queue only when the stream has passed the run
-    # list, with a few of its beats still ahead of the loader, and the switch to output key 2 must
-    # wait for that load.
+    # Lane 0's key 1 is a list of 1,656 runs, loaded at one run a cycle, whose words from 64 up are
+    # the tail of output key 2. Its last two words hold 128 runs each, so the pair owes one or two
+    # words for about 256 cycles, in which the head slots of key 1 all go out. Lane 0's key 2 heads
+    # its queue only when the stream has passed the run list, with a few of its beats still ahead
+    # of the loader, and the switch to output key 2 must wait for that load.
     bases = [base(0, 0xC0, 0x08), base(0, 0x10, 0x00), 0, 0]
-    slow = random_runs(rng, 6, 10, 10, 20) | spaced_runs(1400, 64, 255)
+    slow = random_runs(rng, 6, 10, 10, 20) | spaced_runs(1400, 64, 253) | packed_runs(254, 255)
     lane0 = [Container(0, ARRAY, clustered(rng, 30, 2, 20)), Container(1, RUNS, slow),
              Container(2, ARRAY, clustered(rng, 40, 5, 30))]
     lane1 = [Container(0, ARRAY, clustered(rng, 60, 100, 3)), Container(3, RUNS, random_runs(rng, 8, 40, 30, 50))]
@@ -886,7 +1096,7 @@ def run_early_switch():
     # The same wait with the successor in another lane: lane 3's key 0 is output key 3 and follows
     # lane 2's run list and end header in the stream.
     bases = [0, 0, base(1, 0x80, 0x21), base(3, 0x00, 0x00)]
-    slow = random_runs(rng, 10, 0, 100, 30) | spaced_runs(1200, 128, 255)
+    slow = random_runs(rng, 10, 0, 100, 30) | spaced_runs(1200, 128, 251) | packed_runs(252, 255)
     lane2 = [Container(0, ARRAY, clustered(rng, 50, 0, 40)), Container(1, RUNS, slow)]
     lane3 = [Container(0, ARRAY, clustered(rng, 80, 30, 6))]
     run.add([[], [], lane2, lane3], bases, empty_end_positions={0: 0, 1: 0})
@@ -945,7 +1155,7 @@ DIRECTED = [run_early_switch, run_delete_busy, run_clear]
 
 def main():
     wanted = set(sys.argv[1:])
-    for builder in RUNS_IN_ORDER + DIRECTED:
+    for builder in RUNS_IN_ORDER + MERGE_END_AND_RATE + DIRECTED:
         name = builder.__name__[4:]
         if wanted and name not in wanted:
             continue

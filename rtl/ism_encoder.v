@@ -84,6 +84,7 @@ module ism_encoder (
     wire [1:0]  list_more_next;
     wire [1:0]  list_beyond_next;
     wire [1:0]  list_drop_next;
+    wire [8:0]  list_total_next [0:1];
 
     generate
         for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : g_list
@@ -93,6 +94,7 @@ module ism_encoder (
             reg        beyond;
             reg        drop;
             reg [39:0] words;
+            reg [8:0]  total;
 
             wire       hit = write_valid && (write_buffer == buffer);
             wire       start = hit && write_first;
@@ -110,6 +112,7 @@ module ism_encoder (
             assign list_more_next[buffer] = base_more || overflow;
             assign list_beyond_next[buffer] = overflow ? (write_word == final_next) : (!start && beyond);
             assign list_drop_next[buffer] = start ? buffer_drop[buffer] : drop;
+            assign list_total_next[buffer] = (start ? 9'd0 : total) + {8'd0, hit && write_nonzero};
             assign list_ready[buffer] = done || (hit && write_last);
 
             always @(posedge clk) begin
@@ -117,10 +120,12 @@ module ism_encoder (
                     done <= 1'b0;
                     count <= 3'd0;
                     more <= 1'b0;
+                    total <= 9'd0;
                 end else begin
                     done <= list_ready[buffer] && !list_taken[buffer];
                     count <= list_count_next[buffer];
                     more <= list_more_next[buffer];
+                    total <= list_total_next[buffer];
                 end
             end
 
@@ -171,6 +176,7 @@ module ism_encoder (
     reg         rest_live;
     reg [255:0] engine_rest;
     reg         list_pointer;
+    reg [8:0]   reads_left;
 
     wire        load_idle;
     wire        load;
@@ -184,6 +190,7 @@ module ism_encoder (
     wire        source_more = list_more_next[list_pointer];
     wire        source_beyond = list_beyond_next[list_pointer];
     wire        source_skip = list_drop_next[list_pointer] || (source_count == 3'd0);
+    wire [8:0]  source_total = list_total_next[list_pointer];
 
     assign load_idle = !engine_valid && list_ready[list_pointer];
     assign load = list_ready[list_pointer] && (!engine_valid || finish);
@@ -348,6 +355,16 @@ module ism_encoder (
         end
     end
 
+    // reads still to issue
+    always @(posedge clk) begin
+        if (rst)
+            reads_left <= 9'd0;
+        else if (load)
+            reads_left <= (load_idle && issue) ? source_total - 9'd1 : source_total;
+        else if (issue)
+            reads_left <= reads_left - 9'd1;
+    end
+
     // the rest loads once a container and then steps a word at a time
     wire rest_clk;
 
@@ -404,8 +421,14 @@ module ism_encoder (
     assign rd_buffer = read_buffer;
     assign rd_addr = read_address;
 
-    // release and progress, reported only once the job is taken so that the
-    // next key into this buffer cannot start before the counters are free
+    // Release and progress, reported only once the job is taken so that the
+    // next key into this buffer cannot start before the counters are free.
+    // Progress is reported as 0 until at most HANDOVER_READS reads are left,
+    // so the next key into the buffer starts when the last reads, back to
+    // back, end just before its first write (limit, room flag and nine cycles
+    // of slot path).
+    localparam HANDOVER_READS = 9'd11;
+
     reg       release_pulse;
     reg       report_valid;
     reg       report_buffer;
@@ -431,7 +454,7 @@ module ism_encoder (
             end else if (engine_valid && !engine_end && engine_taken) begin
                 report_valid <= 1'b1;
                 report_buffer <= engine_buffer;
-                report_words <= engine_progress;
+                report_words <= (engine_skip || reads_left <= HANDOVER_READS) ? engine_progress : 9'd0;
             end else begin
                 report_valid <= 1'b0;
                 report_words <= 9'd0;

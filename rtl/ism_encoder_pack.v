@@ -47,13 +47,28 @@ module ism_encoder_pack (
     reg [511:0] held;
     reg [15:0]  last_entry;
     reg [4:0]   fill;
-    reg         flush_pending;
+    reg         pending;
+    reg [4:0]   pending_size;
+    reg         pending_last;
+    reg         header_owed;
+    reg         end_owed;
+    reg         hold_off;
 
-    assign in_accept = room && !flush_pending;
+    // A first batch only starts the accumulator and its header beat follows a
+    // cycle later, so the last beat of the container before can go out beside
+    // it and a batch is taken in every cycle across containers. hold_off is
+    // the registered stall, because in_accept holds the whole extraction and
+    // word queue and must stay a gate of two registers.
+    assign in_accept = room && !hold_off;
 
     wire take = in_valid && in_accept;
-    wire flush = flush_pending && room;
     wire first = in_first && !in_end;
+
+    // beats owed from earlier cycles go out first, header ahead of held
+    wire send_header = room && header_owed;
+    wire send_held = room && pending && !header_owed;
+    wire send_end = room && end_owed && !pending && !header_owed;
+    wire slot_busy = header_owed || pending || end_owed;
 
     // a stop takes the entry before it as its start, from this batch or the last one
     wire [271:0] raw = {16'd0, in_entries};
@@ -77,7 +92,7 @@ module ism_encoder_pack (
     wire       pad = in_runs && in_last && (fill[0] ^ in_count[0]);
     wire [4:0] count = in_count + {4'd0, pad};
 
-    // place the entries behind the held ones
+    // place the entries behind the held ones, from entry 0 while a held beat is owed
     wire [5:0]   sum = {1'b0, fill} + {1'b0, count};
     wire         crossing = sum[5];
     wire [511:0] shifted = {240'd0, entries} << {fill[3:0], 4'd0};
@@ -99,44 +114,72 @@ module ism_encoder_pack (
 
     wire [511:0] merged = (held & below) | (placed & ~below);
     wire [511:0] remainder = placed & below;
-    // a first batch always meets an empty accumulator, so its header beat takes the write
     wire [80:0]  header_beat = {header[50:34], 16'd0, header[33:18], header[17:2], 14'd0, header[1:0]};
 
-    assign header_pop = take && first;
+    // Behind a busy beat slot, or for a first batch, the batch only
+    // accumulates, and a full or closing accumulator is owed as a beat. The
+    // accumulator then holds at most one batch of 16 entries, so the sum never
+    // passes 32.
+    wire accumulate = slot_busy || first;
+    wire own_beat = take && !accumulate && (in_end || crossing || in_last);
+    wire owe_held = take && !in_end && (accumulate ? (in_last || crossing) : (crossing && in_last && sum[4:0] != 5'd0));
 
-    // header and end beats only use the low 81 bits, and a flush sends the held part alone
-    assign beat_valid = flush || (take && (in_end || first || crossing || in_last));
-    wire         special = !flush && (first || in_end);
-    wire [511:0] payload = (held & below) | (placed & ~below & {512{!flush}});
-    wire [80:0]  special_bits = first ? header_beat : 81'd3;
+    // entries of the owed beat, 0 standing for 32
+    wire [31:0] held_entries;
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_held_size
+            assign held_entries[entry] = (pending_size == 5'd0) || (entry < pending_size);
+        end
+    endgenerate
+
+    assign header_pop = send_header;
+
+    // header and end beats only use the low 81 bits
+    assign beat_valid = send_header || send_held || send_end || own_beat;
+    wire         special = send_header || send_end || (own_beat && in_end);
+    wire [511:0] payload = (held & (below | {512{send_held}})) | (placed & ~below & {512{!send_held}});
+    wire [80:0]  special_bits = send_header ? header_beat : 81'd3;
 
     assign beat_data = {payload[511:81] & {431{!special}}, special ? special_bits : payload[80:0]};
-    assign beat_entries = flush ? entry_held : (in_end || first || crossing) ? 32'hFFFF_FFFF : (entry_held | used_placed);
-    assign beat_last = flush || in_end || (!first && in_last && (!crossing || sum == 6'd32));
-    assign beat_header = !flush && first;
-    assign beat_end = !flush && in_end;
+    assign beat_entries = send_held ? held_entries : (special || crossing) ? 32'hFFFF_FFFF : (entry_held | used_placed);
+    assign beat_last = send_held ? pending_last : !send_header && (send_end || in_end || (in_last && (!crossing || sum[4:0] == 5'd0)));
+    assign beat_header = send_header;
+    assign beat_end = send_end || (own_beat && in_end);
+
+    // owed beats
+    wire pending_next = owe_held || (pending && !send_held);
+    wire header_owed_next = (take && first) || (header_owed && !send_header);
+    wire end_owed_next = (take && in_end && slot_busy) || (end_owed && !send_end);
 
     always @(posedge clk) begin
         if (rst) begin
             fill <= 5'd0;
-            flush_pending <= 1'b0;
-        end else if (flush) begin
-            fill <= 5'd0;
-            flush_pending <= 1'b0;
-        end else if (take) begin
-            if (in_end) begin
-                fill <= 5'd0;
-            end else if (crossing) begin
-                fill <= sum[4:0];
-                flush_pending <= in_last && (sum != 6'd32);
-            end else if (in_last && !first) begin
-                fill <= 5'd0;
-            end else begin
-                fill <= sum[4:0];
-                flush_pending <= in_last;
-            end
+            pending <= 1'b0;
+            header_owed <= 1'b0;
+            end_owed <= 1'b0;
+            hold_off <= 1'b0;
+        end else begin
+            if (take)
+                fill <= (in_last || in_end) ? 5'd0 : sum[4:0];
+            pending <= pending_next;
+            header_owed <= header_owed_next;
+            end_owed <= end_owed_next;
+            hold_off <= (pending_next && header_owed_next) || end_owed_next;
         end
     end
+
+`ifndef SYNTHESIS
+    // A container's second batch is never a first batch or the end. Checked
+    // once reset has been seen, since gate-level runs start from a random state.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        if (!rst && reset_seen && take && header_owed)
+            assert (!pending && !in_first && !in_end);
+    end
+`endif
 
     wire held_clk;
 
@@ -148,7 +191,9 @@ module ism_encoder_pack (
     );
 
     always @(posedge held_clk) begin
-        held <= crossing ? remainder : merged;
+        held <= (crossing && !accumulate) ? remainder : merged;
+        pending_size <= sum[4:0];
+        pending_last <= in_last;
         if (in_count != 5'd0)
             last_entry <= in_entries[16*(in_count - 5'd1) +: 16];
     end

@@ -22,6 +22,11 @@ module ism_input_stage (
     output reg          last_posting,
     output reg          last_valid,
     output reg  [3:0]   ended,
+    output reg  [3:0]   lane_idle,
+    output wire [3:0]   lane_ended,
+    output reg  [3:0]   top_valid,
+    output reg  [63:0]  top_key,
+    output reg  [31:0]  top_word,
     output reg  [3:0]   delete_only,
     output reg  [67:0]  delete_key,
     output reg          order_error,
@@ -146,6 +151,43 @@ module ism_input_stage (
         parse_entry <= write_pointer;
     end
 
+    // the highest source word of each lane's last posting container, taken
+    // from its last payload beat: the last entry of an array, the end of the
+    // last run, or word 255 of a bitmap
+    reg        frame_posting;
+    reg [1:0]  frame_kind;
+    reg [4:0]  frame_last;
+    reg [15:0] frame_key;
+
+    always @(posedge clk) begin
+        if (parse_valid & parse_header) begin
+            frame_posting <= ~parse_bits[2];
+            frame_kind <= parse_kind;
+            frame_last <= parse_count[4:0] - 5'd1;
+            frame_key <= parse_bits[31:16];
+        end
+    end
+
+    wire [511:0] parse_data = parse_entry ? entry1_data : entry0_data;
+    wire [7:0]   array_word = parse_data[16 * frame_last + 8 +: 8];
+    wire [31:0]  last_run = parse_data[32 * frame_last[3:0] +: 32];
+    wire [15:0]  run_end = last_run[15:0] + last_run[31:16];
+    wire         frame_end = parse_valid & ~parse_header & (remaining == 13'd1) & frame_posting;
+
+    always @(posedge clk) begin
+        if (rst | ~busy)
+            top_valid <= 4'd0;
+        else if (frame_end)
+            top_valid[current_lane] <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (frame_end) begin
+            top_key[16*current_lane +: 16] <= frame_key;
+            top_word[8*current_lane +: 8] <= (frame_kind == 2'd0) ? array_word : (frame_kind == 2'd2) ? run_end[15:8] : 8'd255;
+        end
+    end
+
     // send the head beat to its lane
     reg  [3:0] credit0;
     reg  [3:0] credit1;
@@ -235,9 +277,15 @@ module ism_input_stage (
     assign closed_next = closed | (&ends_after);
     assign drained = (~entry_valid[0] | (send & ~read_pointer)) & (~entry_valid[1] | (send & read_pointer));
 
+    // the beat that may be taken in this cycle is a header when the beat being
+    // parsed closes its container, or when nothing is parsed and no container
+    // is open
+    wire next_header = parse_valid ? expect_last : (remaining == 13'd0);
+
     // ready is a register, so it allows for one more beat arriving in this cycle.
-    // with three segments ended every beat may be the last end header, so ready
-    // stays low in the cycle after each high cycle until that beat is parsed.
+    // with three segments ended a header may be the last end header, so ready
+    // stays low in the cycle after a high cycle that may take a header, until
+    // that beat is parsed. Payload beats go on at full rate.
     // s_axis_tvalid is left out of it to keep the port a single gate from a flop.
     always @(posedge clk) begin
         if (rst) begin
@@ -254,7 +302,7 @@ module ism_input_stage (
                 end_seen <= ends_after;
                 closed <= closed_next;
             end
-            ready <= lane_ready & ~(busy & closed_next) & drained & ~(three_ended & ready);
+            ready <= lane_ready & ~(busy & closed_next) & drained & ~(three_ended & ready & next_header);
         end
     end
 
@@ -431,6 +479,28 @@ module ism_input_stage (
             last_posting <= check_posting;
         end
     end
+
+    // a lane is idle once its end header has gone to it and its loader has
+    // taken every beat that was sent, which the returned credits show. Its
+    // loader takes the end header behind a key without a posting container
+    // only once that key's words are written.
+    wire [3:0] credit_full = {credit3 == LANE_BUFFER_BEATS[3:0], credit2 == LANE_BUFFER_BEATS[3:0],
+                              credit1 == LANE_BUFFER_BEATS[3:0], credit0 == LANE_BUFFER_BEATS[3:0]};
+    wire [3:0] entry0_for = {4{entry_valid[0]}} & (4'b0001 << entry_lane[1:0]);
+    wire [3:0] entry1_for = {4{entry_valid[1]}} & (4'b0001 << entry_lane[3:2]);
+
+    always @(posedge clk) begin
+        if (rst | ~busy)
+            lane_idle <= 4'd0;
+        else
+            lane_idle <= ended & credit_full & ~entry0_for & ~entry1_for;
+    end
+
+    // a lane's end header is known to the sequencer from its parse, once the
+    // lane's header before it, if still in the check stage, has been pushed
+    wire [3:0] check_lane = {4{check_valid & ~check_end}} & (4'b0001 << check_segment);
+
+    assign lane_ended = end_seen & ~check_lane;
 
     // delete-only keys. By the order rule a posting of the deleted key can only
     // be the next header of the whole stream, so any other header, or the end

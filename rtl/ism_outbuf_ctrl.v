@@ -103,28 +103,21 @@ module ism_outbuf_ctrl (
 `endif
 
     // Words of each buffer that the next key may write: all of them when no
-    // key is pending, and those that the encoder has read or skipped while it
-    // works on the one pending key. The next key starts only once the encoder
-    // is within HANDOVER_WORDS of the end. Its first write then lands eleven
-    // cycles after the report (limit, room flag and slot path), in the cycle
-    // after the last of those reads when they go back to back.
-    localparam HANDOVER_WORDS = 9'd11;
-
+    // key is pending, and those that the encoder reports as read or skipped
+    // while it works on the one pending key. The encoder reports none until
+    // its last reads of the key are near.
     wire reading0 = rd_active & ~rd_active_buffer & (pending0 == 2'd1);
     wire reading1 = rd_active & rd_active_buffer & (pending1 == 2'd1);
 
     reg [1:0] contended;
-
-    wire near0 = contended[0] | (rd_words >= 9'd256 - HANDOVER_WORDS);
-    wire near1 = contended[1] | (rd_words >= 9'd256 - HANDOVER_WORDS);
 
     always @(posedge clk) begin
         if (rst) begin
             buffer0_limit <= 9'd0;
             buffer1_limit <= 9'd0;
         end else begin
-            buffer0_limit <= (pending0 == 2'd0) ? 9'd256 : (reading0 & near0) ? rd_words : 9'd0;
-            buffer1_limit <= (pending1 == 2'd0) ? 9'd256 : (reading1 & near1) ? rd_words : 9'd0;
+            buffer0_limit <= (pending0 == 2'd0) ? 9'd256 : reading0 ? rd_words : 9'd0;
+            buffer1_limit <= (pending1 == 2'd0) ? 9'd256 : reading1 ? rd_words : 9'd0;
         end
     end
 

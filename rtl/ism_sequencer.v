@@ -8,6 +8,10 @@ module ism_sequencer (
     input  wire [67:0]  head_key,
     output reg  [3:0]   pop,
     input  wire [3:0]   ended,
+    input  wire [3:0]   lane_idle,
+    input  wire [3:0]   top_valid,
+    input  wire [63:0]  top_key,
+    input  wire [31:0]  top_word,
     input  wire [32:0]  last_address,
     input  wire [1:0]   last_segment,
     input  wire         last_posting,
@@ -62,18 +66,21 @@ module ism_sequencer (
     reg         current_buffer;
     reg         buffer_toggle;
     reg  [3:0]  current_expect;
+    reg  [3:0]  current_undecided;
+    reg  [3:0]  previous_delete_only;
     reg  [67:0] current_source;
     reg  [16:0] slot_key;
     reg         next_valid;
-    reg  [1:0]  next_age;
     reg  [16:0] next_key;
     reg  [3:0]  next_expect;
+    reg  [3:0]  next_undecided;
+    reg  [3:0]  arrived;
     reg  [67:0] next_source;
 
-    wire next_ready;
     wire head_done;
-
-    assign next_ready = next_valid & next_age[1];
+    wire [3:0] arrive;
+    wire [3:0] leave;
+    wire [3:0] next_leave;
 
     // head progress of each lane for the current and the next key
     reg  [39:0] current_limit;
@@ -91,6 +98,7 @@ module ism_sequencer (
     wire [3:0]  current_tail_value;
     wire [35:0] next_final_value;
     reg  [3:0]  lane_ready;
+    reg  [3:0]  slot_skip;
     wire        issue;
     wire        issue_last;
     wire        clear_now;
@@ -99,6 +107,8 @@ module ism_sequencer (
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : progress
+            localparam [1:0] LANE_ID = lane;
+
             wire [7:0] word_shift;
             wire [1:0] pair_valid;
             wire [1:0] pair_done;
@@ -137,6 +147,37 @@ module ism_sequencer (
                     current_delete_only[lane] <= 1'b1;
             end
 
+            always @(posedge clk) begin
+                if (rst)
+                    previous_delete_only[lane] <= 1'b0;
+                else if (switch)
+                    previous_delete_only[lane] <= current_delete_only[lane] & started & (next_key == current_key + 17'd1);
+            end
+
+            // a delete-only key has no posting words, so its slots read nothing
+            // but the loader's last delete writes wait for them. They go to the
+            // lane as bubbles, except head word W, which takes the carry of the
+            // key before, head word 255 (W = 0) and tail word W - 1 (W above 0),
+            // which release the pair, and word 0, which frees passed pairs.
+            wire head_skip = current_delete_only[lane] & (word > word_shift) & (word != 8'd255);
+            wire tail_skip = previous_delete_only[lane] & (word != 8'd0) & ({1'b0, word} + 9'd1 < {1'b0, word_shift});
+
+            always @(posedge clk) begin
+                if (rst)
+                    slot_skip[lane] <= 1'b0;
+                else
+                    slot_skip[lane] <= issue & (head_skip | tail_skip);
+            end
+
+            // a lane undecided for the current key joins it when the key heads
+            // its queue, and leaves it when the key can no longer come
+            wire [32:0] current_bound = {current_key, work_base[32*lane+15:32*lane]};
+            wire        current_passed = last_valid & ((last_address > current_bound)
+                                       | ((last_address == current_bound) & ({last_segment, last_posting} > {LANE_ID, 1'b0})));
+
+            assign arrive[lane] = current_undecided[lane] & head_valid[lane] & (head_key[17*lane+16:17*lane] == current_key);
+            assign leave[lane] = current_undecided[lane] & ~arrive[lane] & (ended[lane] | head_valid[lane] | current_passed);
+
             assign current_done_value[lane] = |(current_match & pair_done) | (current_delete_only[lane] & |current_match);
             assign current_tail_value[lane] = |(current_match & pair_done & pair_tail);
             assign current_final_value[9*lane+8:9*lane] = current_done_value[lane] ? 9'd256
@@ -153,20 +194,21 @@ module ism_sequencer (
             wire ready_step;
             wire ready_first;
 
-            // head reads of a pair that may still owe words alternate with
-            // loader cycles, so that reads catching up with a load cannot hold
-            // it off. They go back to back when the five port cycles that the
-            // reported progress has not yet seen, less the head reads among
-            // them, leave room for every word that the pair can still owe.
+            // a head read of a pair that may still owe words waits until the
+            // five port cycles that the reported progress has not yet seen,
+            // less the head reads among them, leave room for every word that
+            // the pair can still owe. Reads that crept along behind a load
+            // would take half its port cycles and hold the lane's next load.
             wire       head_step = ({1'b0, word} + 9'd1 >= {1'b0, word_shift});
             wire [3:0] busy = head_busy[4*lane+3:4*lane];
-            wire [2:0] busy_count = {2'b00, busy[0]} + {2'b00, busy[1]} + {2'b00, busy[2]} + {2'b00, busy[3]}
-                                  + {2'b00, head_word[lane]};
+            wire [2:0] busy_same = {2'b00, busy[0]} + {2'b00, busy[1]} + {2'b00, busy[2]} + {2'b00, busy[3]};
+            wire [2:0] busy_step = busy_same + {2'b00, head_word[lane]};
             wire [2:0] owed = switched ? next_owed[3*lane+2:3*lane] : current_owed[3*lane+2:3*lane];
-            wire       covered = ({1'b0, owed} + {1'b0, busy_count} <= 4'd5);
+            wire       covered_same = ({1'b0, owed} + {1'b0, busy_same} <= 4'd5);
+            wire       covered_step = ({1'b0, owed} + {1'b0, busy_step} <= 4'd5);
 
-            assign ready_same = ({2'b00, word} < current_limit[10*lane+9:10*lane]);
-            assign ready_step = ({2'b00, word} + 10'd1 < current_limit[10*lane+9:10*lane]) & ~(head_step & ~covered);
+            assign ready_same = ({2'b00, word} < current_limit[10*lane+9:10*lane]) & ~(head_word[lane] & ~covered_same);
+            assign ready_step = ({2'b00, word} + 10'd1 < current_limit[10*lane+9:10*lane]) & ~(head_step & ~covered_step);
 
             // head reads in flight
             always @(posedge clk) begin
@@ -180,17 +222,24 @@ module ism_sequencer (
                 end
             end
 
-            assign ready_first = (next_limit[10*lane+9:10*lane] != 10'd0);
+            // the first slot is a head read only with W = 0
+            assign ready_first = (next_limit[10*lane+9:10*lane] != 10'd0)
+                               & ~((word_shift == 8'd0) & (next_owed[3*lane+2:3*lane] > 3'd5));
+
+            // an undecided lane holds its head words until it leaves, and a lane
+            // that has just arrived until its limit has been registered
+            wire held = (current_undecided[lane] & ~leave[lane]) | arrived[lane];
+            wire held_first = next_undecided[lane] & ~next_leave[lane] & (word_shift == 8'd0);
 
             always @(posedge clk) begin
                 if (rst)
                     lane_ready[lane] <= 1'b0;
                 else if (switch)
-                    lane_ready[lane] <= ready_first;
+                    lane_ready[lane] <= ready_first & ~held_first;
                 else if (issue)
-                    lane_ready[lane] <= ready_step;
+                    lane_ready[lane] <= ready_step & ~(held & head_step);
                 else
-                    lane_ready[lane] <= ready_same;
+                    lane_ready[lane] <= ready_same & ~(held & head_word[lane]);
             end
 
             // the lane's status registers feed this stage directly, over the long hop
@@ -207,13 +256,23 @@ module ism_sequencer (
             wire [8:0] current_final = current_final_value[9*lane+8:9*lane];
             wire [8:0] next_final = next_final_value[9*lane+8:9*lane];
 
+            wire [7:0] last_word = top_word[8*lane+7:8*lane];
+            wire       current_top = top_valid[lane] & (top_key[16*lane+15:16*lane] == current_source[17*lane+15:17*lane]);
+            wire       next_top = top_valid[lane] & (top_key[16*lane+15:16*lane] == next_source[17*lane+15:17*lane]);
+            wire [8:0] current_left = {1'b0, last_word} - {1'b0, current_final[7:0]};
+            wire [8:0] next_left = {1'b0, last_word} - {1'b0, next_final[7:0]};
+
             always @(posedge clk) begin
-                if (~current_expect[lane] | current_final[8])
+                if (~current_expect[lane] | current_final[8] | (current_top & current_left[8]))
                     current_owed[3*lane+2:3*lane] <= 3'd0;
+                else if (current_top & (current_left[7:3] == 5'd0))
+                    current_owed[3*lane+2:3*lane] <= current_left[2:0];
                 else
                     current_owed[3*lane+2:3*lane] <= (&current_final[7:3]) ? ~current_final[2:0] : 3'd7;
-                if (~next_expect[lane] | next_final[8])
+                if (~next_expect[lane] | next_final[8] | (next_top & next_left[8]))
                     next_owed[3*lane+2:3*lane] <= 3'd0;
+                else if (next_top & (next_left[7:3] == 5'd0))
+                    next_owed[3*lane+2:3*lane] <= next_left[2:0];
                 else
                     next_owed[3*lane+2:3*lane] <= (&next_final[7:3]) ? ~next_final[2:0] : 3'd7;
             end
@@ -228,7 +287,7 @@ module ism_sequencer (
         switched <= switch;
     end
 
-    assign head_done = ~started | (&(~current_expect | current_done));
+    assign head_done = ~started | ((&(~current_expect | current_done)) & ~|current_undecided);
 
     // output buffer room for the word issued next, registered like the lane
     // flags. A buffer shared with the encoder takes a slot every other cycle
@@ -255,7 +314,7 @@ module ism_sequencer (
     // slot issue
     assign issue = issuing & (&lane_ready) & buffer_ready;
     assign issue_last = issue & word_last;
-    assign switch = next_ready & head_done & (~issuing | issue_last);
+    assign switch = next_valid & head_done & (~issuing | issue_last);
     assign clear_now = finishing & ~issuing & ~cleared;
 
     always @(posedge clk) begin
@@ -287,7 +346,10 @@ module ism_sequencer (
             buffer_toggle <= 1'b0;
             current_buffer <= 1'b0;
             current_expect <= 4'd0;
+            current_undecided <= 4'd0;
+            arrived <= 4'd0;
         end else begin
+            arrived <= arrive;
             if (switch) begin
                 started <= 1'b1;
                 issuing <= 1'b1;
@@ -296,7 +358,10 @@ module ism_sequencer (
                 current_buffer <= buffer_toggle;
                 buffer_toggle <= ~buffer_toggle;
                 current_expect <= next_expect;
+                current_undecided <= next_undecided & ~next_leave;
             end else begin
+                current_expect <= current_expect | arrive;
+                current_undecided <= current_undecided & ~arrive & ~leave;
                 if (state == STATE_IDLE)
                     started <= 1'b0;
                 if (issue_last)
@@ -333,19 +398,16 @@ module ism_sequencer (
     // next key decision, from one snapshot taken after the last switch
     reg  [3:0]  snap_head_valid;
     reg  [67:0] snap_head_key;
-    reg  [3:0]  snap_ended;
-    reg  [32:0] snap_address;
-    reg  [1:0]  snap_segment;
-    reg         snap_posting;
-    reg         snap_last_valid;
     reg         snap_done;
     reg         snap_tail;
+    reg         snap_idle;
     reg  [16:0] snap_key;
     reg  [17:0] low_pair01;
     reg  [17:0] low_pair23;
     reg  [17:0] tail_candidate;
     reg  [17:0] candidate;
     reg         successor;
+    reg         loaded;
 
     wire [17:0] candidate0;
     wire [17:0] candidate1;
@@ -361,23 +423,31 @@ module ism_sequencer (
     assign low_pairs = (low_pair23 < low_pair01) ? low_pair23 : low_pair01;
     assign low_all = (tail_candidate < low_pairs) ? tail_candidate : low_pairs;
 
-    // permission: a lane with nothing queued may still send a header for an
-    // output key up to the candidate until the last triple has passed it
-    wire [3:0]  permitted;
+    // a lane with nothing queued can no longer send a key below the candidate:
+    // a queue head's own triple is above every lower key's bound, and a tail
+    // candidate K + 1 follows K, for which every lane has been settled. It
+    // may still be open for the candidate itself, whose words from W up are
+    // its head words, and the key then starts with the lane undecided until a
+    // later triple, its end header or its own header settles it.
+    wire [3:0]  open;
     wire [3:0]  match_head;
     wire [67:0] candidate_source;
 
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : permission
+        for (lane = 0; lane < 4; lane = lane + 1) begin : choice
             localparam [1:0] LANE_ID = lane;
 
-            wire [32:0] bound;
+            wire [15:0] base_low = work_base[32*lane+15:32*lane];
+            wire [32:0] bound = {candidate[16:0], base_low};
             wire        passed;
 
-            assign bound = {candidate[16:0], work_base[32*lane+15:32*lane]};
-            assign passed = (snap_address > bound)
-                          | ((snap_address == bound) & ({snap_segment, snap_posting} > {LANE_ID, 1'b0}));
-            assign permitted[lane] = snap_ended[lane] | snap_head_valid[lane] | (snap_last_valid & passed);
+            assign passed = last_valid & ((last_address > bound)
+                          | ((last_address == bound) & ({last_segment, last_posting} > {LANE_ID, 1'b0})));
+            assign open[lane] = ~ended[lane] & ~snap_head_valid[lane] & ~passed;
+
+            // lanes left open at the choice that have settled before the switch
+            wire next_arrive = head_valid[lane] & (head_key[17*lane+16:17*lane] == candidate[16:0]);
+            assign next_leave[lane] = ~next_arrive & (ended[lane] | head_valid[lane] | passed);
             assign match_head[lane] = snap_head_valid[lane] & (snap_head_key[17*lane+16:17*lane] == candidate[16:0]);
             assign candidate_source[17*lane+16:17*lane] = candidate[16:0] - {1'b0, work_base[32*lane+31:32*lane+16]};
         end
@@ -385,32 +455,39 @@ module ism_sequencer (
 
     wire choose;
     wire merge_end;
+    wire grown;
+    wire stay;
+
+    // a queue that was empty at the snapshot may now hold the candidate, and
+    // its lane would be taken as neither expected nor open. Otherwise the
+    // check is held while the candidate cannot change: a queue head of K + 1
+    // is the smallest key possible, and with the current key's pairs done no
+    // tail can appear.
+    assign grown = |(head_valid & ~snap_head_valid);
+    assign stay = ~candidate[17] & (snap_done | successor) & ~grown;
 
     // a queue head of K + 1 is chosen before the head pairs of K are done,
     // because no tail flag can then change the choice. The switch still
     // waits for them, so that the tail words of K + 1 are written.
-    assign choose = (state == STATE_CHECK) & ~candidate[17] & (snap_done | successor) & (&permitted);
-    assign merge_end = (state == STATE_CHECK) & candidate[17] & snap_done & (&snap_ended);
+    assign choose = (state == STATE_CHECK) & loaded & stay;
+    assign merge_end = (state == STATE_CHECK) & candidate[17] & snap_done & (&ended) & snap_idle;
 
     always @(posedge clk) begin
         if (rst) begin
             state <= STATE_IDLE;
             settle_count <= 2'd0;
             next_valid <= 1'b0;
-            next_age <= 2'd0;
             pop <= 4'd0;
             finishing <= 1'b0;
             cleared <= 1'b0;
+            loaded <= 1'b0;
         end else begin
-            pop <= {4{choose}} & match_head;
-            if (switch) begin
+            pop <= ({4{choose}} & match_head) | arrive;
+            loaded <= (state == STATE_CHECK);
+            if (switch)
                 next_valid <= 1'b0;
-            end else if (choose) begin
+            else if (choose)
                 next_valid <= 1'b1;
-                next_age <= 2'd0;
-            end else if (next_valid & ~next_age[1]) begin
-                next_age <= next_age + 2'd1;
-            end
             if (clear_now)
                 cleared <= 1'b1;
             case (state)
@@ -425,8 +502,11 @@ module ism_sequencer (
                     if (settle_count == 2'd2)
                         state <= STATE_SNAP;
                 end
+                // an undecided lane is settled before the next choice, and a
+                // pop must reach its queue before the snapshot
                 STATE_SNAP:
-                    state <= STATE_MIN;
+                    if (~|current_undecided & ~|pop)
+                        state <= STATE_MIN;
                 STATE_MIN:
                     state <= STATE_PICK;
                 STATE_PICK:
@@ -436,7 +516,7 @@ module ism_sequencer (
                         state <= STATE_HOLD;
                     else if (merge_end)
                         state <= STATE_END;
-                    else
+                    else if (~stay)
                         state <= STATE_SNAP;
                     if (merge_end)
                         finishing <= 1'b1;
@@ -455,7 +535,7 @@ module ism_sequencer (
     end
 
     wire snap_clk;
-    wire choose_clk;
+    wire next_clk;
 
     ism_clock_gate u_snap_gate (
         .clk(clk),
@@ -464,30 +544,35 @@ module ism_sequencer (
         .gclk(snap_clk)
     );
 
-    ism_clock_gate u_choose_gate (
+    // the next key's fields load in the first check cycle, so that its
+    // progress is registered by the time it is chosen
+    ism_clock_gate u_next_gate (
         .clk(clk),
-        .enable(choose),
+        .enable((state == STATE_CHECK) & ~loaded),
         .scan_en(scan_en),
-        .gclk(choose_clk)
+        .gclk(next_clk)
     );
 
     always @(posedge snap_clk) begin
         snap_head_valid <= head_valid;
         snap_head_key <= head_key & {{17{head_valid[3]}}, {17{head_valid[2]}}, {17{head_valid[1]}}, {17{head_valid[0]}}};
-        snap_ended <= ended;
-        snap_address <= last_address;
-        snap_segment <= last_segment;
-        snap_posting <= last_posting;
-        snap_last_valid <= last_valid;
         snap_done <= ~started | (&(~current_expect | current_done));
         snap_tail <= started & (|(current_expect & current_done & current_tail));
+        snap_idle <= &lane_idle;
         snap_key <= current_key;
     end
 
-    always @(posedge choose_clk) begin
+    always @(posedge next_clk) begin
         next_key <= candidate[16:0];
         next_expect <= match_head;
         next_source <= candidate_source;
+    end
+
+    // lanes that may still be open for the next key, a superset of those
+    // left open at the choice, for its first limits
+    always @(posedge clk) begin
+        if (choose)
+            next_undecided <= open;
     end
 
     always @(posedge clk) begin
@@ -512,7 +597,7 @@ module ism_sequencer (
                     valid_q <= 1'b0;
                     clear_q <= 1'b0;
                 end else begin
-                    valid_q <= slot_valid;
+                    valid_q <= slot_valid & ~slot_skip[lane];
                     clear_q <= slot_clear;
                 end
             end

@@ -111,6 +111,11 @@ module roatan_ism (
     wire         last_posting;
     wire         last_valid;
     wire [3:0]   ended;
+    wire [3:0]   lane_idle;
+    wire [3:0]   lane_ended;
+    wire [3:0]   top_valid;
+    wire [63:0]  top_key;
+    wire [31:0]  top_word;
     wire [3:0]   delete_only;
     wire [67:0]  delete_key;
 
@@ -138,6 +143,11 @@ module roatan_ism (
         .last_posting(last_posting),
         .last_valid(last_valid),
         .ended(ended),
+        .lane_idle(lane_idle),
+        .lane_ended(lane_ended),
+        .top_valid(top_valid),
+        .top_key(top_key),
+        .top_word(top_word),
         .delete_only(delete_only),
         .delete_key(delete_key),
         .order_error(order_error),
@@ -202,7 +212,11 @@ module roatan_ism (
         .head_valid(head_valid),
         .head_key(head_key),
         .pop(pop),
-        .ended(ended),
+        .ended(lane_ended),
+        .lane_idle(lane_idle),
+        .top_valid(top_valid),
+        .top_key(top_key),
+        .top_word(top_word),
         .last_address(last_address),
         .last_segment(last_segment),
         .last_posting(last_posting),

@@ -124,18 +124,20 @@ there too.
      - Stimulus
      - What the probes show
    * - ``early_switch``
-     - Lane 0 (``W = 192``) loads key 1 as a list of 1,400 runs at one run a
-       cycle, and its words from 64 up are the tail of output key 2. Its
-       next key heads the queue only once the stream has passed the run list.
-       A second merge does the same in lane 2 (``W = 128``) with the
-       successor in lane 3.
-     - Top: the successor is chosen while the head pairs load, and the
-       switch waits with every slot of its key issued (71 cycles for key 1,
-       51 for key 2 of the second merge). 192 head slots are issued while
-       their pair owes more than five words, none back to back. No switch leaves a posting load unfinished. Lane: the
-       last slot of the key arrives with 138 (lane 0) and 190 (lane 2)
-       words final, and the next key's first slot arrives only after the
-       pair is done.
+     - Lane 0 (``W = 192``) loads key 1 as a list of 1,656 runs at one run a
+       cycle, 128 of them in each of its last two words, and its words from
+       64 up are the tail of output key 2. Its next key heads the queue only
+       once the stream has passed the run list. A second merge does the
+       same in lane 2 (``W = 128``), with 128 runs in each of the last four
+       words and the successor in lane 3.
+     - Top: the successor is chosen while the head pairs load. Head slots
+       wait while their pair owes words (2,208 cycles in all), none is
+       issued with more owed words than the room, and the slow last words
+       let every slot of the key go before its load ends. The switch then
+       waits (52 cycles for key 1, 51 for key 2 of the second merge), and
+       no switch leaves a posting load unfinished. Lane: the last slot of
+       the key arrives with 254 (lane 0) and 253 (lane 2) words final, and
+       the next key's first slot arrives only after the pair is done.
    * - ``delete_busy``
      - Empty delete-only keys 3 and 5 of lane 0 (``W = 0``) and key 2 of
        lane 1 (``W = 64``) follow light keys, which load far faster than
@@ -158,12 +160,12 @@ there too.
        0 the carry word left from merge 0 would move bits into word 0 of key
        6 under the new shift, and the output shows that it does not.
 
-With ``NUM_CORES=4``, ``make bench-directed`` takes 1 min 21 s to 1 min
-29 s, almost all of it the two Verilator builds. The three cases simulate
-4,250, 1,826 and 4,634 cycles, and each run takes under a second. All 30
-runs pass: the three cases and the twelve sign-off runs at both levels.
-``signoff run --only lock,design,bench`` still passes 12 of 12 runs at both
-levels with the new tests in the bench.
+With ``NUM_CORES=4``, ``make bench-directed`` took 7 min 27 s on the mended
+RTL, almost all of it the two Verilator builds, beside a placement job on
+the same machine. The three cases simulate 5,014, 1,830 and 4,646 cycles,
+and each run takes under a second. At each level 20 runs pass: the three
+cases, the twelve sign-off runs and the five merge end and rate runs of the
+next section, whose two listed misses run in the same target.
 
 Run through the probes, the sign-off runs turn out to reach parts of these
 situations, but not the parts that the cases target:
@@ -172,15 +174,17 @@ situations, but not the parts that the cases target:
   pair 0, occur in most runs (``basic``, ``merges``, ``order``, ``overrun``,
   ``rst_both``, ``sparse``). Until now nothing checked them. The carry word
   under a new shift occurs in none.
-- The lane's view of ``early_switch`` occurs in ``basic``, ``merges`` and
-  ``stalls``, where the sequencer waits for a choice. The sequencer's switch
-  wait, with its successor already chosen, occurs in none.
+- The lane's view of ``early_switch`` occurs in ``stalls``, where the
+  sequencer waits for a choice (at ``9bcaec2`` also in ``basic`` and
+  ``merges``). The sequencer's switch wait, with its successor already
+  chosen, occurs in none. A head slot waiting for owed words occurs in all
+  but ``order``.
 - In ``sparse`` an empty delete-only key (lane 3, key 4) arrives while both
   pairs are busy, but it is taken before its next header arrives. So the
   take never decides its done.
 
 Each case was seen to fail on bad inputs, which ``make bench-directed-bad``
-repeats (3 min 44 s, with three more builds):
+repeats (27 min 28 s on the mended RTL, with eight more builds):
 
 .. list-table::
    :header-rows: 1
@@ -189,19 +193,27 @@ repeats (3 min 44 s, with three more builds):
    * - Bad input
      - Result
    * - Expected output with one bit flipped, each case at both levels
-     - ``BENCH FAIL merge 1 output beat 17 (container 3) differs``
+     - ``BENCH FAIL merge 1 output beat 9 (container 3) differs``
        (``early_switch``), ``merge 0 output beat 9`` (``delete_busy``),
        ``merge 1 output beat 4`` (``clear``)
    * - Each case judged by the situations of another case, at both levels
-     - Not reached, for example ``switch_wait owed_slots`` for ``clear``
+     - Not reached, for example ``switch_wait owed_wait`` for ``clear``
    * - Sequencer whose switch does not wait for ``head_done``
      - ``early_switch``: switch from key 1 while lane 0 still loads its head
-       pair (245 words final), cycle 1511
+       pair (254 words final), cycle 1782
+   * - Sequencer whose stalled head read goes as soon as its word is
+       written (``ready_same`` without its owed term)
+     - ``early_switch``: head slot 192 of key 1 in lane 0 with 136 words
+       owed and no head reads in the last five cycles, cycle 598
+   * - Input stage that takes an array's last word from the first entry of
+       its last beat
+     - ``early_switch``: lane 0 writes word 3 of source key 0 above its
+       reported last word 2, cycle 148
    * - Loader whose ``settled`` leaves out the take
      - ``delete_busy``: the merge ends before delete-only key 5 is done
    * - Loader whose ``load_pair`` and ``load_words`` have no reset
      - ``clear``: status after ``cmd_clear`` shows load pair 1 and 256 words,
-       cycle 1436
+       cycle 1440
 
 The faulty loader without the take term fails only on key 5, the key that
 ends its segment. While a posting header waits behind the key, the loader
@@ -210,11 +222,268 @@ The sequencer takes a delete-only key as done from the input stage's report
 and never from this done, so the output cannot show the fault either way.
 
 The checks are weaker than the rules they follow. The slot rule check
-flags only a head slot that follows a slot of its key directly while its
-pair owes more than five words. It does not count the head reads in the
-last five cycles, and it leaves out the first slot after a switch, which
-follows a slot of another key. The switch check watches posting loads
-only. The top's delete-only view cannot tell an empty container from
-others, because the input stage reports every delete-only key. The runs use
+takes the lane's live progress, which is one or two cycles fresher than the
+sequencer's, so a slot issued that much early can pass it. It bounds the
+owed words by every last word that the input stage reported in the merge
+and trusts those reports, which a second check holds at or above every
+posting write of their key. The switch check watches posting loads only.
+The top's delete-only view cannot tell an empty container from others,
+because the input stage reports every delete-only key. The runs use
 the memory and clock gate models in ``tb/models`` under Verilator, which
 reads unknown data as zero, and no gate-level netlist was simulated.
+
+Merge end and output rate
+-------------------------
+
+Seven runs cover two faults of the RTL at commit ``9bcaec2``: a merge that
+ends on a delete-only key leaves its lane unable to load, and the output
+rate falls below one container per 256 cycles in cases that the Throughput
+section of the specification claims. All seven fail on that RTL. Sign-off's
+bench takes at most twelve runs, all of them in use, so these run in ``make
+bench-directed`` at both levels and through the probes, with the plusargs
+given in ``flow/bench/level.mk``.
+
+Stimulus and expected output come from the reference model and are checked
+by the naive implementation like every other case (``python3
+model/gen_cases.py delete_end rate_load rate_lanes rate_choice rate_entries
+rate_idle rate_mix``). ``rate_lanes`` takes the four-lane merge from the
+generator of ``rate_load``, and ``rate_entries`` the merge of arrays from
+that of ``rate_choice``. Both streams run
+at full rate: a beat is offered in every cycle and ``m_axis_tready`` is
+always high.
+
+``delete_end`` runs six pairs of merges. The first merge of each pair
+ends on a delete-only key, and the second uses the same lane. A merge whose
+ports take no beat for 2,000 cycles is reported as hung and abandoned with a
+fabric reset, and the run goes on to the next pair, so that one run shows
+every case that hangs. The run fails at its end, naming the first hang and
+the number of hangs. On the mended RTL every merge ends with the model's
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Merges
+     - Case
+     - At ``9bcaec2``
+   * - 0, 1
+     - Lane 0, an array delete of key 0 with one ID in each of words 0 to
+       19, then key 0 with IDs 11 and 4,000 right after the end header
+     - merge 1 hangs with all 6 input beats and none of 3 output beats
+       taken
+   * - 2, 3
+     - The same with 6,000 idle cycles between the merges
+     - merge 3 hangs in the same way
+   * - 4, 5
+     - Lane 2, a delete of 32 runs over 160 words
+     - merge 5 hangs
+   * - 6, 7
+     - Lane 1, two delete-only keys of 60 words each
+     - merge 7 hangs with 8 of 9 input beats taken
+   * - 8, 9
+     - Lane 0, then a bitmap of key 0 in the second merge
+     - merge 9 hangs with 8 of 133 input beats taken
+   * - 10, 11, 12
+     - Lane 3, then a merge of lanes 0 to 2, then lane 3 again
+     - merge 11 passes, merge 12 hangs
+
+The rate runs count the cycles between successive output headers of each
+merge and fail when any interval exceeds 256. The count starts at the
+header of container 2 of each merge, and of container 4 in ``rate_mix``.
+The keys before it load into an idle lane, where each load waits for the
+load before it rather than for a pair's reads, and in ``rate_mix`` every
+lane has held a key from container 4 on. Every interval after that is
+counted, up to the merge's last container. The run prints the largest and
+the mean interval of every merge and fails once all its merges have been
+compared.
+
+``rate_load`` also times a lone bitmap into an idle block, from the
+acceptance of its header to that of its last payload beat. The Loader
+section of the specification loads a bitmap in 256 cycles, the beats that
+wait in the skid and lane buffers only shorten that time at the port, and
+the credit loop adds at most five cycles, so the limit is 261 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 16 16 16
+
+   * - Run, merge
+     - Case
+     - ``9bcaec2``
+     - ``9bcaec2``, 32 entries
+     - Mended RTL
+   * - ``rate_load`` 0
+     - Lane 3, one bitmap, end headers after it
+     - 480 cycles
+     - 467 cycles
+     - 250 cycles
+   * - ``rate_load`` 1
+     - Lane 0, one bitmap after the other three end headers
+     - 484 cycles
+     - 468 cycles
+     - 251 cycles
+   * - ``rate_load`` 2
+     - Lane 3, 12 bitmaps, every word nonzero
+     - 502, mean 502.00
+     - 502, mean 502.00
+     - 256, mean 256.00
+   * - ``rate_load`` 3
+     - Lane 1, the same after the other three end headers
+     - 502, mean 502.00
+     - 502, mean 502.00
+     - 256, mean 256.00
+   * - ``rate_load`` 4 to 7
+     - Lane 0, 12 arrays of 1, 2, 4 and 8 entries in every word
+     - 386, 314, 278, 264 (mean 262.22)
+     - 496, 386, 314, 278
+     - 256 in each, mean 256.00
+   * - ``rate_load`` 8
+     - Lane 2 with ``BASE2`` 0x00040dfa (``W = 13``), 12 bitmaps
+     - 486, mean 459.40
+     - 486, mean 459.40
+     - 256, mean 256.00
+   * - ``rate_lanes`` 0
+     - Four lanes on 12 keys, an array with one entry in every word
+     - 572, mean 572.00
+     - 503, mean 503.00
+     - 610, mean 610.00
+   * - ``rate_choice`` 0
+     - Lane 0, 24 bitmaps, the end headers of lanes 1 to 3 last
+     - 266, mean 262.19
+     - 260, mean 258.10
+     - 256, mean 256.00
+   * - ``rate_entries`` 0
+     - Lane 2, 24 arrays of 16 entries in every word
+     - 266, mean 262.19
+     - 260, mean 260.00
+     - 258, mean 258.00
+   * - ``rate_idle`` 0, 1
+     - ``BASE0`` 0x0000eb6d, ``BASE1`` 0x0010efc3, lane 0 alone on 24 keys
+       with loads of at most 66 words, the end headers of lanes 1 to 3
+       last
+     - 310, mean 271.55, and 306, mean 265.36
+     - 298, mean 263.36, and 294, mean 259.73
+     - 256, mean 256.00, in both
+   * - ``rate_mix`` 0, 1
+     - 64 keys, key ``k`` from lane ``k mod 4``: arrays of 300 to 1,800
+       random IDs, bitmaps and lists of 10 to 200 runs
+     - 257, mean 256.00, and 257, mean 256.02
+     - 257 and 257
+     - 256, mean 256.00, in both
+
+The first two rows give the bitmap's acceptance time, the others the largest
+header interval. The last column is the mended RTL, uncommitted, at
+``ENTRIES_PER_CYCLE`` 16. ``rate_mix`` passes only with the encoder's part
+of it, and without that part it still gave 257 cycles on both merges. The
+failing lines at ``9bcaec2`` (``ENTRIES_PER_CYCLE`` 16, in the order of the
+runs above, starting with ``delete_end``) are:
+
+::
+
+    BENCH FAIL merge 1 takes no beat at either port for 2000 cycles, 6 of 6 input beats and 0 of 3 output beats taken, 6 merges hung in all
+    BENCH FAIL the bitmap of merge 0 takes 480 cycles from its header to its last payload beat, limit 261, 2 bitmaps over the limit, 63 header intervals above 256 cycles
+    BENCH FAIL container 3 of merge 0 follows its predecessor after 572 cycles, 9 header intervals in all above 256 cycles
+    BENCH FAIL container 3 of merge 0 follows its predecessor after 262 cycles, 21 header intervals in all above 256 cycles
+    BENCH FAIL container 3 of merge 0 follows its predecessor after 262 cycles, 21 header intervals in all above 256 cycles
+    BENCH FAIL container 4 of merge 0 follows its predecessor after 290 cycles, 16 header intervals in all above 256 cycles
+    BENCH FAIL container 15 of merge 0 follows its predecessor after 257 cycles, 3 header intervals in all above 256 cycles
+
+Every merge that ends gives output identical to the model's, so the runs
+fail only on the hangs and the rate. The contents of ``rate_mix`` come from
+generator seeds 2023 and 2026, chosen because the RTL at ``9bcaec2`` shows an
+interval of 257 on them. Six of the sixteen seeds from 2020 to 2035 do. With
+the first merge of each ``delete_end`` pair replaced by a delete-only key of
+nine words, which that RTL ends cleanly, all 13 merges pass, so the second
+merges' expected output and the pairing are sound.
+
+Listed misses
+~~~~~~~~~~~~~
+
+On the mended RTL ``delete_end``, ``rate_load``, ``rate_choice``,
+``rate_idle`` and ``rate_mix`` pass, and ``make bench-directed`` fails
+unless they do. Two runs still miss the rate, for causes outside the
+sequencer, and stay in as listed misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Run
+     - Mended RTL
+     - Cause
+   * - ``rate_lanes``
+     - 610 cycles at every counted key
+     - Each lane's nine beats of a key enter only as its loader frees its
+       lane buffer of four beats, and the stream's order keeps the next
+       lane's beats behind them, so the four loads of a key follow one
+       another.
+   * - ``rate_entries``
+     - 258 cycles at every counted key
+     - The loader takes 16 entries a cycle, so an array of 4,096 entries
+       takes 256 cycles of entries, a close cycle and a header cycle.
+
+Each of the two writes a ``PASS`` or ``FAIL`` line named ``bench_`` and the
+run's name, which ``scripts/pending_gate.py`` holds to the row
+``roatan_ism_bench_`` and the run's name in ``signoff/pending``. The row
+holds open only a failure on a header interval above 256 cycles. A hang, a
+mismatch, a probe's failure or a run without a verdict fails the gate, and so
+does a row whose run passes. ``make bench-directed`` on the mended RTL gives,
+at each level:
+
+::
+
+    BENCH-DIRECTED PASS top test=delete_end,seed=12: 13002 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_load,seed=13: 28906 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_choice,seed=14: 6930 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_idle,seed=15: 13358 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_mix,seed=16: 34302 cycles, the probes' checks held
+    top known misses:
+    OPEN  bench_rate_lanes: BENCH FAIL container 3 of merge 0 follows its predecessor after 610 cycles, 9 header intervals in all above 256 cycles [...]
+    OPEN  bench_rate_entries: BENCH FAIL container 3 of merge 0 follows its predecessor after 258 cycles, 21 header intervals in all above 256 cycles [...]
+    2 findings, OPEN
+
+``make bench-directed-bad`` builds the mended RTL with a fault for each kind
+of run and requires the run to fail, and it requires the gate to fail on two
+bad inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - Sequencer whose merge ends without the idle condition (``merge_end``
+       without ``snap_idle``)
+     - ``delete_end``: merge 1 takes the rest of merge 0's input and ends at
+       once, ``BENCH FAIL merge 1 output beat 0 (container 0) differs``
+   * - Sequencer whose stalled head read goes as soon as its word is
+       written (``ready_same`` without its owed term)
+     - ``rate_load``: ``BENCH FAIL the bitmap of merge 0 takes 480 cycles
+       from its header to its last payload beat, limit 261, 2 bitmaps over
+       the limit, 63 header intervals above 256 cycles``, the figures of
+       ``9bcaec2``
+   * - ``signoff/pending`` without the row of ``rate_lanes``, and without
+       that of ``rate_entries``
+     - The gate fails on the run's ``FAIL`` line
+   * - ``rate_lanes`` with its last end header taken out of its case files
+     - ``BENCH FAIL watchdog at cycle 100001 in merge 0, 435 of 435 input
+       beats and 396 of 397 output beats taken``, which no row holds, and
+       the row goes unused
+
+Both faults are built without the probes, so that the runs' own checks
+catch them. A run that starts to pass fails the gate with its row unused:
+with the encoder's part of the mended RTL, ``rate_mix`` passed while it
+still had a row, and the gate gave ``FAIL nothing fails under the pending
+row roatan_ism_bench_rate_mix: remove the row``. Its row was removed and the
+run joined those that must pass.
+
+The five runs that pass simulate 6,930 to 34,302 cycles each, in under a
+second. ``signoff run --only bench`` passes its 16 items on the mended RTL
+with the twelve runs of ``design.json``, in 40 s.
+``make bench-entries32`` builds a copy of the RTL with ``ENTRIES_PER_CYCLE``
+at 32 in the build folder and runs the seven runs on it, outside CI and
+sign-off (3 min 38 s). On the mended RTL every counted interval is then 256
+cycles and the lone bitmaps are taken in 242 and 243 cycles, except in
+``rate_lanes`` (281, mean 269.89). ``rate_entries`` passes there, as its
+cause implies.

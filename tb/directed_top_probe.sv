@@ -7,13 +7,16 @@ module ism_sequencer_probe (
     input wire         issue,
     input wire         choose,
     input wire         switch_now,
-    input wire         next_ready,
+    input wire         next_valid,
     input wire         head_done,
     input wire [7:0]   word,
     input wire [16:0]  current_key,
     input wire [127:0] work_base,
     input wire [3:0]   delete_only,
     input wire [67:0]  delete_key,
+    input wire [3:0]   top_valid,
+    input wire [63:0]  top_key,
+    input wire [31:0]  top_word,
     input wire [7:0]   stat_pair_valid,
     input wire [63:0]  stat_pair0_key,
     input wire [63:0]  stat_pair1_key,
@@ -32,14 +35,12 @@ module ism_sequencer_probe (
     integer switch_waits = 0;
     integer wait_cycles = 0;
     integer longest_wait = 0;
-    integer owed_slots = 0;
+    integer owed_waits = 0;
     integer delete_reports = 0;
     integer delete_takes = 0;
     integer clear_status = 0;
     integer clear_load_pair = 0;
     integer clear_pair0 = 0;
-    reg     issue_previous = 1'b0;
-    reg [16:0] issue_key_previous = 17'd0;
 
     function automatic [15:0] pair_key(input integer lane, input integer pair);
         pair_key = pair == 0 ? stat_pair0_key[16*lane +: 16] : stat_pair1_key[16*lane +: 16];
@@ -57,18 +58,38 @@ module ism_sequencer_probe (
                     holder = pair;
     endfunction
 
+    // Last word of each lane's posting containers, by lane and source key. The input stage
+    // reports only the lane's last container, and a later container replaces the report, so the
+    // probe keeps every report of the merge. Its bound is then never looser than the sequencer's.
+    integer last_word [int];
+
+    function automatic integer bound(input integer lane, input integer pair);
+        integer source;
+        source = lane * 65536 + pair_key(lane, pair);
+        bound = last_word.exists(source) ? last_word[source] : 255;
+    endfunction
+
     // words that the pair can still owe by the specification's slot rule. A key that the input
     // stage has reported delete-only owes none.
     reg [3:0] current_delete_only = 4'd0;
 
     function automatic integer owed(input integer lane, input integer pair);
-        integer final_words;
-        final_words = stat_load_pair[lane] == pair ? stat_load_words[9*lane +: 9] : 0;
-        if (stat_pair_done[2*lane+pair] || final_words == 256 || current_delete_only[lane])
+        integer final_word;
+        final_word = stat_load_pair[lane] == pair ? stat_load_words[9*lane +: 9] : 0;
+        if (stat_pair_done[2*lane+pair] || final_word == 256 || current_delete_only[lane])
+            owed = 0;
+        else if (bound(lane, pair) < final_word)
             owed = 0;
         else
-            owed = 255 - final_words;
+            owed = bound(lane, pair) - final_word;
     endfunction
+
+    // head reads of the current key in each lane over the last five cycles
+    reg [4:0] head_reads [0:3];
+
+    initial
+        for (integer index = 0; index < 4; index = index + 1)
+            head_reads[index] = 5'd0;
 
     task automatic miss(input string what);
         $display("BENCH FAIL probe %m: %s at cycle %0d", what, cycle);
@@ -90,7 +111,7 @@ module ism_sequencer_probe (
                              current_key, cycle);
             end
 
-            if (started && !issuing && next_ready && !head_done)
+            if (started && !issuing && next_valid && !head_done)
                 wait_cycles = wait_cycles + 1;
             if (switch_now) begin
                 if (wait_cycles > 0) begin
@@ -110,26 +131,44 @@ module ism_sequencer_probe (
                 end
             end
 
-            // a head slot of a pair that owes more than five words never follows a slot of its key back to back
-            if (issue) begin
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    pair = holder(lane, current_key);
-                    if (word >= work_base[32*lane+8 +: 8] && pair >= 0) begin
-                        words_owed = owed(lane, pair);
-                        if (words_owed > 5) begin
-                            if (issue_previous && issue_key_previous == current_key)
-                                miss($sformatf("head slot %0d of key %0d in lane %0d back to back with %0d words owed",
-                                               word, current_key, lane, words_owed));
-                            owed_slots = owed_slots + 1;
-                            if (owed_slots == 1)
-                                $display("REACHED owed_slots: head slot %0d of key %0d in lane %0d with %0d words owed, cycle %0d",
-                                         word, current_key, lane, words_owed, cycle);
-                        end
+            // A head slot is issued only when the five port cycles that the pair's progress
+            // cannot show yet, less the head reads among them, leave room for every word that
+            // the pair can still owe. The live progress is fresher than the sequencer's, so its
+            // owed words are never more.
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                pair = holder(lane, current_key);
+                if (started && issuing && word >= work_base[32*lane+8 +: 8] && pair >= 0) begin
+                    words_owed = owed(lane, pair);
+                    if (issue && words_owed + $countones(head_reads[lane]) > 5)
+                        miss($sformatf("head slot %0d of key %0d in lane %0d with %0d words owed and %0d head reads in the last five cycles",
+                                       word, current_key, lane, words_owed, $countones(head_reads[lane])));
+                    if (!issue && words_owed > 0 && word - work_base[32*lane+8 +: 8] < stat_load_words[9*lane +: 9]
+                            && stat_load_pair[lane] == pair) begin
+                        owed_waits = owed_waits + 1;
+                        if (owed_waits == 1)
+                            $display("REACHED owed_wait: head slot %0d of key %0d waits in lane %0d, its word written and %0d words owed, cycle %0d",
+                                     word, current_key, lane, words_owed, cycle);
                     end
                 end
+                if (switch_now)
+                    head_reads[lane] = 5'd0;
+                else
+                    head_reads[lane] = {head_reads[lane][3:0], issue && word >= work_base[32*lane+8 +: 8]};
             end
-            issue_previous = issue;
-            issue_key_previous = current_key;
+
+            // the reported last word bounds every posting write of its key
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                if (stat_pair_valid[2*lane+stat_load_pair[lane]] && stat_load_words[9*lane +: 9] < 9'd256
+                        && stat_load_words[9*lane +: 9] > 9'(bound(lane, stat_load_pair[lane])))
+                    miss($sformatf("lane %0d writes word %0d of source key %0d above its reported last word %0d", lane,
+                                   stat_load_words[9*lane +: 9], pair_key(lane, stat_load_pair[lane]),
+                                   bound(lane, stat_load_pair[lane])));
+                if (top_valid[lane])
+                    last_word[lane * 65536 + top_key[16*lane +: 16]] = top_word[8*lane +: 8];
+            end
+            if (!busy)
+                last_word.delete();
+
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 if (switch_now)
                     current_delete_only[lane] = 1'b0;
@@ -277,8 +316,8 @@ module ism_sequencer_probe (
     end
 
     final begin
-        $display("probe %m: %0d early choices, %0d switch waits (longest %0d cycles), %0d owed head slots, %0d busy delete reports and %0d takes, clears with status %0d, with pair 1 %0d, pair 0 first after pair 0 %0d",
-                 early_choices, switch_waits, longest_wait, owed_slots, delete_reports, delete_takes, clear_status,
+        $display("probe %m: %0d early choices, %0d switch waits (longest %0d cycles), %0d owed head waits, %0d busy delete reports and %0d takes, clears with status %0d, with pair 1 %0d, pair 0 first after pair 0 %0d",
+                 early_choices, switch_waits, longest_wait, owed_waits, delete_reports, delete_takes, clear_status,
                  clear_load_pair, clear_pair0);
     end
 
@@ -293,13 +332,16 @@ bind ism_sequencer ism_sequencer_probe u_probe (
     .issue(issue),
     .choose(choose),
     .switch_now(switch),
-    .next_ready(next_ready),
+    .next_valid(next_valid),
     .head_done(head_done),
     .word(word),
     .current_key(current_key),
     .work_base(work_base),
     .delete_only(delete_only),
     .delete_key(delete_key),
+    .top_valid(top_valid),
+    .top_key(top_key),
+    .top_word(top_word),
     .stat_pair_valid(stat_pair_valid),
     .stat_pair0_key(stat_pair0_key),
     .stat_pair1_key(stat_pair1_key),

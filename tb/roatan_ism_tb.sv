@@ -154,6 +154,7 @@ module roatan_ism_tb;
     integer interval_limit = 0;
     integer interval_from = 0;
     integer interval_largest = 0;
+    integer interval_start_cycle = -1;
     integer interval_misses = 0;
     string  interval_miss = "";
     string  interval_first_miss = "";
@@ -161,6 +162,7 @@ module roatan_ism_tb;
     integer long_stall_length = 600;
     integer long_stall_count = 0;
     integer long_stall_done = 0;
+    integer last_handshake_cycle = 0;
     reg     out_hold_valid = 1'b0;
     reg [576:0] out_hold_beat = 577'd0;
 
@@ -200,6 +202,10 @@ module roatan_ism_tb;
         first_header_cycle = -1;
         last_header_cycle = -1;
         interval_largest = 0;
+        interval_start_cycle = -1;
+        accept_cycle_first = -1;
+        accept_cycle_last = -1;
+        last_handshake_cycle = cycle;
         end_headers_seen = 0;
         ready_low_check = 1'b0;
         long_stall_done = 0;
@@ -251,6 +257,8 @@ module roatan_ism_tb;
                 end
                 if (first_header_cycle < 0)
                     first_header_cycle = cycle;
+                if (containers_seen == interval_from)
+                    interval_start_cycle = cycle;
                 last_header_cycle = cycle;
                 containers_seen = containers_seen + 1;
             end
@@ -286,6 +294,7 @@ module roatan_ism_tb;
                 end
             end
             in_position = in_position + 1;
+            last_handshake_cycle = cycle;
         end else if (ready_low_check && s_axis_tready && !reset_active) begin
             fail("s_axis_tready high between the fourth end header and the output end header");
         end
@@ -297,6 +306,7 @@ module roatan_ism_tb;
                            m_axis_tlast, m_axis_tdata[95:0]));
 
         if (m_axis_tvalid && m_axis_tready && monitor_mode != 0 && !reset_active) begin
+            last_handshake_cycle = cycle;
             output_beat;
             if (out_done) begin
                 merge_finished[current_merge] = 1'b1;
@@ -1068,6 +1078,209 @@ module roatan_ism_tb;
         $display("top of the ID space: %0d IDs emitted and %0d dropped", param(3, 9), param(3, 10));
     endtask
 
+    // A merge whose ports stop moving is abandoned with a fabric reset, and the run goes on to the
+    // next pair, so that one run shows every case that hangs.
+    integer hang_cycles = 2000;
+    integer hangs = 0;
+    string  first_hang = "";
+
+    task automatic watch_merge(input integer merge, output reg hung);
+        integer earlier;
+        string  message;
+        hung = 1'b0;
+        while (!merge_finished[merge] && !hung) begin
+            @(posedge clk);
+            if (cycle - last_handshake_cycle > hang_cycles)
+                hung = 1'b1;
+        end
+        if (hung) begin
+            message = $sformatf("merge %0d takes no beat at either port for %0d cycles, %0d of %0d input beats and %0d of %0d output beats taken",
+                                merge, hang_cycles, in_position - in_start, in_end - in_start, out_position - out_start,
+                                out_end - out_start);
+            $display("cycle %0d: %s", cycle, message);
+            if (hangs == 0)
+                first_hang = message;
+            hangs = hangs + 1;
+            chain_next = -1;
+            earlier = fabric_resets_done;
+            fabric_reset(16, -1);
+            wait_reset_done(earlier);
+            wait_clk(4);
+        end else begin
+            finish_merge(merge);
+        end
+    endtask
+
+    // the second merge starts right after the first one's end header, or gap cycles later
+    task automatic merge_pair(input integer first, input integer second, input integer gap);
+        reg hung;
+        @(posedge reg_clk);
+        write_bases(first);
+        start_merge(first, 0, 0);
+        if (gap == 0)
+            chain_next = second;
+        watch_merge(first, hung);
+        if (!hung) begin
+            if (gap == 0) begin
+                wait (current_merge == second && merge_request < 0);
+            end else begin
+                write_bases(second);
+                wait_clk(gap);
+                start_merge(second, 0, 0);
+            end
+            watch_merge(second, hung);
+        end
+        if (!hung) begin
+            expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, $sformatf("after merge %0d STATUS", second));
+            check_counters($sformatf("after merge %0d", second));
+        end
+    endtask
+
+    task automatic test_delete_end;
+        reg hung;
+        if (params[0] != 32'd13)
+            fail($sformatf("delete_end case files hold %0d merges, expected 13", params[0]));
+
+        // lane 0: 20 delete words, then merge B right after and after an idle gap
+        merge_pair(0, 1, 0);
+        merge_pair(2, 3, 6000);
+
+        // lane 2: a run list, lane 1: two delete-only keys, lane 0: a bitmap in merge B
+        merge_pair(4, 5, 0);
+        merge_pair(6, 7, 0);
+        merge_pair(8, 9, 0);
+
+        // lane 3, with a merge of the other lanes before merge B
+        merge_pair(10, 11, 0);
+        @(posedge reg_clk);
+        write_bases(12);
+        start_merge(12, 0, 0);
+        watch_merge(12, hung);
+
+        if (hangs > 0)
+            fail($sformatf("%s, %0d merges hung in all", first_hang, hangs));
+    endtask
+
+    // Header intervals with both streams at full rate. They are counted from the header of
+    // container "from" of each merge on, because the keys before it load into an idle lane,
+    // where each load waits for the one before it rather than for a pair's reads.
+    task automatic rate_merge(input integer merge, input integer from, input string what);
+        integer misses;
+        real    mean;
+        misses = interval_misses;
+        interval_limit = 256;
+        interval_from = from;
+        run_merge(merge, 0, 0);
+        interval_limit = 0;
+        if (interval_start_cycle < 0 || containers_seen < from + 2)
+            fail($sformatf("bench: merge %0d has %0d containers, too few to count from container %0d", merge,
+                           containers_seen, from));
+        mean = real'(last_header_cycle - interval_start_cycle) / real'(containers_seen - 1 - from);
+        $display("merge %0d, %s: header intervals from container %0d to %0d, largest %0d, mean %0.2f cycles, %0d above 256",
+                 merge, what, from, containers_seen - 1, interval_largest, mean, interval_misses - misses);
+    endtask
+
+    // A bitmap's 128 payload beats load in 256 cycles. The beats that wait in the skid and lane
+    // buffers only shorten that at the port, and the credit loop adds at most five cycles.
+    localparam ACCEPT_LIMIT = 256 + 5;
+    integer accept_misses = 0;
+    string  first_accept_miss = "";
+
+    function automatic integer first_bitmap(input integer merge);
+        integer start;
+        integer index;
+        start = param(merge, 0);
+        first_bitmap = -1;
+        for (index = start + param(merge, 1) - 1; index >= start; index = index - 1)
+            if (in_mem[index][513] && in_mem[index][1:0] == 2'd1)
+                first_bitmap = index - start;
+    endfunction
+
+    task automatic accept_merge(input integer merge, input string what);
+        integer accepted;
+        string  message;
+        rate_first_beat = first_bitmap(merge);
+        rate_last_beat = rate_first_beat + 128;
+        if (rate_first_beat < 0)
+            fail($sformatf("bench: no bitmap in merge %0d", merge));
+        run_merge(merge, 0, 0);
+        if (accept_cycle_first < 0 || accept_cycle_last < 0)
+            fail($sformatf("bench: the bitmap of merge %0d was not seen at the input", merge));
+        accepted = accept_cycle_last - accept_cycle_first;
+        $display("merge %0d, %s: the bitmap's last payload beat is accepted %0d cycles after its header", merge, what,
+                 accepted);
+        if (accepted > ACCEPT_LIMIT) begin
+            message = $sformatf("the bitmap of merge %0d takes %0d cycles from its header to its last payload beat, limit %0d",
+                                merge, accepted, ACCEPT_LIMIT);
+            if (accept_misses == 0)
+                first_accept_miss = message;
+            accept_misses = accept_misses + 1;
+        end
+        rate_first_beat = -1;
+        rate_last_beat = -1;
+    endtask
+
+    task automatic rate_verdict;
+        if (accept_misses > 0)
+            fail($sformatf("%s, %0d bitmaps over the limit, %0d header intervals above 256 cycles", first_accept_miss,
+                           accept_misses, interval_misses));
+        if (interval_misses > 0)
+            fail($sformatf("%s, %0d header intervals in all above 256 cycles", interval_first_miss, interval_misses));
+    endtask
+
+    task automatic test_rate_load;
+        if (params[0] != 32'd9)
+            fail($sformatf("rate_load case files hold %0d merges, expected 9", params[0]));
+        accept_merge(0, "lane 3, a lone bitmap");
+        accept_merge(1, "lane 0 after three end headers, a lone bitmap");
+        rate_merge(2, 2, "lane 3, bitmaps");
+        rate_merge(3, 2, "lane 1 after three end headers, bitmaps");
+        rate_merge(4, 2, "lane 0, one entry in every word");
+        rate_merge(5, 2, "lane 0, two entries in every word");
+        rate_merge(6, 2, "lane 0, four entries in every word");
+        rate_merge(7, 2, "lane 0, eight entries in every word");
+        rate_merge(8, 2, "lane 2 with BASE2 0x00040dfa, bitmaps");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_lanes;
+        if (params[0] != 32'd1)
+            fail($sformatf("rate_lanes case files hold %0d merges, expected 1", params[0]));
+        rate_merge(0, 2, "four lanes, one entry in every word");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_choice;
+        if (params[0] != 32'd1)
+            fail($sformatf("rate_choice case files hold %0d merges, expected 1", params[0]));
+        rate_merge(0, 2, "lane 0, bitmaps");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_entries;
+        if (params[0] != 32'd1)
+            fail($sformatf("rate_entries case files hold %0d merges, expected 1", params[0]));
+        rate_merge(0, 2, "lane 2, arrays of 16 entries in every word");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_idle;
+        if (params[0] != 32'd2)
+            fail($sformatf("rate_idle case files hold %0d merges, expected 2", params[0]));
+        rate_merge(0, 2, "lane 0 with BASE0 0x0000eb6d, lane 1 idle with BASE1 0x0010efc3");
+        rate_merge(1, 2, "the same with other contents");
+        rate_verdict;
+    endtask
+
+    // From container 4 on, every lane has held a key before.
+    task automatic test_rate_mix;
+        if (params[0] != 32'd2)
+            fail($sformatf("rate_mix case files hold %0d merges, expected 2", params[0]));
+        rate_merge(0, 4, "key k from lane k mod 4");
+        rate_merge(1, 4, "key k from lane k mod 4, other contents");
+        rate_verdict;
+    endtask
+
     // directed cases, run outside sign-off with probes bound into the sequencer or the lanes
     task automatic test_early_switch;
         if (params[0] != 32'd2)
@@ -1112,8 +1325,10 @@ module roatan_ism_tb;
             fail({"no case files for test ", test_name});
         $display("test %s seed %0d: %0d merges, clk %0.3f ns", test_name, seed, params[0], period_ns);
 
-        if (test_name == "workload" || test_name == "merges")
+        if (test_name == "workload" || test_name == "merges" || test_name == "delete_end")
             watchdog_cycles = 60000;
+        else if (test_name.substr(0, 4) == "rate_")
+            watchdog_cycles = 100000;
         else
             watchdog_cycles = 40000;
 
@@ -1153,6 +1368,20 @@ module roatan_ism_tb;
                 test_merges;
             else if (test_name == "regs")
                 test_regs;
+            else if (test_name == "delete_end")
+                test_delete_end;
+            else if (test_name == "rate_load")
+                test_rate_load;
+            else if (test_name == "rate_lanes")
+                test_rate_lanes;
+            else if (test_name == "rate_choice")
+                test_rate_choice;
+            else if (test_name == "rate_entries")
+                test_rate_entries;
+            else if (test_name == "rate_idle")
+                test_rate_idle;
+            else if (test_name == "rate_mix")
+                test_rate_mix;
             else if (test_name == "early_switch")
                 test_early_switch;
             else if (test_name == "delete_busy")

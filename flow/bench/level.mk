@@ -12,7 +12,7 @@ DIRECTED_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -
 	--top-module roatan_ism_tb
 
 # what each case must reach, as the probes name it
-DIRECTED_TOP_REACH_early_switch = early_choice switch_wait owed_slots
+DIRECTED_TOP_REACH_early_switch = early_choice switch_wait owed_wait
 DIRECTED_TOP_REACH_delete_busy = delete_report_busy delete_take
 DIRECTED_TOP_REACH_clear = clear_status clear_load_pair clear_pair0
 DIRECTED_LANE_REACH_early_switch = last_slot_loading switch_after_load
@@ -30,15 +30,47 @@ endef
 # although those runs need not reach the situations.
 DIRECTED_SIGNOFF_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
+# The merge end and output rate runs are kept out of sign-off's bench, which holds twelve runs,
+# and go through the probes like the sign-off runs.
+DIRECTED_RATE_RUNS = +test=delete_end,+seed=12 +test=rate_load,+seed=13 +test=rate_choice,+seed=14 \
+	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16
+
+# Known misses of the output rate, held by the lane buffer and by the loader. Each gives a PASS or
+# FAIL line named bench_TEST to scripts/pending_gate.py, and only an interval above 256 cycles is
+# held open, by the row roatan_ism_bench_TEST of signoff/pending.
+DIRECTED_KNOWN_RUNS = +test=rate_lanes,+seed=17 +test=rate_entries,+seed=18
+
+directed_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
+directed_log_name = $(subst +,,$(subst $(comma),_,$(1)))
+
 # $(1) simulation, $(2) level, $(3) REACH variable prefix, $(4) log folder
 define directed_cases
 	@status=0; \
 	$(foreach case,$(DIRECTED_CASES),python3 scripts/bench_directed.py --sim $(1) --test $(case) \
 		--reach '$($(3)_$(case))' --log $(4)/$(case).log --label '$(2) $(case)' || status=1;) \
 	$(foreach run,$(DIRECTED_SIGNOFF_RUNS),python3 scripts/bench_directed.py --sim $(1) --test $(run) \
-		--plusargs '$(subst $(comma), ,$(run))' --log $(4)/signoff_runs/$(subst +,,$(subst $(comma),_,$(run))).log \
+		--plusargs '$(subst $(comma), ,$(run))' --log $(4)/signoff_runs/$(call directed_log_name,$(run)).log \
+		--label '$(2) $(subst +,,$(run))' || status=1;) \
+	$(foreach run,$(DIRECTED_RATE_RUNS),python3 scripts/bench_directed.py --sim $(1) --test $(run) \
+		--plusargs '$(subst $(comma), ,$(run))' --log $(4)/rate_runs/$(call directed_log_name,$(run)).log \
 		--label '$(2) $(subst +,,$(run))' || status=1;) \
 	exit $$status
+	$(call directed_known,$(1),$(4),.,$(DIRECTED_KNOWN_RUNS))
+	@echo "$(2) known misses:"
+	python3 scripts/pending_gate.py $(4)/known_runs.log roatan_ism signoff/pending
+endef
+
+# A run that gives no verdict line, such as one that crashes, fails under no row.
+# $(1) simulation, $(2) log folder, $(3) folder that holds tests/cases, $(4) runs
+define directed_known
+	@mkdir -p $(2)
+	@{ $(foreach run,$(4),verdict=$$(python3 scripts/bench_directed.py --sim $(1) --test $(run) --root $(3) \
+		--plusargs '$(subst $(comma), ,$(run))' --log $(2)/known_runs/$(call directed_log_name,$(run)).log \
+		--label bench_$(call directed_test,$(run))); \
+		echo "$${verdict:-BENCH-DIRECTED FAIL bench_$(call directed_test,$(run)): no verdict}" | sed 's/^BENCH-DIRECTED //';) } \
+		> $(2)/known_runs.log
+	@failed=$$(grep -c '^FAIL ' $(2)/known_runs.log); \
+		if [ "$$failed" = 0 ]; then echo "bench targets met"; else echo "$$failed bench checks failed"; fi >> $(2)/known_runs.log
 endef
 
 .PHONY: bench-directed bench-directed-top bench-directed-lane bench-directed-bad
@@ -86,19 +118,32 @@ define directed_unreached
 		--expect-fail --expect-reason 'not reached'
 endef
 
-# $(1) fault, $(2) file under rtl/, $(3) sed expressions, $(4) case, $(5) reason
+# $(1) fault, $(2) file under rtl/, $(3) sed expressions, $(4) case, $(5) reason, $(6) plain for a
+# build without the probes, so that the case's own checks must catch the fault
 define directed_fault
 	@rm -rf $(DIRECTED_BAD)/$(1) && mkdir -p $(DIRECTED_BAD)/$(1)/rtl
 	@cp rtl/*.v rtl/*.vh $(DIRECTED_BAD)/$(1)/rtl/
 	sed -i $(3) $(DIRECTED_BAD)/$(1)/rtl/$(2)
 	! cmp -s rtl/$(2) $(DIRECTED_BAD)/$(1)/rtl/$(2)
-	$(call directed_build,$(DIRECTED_BAD)/$(1),$(DIRECTED_BAD)/$(1)/rtl,$(patsubst rtl/%,$(DIRECTED_BAD)/$(1)/rtl/%,$(DIRECTED_TOP_SOURCES)) tb/directed_top_probe.sv tb/directed_lane_probe.sv)
+	$(call directed_build,$(DIRECTED_BAD)/$(1),$(DIRECTED_BAD)/$(1)/rtl,$(patsubst rtl/%,$(DIRECTED_BAD)/$(1)/rtl/%,$(DIRECTED_TOP_SOURCES)) \
+		$(if $(filter plain,$(6)),,tb/directed_top_probe.sv tb/directed_lane_probe.sv))
 	python3 scripts/bench_directed.py --sim $(DIRECTED_BAD)/$(1)/obj/sim --test $(4) --log $(DIRECTED_BAD)/$(1)/$(4).log \
+		--plusargs '$(subst $(comma), ,$(or $(filter +test=$(4)$(comma)%,$(DIRECTED_RATE_RUNS)),+test=$(4)$(comma)+seed=1))' \
 		--label '$(4) on RTL with $(1)' --expect-fail --expect-reason $(5)
 endef
 
 # the switch to a key no longer waits for the head pairs of the key before it
-DIRECTED_FAULT_SWITCH = -e 's/assign switch = next_ready & head_done & /assign switch = next_ready \& /'
+DIRECTED_FAULT_SWITCH = -e 's/assign switch = next_valid & head_done & /assign switch = next_valid \& /'
+
+# the merge ends while a lane's loader still holds input of it
+DIRECTED_FAULT_IDLE = -e 's/ & snap_idle;$$/;/'
+
+# an array's last word is taken from the first entry of its last beat
+DIRECTED_FAULT_LAST_WORD = -e 's/wire \[7:0\]   array_word = parse_data\[16 \* frame_last + 8 +: 8\];/wire [7:0]   array_word = parse_data[8 +: 8];/'
+
+# a stalled head read goes as soon as its word is written, so head reads alternate with loader
+# writes while the pair owes words
+DIRECTED_FAULT_ALTERNATE = -e 's/ & ~(head_word\[lane\] & ~covered_same);$$/;/'
 
 # the loader leaves a key without a posting container before its pair is taken
 DIRECTED_FAULT_DELETE = -e 's/wire        settled = drained & ~take_pending;/wire        settled = drained;/'
@@ -108,6 +153,38 @@ DIRECTED_FAULT_STATUS = -e "/^ *load_pair <= 1'b0;$$/d" -e "0,/^ *load_words <= 
 
 # the merge's nonzero flag leaves out the fourth lane's word
 DIRECTED_FAULT_FLAG = -e 's/merged_nonzero <= |(input0 | input1 | input2 | input3);/merged_nonzero <= |(input0 | input1 | input2);/'
+
+# a known miss whose row is taken out of signoff/pending
+# $(1) test
+define directed_known_unheld
+	@rm -rf $(DIRECTED_BAD)/unheld_$(1) && mkdir -p $(DIRECTED_BAD)/unheld_$(1)
+	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/unheld_$(1),.,$(filter +test=$(1)$(comma)%,$(DIRECTED_KNOWN_RUNS)))
+	grep -v '^roatan_ism_bench_$(1) ' signoff/pending > $(DIRECTED_BAD)/unheld_$(1)/pending
+	! cmp -s signoff/pending $(DIRECTED_BAD)/unheld_$(1)/pending
+	! python3 scripts/pending_gate.py $(DIRECTED_BAD)/unheld_$(1)/known_runs.log roatan_ism $(DIRECTED_BAD)/unheld_$(1)/pending \
+		> $(DIRECTED_BAD)/unheld_$(1)/gate.log
+	@grep '^FAIL  bench_$(1): ' $(DIRECTED_BAD)/unheld_$(1)/gate.log \
+		|| { cat $(DIRECTED_BAD)/unheld_$(1)/gate.log; echo "BENCH-DIRECTED FAIL $(1) without its row: failed for another reason"; exit 1; }
+	@echo "BENCH-DIRECTED PASS $(1) without its row: the gate fails as it must"
+endef
+
+# a known miss that hangs: the last end header is taken out of the case files
+# $(1) test
+define directed_known_hang
+	@rm -rf $(DIRECTED_BAD)/hang_$(1) && mkdir -p $(DIRECTED_BAD)/hang_$(1)/tests/cases
+	@cp -r tests/cases/$(1) $(DIRECTED_BAD)/hang_$(1)/tests/cases/
+	@python3 -c "import sys; folder = sys.argv[1]; \
+		beats = open(folder + '/in.hex').read().splitlines(); open(folder + '/in.hex', 'w').write('\n'.join(beats[:-1]) + '\n'); \
+		words = open(folder + '/params.hex').read().splitlines(); words[18] = '%08x' % (int(words[18], 16) - 1); \
+		open(folder + '/params.hex', 'w').write('\n'.join(words) + '\n')" $(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)
+	! cmp -s tests/cases/$(1)/in.hex $(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)/in.hex
+	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/hang_$(1),$(DIRECTED_BAD)/hang_$(1),$(filter +test=$(1)$(comma)%,$(DIRECTED_KNOWN_RUNS)))
+	! python3 scripts/pending_gate.py $(DIRECTED_BAD)/hang_$(1)/known_runs.log roatan_ism signoff/pending \
+		> $(DIRECTED_BAD)/hang_$(1)/gate.log
+	@grep '^FAIL  bench_$(1): .*watchdog' $(DIRECTED_BAD)/hang_$(1)/gate.log \
+		|| { cat $(DIRECTED_BAD)/hang_$(1)/gate.log; echo "BENCH-DIRECTED FAIL $(1) without its last end header: failed for another reason"; exit 1; }
+	@echo "BENCH-DIRECTED PASS $(1) without its last end header: the gate fails as it must"
+endef
 
 bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_flipped,early_switch,top,$(DIRECTED_OUT)/top/obj/sim)
@@ -126,4 +203,32 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,delete_leaves_untaken,ism_loader.v,$(DIRECTED_FAULT_DELETE),delete_busy,'probe|watchdog|differs')
 	$(call directed_fault,status_kept,ism_loader.v,$(DIRECTED_FAULT_STATUS),clear,'status after cmd_clear')
 	$(call directed_fault,flag_without_lane3,ism_merge.v,$(DIRECTED_FAULT_FLAG),workload,'nonzero flag')
+	$(call directed_fault,end_without_idle,ism_sequencer.v,$(DIRECTED_FAULT_IDLE),delete_end,'differs|takes no beat',plain)
+	$(call directed_fault,reads_alternate,ism_sequencer.v,$(DIRECTED_FAULT_ALTERNATE),rate_load,'header intervals',plain)
+	$(call directed_fault,reads_alternate_probed,ism_sequencer.v,$(DIRECTED_FAULT_ALTERNATE),early_switch,'probe')
+	$(call directed_fault,last_word_low,ism_input_stage.v,$(DIRECTED_FAULT_LAST_WORD),early_switch,'reported last word')
+	$(call directed_known_unheld,rate_lanes)
+	$(call directed_known_unheld,rate_entries)
+	$(call directed_known_hang,rate_lanes)
 	@echo "bench-directed-bad: every bad input failed"
+
+# The merge end and rate runs again with ENTRIES_PER_CYCLE at 32, the top of its range, on a copy
+# of the RTL in the build folder. Outside CI and sign-off, which build the delivered value.
+ENTRIES32_OUT ?= build/bench_entries32
+ENTRIES32_RUNS = $(DIRECTED_RATE_RUNS) $(DIRECTED_KNOWN_RUNS)
+
+.PHONY: bench-entries32
+
+$(ENTRIES32_OUT)/obj/sim: $(DIRECTED_TOP_SOURCES) rtl/ism_params.vh $(DIRECTED_MODELS)
+	@rm -rf $(ENTRIES32_OUT)/rtl && mkdir -p $(ENTRIES32_OUT)/rtl
+	@cp rtl/*.v rtl/*.vh $(ENTRIES32_OUT)/rtl/
+	sed -i 's/^localparam ENTRIES_PER_CYCLE = 16;/localparam ENTRIES_PER_CYCLE = 32;/' $(ENTRIES32_OUT)/rtl/ism_params.vh
+	grep -q '^localparam ENTRIES_PER_CYCLE = 32;' $(ENTRIES32_OUT)/rtl/ism_params.vh
+	$(call directed_build,$(ENTRIES32_OUT),$(ENTRIES32_OUT)/rtl,$(patsubst rtl/%,$(ENTRIES32_OUT)/rtl/%,$(DIRECTED_TOP_SOURCES)))
+
+bench-entries32: $(ENTRIES32_OUT)/obj/sim
+	@status=0; \
+	$(foreach run,$(ENTRIES32_RUNS),python3 scripts/bench_directed.py --sim $< --test $(run) \
+		--plusargs '$(subst $(comma), ,$(run))' --log $(ENTRIES32_OUT)/$(call directed_log_name,$(run)).log \
+		--label '32 entries a cycle, $(subst +,,$(run))' || status=1;) \
+	exit $$status
