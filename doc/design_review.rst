@@ -295,7 +295,7 @@ The rows below record the changes of the architecture made after the RTL
 freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
-architecture get. U9 and U10 had the fifth round.
+architecture get. U9 and U10 had the fifth round, and U11 to U16 the sixth.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +480,89 @@ architecture get. U9 and U10 had the fifth round.
        still follows the send. While the block is idle no entry is valid, so
        ``in_data`` still never follows the bus (V15).
      - Every bench run, the directed bench, and ``make prove-input-gate``
+   * - U11
+     - serious
+     - A merge whose last key in a lane had only a delete container of more
+       than nine words ended while that lane's loader was still writing the
+       container: the key counted as done from the input stage's report, and
+       the merge ended from the end flags alone. ``cmd_clear`` reset the
+       loader but not the lane buffer, whose rest of the container and end
+       header then left the loader in its end state, and the next merge that
+       used the lane hung after taking all its beats.
+     - The merge ends only when every lane is idle as well: its end header
+       sent, its credit counter full again and no beat for it in the skid
+       buffer. Its loader has then taken the end header, which it takes after
+       a key without a posting container only once that key's words are
+       written. No lane port changes.
+     - Directed run ``delete_end`` (hangs without the change, and on a copy
+       whose merge end leaves out the idle condition, in ``make
+       bench-directed-bad``)
+   * - U12
+     - serious
+     - Head reads that started during their own key's load alternated with
+       the loader's writes on the pair's single port, so the rest of the load
+       ran at half rate, and the loader, which serves its containers in
+       order, held the next key's load although that key's pair was free.
+       One lane of bitmaps gave about 502 cycles a key, a lone bitmap took
+       484 cycles to enter, and the first slot of a key with ``W = 0`` took a
+       port cycle from an unfinished load in every steady state.
+     - A head read of a pair that may still owe more words than the room of
+       the five unseen port cycles waits in every cycle, the first slot of a
+       key with ``W = 0`` included. The input stage reports the highest
+       source word of each lane's last posting container, which bounds the
+       owed words of a load that ends below word 250.
+     - Directed run ``rate_load`` (fails without the change, and on a copy
+       with the old alternation)
+   * - U13
+     - serious
+     - The choice of a key waited for permission from every empty, unended
+       lane up to the candidate itself, which only a later header gives.
+       With one lane sending consecutive keys, that header comes at the end
+       of the key before, and the snapshot, minimum, pick, check and two
+       cycles of age then issued no slot for six cycles (262 cycles a key).
+       An idle lane with a larger ``B[15:0]`` needed a header two keys ahead
+       (up to 306 cycles).
+     - Permission covers only the keys below the candidate. A lane that
+       could still send the candidate starts it undecided, with its head
+       words held until a later triple, its end header or its own header
+       (which is popped, and the lane then expects the key) settles it. The
+       check reads the live triple and end flags, is held while the
+       snapshot's candidate cannot change, and the switch follows the choice
+       by one cycle. An end header is known from its parse once the lane's
+       header before it has been pushed.
+     - Directed runs ``rate_choice`` and ``rate_idle``
+   * - U14
+     - minor
+     - The slots of a delete-only key, which read nothing, held the loader's
+       remaining delete writes for that key, and with them the lane's next
+       load, for up to the key and the tail words of the next key.
+     - Those slots go to that lane as bubbles, except head word ``W`` (the
+       carry), head word 255 and tail word ``W - 1`` (the release) and word 0
+       (passed pairs).
+     - Directed runs ``delete_end`` and ``delete_busy``, every bench run
+   * - U15
+     - minor
+     - With three segments ended, ``s_axis_tready`` was high at most every
+       other cycle, so a single-segment merge of 129-beat containers took
+       about 258 cycles a key at the port.
+     - The cycle after a high cycle is held low only when the beat that could
+       be taken was a header, which the framing tells.
+     - Directed run ``rate_load`` (its merges after three end headers)
+   * - U16
+     - minor
+     - With keys from the lanes in turn and random contents, about one
+       interval in 59 was 257 cycles. The packer lost a cycle after a
+       container whose last batch crossed a beat, which held the extraction
+       and the reads of the next key. The output buffer control released the
+       key two places later only within 11 word positions of the end, which
+       a key whose last words take two extraction cycles each reaches late.
+     - The packer takes a batch in every cycle and writes a container's
+       header beat in the cycle after its first batch, with any beat the
+       container before still owes. The encoder counts each key's nonzero
+       words and reports ``rd_words`` as 0 until at most 11 reads are left,
+       and the buffer control follows ``rd_words`` from then on. The encoder
+       has 36 more flops in the RTL.
+     - Directed run ``rate_mix``, every bench run
 
 Fourth round
 ------------
@@ -839,3 +922,143 @@ toggles.
        ahead of the repair buffers (``flow/roatan_ism/clock.tcl``). The
        global route of run top-grt-10 gives the figure.
      - The top's global route
+
+Sixth round
+-----------
+
+U11 to U15 were reviewed from the specification and the change alone, and
+the findings are listed as Y1 to Y6. The review rebuilt the cases of the
+defect report through the case generator, so that the model checked every
+merge, and ran 1,220 random runs of six merges each at 8, 16 and 32 entries a
+cycle, with ``W`` at 0 and above 0, delete-only keys, empty segments, early
+and late end headers, input gaps and output stalls, with no wrong output and
+no hang. A bounded model check of the input stage (42 steps) found no beat
+taken after the fourth end header, and it failed on two copies with a broken
+throttle. These are scratch runs outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - Y1
+     - serious
+     - Four lanes that each take every key with one entry in every word still
+       give about 608 cycles a key at 16 entries (576 before the change) and
+       268 at 32. The lane buffer of four beats holds a quarter of each
+       container, and the stream's order keeps the next lane's beats behind
+       it. Head reads that now wait for the end of a load lose the cycles in
+       which the load waits for its input.
+     - Not mended: the cause is in the lane (the buffer's depth, or a
+       loader that takes its next header before the gather of the key before
+       ends) and in the in-order input stage. Listed in the specification's
+       Throughput section and the README with the figure of the directed
+       run. Reads that follow the progress while the lane's write queue is
+       empty would need a lane status bit.
+     - Directed run ``rate_lanes``, a listed miss
+   * - Y2
+     - serious
+     - Arrays of 4,096 entries with 16 in every word give 258 cycles a key at
+       16 entries (256 at 32). The loader spends a header cycle, 256 gather
+       cycles and a close cycle, and it runs at most four words ahead of the
+       port.
+     - Not mended: the cause is in the loader. Listed with its figure, and
+       the Throughput section's sentence on the handover corrected.
+     - Directed run ``rate_entries``, a listed miss
+   * - Y3
+     - minor
+     - The directed probe binds ``next_ready``, which no longer exists, its
+       situation ``owed_slots`` can no longer be reached, and the fault
+       ``DIRECTED_FAULT_SWITCH`` no longer matches.
+     - The probe binds ``next_valid`` and checks the stricter slot rule, the
+       early switch case reaches a held head slot instead, and the fault
+       follows the new line.
+     - ``make bench-directed``, ``make bench-directed-bad``
+   * - Y4
+     - minor
+     - An idle lane's loader has taken its end header, but after a posting
+       container words may still be queued.
+     - The specification says so, and that the key's done flag covers them.
+     - Reading only
+   * - Y5
+     - not given
+     - The decrement of the candidate after the three-way minimum and the
+       live 33-bit compares of the last triple add depth in front of
+       ``choose``, ``lane_ready`` and ``next_valid`` (a rough estimate from
+       an unsized netlist put the worst path at 1,464 ps).
+     - The decrement is gone with the permission check, which the settling
+       of undecided lanes makes redundant (a queue head's own triple passes
+       every lower key, and a tail candidate follows a settled key). The
+       live compares stay, and the top's next layout run gives the figure.
+     - Not measured
+   * - Y6
+     - minor
+     - Three sentences of the specification disagreed with the RTL: lanes
+       whose header arrives between the choice and the switch start the key
+       undecided, the first limits are registered in the second check cycle,
+       and head word 255 and tail word ``W - 1`` each release the pair for
+       one kind of ``W`` only.
+     - Corrected.
+     - Reading only
+
+U16, the owed-word bound of U12 and the early end flag of U13 were reviewed
+afterwards from the specification and the change alone, and the findings are
+listed as Z1 to Z6. The review ran the twelve bench runs at 16 and 32 entries
+a cycle, 820 random runs of six merges with input gaps and output stalls up to
+85%, 60 runs at the packer's batch-count edges, 12 cases that race a
+header without payload against the end header behind it, and probes that
+checked every posting write against the reported last word, all without a
+fault. A unit test of the packer passed 1,440 random runs of 3,000
+containers, and a bounded check of it to depth 30 held. These are scratch
+runs outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - Z1
+     - serious
+     - The directed probe still took the owed words as ``255 - P``, and it
+       flagged head reads that the new bound allows in six of the twelve
+       sign-off runs.
+     - The probe uses the same bound as the sequencer.
+     - ``make bench-directed``
+   * - Z2
+     - not given
+     - The directed case ``early_switch`` no longer reached its situations in
+       the top and lane probes.
+     - The case was rebuilt to reach the held head slot and the switch that
+       waits for a load.
+     - ``make bench-directed``
+   * - Z3
+     - minor
+     - The early end flag was not described.
+     - Described in the specification's settled details.
+     - Reading only
+   * - Z4
+     - minor
+     - The owed beat of the container before goes out in the cycle of the
+       first batch, and the header beat alone in the next.
+     - Corrected in the specification.
+     - Reading only
+   * - Z5
+     - not given
+     - The owed-word bound holds once a posting word has been written, and
+       only a later posting container replaces the report.
+     - Worded so.
+     - Reading only
+   * - Z6
+     - not given
+     - With input gaps, head reads overlap the last words of a load, and up
+       to seven writes of one load were held, each by at most three cycles.
+     - Accepted: a write still waits at most five port cycles.
+     - Not measured

@@ -140,7 +140,7 @@ so that both levels have the same scan interface.
    * - ``scan_in[27:20]``, ``scan_out[27:20]``
      - ``clk``
      - 8
-     - at most 1,429 (11,426 flops)
+     - at most 1,451 (11,607 flops)
    * - ``scan_in[28]``, ``scan_out[28]``
      - ``reg_clk``
      - 1

@@ -373,7 +373,18 @@ register behind the entries does.
 
 While the block is idle the working base offsets load from ``BASE0`` to
 ``BASE3`` and the order state is cleared. After the fourth end header has been
-accepted, ``s_axis_tready`` stays low until the merge has ended.
+accepted, ``s_axis_tready`` stays low until the merge has ended. Because
+``s_axis_tready`` is a register, once three segments have ended it is low in
+the cycle after a cycle in which it was high and the beat that could be taken
+was a header, until that beat has been parsed. The framing tells whether the
+next beat is a header, so payload beats are still taken in every cycle.
+
+A lane is idle once its end header has been sent to it and its credit counter
+is full again, with no beat for it in the skid buffer. Every beat sent to it,
+the end header included, has then been taken by its loader, which waits in
+its end state. The loader takes an end header after a key without a posting
+container only once that key's words are written. After a posting container
+words may still be queued, and the key's done flag covers them.
 
 A key of a lane may have a delete container and no posting container. By the
 ordering rule of the interface description the posting container of a key
@@ -413,23 +424,46 @@ delete-only. A delete-only key has no posting words, so every head word of it
 reads as zero and its tail flag stays clear. A lane that does not expect the
 key has no head words in it.
 
-The next key is the smallest candidate, and it may be chosen only when both of
-these hold:
+The next key is the smallest candidate. It may be chosen once every expected
+lane is done with the current key, so that its tail flag is final, or at once
+when the candidate is ``K + 1`` and heads a lane's key queue, because no tail
+flag can then change the choice.
 
-- every expected lane is done with the current key, so that its tail flag is
-  final, or the candidate is ``K + 1`` and heads a lane's key queue, because
-  no tail flag can then change the choice;
-- every lane that has not ended and has an empty key queue can no longer
-  receive a header for any output key up to the chosen one. That lane's next
-  header for output key ``K'`` has moved start address at least
-  ``65,536 K' + B[15:0]``, and it can no longer arrive once the last parsed
-  header's triple is above (``65,536 K' + B[15:0]``, lane, 0).
+A lane that has not ended and has an empty key queue can send a header for
+output key ``K'`` only with moved start address at least ``65,536 K' +
+B[15:0]``, and only while the last parsed header's triple is not above
+(``65,536 K' + B[15:0]``, lane, 0). It can therefore never send a key below
+the candidate. A candidate that heads a queue has its own header's triple
+behind it, which is above that bound for every lower key, and a tail
+candidate ``K + 1`` comes after ``K``, for which every lane has been settled
+as described below. Such a lane can still send a header for the candidate
+itself until the triple is above (``65,536 K + B[15:0]``, lane, 0), and it
+then starts the key undecided. Its words from ``W`` up would be head words, and they are not
+issued while it is undecided. A later triple or its end header leaves it out
+of the key. Its own header for the key pushes the key into its queue, from
+which it is popped, and the lane then expects the key like the others. Every
+undecided lane is settled before the sequencer switches away from the key and
+before it takes its next snapshot. The choice therefore waits for no header,
+and the header that settles a lane comes while the key's first words are
+issued.
+
+The candidate comes from a snapshot, and the lanes left open are read from
+the live end flags and triple at the choice. The candidate stands while no
+queue that was empty at the snapshot has taken a key, because that lane would
+otherwise be neither expected nor open, and while either the current key's
+expected lanes were done at the snapshot or the candidate is ``K + 1``. The
+chosen key's fields load in the first check cycle, the key is chosen in the
+second, and the switch can follow in the next cycle.
 
 The sequencer switches to the chosen key only when every expected lane is done
 with the current key, so a key chosen early still waits for the loads whose
-words its tail slots read. When all lanes have ended, every key queue is empty
-and no tail is pending, the merge ends: the sequencer sends ``cmd_clear`` and
-the encoder emits the end header.
+words its tail slots read. When all lanes have ended and are idle, every key
+queue is empty and no tail is pending, the merge ends: the sequencer sends
+``cmd_clear`` and the encoder emits the end header. The idle condition keeps
+the merge from ending while a lane's loader still holds input of it, such as
+the delete words of a key that has no posting container, which would
+otherwise be cut off by ``cmd_clear`` and leave the rest of the container and
+the end header in the lane buffer for the next merge.
 
 A slot of output word ``j`` is issued when, for every expected lane with
 ``j >= W`` (a head word), that lane is done with the key or reports
@@ -441,13 +475,24 @@ progress only grows, so a stale report is safe.
 
 A slot read takes the pair's single port from the loader, which holds its
 write for that cycle. A head slot of a lane whose head pair may still owe
-words follows the previous slot back to back only when the port cycles that
-the reported progress cannot show yet leave room for every word that the pair
-can still owe. Otherwise the slot waits a cycle, which leaves the loader a
-write cycle between two reads. Without that cycle a read that starts far
-behind an almost finished load would take every port cycle until it caught
-up, and the loader, which serves the lane's containers in order, would hold
-the next key's load for the whole key.
+words is issued only when the port cycles that the reported progress cannot
+show yet, less the head reads among them, leave room for every word that the
+pair can still owe, and otherwise it waits. The rule holds in every cycle,
+for the first slot of a key with ``W = 0`` too, so a key's head reads start
+only when its load is within five words of its end. Reads that followed the
+load's progress instead would take every second port cycle from it, the load
+would run at half rate, and the loader, which serves the lane's containers in
+order, would hold the next key's load behind it although that key's pair was
+free.
+
+A delete-only key has no posting words, so its slots read only zeros, but the
+loader's last delete writes for it can still be waiting. Its head slots, and
+the tail slots of the next output key, which read the same pair, are sent to
+that lane as bubbles, so that the pair's port stays free for those writes.
+These slots still go to the lane: head word ``W``, whose word carries the
+carry of the key before, head word 255, which releases the pair with ``W =
+0``, tail word ``W - 1``, which releases it with ``W`` above 0, and word 0, at
+which passed pairs are freed.
 
 The loader writes each word once in rising order, and a key's delete words go
 before its first posting word, so a pair whose last reported posting word is
@@ -455,9 +500,19 @@ before its first posting word, so a pair whose last reported posting word is
 that the sequencer holds when it decides a slot shows the writes of every port
 cycle but the five just before the decided one. Those five cycles, less the
 head reads issued into them, are the room. A ready loader write therefore
-waits at most five port cycles, and a load that writes every word above the
-reported one, such as a bitmap, and ends by the first head read of its key
-leaves no port cycle idle.
+waits at most five port cycles for the reads of its own key, and a load that
+writes every word up to its last one in consecutive cycles, such as a bitmap,
+gets its first head read in the port cycle after its last write.
+
+A container's last word is known before the loader reaches it. The input
+stage takes, from the last payload beat of each posting container, the
+highest source word that the container touches (the word of its last entry,
+the word in which its last run ends, or 255 for a bitmap) and reports it for
+the container's lane with the container's key. While the report names the
+lane's expected key and a posting word has been written, the pair owes at
+most that word less ``P``, so a load that ends below word 250 is covered as
+it ends and not only when it reports done. A later posting container of the
+same lane replaces the report, and the bound is then 255, as without it.
 
 Merge, counters and output buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,14 +561,17 @@ buffer while ``j`` is below its limit.
      - Write limit
    * - no key pending
      - 256
-   * - one key pending, encoder reading it, at most 11 words left or the
-       buffer shared
+   * - one key pending, encoder reading it, at most 11 of its reads left
      - words that the encoder has read or skipped (``rd_words``)
    * - one key pending, otherwise
      - 0
 
-The next key thus starts into a buffer when the encoder is within 11 words of
-the end of the previous key. Its first write comes eleven cycles after the
+The encoder counts each key's nonzero words from the merge's writes, and it
+reports ``rd_words`` as 0 until at most 11 of the key's reads are left. The
+next key thus starts into a buffer when the encoder has at most 11 reads of
+the previous key left. Reads are counted rather than word positions, because
+the last words of a key whose words take more than one extraction cycle are
+read well after the encoder passes word 245. Its first write comes eleven cycles after the
 encoder's report: one cycle for the write limit, one for the sequencer's room
 flag and nine from a slot's issue to its output buffer write. When the last 11
 reads go back to back, that write therefore lands in the cycle after the last
@@ -551,9 +609,12 @@ word, and for a run list up to 16 run boundaries a cycle, so a word takes the
 cycles that the costs above count. A bitmap takes every word, and its zero
 words, which are not read, are fed to the extraction as zeros in their place.
 Entries are packed 32 to a beat (16 runs) across word boundaries. A bitmap
-takes two words a beat. Each container therefore takes at most 256 cycles of
-reading, and the header beat and the packing overlap with the reads of the
-next container.
+takes two words a beat. The packer takes a batch from the extraction in every
+cycle. A container's first batch only starts its beat, and a beat still owed
+by the container before goes out in that cycle. The container's header beat
+is written in the next cycle. Each container therefore takes at most 256
+cycles of reading, extraction and packing, and the header beat and the packing
+overlap with the reads of the next container.
 
 Containers of output keys above 0xFFFF and containers with ``C = 0`` are not
 emitted, and their buffers are released without a read.
@@ -587,16 +648,22 @@ That port bound is tight. A buffer carries 256 writes and up to 256 reads for
 every two output keys. The encoder presents its first read of a key in the
 cycle after the key's last write, and the key two places later presents its
 first write in the cycle after the last of those reads, so a container of 256
-reads costs the keys after it nothing. A container whose reads stall, because
-its words wait for the extraction of the container before it, still delays
-the key two places later by the cycles of the stall.
+reads costs the keys after it nothing. A key's extraction starts four cycles
+after its last write, because the container before has used at most 256
+cycles of extraction and packing. The word queue holds four words with the
+reads in flight, and each word read takes at least one extraction cycle, so
+the last read of a key is issued at most 255 cycles after its last write. At
+the switch to the key two places later at most 11 reads are left, so its
+first slot goes out at once and its writes stay behind the reads.
 
 A lane's pair is read for 256 cycles, from word ``W`` of the output key in
 which it is the head to word ``W - 1`` of the next output key, and is then
 free for the load of the next key. With ``W = 0`` the 256 reads are words 0 to
 255 of the key in which it is the head. The handover costs no cycle of the
-pair's port, because the next key's first word waits in the queue and is
-written in the first cycle after the last read. With ``W = 0`` the pair is
+pair's port when the next key's first word waits in the queue, and it is then
+written in the first cycle after the last read. The loader runs at most four
+words ahead of the port, so a load whose every word takes a gather cycle of
+its own reaches the queue only as fast as the port drains it. With ``W = 0`` the pair is
 released only at the first slot of the next output key, so each bubble
 between the two keys leaves its port idle for a cycle. A pair whose keys touch
 all 256 words otherwise uses its port in every cycle, with 256 reads and 256
@@ -607,10 +674,23 @@ When one lane takes every key and every load touches all 256 words, each
 pair's port carries 256 reads of one key and 256 writes of the key two places
 later for every two output keys, so it has no spare cycle. Such a load ends
 just as its key's first head read is due, and the slot rule then issues the
-key's slots back to back.
+key's slots back to back. A bitmap's beats are taken every other cycle, so
+the next header fits in the cycle after its last beat, and bitmaps follow
+each other every 256 cycles.
 
-The testbench measures the rate in the runs below, and all twelve of its runs
-pass.
+Two cases miss their window at ``ENTRIES_PER_CYCLE = 16``, both in the lane:
+
+- An array whose entries keep the loader busy for 256 cycles (4,096
+  entries) costs a close cycle and a header cycle besides, and keys of such
+  arrays in one lane follow each other every 258 cycles.
+- A lane buffer holds four beats, which is a quarter of a load that touches
+  all 256 words with one entry in each. When every lane takes such a key,
+  each lane's beats enter its buffer only as its loader frees it, and the
+  stream's order keeps the next lane's beats behind them, so the four loads
+  of a key run one after another.
+
+The sign-off bench measures the rate in the runs below, and all twelve of its
+runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +711,43 @@ pass.
      - Sustained workload of 68 containers, all four lanes active.
      - 256.00 cycles per container.
 
+The directed bench adds runs for the cases that the rules above meet least
+easily, each with both streams at full rate and every interval between
+output headers checked against 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Case
+     - Result
+   * - ``delete_end``
+     - Merges that end on keys with only a delete container, each followed by
+       a merge on the same lane.
+     - Every merge completes.
+   * - ``rate_load``
+     - One lane of bitmaps, on lane 3 and after three end headers, arrays with
+       one to eight entries in every word, and ``B[15:0]`` above 0; a lone
+       bitmap's beats.
+     - 256 cycles; the bitmap enters in 250 cycles.
+   * - ``rate_choice``
+     - One of lanes 0 to 2 sends consecutive bitmaps while the others wait
+       unended.
+     - 256 cycles.
+   * - ``rate_idle``
+     - An idle, unended lane with a larger ``B[15:0]`` than the sending lane.
+     - 256 cycles.
+   * - ``rate_mix``
+     - Keys from the lanes in turn, each a random array, bitmap or run list.
+     - 256 cycles.
+   * - ``rate_entries``
+     - Consecutive arrays of 4,096 entries, 16 in every word, in one lane.
+     - 258 cycles, a listed miss.
+   * - ``rate_lanes``
+     - Four lanes, each with one entry in every word of every key.
+     - 610 cycles, a listed miss.
+
 Clocks, resets and test
 -----------------------
 
@@ -644,18 +761,19 @@ release, so that every register, load enable and port gate sees the reset at
 a clock edge. All registers reset synchronously, because no scan flop of the
 kit has an asynchronous reset. ``s_axis_tready``, ``m_axis_tvalid`` and
 ``reg_ack`` are ANDed with their domain's synchronized reset. The lanes take
-the fabric reset through one more register. Minimum reset lengths are given in
+the fabric reset through one top register and their own input register, so
+their registers reset two edges after the top's. Minimum reset lengths are given in
 the interface description: 16 ``clk`` cycles cover the synchronizer, the lane
 register and one full cycle of reset everywhere with margin, and 4 ``reg_clk``
 cycles cover the bridge's synchronizer.
 
 Every flop but the synchronizers is on a scan chain, and no chain holds more
 than 1,500 flops. At synthesis a lane has 7,278 flops, so it needs five chains
-(at most 1,456 flops each), and the top has 11,426 ``clk`` flops, which need
-eight (at most 1,429 each). With the ``reg_clk`` chain of 75 flops that makes
+(at most 1,456 flops each), and the top has 11,607 ``clk`` flops, which need
+eight (at most 1,451 each). With the ``reg_clk`` chain of 75 flops that makes
 29 chains. ``scan_in[5s+4:5s]`` and ``scan_out[5s+4:5s]`` belong to lane
 ``s``, indices 20 to 27 to the top's ``clk`` chains and 28 to its ``reg_clk``
-chain. The block's 40,613 flops need at least 28 chains of 1,500, and the
+chain. The block's 40,794 flops need at least 28 chains of 1,500, and the
 split by level and by clock gives 29. Clock gates are ``ism_clock_gate``
 wrappers of the kit's integrated clock gate, with its test enable on
 ``scan_en``, so that every gated register shifts in ``shift`` mode.
@@ -930,8 +1048,11 @@ Sequencer and output buffers
 - The write limits and the shared flags (``buffer0_limit``,
   ``buffer1_limit``, ``buffer_share``) are registered in the output buffer
   control, and the sequencer registers its buffer room flag from them for the
-  word that it issues next, like the lane flags. A limit only grows while the
-  sequencer issues into its buffer, so the two cycles of delay are safe.
+  word that it issues next, like the lane flags. ``rd_words`` reads 0 until
+  at most 11 reads are left and then only grows, so a limit only grows while
+  the sequencer issues into its buffer, and the two cycles of delay are safe.
+  A buffer becomes shared only after the next key has started into it, when
+  the limit already follows ``rd_words``, so the limit has no shared term.
 - A key is pending from the cycle after its last slot is issued until the
   encoder's ``job_release`` for it. The limit of a buffer with one pending key
   is taken from ``rd_words`` only while ``rd_active_buffer`` names that
@@ -946,6 +1067,25 @@ Sequencer and output buffers
   cleared at a switch, because the previous key's slots read other pairs.
   In the cycle after a switch the owed words are taken from the copy
   registered for the next key, which is one cycle fresher than the limit.
+  The flag for the first slot of a key is taken from the next key's limit
+  and owed words, and with ``W = 0`` it needs at most five owed words.
+- The end flags that the sequencer reads are taken at the parse of each end
+  header, one edge after it, while the order check's end flags come two edges
+  later. A lane's flag is held low while a header of that lane is in the
+  check stage, so every earlier header of the lane has been pushed, and shows
+  in its queue, no later than the flag.
+- An undecided lane holds the lane flag of its head words low. The flag is
+  taken from the lane's settling in the same cycle, so a lane that leaves
+  the key lets its next head word go in the following cycle. A lane that
+  joins the key is held for one more cycle, until its limit has been
+  registered from the expected key. Lanes that have left between the choice
+  and the switch start the key settled. A lane whose header for the key
+  arrives in that window starts it undecided and joins in the first cycle
+  after the switch.
+- The next key's fields (``next_key``, ``next_expect``, ``next_source``)
+  load in the first check cycle behind their own clock gate. A key is chosen
+  from the second check cycle on, and its limits and owed words are
+  registered at the end of that cycle, in time for a switch in the next.
 - The input stage keeps an open flag for each lane, set by the lane's delete
   header and cleared by the next header that it checks. While the flag is set
   the lane's delete is the last triple, so the delete-only report takes its
@@ -955,9 +1095,11 @@ Sequencer and output buffers
   and holds a match until the next switch, so that a later report of the
   same lane does not take it back.
 - A delete-only key counts as done for the slot rule too, so it owes no
-  words and its head words are issued back to back. Its reads can hold the
-  loader's last delete writes for at most the key and the tail words of the
-  next key, and they never wait for them.
+  words and its head words are issued back to back. The slots that go to its
+  lane as bubbles are chosen in the issue cycle from the lane's delete-only
+  match, and a flag kept from the switch marks the next output key when it is
+  ``K + 1``. A bubble in the command register of one lane leaves the slot
+  in the other three lanes and in the merge path unchanged.
 - The sequencer masks keys that have no reset with their valid flags before
   comparing them, so an empty queue's head key and the tail candidate before a
   merge's first key read as zero, and the current pair matches wait for the
@@ -991,7 +1133,11 @@ Encoder
   taken. Until then the next key into the buffer cannot start, so the
   counters' sums of the buffer are never replaced before the encoder has them.
 - A key's early word list holds its first five nonzero words, whether a sixth
-  exists, and whether the sixth directly follows the fifth. The read engine
+  exists, whether the sixth directly follows the fifth, and the number of
+  nonzero words, from which the read engine counts the reads left.
+- The packer owes at most a header beat and one beat of held entries. It
+  stops taking batches only while it owes both, which happens only behind a
+  container of one batch, or while it owes the end beat. The read engine
   takes the list in the cycle of the key's last write, or later when it is
   still reading the key before. A list is always taken before the next key
   into its buffer starts, because that key waits for the encoder's report.
@@ -1006,7 +1152,7 @@ Encoder
   ``m_axis_tlast`` show the entry at the read pointer, which holds an older
   beat or its reset value, not the beat sent last.
 - The encoder's register banks are clocked through ``ism_clock_gate``, 13
-  gates in all, which clock 4,743 of its 5,046 flops at synthesis. The widths
+  gates in all, which clock 4,765 of its 5,098 flops at synthesis. The widths
   below are those of the RTL.
 
 .. list-table::
@@ -1036,7 +1182,7 @@ Encoder
      - 265
      - the stage advances while the step stage holds a batch
    * - packer's held entries
-     - 528
+     - 534
      - the packer takes a batch other than the end
    * - output entry, each of two
      - 547

@@ -31,7 +31,11 @@ overflow), against -101.3 ps on `top-grt-4`. Its hold misses (-246.9 ps)
 now stand in the way: after the delay cells, a repair around them and the
 give-back the stage ends at -70.8 ps of setup and -64.0 ps of hold
 (against -155.9 and -82.2 ps on `top-grt-5`), and no detailed route was
-started.
+started. The top's RTL has changed since (`rtl-freeze-4`: a merge that
+ended on a delete-only key hung the next merge, and five causes kept the
+output rate above 256 cycles a container in some streams), so the top's
+layout runs from synthesis again; the lane's RTL is unchanged, and its
+signed-off databases stand.
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2 (sign-off's goal item passes on
@@ -113,6 +117,29 @@ started.
   container (`runs/bench.rst`).
   Three directed cases (`make bench-directed`) cover the sequencer's early
   switch, an empty delete-only key with both pairs busy and `cmd_clear`.
+- RTL revision `rtl-freeze-4` (the top only; design review U11 to U16, each
+  reviewed from the specification and the change alone, findings Y1 to Y6
+  and Z1 to Z6). The merge ends only once every lane's loader has taken its
+  end header and every beat sent to it, so a merge that ends on a key with
+  only a delete container no longer leaves the rest of that container in
+  the lane buffer for the next merge (U11). A head read waits, in every
+  cycle, until the load of its key can owe no more words than the room of
+  the unseen port cycles, with the highest word of the container reported
+  by the input stage, so reads no longer halve a load (U12). The next key
+  is chosen without waiting for a later header: a lane that could still
+  send the key starts it undecided, with its head words held until a later
+  triple, its end header or its own header settles it (U13). A delete-only
+  key's slots go to its lane as bubbles (U14), payload beats are taken at
+  full rate after three end headers (U15), and the encoder's packer and the
+  buffer handover lose no cycle between containers (U16). Seven directed
+  runs (`make bench-directed`, outside sign-off's bench of twelve runs)
+  check the merge end and the rate in the cases of these faults: all pass
+  at 256 cycles, except two listed misses whose causes lie in the lane,
+  `rate_entries` (consecutive 4,096-entry arrays in one lane, 258 cycles:
+  the loader's close and header cycles) and `rate_lanes` (four lanes with
+  one entry in every word of every key, 610 cycles: the lane buffer of four
+  beats and the stream's order). The top has 11,607 `clk` flops and 65,351
+  cells at synthesis (11,426 and 59,816 before).
 - The hand-off (`make handoff`, `doc/integration.rst`): the lane's trees of
   both revisions are built on the current outline from `lane-fixed-2` and
   `lane-eco-8` (`make handoff-rev1000-ism_lane handoff-rev1050-ism_lane`);
@@ -127,7 +154,9 @@ stage's give-back, which that commit adds), from commit `d1fee96` for
 `top-grt-7` (with the route stage's repair after the give-back, not
 committed) and `top-grt-8`, from commit `ef1ab7e` for `top-grt-9`, from
 commit `59864dc` for `top-grt-10` and the top's bench, coverage and
-mutants at `rtl-freeze-3`, from
+mutants at `rtl-freeze-3`, from the commit tagged `rtl-freeze-4` for the
+top's bench, coverage, mutants, directed runs and synthesis counts at that
+revision, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
@@ -137,11 +166,13 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
+| Output rate, directed rate runs | every interval at most 256 cycles | 256 in `rate_load`, `rate_choice`, `rate_idle` and `rate_mix`; 258 in `rate_entries` and 610 in `rate_lanes`, listed misses (`rtl-freeze-4`) | `make bench-directed` |
+| Merge end after keys with only a delete container | every merge completes | all 13 merges of `delete_end` complete (`rtl-freeze-4`) | `make bench-directed` |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (`rtl-freeze-3`); lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20 (`rtl-freeze-4`); lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | ceiling 48,000 | 43,660 at synthesis | synthesis of the current RTL |
-| Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`), not yet judged by sign-off | `signoff run --only lock,size` |
+| Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,351 in the flow's synthesis of `rtl-freeze-4`, not yet judged by sign-off | `signoff run --only lock,size` |
 | Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,520 um2, 2.0), channels 6.7 um; sign-off's die-area goal passes | `make check-levels` and sign-off on `top-final-1` |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
@@ -179,6 +210,22 @@ loads a database; the ECO stage, its change check and its sign-off
 configurations, and the hand-off targets and integration notes.
 
 Open, each listed in `signoff/pending` or below:
+
+- The output rate in two stream shapes, both held by the lane: consecutive
+  arrays of 4,096 entries in one lane take 258 cycles a key, because the
+  loader spends a close cycle and a header cycle besides the 256 cycles of
+  entries (`rate_entries`); four lanes with one entry in every word of every
+  key take 610 cycles a key, because each lane buffer holds four of the
+  nine beats of a lane's key and the stream's order keeps the next lane's
+  beats behind them (`rate_lanes`). Each needs a change of the lane (a
+  loader that overlaps its close and header cycles with the entries, a
+  deeper lane buffer) and a new layout of both lane revisions. A load that
+  waits for its input no longer shares its port with the reads of its key,
+  which costs the four-lane case about 32 cycles against the revision
+  before.
+- The top's layout at `rtl-freeze-4`: the new choice logic compares the live
+  last triple with each lane's bound in front of `lane_ready`, whose timing
+  has not been measured on a placed top.
 
 - The top at 1.0 GHz (`top-final-1`, lane-close-4's views and GDS, before
   a fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
@@ -250,12 +297,16 @@ The test command is `make ci` (also run by `.ci/run`). It runs
 four-state simulations of the RTL, the lane flow through global placement with
 its constraint, macro, supply, floorplan and scan checks and a scan shift
 simulation of its chains, and `signoff run --early` on the placed lane and on
-the top's synthesized netlist. It also runs `make bench-directed`, which takes
-about 1.5 min at `NUM_CORES=4`. That target simulates the directed cases
-`early_switch`, `delete_busy` and `clear` (design review U7, V14, V8) at both
-levels, with probes bound into the sequencer and the lanes that show each
-situation being reached, and sends the twelve sign-off runs through the same
-probes (`runs/bench.rst`).
+the top's synthesized netlist. It also runs `make bench-directed`, which took
+7.5 min at `NUM_CORES=4` beside a placement job. That target simulates the
+directed cases `early_switch`, `delete_busy` and `clear` (design review U7,
+V14, V8) at both levels, with probes bound into the sequencer and the lanes
+that show each situation being reached, sends the twelve sign-off runs
+through the same probes, and runs the merge end and rate runs `delete_end`,
+`rate_load`, `rate_choice`, `rate_idle` and `rate_mix`, which must pass, and
+the two listed misses `rate_lanes` and `rate_entries`, whose interval over
+256 cycles is held open only by their rows of `signoff/pending`
+(`runs/bench.rst`).
 
 The project's own checks outside CI: `make four-state-lane four-state-top`
 (netlists), `make scan-shift-top`, `make bench-directed-bad`, `make check-levels` (utilization, outline,
