@@ -117,7 +117,7 @@ signed-off databases stand.
   container (`runs/bench.rst`).
   Three directed cases (`make bench-directed`) cover the sequencer's early
   switch, an empty delete-only key with both pairs busy and `cmd_clear`.
-- RTL revision `rtl-freeze-4` (the top only; design review U11 to U16, each
+- RTL revision `rtl-freeze-4` (commit `69bd295`, the top only; design review U11 to U16, each
   reviewed from the specification and the change alone, findings Y1 to Y6
   and Z1 to Z6). The merge ends only once every lane's loader has taken its
   end header and every beat sent to it, so a merge that ends on a key with
@@ -154,7 +154,7 @@ stage's give-back, which that commit adds), from commit `d1fee96` for
 `top-grt-7` (with the route stage's repair after the give-back, not
 committed) and `top-grt-8`, from commit `ef1ab7e` for `top-grt-9`, from
 commit `59864dc` for `top-grt-10` and the top's bench, coverage and
-mutants at `rtl-freeze-3`, from the commit tagged `rtl-freeze-4` for the
+mutants at `rtl-freeze-3`, from commit `69bd295` (tagged `rtl-freeze-4`) for the
 top's bench, coverage, mutants, directed runs and synthesis counts at that
 revision, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
