@@ -419,6 +419,14 @@ FOUR_STATE_LANE_NETLIST=build/ism_lane/ism_lane.fixed.v`` passes (1,285
 cycles, four containers loaded, 1,024 slots read, no unknown control
 output).
 
+The lane was built again from the committed files on a new machine
+(commit ``0f0b4f3``, ``make ism_lane-fixed ism_lane-abstract NUM_CORES=8``
+from an empty build folder, 3 h 11 min with another job beside it). The
+second round repeated lane-fixed-2's figures line for line (-9.4 ps after
+the splits, +15.0 ps after the passes, 5 cells added, 14 legalized, 27 nets
+rerouted), and its database and netlist have the same SHA-1 (``c6b4dbb9...``
+and ``8848bede...``). Sign-off was not run on the rebuild.
+
 What was not checked
 --------------------
 
