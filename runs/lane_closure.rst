@@ -420,7 +420,8 @@ cycles, four containers loaded, 1,024 slots read, no unknown control
 output).
 
 The lane was built again from the committed files on a new machine
-(commit ``0f0b4f3``, ``make ism_lane-fixed ism_lane-abstract NUM_CORES=8``
+(commit ``9bcaec2``, whose lane inputs are unchanged since, ``make ism_lane-fixed
+ism_lane-abstract NUM_CORES=8``
 from an empty build folder, 3 h 11 min with another job beside it). The
 second round repeated lane-fixed-2's figures line for line (-9.4 ps after
 the splits, +15.0 ps after the passes, 5 cells added, 14 legalized, 27 nets
