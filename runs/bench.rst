@@ -160,7 +160,7 @@ there too.
        0 the carry word left from merge 0 would move bits into word 0 of key
        6 under the new shift, and the output shows that it does not.
 
-With ``NUM_CORES=4``, ``make bench-directed`` took 7 min 27 s on the mended
+With ``NUM_CORES=4``, ``make bench-directed`` took 7 min 52 s on the mended
 RTL, almost all of it the two Verilator builds, beside a placement job on
 the same machine. The three cases simulate 5,014, 1,830 and 4,646 cycles,
 and each run takes under a second. At each level 20 runs pass: the three
@@ -184,7 +184,7 @@ situations, but not the parts that the cases target:
   take never decides its done.
 
 Each case was seen to fail on bad inputs, which ``make bench-directed-bad``
-repeats (27 min 28 s on the mended RTL, with eight more builds):
+repeats (28 min 59 s on the mended RTL, with eight more builds):
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +483,7 @@ second. ``signoff run --only bench`` passes its 16 items on the mended RTL
 with the twelve runs of ``design.json``, in 40 s.
 ``make bench-entries32`` builds a copy of the RTL with ``ENTRIES_PER_CYCLE``
 at 32 in the build folder and runs the seven runs on it, outside CI and
-sign-off (3 min 38 s). On the mended RTL every counted interval is then 256
+sign-off (3 min 31 s). On the mended RTL every counted interval is then 256
 cycles and the lone bitmaps are taken in 242 and 243 cycles, except in
 ``rate_lanes`` (281, mean 269.89). ``rate_entries`` passes there, as its
 cause implies.
