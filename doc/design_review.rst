@@ -427,10 +427,10 @@ architecture get. U9 and U10 had the fifth round, and U11 to U16 the sixth.
        container), ``merges`` (fails when every final word goes back to back).
        The directed case ``early_switch`` (``make bench-directed``) ends keys
        while their head pair still loads a run list and their successor heads
-       a queue. The switch then waits 71 and 51 cycles, and the sequencer's
+       a queue. The switch then waits 52 and 51 cycles, and the sequencer's
        probe checks that no switch leaves a posting load unfinished and that
-       no head slot of a pair owing more than five words follows a slot back
-       to back.
+       no head slot is issued with more owed words than the room of the
+       unseen port cycles.
    * - U8
      - serious
      - Bench run ``regs`` with seed 3 hung with 264 of 265 output beats taken.
