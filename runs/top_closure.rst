@@ -577,6 +577,33 @@ resolved. The next step is a tree stage that brings every core leaf, gated
 ones through their gates' clock pins, to the port branch's latency, with the
 chain's stages kept short.
 
+Top-grt-11: the RTL of rtl-freeze-4
+-----------------------------------
+
+The top was built again from synthesis on rtl-freeze-4 (commit
+``69bd295``'s RTL, the flow of top-grt-10, ``make roatan_ism-grt
+NUM_CORES=8``, on the lane rebuilt on this machine, whose views equal
+lane-fixed-2's). The new choice logic compares the live last triple with
+each lane's bound in front of the slot flags, and the input stage gained the
+last-word report. At the placement, with ideal clocks, the worst path is a
+port path (-1.65 ps, TNS -4.24 ps), next to it the input stage's last-word
+mux (``u_input_stage.frame_last[0]`` to ``top_word[28]``, -1.3 ps)::
+
+    worst slack max -1.65
+    tns max -4.24
+
+After the tree the repair starts at -126.7 ps on 1,154 endpoints of the
+encoder's word queue (``u_encoder.g_slot[2].slot[413]``), as the tree's
+skew between its branches sets them, and ends at +0.009 ps with none
+failing (top-grt-10: -0.31 ps)::
+
+    0* |   0 |    0 |  0 | 0 |  0 | +0.0% | -126.745 | -105592.3 | -45261.5 | 1154 | u_encoder.g_slot\[2\].slot\[413\]$_DFF_P_/D
+    final | 31 | 1318 | 78 | 1 | 41 | +0.0% | 0.009 | -99682.1 | 0.0 | 0 | u_encoder.g_slot\[3\].slot\[394\]$_SDFF_PN0_/D
+
+The route stage (global route, hold repair, repair around the delay cells)
+was still running at the end of the session that started it, and its
+figures are not recorded here.
+
 What was not run
 ----------------
 
