@@ -223,9 +223,9 @@ Open, each listed in `signoff/pending` or below:
   waits for its input no longer shares its port with the reads of its key,
   which costs the four-lane case about 32 cycles against the revision
   before.
-- The top's layout at `rtl-freeze-4`: the new choice logic compares the live
-  last triple with each lane's bound in front of `lane_ready`, whose timing
-  has not been measured on a placed top.
+- The top's layout at `rtl-freeze-4`: its rebuild reads -1.65 ps at the
+  placement and +0.009 ps after the tree's repair (`top-grt-11`, placement
+  estimates); its route stage, detailed route and sign-off have not run.
 
 - The top at 1.0 GHz (`top-final-1`, lane-close-4's views and GDS, before
   a fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
