@@ -581,9 +581,9 @@ Top-grt-11: the RTL of rtl-freeze-4
 -----------------------------------
 
 The top was built again from synthesis on rtl-freeze-4 (commit
-``69bd295``'s RTL, the flow of top-grt-10, ``make roatan_ism-grt
-NUM_CORES=8``, on the lane rebuilt on this machine, whose views equal
-lane-fixed-2's). The new choice logic compares the live last triple with
+``69bd295``, whose top flow differs from top-grt-10's only in message IDs,
+``make roatan_ism-grt NUM_CORES=8``, with the views of the lane rebuilt on
+this machine from a database bit-identical to lane-fixed-2's). The new choice logic compares the live last triple with
 each lane's bound in front of the slot flags, and the input stage gained the
 last-word report. At the placement, with ideal clocks, the worst path is a
 port path (-1.65 ps, TNS -4.24 ps), next to it the input stage's last-word
