@@ -160,7 +160,7 @@ revision, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
-`daf1503`, `87564c9` and `23747ed`.
+`daf1503`, `87564c9`, `23747ed` and `2479b10` (`rtl-freeze-4`).
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
