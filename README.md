@@ -172,7 +172,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20 (`rtl-freeze-4`); lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | ceiling 48,000 | 43,660 at synthesis | synthesis of the current RTL |
-| Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,351 in the flow's synthesis of `rtl-freeze-4`, not yet judged by sign-off | `signoff run --only lock,size` |
+| Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
 | Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,520 um2, 2.0), channels 6.7 um; sign-off's die-area goal passes | `make check-levels` and sign-off on `top-final-1` |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
