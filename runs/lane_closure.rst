@@ -426,7 +426,12 @@ from an empty build folder, 3 h 11 min with another job beside it). The
 second round repeated lane-fixed-2's figures line for line (-9.4 ps after
 the splits, +15.0 ps after the passes, 5 cells added, 14 legalized, 27 nets
 rerouted), and its database and netlist have the same SHA-1 (``c6b4dbb9...``
-and ``8848bede...``). Sign-off was not run on the rebuild.
+and ``8848bede...``). ``make signoff-lane NUM_CORES=6`` on the rebuild
+(commit ``93de954``, 17 minutes of sign-off) gives SIGNOFF PASS with 28
+checks passing and lane-fixed-2's figures::
+
+    figures: ... power_mw=86.335 period_ns=1 setup_slack_ns=0.010227 hold_slack_ns=0.010127 timed_endpoints=31944
+    SIGNOFF PASS ism_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 What was not checked
 --------------------
