@@ -428,7 +428,7 @@ the splits, +15.0 ps after the passes, 5 cells added, 14 legalized, 27 nets
 rerouted), and its database and netlist have the same SHA-1 (``c6b4dbb9...``
 and ``8848bede...``). ``make signoff-lane NUM_CORES=6`` on the rebuild
 (commit ``93de954``, 17 minutes of sign-off) gives SIGNOFF PASS with 28
-checks passing and lane-fixed-2's figures::
+checks passing, lane-fixed-2's setup and hold, and 86.335 mW of power against 86.342 (the bench's activity comes from the top's RTL, now rtl-freeze-4)::
 
     figures: ... power_mw=86.335 period_ns=1 setup_slack_ns=0.010227 hold_slack_ns=0.010127 timed_endpoints=31944
     SIGNOFF PASS ism_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
