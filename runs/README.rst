@@ -572,13 +572,13 @@ hold figure is the worst at the fast corner.
      - hold leads: the encoder's own paths (787 endpoints on a probe of top-grt-9's tree stage), the merge into the output SRAMs, the input stage's own paths
    * - top-grt-11
      - from synthesis: rtl-freeze-4 (commit ``69bd295``) on top-grt-10's flow, lane rebuilt bit for bit
-     - -1.65 at the placement (ideal clocks); +0.009 after the tree's repair (placement estimate)
-     - -4.24 at the placement
-     - not judged (route stage not finished)
-     - not routed
+     - -1.65 at the placement (ideal clocks); +0.009 after the tree's repair (placement estimate); -101.9 at 21 endpoints after the global route's repair (estimate)
+     - -4.24 at the placement; -805 after the global route's repair
+     - -179.1 before the delay cells (estimate)
+     - 0
      - not routed
      - not counted
-     - the route stage still ran at the end of the session
+     - worst after the global route: the owed-word registers behind the lanes' status and the new last-word bound; the rest of the route stage still ran at the end of the session
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

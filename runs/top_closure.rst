@@ -600,9 +600,25 @@ failing (top-grt-10: -0.31 ps)::
     0* |   0 |    0 |  0 | 0 |  0 | +0.0% | -126.745 | -105592.3 | -45261.5 | 1154 | u_encoder.g_slot\[2\].slot\[413\]$_DFF_P_/D
     final | 31 | 1318 | 78 | 1 | 41 | +0.0% | 0.009 | -99682.1 | 0.0 | 0 | u_encoder.g_slot\[3\].slot\[394\]$_SDFF_PN0_/D
 
-The route stage (global route, hold repair, repair around the delay cells)
-was still running at the end of the session that started it, and its
-figures are not recorded here.
+At the global route the repair starts at -199.6 ps and ends at -101.9 ps
+on 21 endpoints (top-grt-10: -200.7 to -25.3 ps on 7), and the worst
+endpoints are now the sequencer's owed-word registers::
+
+    0*    |  0 |    0 |   0 | 0 |   0 | +0.0% | -199.576 | -103391.3 | -44353.8 | 1376 | u_sequencer.next_owed\[3\]$_SDFF_PP0_/D
+    final | 27 | 1349 | 203 | 3 | 126 | +0.0% | -101.895 |  -98013.5 |   -804.8 |   21 | u_sequencer.current_owed\[2\]$_SDFF_PP0_/D
+    [INFO FLW-1001] global route, before hold at the loads: setup WNS -106.1 ps, hold WNS -179.1 ps
+
+The owed words were taken from the lanes' status, which crosses the long
+hop from the lanes' south edges, by a saturation of a few gates. The bound
+from the input stage's last-word report adds a 16-bit key compare and an
+8-bit subtraction behind that status on the way to ``current_owed`` and
+``next_owed``. The bound is only ever a tighter limit, so it can be taken
+from a registered copy of the progress, one cycle older, and meet the
+fresh saturated bound in a 3-bit minimum, or it can be dropped, which
+costs its two cycles on loads that end below word 250 (design review U12).
+Neither was made in this session. The hold repair at the loads then
+began (worst -179.1 ps), and the rest of the route stage was still running
+at the end of the session that started it.
 
 What was not run
 ----------------

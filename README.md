@@ -224,8 +224,13 @@ Open, each listed in `signoff/pending` or below:
   which costs the four-lane case about 32 cycles against the revision
   before.
 - The top's layout at `rtl-freeze-4`: its rebuild reads -1.65 ps at the
-  placement and +0.009 ps after the tree's repair (`top-grt-11`, placement
-  estimates); its route stage, detailed route and sign-off have not run.
+  placement and +0.009 ps after the tree's repair, but -101.9 ps at 21
+  endpoints after the global route's repair (`top-grt-11`, estimates;
+  -25.3 ps on `top-grt-10`): the owed-word bound from the input stage's
+  last-word report puts a key compare and a subtraction behind the lanes'
+  status, which crosses the long hop. The bound can take a registered copy
+  of the progress or be dropped (`runs/top_closure.rst`); neither is made,
+  and the route stage, detailed route and sign-off have not run.
 
 - The top at 1.0 GHz (`top-final-1`, lane-close-4's views and GDS, before
   a fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
