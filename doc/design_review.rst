@@ -993,8 +993,11 @@ throttle. These are scratch runs outside the repository.
      - The decrement is gone with the permission check, which the settling
        of undecided lanes makes redundant (a queue head's own triple passes
        every lower key, and a tail candidate follows a settled key). The
-       live compares stay, and the top's next layout run gives the figure.
-     - Not measured
+       live compares stay. Run top-grt-11 meets setup after the tree
+       (+0.009 ps, placement estimate), and after the global route its worst
+       endpoints are the owed-word registers behind the last-word bound of
+       U12 (-101.9 ps), not these paths.
+     - Run top-grt-11
    * - Y6
      - minor
      - Three sentences of the specification disagreed with the RTL: lanes
