@@ -927,9 +927,8 @@ Sixth round
 -----------
 
 U11 to U15 were reviewed from the specification and the change alone, and
-the findings are listed as Y1 to Y6. The review rebuilt the cases of the
-defect report through the case generator, so that the model checked every
-merge, and ran 1,220 random runs of six merges each at 8, 16 and 32 entries a
+the findings are listed as Y1 to Y6. The review rebuilt the failing cases
+through the case generator, so that the model checked every merge, and ran 1,220 random runs of six merges each at 8, 16 and 32 entries a
 cycle, with ``W`` at 0 and above 0, delete-only keys, empty segments, early
 and late end headers, input gaps and output stalls, with no wrong output and
 no hang. A bounded model check of the input stage (42 steps) found no beat
