@@ -38,13 +38,19 @@ module ism_loader #(
     localparam STATE_ARRAY = 3'd1;
     localparam STATE_BITMAP = 3'd2;
     localparam STATE_RUNS = 3'd3;
-    localparam STATE_CLOSE = 3'd4;
-    localparam STATE_DRAIN = 3'd5;
-    localparam STATE_ENDED = 3'd6;
+    localparam STATE_DRAIN = 3'd4;
+    localparam STATE_ENDED = 3'd5;
 
     localparam KIND_ARRAY = 2'd0;
     localparam KIND_RUN = 2'd1;
-    localparam KIND_CLOSE = 2'd2;
+
+    // an array's first window is taken from the beat after its header in the
+    // header's own cycle, where that window cannot end the container or its
+    // beat, so that back-to-back containers of 4,096 entries fill their 256
+    // cycles at N = 16
+    localparam HEADER_WINDOW = !STRADDLE && (ENTRIES < 32);
+    localparam [4:0] WINDOW_AFTER_HEADER = ENTRIES % 32;
+    localparam [15:0] WINDOW_ENTRIES = ENTRIES;
 
     reg  [2:0]   state;
     reg          load_valid;
@@ -101,11 +107,13 @@ module ism_loader #(
     // array window
     wire [1023:0] pool = {next_data, head_data};
     reg  [16*ENTRIES-1:0] window;
+    wire in_header = HEADER_WINDOW && (state == STATE_HEADER);
 
     always @(*) begin
         window = {(16 * ENTRIES){1'b0}};
         for (index = 0; index < POSITIONS; index = index + 1)
-            window = window | ({(16 * ENTRIES){window_select[index]}} & pool[16 * STEP * index +: 16 * ENTRIES]);
+            window = window | ({(16 * ENTRIES){window_select[index] & ~in_header}} & pool[16 * STEP * index +: 16 * ENTRIES]);
+        window = window | ({(16 * ENTRIES){in_header}} & next_data[16 * ENTRIES - 1:0]);
     end
 
     wire [5:0] head_left = 6'd32 - {1'b0, position};
@@ -116,12 +124,14 @@ module ism_loader #(
     // this beat's end, so that no cycle frees two beats
     always @(*) begin
         take = ENTRIES;
-        if (remaining < take)
-            take = remaining[6:0];
-        if (available < take)
-            take = available;
-        if (STRADDLE && take == remaining && remaining > head_left)
-            take = {1'b0, head_left};
+        if (!in_header) begin
+            if (remaining < take)
+                take = remaining[6:0];
+            if (available < take)
+                take = available;
+            if (STRADDLE && take == remaining && remaining > head_left)
+                take = {1'b0, head_left};
+        end
     end
 
     reg [ENTRIES-1:0] window_valid;
@@ -139,7 +149,7 @@ module ism_loader #(
         window_last = 8'd0;
         for (index = 0; index < ENTRIES; index = index + 1) begin
             if (index == 0)
-                window_change[index] = first_item | (window[15:8] != previous_word);
+                window_change[index] = first_item | in_header | (window[15:8] != previous_word);
             else
                 window_change[index] = window_valid[index] & (window[16 * index + 8 +: 8] != window[16 * index - 8 +: 8]);
             window_last = window_last | ({8{window_end[index]}} & window[16 * index + 8 +: 8]);
@@ -163,7 +173,9 @@ module ism_loader #(
     wire bitmap_ready = ~gather_busy & ~op_valid;
     wire array_fire = (state == STATE_ARRAY) & head_valid & gather_accept;
     wire run_fire = (state == STATE_RUNS) & head_valid & gather_accept;
-    wire close_fire = (state == STATE_CLOSE) & gather_accept;
+    wire header_window = in_header & header_fire & (header_kind == 2'd0) & (header_count > WINDOW_ENTRIES)
+                       & next_valid & gather_accept;
+    wire window_fire = array_fire | header_window;
     wire bitmap_fire = (state == STATE_BITMAP) & head_valid & bitmap_ready & room;
     wire array_pop = array_fire & (({1'b0, position} + {1'b0, take} >= 7'd32) | (take == remaining));
     wire run_pop = run_fire & (run_select[15] | (remaining == 16'd1));
@@ -204,6 +216,8 @@ module ism_loader #(
                             state <= STATE_BITMAP;
                         else if (header_count == 16'd0)
                             state <= header_delete ? STATE_HEADER : STATE_DRAIN;
+                        else if (header_window)
+                            state <= STATE_ARRAY;
                         else if (header_kind == 2'd0)
                             state <= STATE_ARRAY;
                         else
@@ -212,18 +226,14 @@ module ism_loader #(
                 end
                 STATE_ARRAY: begin
                     if (array_fire && take == remaining)
-                        state <= STATE_CLOSE;
+                        state <= STATE_HEADER;
                 end
                 STATE_RUNS: begin
                     if (run_fire && remaining == 16'd1)
-                        state <= STATE_CLOSE;
+                        state <= STATE_HEADER;
                 end
                 STATE_BITMAP: begin
                     if (bitmap_fire && beat_count == 7'd127)
-                        state <= STATE_HEADER;
-                end
-                STATE_CLOSE: begin
-                    if (close_fire)
                         state <= STATE_HEADER;
                 end
                 STATE_DRAIN: begin
@@ -244,7 +254,7 @@ module ism_loader #(
         if (rst)
             remaining <= 16'd0;
         else if (header_fire)
-            remaining <= header_count;
+            remaining <= header_count - (header_window ? WINDOW_ENTRIES : 16'd0);
         else if (array_fire)
             remaining <= remaining - {9'd0, take};
         else if (run_fire)
@@ -259,12 +269,19 @@ module ism_loader #(
     (* keep *) wire [6:0] beat_next = beat_count + 7'd1;
 
     always @(posedge clk) begin
-        if (rst || header_fire) begin
+        if (rst || (header_fire && !header_window)) begin
             position <= 5'd0;
             window_select <= {POSITIONS{1'b0}} | 1'b1;
             run_select <= 16'd1;
             beat_count <= 7'd0;
             first_item <= 1'b1;
+        end else if (header_window) begin
+            position <= WINDOW_AFTER_HEADER;
+            for (index = 0; index < POSITIONS; index = index + 1)
+                window_select[index] <= ENTRIES % 32 == index * STEP;
+            run_select <= 16'd1;
+            beat_count <= 7'd0;
+            first_item <= 1'b0;
         end else if (array_fire) begin
             position <= position_next;
             for (index = 0; index < POSITIONS; index = index + 1)
@@ -279,7 +296,7 @@ module ism_loader #(
     end
 
     always @(posedge clk) begin
-        if (array_fire)
+        if (window_fire)
             previous_word <= window_last;
         else if (run_fire)
             previous_word <= run_end[15:8];
@@ -300,16 +317,21 @@ module ism_loader #(
     assign pair_done[1] = (front_done & take_pair) | (written_done & written_pair);
 
     // gather, merge and queue
-    wire [1:0]            gather_kind = (state == STATE_ARRAY) ? KIND_ARRAY : (state == STATE_RUNS) ? KIND_RUN : KIND_CLOSE;
-    wire [3:0]            gather_tag = {key_index, front_delete, ~front_delete & (state == STATE_CLOSE)};
+    // the tag's low bit marks the container's last window or run, whose
+    // item closes the container's last word itself
+    wire                  gather_final = (state == STATE_ARRAY) ? (take == remaining) : (remaining == 16'd1);
+    wire [1:0]            gather_kind = (state == STATE_RUNS) ? KIND_RUN : KIND_ARRAY;
+    wire [3:0]            gather_tag = in_header ? {header_take ? key_index + 2'd1 : key_index, header_delete, 1'b0}
+                                                 : {key_index, front_delete, gather_final};
     wire [16*ENTRIES-1:0] gather_entries = (state == STATE_RUNS) ? {window[16*ENTRIES-1:32], run_end, run[15:0]} : window;
     wire [ENTRIES-1:0]    gather_change = (state == STATE_RUNS) ? {{(ENTRIES - 1){1'b0}}, run_change} :
-                                          (state == STATE_ARRAY) ? window_change : {{(ENTRIES - 1){1'b0}}, 1'b1};
+                                          window_change;
 
     wire [1:0]            op_kind;
     wire [3:0]            op_tag;
     wire                  op_flush;
     wire                  op_close;
+    wire                  op_final;
     wire [7:0]            op_word_x;
     wire [7:0]            op_word_y;
     wire [16*ENTRIES-1:0] op_rows_x;
@@ -325,7 +347,7 @@ module ism_loader #(
         .clk(clk),
         .rst(rst),
         .room(room),
-        .load(array_fire | run_fire | close_fire),
+        .load(window_fire | run_fire),
         .load_kind(gather_kind),
         .load_tag(gather_tag),
         .load_entries(gather_entries),
@@ -338,6 +360,7 @@ module ism_loader #(
         .op_tag(op_tag),
         .op_flush(op_flush),
         .op_close(op_close),
+        .op_final(op_final),
         .op_word_x(op_word_x),
         .op_word_y(op_word_y),
         .op_rows_x(op_rows_x),
@@ -367,6 +390,7 @@ module ism_loader #(
         .op_tag(op_tag),
         .op_flush(op_flush),
         .op_close(op_close),
+        .op_final(op_final),
         .op_word_x(op_word_x),
         .op_word_y(op_word_y),
         .op_rows_x(op_rows_x),
@@ -396,7 +420,9 @@ module ism_loader #(
     wire         write_accept = write_valid & ~write_hold;
     wire [2:0]   queue_need = queue_count + {2'b00, merge_push0_valid} + {2'b00, merge_push1_valid};
 
-    assign room = queue_need <= 3'd2;
+    // After a container's last operation the merge holds no open word, so
+    // the next operation pushes one word at most, and a third word fits then.
+    assign room = (queue_need <= 3'd2) | ((queue_need == 3'd3) & op_valid & op_final);
 
     // queued words carry their memory address, source word plus W, and their
     // key's index, delete flag and last posting word flag. Words of a key whose

@@ -17,6 +17,7 @@ module ism_loader_gather #(
     output reg  [3:0]              op_tag,
     output reg                     op_flush,
     output reg                     op_close,
+    output reg                     op_final,
     output reg  [7:0]              op_word_x,
     output reg  [7:0]              op_word_y,
     output reg  [16*ENTRIES-1:0]   op_rows_x,
@@ -29,6 +30,7 @@ module ism_loader_gather #(
 
     localparam KIND_ARRAY = 2'd0;
     localparam KIND_RUN = 2'd1;
+    localparam KIND_CLOSE = 2'd2;
 
     reg                    item_valid;
     reg  [1:0]             item_kind;
@@ -95,23 +97,36 @@ module ism_loader_gather #(
     wire [15:0] run_end = item_entries[31:16];
     wire        run_last = run_word == run_end[15:8];
 
-    // item handshake
+    // item handshake. The container's last item (tag bit 0) closes its last
+    // word in its own operation when that word is the item's first group;
+    // when the last step also opens a second group, a close operation follows
+    // in the next cycle with room, which takes no item, and the next item
+    // loads in that cycle.
     wire kind_array = item_kind == KIND_ARRAY;
     wire kind_run = item_kind == KIND_RUN;
     wire advance = item_valid & room;
-    wire finish = kind_array ? array_last : (kind_run ? run_last : 1'b1);
+    wire finish = kind_array ? array_last : run_last;
     wire item_done = advance & finish;
+    wire item_final = item_tag[0];
+    wire open_second = kind_array & tree_any[0];
+    reg  close_pending;
 
-    assign accept = ~item_valid | item_done;
-    assign busy = item_valid;
+    assign accept = (~item_valid | (item_done & ~(item_final & open_second))) & (~close_pending | room);
+    assign busy = item_valid | close_pending;
 
     always @(posedge clk) begin
         if (rst) begin
             item_valid <= 1'b0;
-        end else if (load && accept) begin
-            item_valid <= 1'b1;
-        end else if (item_done) begin
-            item_valid <= 1'b0;
+            close_pending <= 1'b0;
+        end else begin
+            if (load && accept)
+                item_valid <= 1'b1;
+            else if (item_done)
+                item_valid <= 1'b0;
+            if (item_done && item_final && open_second)
+                close_pending <= 1'b1;
+            else if (room)
+                close_pending <= 1'b0;
         end
     end
 
@@ -162,14 +177,15 @@ module ism_loader_gather #(
         if (rst)
             op_valid <= 1'b0;
         else
-            op_valid <= advance;
+            op_valid <= advance | (close_pending & room);
     end
 
     always @(posedge clk) begin
-        op_kind <= item_kind;
+        op_kind <= close_pending ? KIND_CLOSE : item_kind;
         op_tag <= item_tag;
-        op_flush <= ~item_first | item_change;
-        op_close <= kind_array & tree_any[0];
+        op_flush <= close_pending | ~item_first | item_change;
+        op_close <= ~close_pending & open_second;
+        op_final <= ~close_pending & item_final & finish & ~open_second;
         op_word_x <= kind_array ? word_x : run_word;
         op_word_y <= word_y;
         op_rows_x <= rows_x;

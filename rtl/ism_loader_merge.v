@@ -8,6 +8,7 @@ module ism_loader_merge #(
     input  wire [3:0]              op_tag,
     input  wire                    op_flush,
     input  wire                    op_close,
+    input  wire                    op_final,
     input  wire [7:0]              op_word_x,
     input  wire [7:0]              op_word_y,
     input  wire [16*ENTRIES-1:0]   op_rows_x,
@@ -94,12 +95,15 @@ module ism_loader_merge #(
     wire [255:0] bits_x = (op_kind == KIND_RUN) ? run_bits : group_x;
     wire [255:0] merged = (op_flush ? 256'd0 : open_bits) | bits_x;
 
+    // tags: key index, delete flag and the last posting word flag, which the
+    // container's last word gets from a close operation or from the last
+    // item's own operation
     assign push0_valid = op_valid & op_flush & open;
-    assign push0_tag = {op_tag[3:1], op_tag[0] & (op_kind == KIND_CLOSE)};
+    assign push0_tag = {op_tag[3:1], ~op_tag[1] & (op_kind == KIND_CLOSE)};
     assign push0_word = open_word;
     assign push0_data = open_bits;
-    assign push1_valid = op_valid & op_close;
-    assign push1_tag = {op_tag[3:1], 1'b0};
+    assign push1_valid = op_valid & (op_close | op_final);
+    assign push1_tag = {op_tag[3:1], ~op_tag[1] & op_final};
     assign push1_word = op_word_x;
     assign push1_data = merged;
 
@@ -107,7 +111,7 @@ module ism_loader_merge #(
         if (rst)
             open <= 1'b0;
         else if (op_valid)
-            open <= op_kind != KIND_CLOSE;
+            open <= (op_kind != KIND_CLOSE) & ~op_final;
     end
 
     always @(posedge clk) begin

@@ -93,6 +93,8 @@ module ism_sequencer (
     reg  [3:0]  head_word;
     reg  [15:0] head_busy;
     reg         switched;
+    reg         next_loading;
+    wire        next_unsettled;
     wire [35:0] current_final_value;
     wire [3:0]  current_done_value;
     wire [3:0]  current_tail_value;
@@ -103,6 +105,27 @@ module ism_sequencer (
     wire        issue_last;
     wire        clear_now;
     wire        switch;
+
+    // owed words by the reported last word, from a registered limit: 7 (no
+    // bound) for a lane not expected (limit 0x3FF) or without a report of
+    // the key, 0 once the limit's progress passes the last word, else the
+    // last word less the progress, saturated at 7
+    function [2:0] owed_bound(input [9:0] limit, input [7:0] shift, input reported, input [7:0] last);
+        reg [8:0] progress;
+        reg [8:0] left;
+        begin
+            progress = limit[8:0] - {1'b0, shift};
+            left = {1'b0, last} - {1'b0, progress[7:0]};
+            if (limit[9] | ~reported)
+                owed_bound = 3'd7;
+            else if (progress[8] | left[8])
+                owed_bound = 3'd0;
+            else if (left[7:3] == 5'd0)
+                owed_bound = left[2:0];
+            else
+                owed_bound = 3'd7;
+        end
+    endfunction
 
     genvar lane;
     generate
@@ -255,26 +278,45 @@ module ism_sequencer (
             // writes each word once in rising order, after the key's deletes.
             wire [8:0] current_final = current_final_value[9*lane+8:9*lane];
             wire [8:0] next_final = next_final_value[9*lane+8:9*lane];
+            wire [2:0] current_saturated = (&current_final[7:3]) ? ~current_final[2:0] : 3'd7;
+            wire [2:0] next_saturated = (&next_final[7:3]) ? ~next_final[2:0] : 3'd7;
 
+            // the reported last word of the key bounds the owed words too. The
+            // bound is taken from the registered limits, whose progress is a
+            // cycle old, and registered itself, so that no status path from the
+            // lanes passes through it; as progress only grows, an older bound
+            // is a looser one. It stands for the key whose limit it read: it
+            // is not used in the cycle after a switch, nor until the next
+            // key's limits have been read from its own status.
             wire [7:0] last_word = top_word[8*lane+7:8*lane];
             wire       current_top = top_valid[lane] & (top_key[16*lane+15:16*lane] == current_source[17*lane+15:17*lane]);
             wire       next_top = top_valid[lane] & (top_key[16*lane+15:16*lane] == next_source[17*lane+15:17*lane]);
-            wire [8:0] current_left = {1'b0, last_word} - {1'b0, current_final[7:0]};
-            wire [8:0] next_left = {1'b0, last_word} - {1'b0, next_final[7:0]};
+            wire [2:0] current_reported_value;
+            wire [2:0] next_reported_value;
+
+            assign current_reported_value = owed_bound(current_limit[10*lane+9:10*lane], word_shift, current_top, last_word);
+            assign next_reported_value = owed_bound(next_limit[10*lane+9:10*lane], word_shift, next_top, last_word);
+
+            reg [2:0] current_reported;
+            reg [2:0] next_reported;
 
             always @(posedge clk) begin
-                if (~current_expect[lane] | current_final[8] | (current_top & current_left[8]))
+                if (switch)
+                    current_reported <= next_unsettled ? 3'd7 : next_reported_value;
+                else
+                    current_reported <= switched ? 3'd7 : current_reported_value;
+                next_reported <= next_unsettled ? 3'd7 : next_reported_value;
+            end
+
+            always @(posedge clk) begin
+                if (~current_expect[lane] | current_final[8])
                     current_owed[3*lane+2:3*lane] <= 3'd0;
-                else if (current_top & (current_left[7:3] == 5'd0))
-                    current_owed[3*lane+2:3*lane] <= current_left[2:0];
                 else
-                    current_owed[3*lane+2:3*lane] <= (&current_final[7:3]) ? ~current_final[2:0] : 3'd7;
-                if (~next_expect[lane] | next_final[8] | (next_top & next_left[8]))
+                    current_owed[3*lane+2:3*lane] <= (current_saturated < current_reported) ? current_saturated : current_reported;
+                if (~next_expect[lane] | next_final[8])
                     next_owed[3*lane+2:3*lane] <= 3'd0;
-                else if (next_top & (next_left[7:3] == 5'd0))
-                    next_owed[3*lane+2:3*lane] <= next_left[2:0];
                 else
-                    next_owed[3*lane+2:3*lane] <= (&next_final[7:3]) ? ~next_final[2:0] : 3'd7;
+                    next_owed[3*lane+2:3*lane] <= (next_saturated < next_reported) ? next_saturated : next_reported;
             end
         end
     endgenerate
@@ -561,6 +603,17 @@ module ism_sequencer (
         snap_idle <= &lane_idle;
         snap_key <= current_key;
     end
+
+    // the next key's limits read its own status from the second cycle after
+    // it is loaded
+    always @(posedge clk) begin
+        if (rst)
+            next_loading <= 1'b0;
+        else
+            next_loading <= (state == STATE_CHECK) & ~loaded;
+    end
+
+    assign next_unsettled = next_loading | ((state == STATE_CHECK) & ~loaded);
 
     always @(posedge next_clk) begin
         next_key <= candidate[16:0];

@@ -33,12 +33,12 @@ DIRECTED_SIGNOFF_RUNS = $(shell python3 -c "import json; print(' '.join(a.replac
 # The merge end and output rate runs are kept out of sign-off's bench, which holds twelve runs,
 # and go through the probes like the sign-off runs.
 DIRECTED_RATE_RUNS = +test=delete_end,+seed=12 +test=rate_load,+seed=13 +test=rate_choice,+seed=14 \
-	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16
+	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16 +test=rate_entries,+seed=18
 
-# Known misses of the output rate, held by the lane buffer and by the loader. Each gives a PASS or
-# FAIL line named bench_TEST to scripts/pending_gate.py, and only an interval above 256 cycles is
-# held open, by the row roatan_ism_bench_TEST of signoff/pending.
-DIRECTED_KNOWN_RUNS = +test=rate_lanes,+seed=17 +test=rate_entries,+seed=18
+# Known misses of the output rate, held by the lane buffer. Each gives a PASS or FAIL line named
+# bench_TEST to scripts/pending_gate.py, and only an interval above 256 cycles is held open, by the
+# row roatan_ism_bench_TEST of signoff/pending.
+DIRECTED_KNOWN_RUNS = +test=rate_lanes,+seed=17
 
 directed_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
 directed_log_name = $(subst +,,$(subst $(comma),_,$(1)))
@@ -141,6 +141,12 @@ DIRECTED_FAULT_IDLE = -e 's/ & snap_idle;$$/;/'
 # an array's last word is taken from the first entry of its last beat
 DIRECTED_FAULT_LAST_WORD = -e 's/wire \[7:0\]   array_word = parse_data\[16 \* frame_last + 8 +: 8\];/wire [7:0]   array_word = parse_data[8 +: 8];/'
 
+# the loader takes no window in an array header's cycle
+DIRECTED_FAULT_HEADER_WINDOW = -e 's/localparam HEADER_WINDOW = !STRADDLE && (ENTRIES < 32);/localparam HEADER_WINDOW = 0;/'
+
+# the loader's queue takes no third word after a container's last operation
+DIRECTED_FAULT_ROOM = -e 's/assign room = (queue_need <= 3.d2) | ((queue_need == 3.d3) & op_valid & op_final);/assign room = queue_need <= 3'"'"'d2;/'
+
 # a stalled head read goes as soon as its word is written, so head reads alternate with loader
 # writes while the pair owes words
 DIRECTED_FAULT_ALTERNATE = -e 's/ & ~(head_word\[lane\] & ~covered_same);$$/;/'
@@ -208,7 +214,8 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,reads_alternate_probed,ism_sequencer.v,$(DIRECTED_FAULT_ALTERNATE),early_switch,'probe')
 	$(call directed_fault,last_word_low,ism_input_stage.v,$(DIRECTED_FAULT_LAST_WORD),early_switch,'reported last word')
 	$(call directed_known_unheld,rate_lanes)
-	$(call directed_known_unheld,rate_entries)
+	$(call directed_fault,no_header_window,ism_loader.v,$(DIRECTED_FAULT_HEADER_WINDOW),rate_entries,'header intervals',plain)
+	$(call directed_fault,no_third_word,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_entries,'header intervals',plain)
 	$(call directed_known_hang,rate_lanes)
 	@echo "bench-directed-bad: every bad input failed"
 
