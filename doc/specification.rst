@@ -237,7 +237,9 @@ of a posting container, so words of two keys, and of both containers of one
 key, follow each other without a gap. The queue's room is judged from
 registers alone. The gather stage advances, or a bitmap beat is taken, only
 while the queued words and the words that the merge stage pushes in that cycle
-number at most two.
+number at most two. When the merge stage holds a container's last operation,
+three are allowed, because no word is open after it and the next operation
+pushes at most one.
 
 - Array: ``ENTRIES_PER_CYCLE`` entries a cycle are taken from the buffer
   across word boundaries. Change-of-word flags between neighbouring entries
@@ -245,7 +247,11 @@ number at most two.
   priority pick over those flags and the consumed mask. The same stage decodes
   each entry of the word that closes into a row and a column one-hot of 16 bits
   each, so that the merge stage builds that word with one AND and one OR over
-  the entries. The loader finishes up to two words a cycle into the queue.
+  the entries. The loader finishes up to two words a cycle into the queue, so
+  a window whose entries touch more than two words takes more than one cycle.
+  With ``ENTRIES_PER_CYCLE`` below 32 and a divisor of 32, the first window of
+  an array of more than ``ENTRIES_PER_CYCLE`` entries is taken from the beat
+  after the header in the header's own cycle.
 - Bitmap: two words a beat, so a bitmap loads in 256 cycles. Zero words are
   written too. The first beat waits until the gather and merge stages hold
   nothing of the container before it.
@@ -253,8 +259,13 @@ number at most two.
   words. A load takes about the number of runs plus the number of words that
   runs cover.
 
-A load therefore takes about the larger of ``entries / ENTRIES_PER_CYCLE`` and
-the touched words for an array, plus a latency of a few cycles.
+The last window or run of a container closes the container's last word in
+its own operation. Where that operation also opens a word, the merge stage
+closes it in one more operation, which takes no window. A load therefore
+takes about the larger of ``entries / ENTRIES_PER_CYCLE`` and the touched
+words for an array, plus a latency of a few cycles, and consecutive arrays of
+4,096 entries with 16 in every word take 256 cycles each at
+``ENTRIES_PER_CYCLE = 16``.
 
 A slot read owns the pair's memories in its cycle. The loader sees the slot a
 cycle early in the lane's ``cmd_`` register and holds a write to that pair for
@@ -510,9 +521,15 @@ highest source word that the container touches (the word of its last entry,
 the word in which its last run ends, or 255 for a bitmap) and reports it for
 the container's lane with the container's key. While the report names the
 lane's expected key and a posting word has been written, the pair owes at
-most that word less ``P``, so a load that ends below word 250 is covered as
-it ends and not only when it reports done. A later posting container of the
-same lane replaces the report, and the bound is then 255, as without it.
+most that word less ``P``. The sequencer takes ``P`` for this bound from its
+registered limits, a cycle older than the report that it decides on, and
+registers the bound, so that no path from the lanes' status passes through
+it. A smaller ``P`` only loosens the bound. The bound is not applied in the
+cycle after a switch, nor before the next key's limits have been read from
+its own status, two cycles after the next key is loaded. A load that ends
+below word 250 is then covered within two cycles of its end and not only when
+it reports done. A later posting container of the same lane replaces the
+report, and the bound is then 255, as without it.
 
 Merge, counters and output buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,16 +695,29 @@ key's slots back to back. A bitmap's beats are taken every other cycle, so
 the next header fits in the cycle after its last beat, and bitmaps follow
 each other every 256 cycles.
 
+An array of 4,096 entries keeps the loader's input busy for exactly 256
+cycles at ``ENTRIES_PER_CYCLE = 16``. Its header is taken in the cycle of its
+first window and its last word closes in the operation of its last window, so
+consecutive such arrays in one lane follow each other every 256 cycles when
+each window's entries fall in one word. Windows that touch three words cost a
+cycle more each (the loader finishes two words a cycle), and 4,096 random
+entries in 200 words gave about 259 cycles a key.
+
 Two cases miss their window at ``ENTRIES_PER_CYCLE = 16``, both in the lane:
 
-- An array whose entries keep the loader busy for 256 cycles (4,096
-  entries) costs a close cycle and a header cycle besides, and keys of such
-  arrays in one lane follow each other every 258 cycles.
-- A lane buffer holds four beats, which is a quarter of a load that touches
-  all 256 words with one entry in each. When every lane takes such a key,
-  each lane's beats enter its buffer only as its loader frees it, and the
-  stream's order keeps the next lane's beats behind them, so the four loads
-  of a key run one after another.
+- Arrays of 4,096 entries whose windows often touch three words, as above.
+- A lane buffer holds four beats, while a key with one entry in every word
+  sends nine beats to the lane. When every lane takes such keys, each lane's
+  beats enter its buffer only as its loader frees it, and the stream's order
+  keeps the next lane's beats behind them, so the four loads of a key follow
+  one another and a key takes 610 cycles. The stream's order leaves no way
+  round the buffer's depth. A buffer of ten beats takes each lane's beats of
+  a key at once and holds 256 cycles (eight beats give 260 and six 411, in a
+  scratch run of the same case), but costs 3,072 more flops a lane, about a
+  quarter of the standard cell area that the lane's rows below its memories
+  hold, and so a new outline of the lane and the die. At
+  ``ENTRIES_PER_CYCLE = 32`` the buffer holds eight beats and the case takes
+  256 cycles.
 
 The sign-off bench measures the rate in the runs below, and all twelve of its
 runs pass.
@@ -743,7 +773,7 @@ output headers checked against 256 cycles.
      - 256 cycles.
    * - ``rate_entries``
      - Consecutive arrays of 4,096 entries, 16 in every word, in one lane.
-     - 258 cycles, a listed miss.
+     - 256 cycles.
    * - ``rate_lanes``
      - Four lanes, each with one entry in every word of every key.
      - 610 cycles, a listed miss.
