@@ -1058,8 +1058,19 @@ def run_rate_mix():
     return run
 
 
+# 4,096 random entries in 200 words, where some 16-entry windows touch three words
+def run_rate_spread():
+    run = Run("rate_spread")
+    rng = random.Random(2121)
+    containers = [Container(key, ARRAY, model.bits_from_offsets(rng.sample(range(200 * 256), 4096)))
+                  for key in range(24)]
+    segments, ends = lane_alone(2, containers)
+    run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+    return run
+
+
 MERGE_END_AND_RATE = [run_delete_end, run_rate_load, run_rate_lanes, run_rate_choice, run_rate_entries,
-                      run_rate_idle, run_rate_mix]
+                      run_rate_idle, run_rate_mix, run_rate_spread]
 
 
 # directed cases, run by make bench-directed outside sign-off

@@ -422,6 +422,12 @@ sequencer, and stay in as listed misses:
      - 258 cycles at every counted key
      - The loader takes 16 entries a cycle, so an array of 4,096 entries
        takes 256 cycles of entries, a close cycle and a header cycle.
+   * - ``rate_spread``
+     - 262 cycles at most, mean 259.05, with 17 of 21 counted intervals
+       above 256 (at ``e43ae0a``)
+     - Lane 2 alone sends 24 arrays of 4,096 random entries in words 0 to
+       199. The loader finishes up to two words a cycle, so each 16-entry
+       window whose entries touch three words takes a cycle more.
 
 Each of the two writes a ``PASS`` or ``FAIL`` line named ``bench_`` and the
 run's name, which ``scripts/pending_gate.py`` holds to the row

@@ -18,8 +18,8 @@ KINDS = {
     "flat_timing": re.compile(r"^flat_(setup|hold) -?[\d.]+ "),
     "bench_rate_lanes": re.compile(r"^bench_rate_lanes: BENCH FAIL container \d+ of merge 0 follows its predecessor "
                                    r"after \d+ cycles, \d+ header intervals in all above 256 cycles$"),
-    "bench_rate_entries": re.compile(r"^bench_rate_entries: BENCH FAIL container \d+ of merge 0 follows its predecessor "
-                                     r"after \d+ cycles, \d+ header intervals in all above 256 cycles$"),
+    "bench_rate_spread": re.compile(r"^bench_rate_spread: BENCH FAIL container \d+ of merge 0 follows its predecessor "
+                                    r"after \d+ cycles, \d+ header intervals in all above 256 cycles$"),
 }
 
 # the items that each kind holds, by name: a row counts as unused only when
@@ -31,7 +31,7 @@ ITEMS = {
     "port_clock_spread": re.compile(r"^(PASS|FAIL) (top_|lane_)?port_clock_spread "),
     "flat_timing": re.compile(r"^(PASS|FAIL) flat_(setup|hold) "),
     "bench_rate_lanes": re.compile(r"^(PASS|FAIL) bench_rate_lanes: "),
-    "bench_rate_entries": re.compile(r"^(PASS|FAIL) bench_rate_entries: "),
+    "bench_rate_spread": re.compile(r"^(PASS|FAIL) bench_rate_spread: "),
 }
 
 

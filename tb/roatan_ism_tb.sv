@@ -1264,6 +1264,13 @@ module roatan_ism_tb;
         rate_verdict;
     endtask
 
+    task automatic test_rate_spread;
+        if (params[0] != 32'd1)
+            fail($sformatf("rate_spread case files hold %0d merges, expected 1", params[0]));
+        rate_merge(0, 2, "lane 2, arrays of 4,096 random entries in words 0 to 199");
+        rate_verdict;
+    endtask
+
     task automatic test_rate_idle;
         if (params[0] != 32'd2)
             fail($sformatf("rate_idle case files hold %0d merges, expected 2", params[0]));
@@ -1378,6 +1385,8 @@ module roatan_ism_tb;
                 test_rate_choice;
             else if (test_name == "rate_entries")
                 test_rate_entries;
+            else if (test_name == "rate_spread")
+                test_rate_spread;
             else if (test_name == "rate_idle")
                 test_rate_idle;
             else if (test_name == "rate_mix")

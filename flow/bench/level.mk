@@ -35,10 +35,10 @@ DIRECTED_SIGNOFF_RUNS = $(shell python3 -c "import json; print(' '.join(a.replac
 DIRECTED_RATE_RUNS = +test=delete_end,+seed=12 +test=rate_load,+seed=13 +test=rate_choice,+seed=14 \
 	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16 +test=rate_entries,+seed=18
 
-# Known misses of the output rate, held by the lane buffer. Each gives a PASS or FAIL line named
-# bench_TEST to scripts/pending_gate.py, and only an interval above 256 cycles is held open, by the
-# row roatan_ism_bench_TEST of signoff/pending.
-DIRECTED_KNOWN_RUNS = +test=rate_lanes,+seed=17
+# Known misses of the output rate, in the lane buffer and the loader. Each gives a PASS or FAIL
+# line named bench_TEST to scripts/pending_gate.py, and only an interval above 256 cycles is held
+# open, by the row roatan_ism_bench_TEST of signoff/pending.
+DIRECTED_KNOWN_RUNS = +test=rate_lanes,+seed=17 +test=rate_spread,+seed=19
 
 directed_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
 directed_log_name = $(subst +,,$(subst $(comma),_,$(1)))
@@ -214,6 +214,7 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,reads_alternate_probed,ism_sequencer.v,$(DIRECTED_FAULT_ALTERNATE),early_switch,'probe')
 	$(call directed_fault,last_word_low,ism_input_stage.v,$(DIRECTED_FAULT_LAST_WORD),early_switch,'reported last word')
 	$(call directed_known_unheld,rate_lanes)
+	$(call directed_known_unheld,rate_spread)
 	$(call directed_fault,no_header_window,ism_loader.v,$(DIRECTED_FAULT_HEADER_WINDOW),rate_entries,'header intervals',plain)
 	$(call directed_fault,no_third_word,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_entries,'header intervals',plain)
 	$(call directed_known_hang,rate_lanes)
