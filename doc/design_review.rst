@@ -295,7 +295,8 @@ The rows below record the changes of the architecture made after the RTL
 freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
-architecture get. U9 and U10 had the fifth round, and U11 to U16 the sixth.
+architecture get. U9 and U10 had the fifth round, U11 to U16 the sixth, and
+U17 and U18 the seventh.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +564,37 @@ architecture get. U9 and U10 had the fifth round, and U11 to U16 the sixth.
        and the buffer control follows ``rd_words`` from then on. The encoder
        has 36 more flops in the RTL.
      - Directed run ``rate_mix``, every bench run
+   * - U17
+     - minor
+     - Consecutive arrays of 4,096 entries with 16 in every word, in one
+       lane, followed each other every 258 cycles. The loader's input takes
+       exactly 256 cycles of windows for such an array, and its header cycle
+       and the close cycle that wrote its last word came on top.
+     - An array of more than ``ENTRIES_PER_CYCLE`` entries takes its first
+       window from the beat after its header in the header's cycle, with
+       ``ENTRIES_PER_CYCLE`` below 32 and a divisor of 32. A container's last
+       window or run closes its last word in its own operation, or in one
+       more operation of the merge stage where that operation also opens a
+       word, which takes no window. The queue takes a third word after a
+       container's last operation, which leaves no word open. Lane RTL only,
+       no port changes.
+     - Directed run ``rate_entries`` (fails on a copy without the header
+       window and on one without the third word, in ``make
+       bench-directed-bad``), every bench run
+   * - U18
+     - minor
+     - The last-word bound of U12 put a key compare and an 8-bit subtraction
+       behind the lanes' status, which crosses the long hop into the
+       sequencer. The global route of the top on rtl-freeze-4 (run
+       top-grt-11) ended its repair at -101.9 ps on 21 endpoints led by the
+       owed-word registers.
+     - The bound is computed from the registered limits, whose progress is
+       a cycle old, and registered. It is not applied in the cycle after a
+       switch, nor until the next key's limits read its own status. The
+       status path to the owed words is the saturated bound and a 3-bit
+       minimum.
+     - Every directed run through the probe's owed-word check, the fault
+       ``last_word_low`` in ``make bench-directed-bad``
 
 Fourth round
 ------------
@@ -1064,3 +1096,66 @@ runs outside the repository.
        to seven writes of one load were held, each by at most three cycles.
      - Accepted: a write still waits at most five port cycles.
      - Not measured
+
+Seventh round
+-------------
+
+U17 and U18 were reviewed from the specification and the change alone, and
+the findings are listed as V1 to V5. The review ran about 5,500 random runs
+of chained and single merges with input gaps and output stalls at 8, 16, 24
+and 32 entries a cycle, with probes on the loader's queue and last-word
+flags, the lane buffer's beats, the header windows and the owed words, and
+found no wrong output, lost beat or early head read. A bounded check and a
+k-induction proof of the loader alone, with free inputs, showed that the
+queue never holds more than four words, that no delete word carries the
+last-word flag and that a bitmap push never meets a merge push, and they
+failed on two faulted room rules. These are scratch runs outside the
+repository. One chained run of two empty merges hung on this RTL and on
+the revision before alike and passes unchained; it was not traced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - V1
+     - minor
+     - The header window needs the beat after the header in the buffer and a
+       gather stage that takes a window in that cycle, which the
+       specification did not say.
+     - Stated in the Loader and Throughput sections.
+     - Reading only
+   * - V2
+     - minor
+     - The figure for windows that touch three words named no run, and
+       4,096 random entries over all 256 words give about 281 cycles a key,
+       at this revision and the one before alike.
+     - The figure comes from the directed run ``rate_spread``, a listed
+       miss, and the Throughput section says that a wider spread costs more.
+     - ``make bench-directed`` (``rate_spread``)
+   * - V3
+     - minor
+     - The last-word bound also applies before the key's first posting
+       write, where it is too small by the words still owed.
+     - Harmless, because the limit then holds every head slot. The
+       specification says so.
+     - Reading only
+   * - V4
+     - not given
+     - The header window puts the header decode in series with the gather
+       stage's accept, which enables the item registers. The requirements
+       name the loader's gather as tight at 1.05 GHz.
+     - To be read in the lane's layout at this revision.
+     - Lane layout
+   * - V5
+     - not given
+     - A lane that takes every key with a delete container and a posting
+       container over all 256 words needs more port cycles than its pair
+       has, and gave 266 to 267 cycles a key at 16, 24 and 32 entries a
+       cycle. This holds for the revision before too.
+     - Listed in the Throughput section as a case that misses its window.
+     - Not measured in the repository

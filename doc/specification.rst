@@ -251,7 +251,9 @@ pushes at most one.
   a window whose entries touch more than two words takes more than one cycle.
   With ``ENTRIES_PER_CYCLE`` below 32 and a divisor of 32, the first window of
   an array of more than ``ENTRIES_PER_CYCLE`` entries is taken from the beat
-  after the header in the header's own cycle.
+  after the header in the header's own cycle, when that beat is in the
+  buffer and the gather stage takes a window in that cycle. Otherwise the
+  header is taken alone.
 - Bitmap: two words a beat, so a bitmap loads in 256 cycles. Zero words are
   written too. The first beat waits until the gather and merge stages hold
   nothing of the container before it.
@@ -520,8 +522,9 @@ stage takes, from the last payload beat of each posting container, the
 highest source word that the container touches (the word of its last entry,
 the word in which its last run ends, or 255 for a bitmap) and reports it for
 the container's lane with the container's key. While the report names the
-lane's expected key and a posting word has been written, the pair owes at
-most that word less ``P``. The sequencer takes ``P`` for this bound from its
+lane's expected key, the pair owes at most that word less ``P``. Before the
+key's first posting word is written this bound is too small by the words
+still owed, but the limit then holds every head slot. The sequencer takes ``P`` for this bound from its
 registered limits, a cycle older than the report that it decides on, and
 registers the bound, so that no path from the lanes' status passes through
 it. A smaller ``P`` only loosens the bound. The bound is not applied in the
@@ -697,23 +700,30 @@ each other every 256 cycles.
 
 An array of 4,096 entries keeps the loader's input busy for exactly 256
 cycles at ``ENTRIES_PER_CYCLE = 16``. Its header is taken in the cycle of its
-first window and its last word closes in the operation of its last window, so
-consecutive such arrays in one lane follow each other every 256 cycles when
-each window's entries fall in one word. Windows that touch three words cost a
-cycle more each (the loader finishes two words a cycle), and 4,096 random
-entries in 200 words gave about 259 cycles a key.
+first window when the beat after it waits in the buffer, as it does while
+input keeps up, and its last word closes in the operation of its last window,
+so consecutive such arrays in one lane follow each other every 256 cycles
+when each window's entries fall in one word. Windows that touch three words cost a
+cycle more each, because the loader finishes two words a cycle.
 
-Two cases miss their window at ``ENTRIES_PER_CYCLE = 16``, both in the lane:
+Three cases miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
 
 - Arrays of 4,096 entries whose windows often touch three words, as above.
+  With 4,096 random entries in 200 words a key, one lane gives up to 262
+  cycles between output headers (mean 259.05, run ``rate_spread``), and
+  more when the entries spread over all 256 words.
+- A lane that takes every key, each with a delete container and a posting
+  container that touches all 256 words, needs more than the 512 port cycles
+  that its pair has for every two keys: 256 reads, 256 posting writes and
+  the delete writes.
 - A lane buffer holds four beats, while a key with one entry in every word
   sends nine beats to the lane. When every lane takes such keys, each lane's
   beats enter its buffer only as its loader frees it, and the stream's order
   keeps the next lane's beats behind them, so the four loads of a key follow
   one another and a key takes 610 cycles. The stream's order leaves no way
-  round the buffer's depth. A buffer of ten beats takes each lane's beats of
-  a key at once and holds 256 cycles (eight beats give 260 and six 411, in a
-  scratch run of the same case), but costs 3,072 more flops a lane, about a
+  round the buffer's depth. With ``LANE_BUFFER_BEATS`` set to ten in a copy
+  of the RTL, the same merge holds 256 cycles (eight beats give up to 265
+  and six 418), but ten beats cost 3,072 more flops a lane, about a
   quarter of the standard cell area that the lane's rows below its memories
   hold, and so a new outline of the lane and the die. At
   ``ENTRIES_PER_CYCLE = 32`` the buffer holds eight beats and the case takes
@@ -777,6 +787,9 @@ output headers checked against 256 cycles.
    * - ``rate_lanes``
      - Four lanes, each with one entry in every word of every key.
      - 610 cycles, a listed miss.
+   * - ``rate_spread``
+     - Consecutive arrays of 4,096 random entries in 200 words, in one lane.
+     - 262 cycles, a listed miss.
 
 Clocks, resets and test
 -----------------------

@@ -402,8 +402,9 @@ Listed misses
 
 On the mended RTL ``delete_end``, ``rate_load``, ``rate_choice``,
 ``rate_idle`` and ``rate_mix`` pass, and ``make bench-directed`` fails
-unless they do. Two runs still miss the rate, for causes outside the
-sequencer, and stay in as listed misses:
+unless they do. ``rate_entries`` joined them with the loader's change below.
+Two runs miss the rate, for causes in the lane, and stay in as listed
+misses:
 
 .. list-table::
    :header-rows: 1
@@ -418,10 +419,6 @@ sequencer, and stay in as listed misses:
        lane buffer of four beats, and the stream's order keeps the next
        lane's beats behind them, so the four loads of a key follow one
        another.
-   * - ``rate_entries``
-     - 258 cycles at every counted key
-     - The loader takes 16 entries a cycle, so an array of 4,096 entries
-       takes 256 cycles of entries, a close cycle and a header cycle.
    * - ``rate_spread``
      - 262 cycles at most, mean 259.05, with 17 of 21 counted intervals
        above 256 (at ``e43ae0a``)
@@ -429,7 +426,7 @@ sequencer, and stay in as listed misses:
        199. The loader finishes up to two words a cycle, so each 16-entry
        window whose entries touch three words takes a cycle more.
 
-Each of the two writes a ``PASS`` or ``FAIL`` line named ``bench_`` and the
+Each writes a ``PASS`` or ``FAIL`` line named ``bench_`` and the
 run's name, which ``scripts/pending_gate.py`` holds to the row
 ``roatan_ism_bench_`` and the run's name in ``signoff/pending``. The row
 holds open only a failure on a header interval above 256 cycles. A hang, a
@@ -444,9 +441,10 @@ at each level:
     BENCH-DIRECTED PASS top test=rate_choice,seed=14: 6930 cycles, the probes' checks held
     BENCH-DIRECTED PASS top test=rate_idle,seed=15: 13358 cycles, the probes' checks held
     BENCH-DIRECTED PASS top test=rate_mix,seed=16: 34302 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_entries,seed=18: 6934 cycles, the probes' checks held
     top known misses:
     OPEN  bench_rate_lanes: BENCH FAIL container 3 of merge 0 follows its predecessor after 610 cycles, 9 header intervals in all above 256 cycles [...]
-    OPEN  bench_rate_entries: BENCH FAIL container 3 of merge 0 follows its predecessor after 258 cycles, 21 header intervals in all above 256 cycles [...]
+    OPEN  bench_rate_spread: BENCH FAIL container 3 of merge 0 follows its predecessor after 260 cycles, 17 header intervals in all above 256 cycles [...]
     2 findings, OPEN
 
 ``make bench-directed-bad`` builds the mended RTL with a fault for each kind
@@ -470,7 +468,7 @@ bad inputs:
        the limit, 63 header intervals above 256 cycles``, the figures of
        ``9bcaec2``
    * - ``signoff/pending`` without the row of ``rate_lanes``, and without
-       that of ``rate_entries``
+       that of ``rate_spread``
      - The gate fails on the run's ``FAIL`` line
    * - ``rate_lanes`` with its last end header taken out of its case files
      - ``BENCH FAIL watchdog at cycle 100001 in merge 0, 435 of 435 input
@@ -493,3 +491,43 @@ sign-off (3 min 31 s). On the mended RTL every counted interval is then 256
 cycles and the lone bitmaps are taken in 242 and 243 cycles, except in
 ``rate_lanes`` (281, mean 269.89). ``rate_entries`` passes there, as its
 cause implies.
+
+Loader overlap and the registered last-word bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's loader takes an array's first window in its header's cycle and
+closes a container's last word in the operation of its last window, and the
+queue takes a third word after a container's last operation (design review
+U17). The sequencer's last-word bound is read from its registered limits
+(U18). ``rate_entries`` then passes at 256 cycles and is a run that must
+pass. ``rate_spread`` was added as a listed miss for the cause that remains
+in the loader, windows whose entries touch three words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - ``69bd295``
+     - ``49e6a5e``, 16 entries a cycle
+     - ``49e6a5e``, 32 entries a cycle
+   * - ``rate_entries``
+     - 258, mean 258.00
+     - 256 (6,934 cycles in all)
+     - 256 (6,930)
+   * - ``rate_lanes``
+     - 610
+     - 610, listed miss
+     - 256 (3,890)
+   * - ``rate_spread``
+     - not run
+     - 262, mean 259.05, listed miss
+     - not run
+
+The other rate and merge end runs of ``make bench-directed`` give the same
+cycle counts at both levels as at ``69bd295``, the sign-off runs take up to
+96 cycles fewer (``rst_fabric`` 7,742 to 7,646), and all pass through the
+probes. ``make bench-entries32`` passes every run, ``rate_lanes``
+included. 350 random merges of the review harness (six merges each, with
+input gaps and output stalls) gave no failure on the same RTL, a scratch run
+outside the repository.
