@@ -1101,7 +1101,7 @@ Seventh round
 -------------
 
 U17 and U18 were reviewed from the specification and the change alone, and
-the findings are listed as V1 to V5. The review ran about 5,500 random runs
+the findings are listed as Q1 to Q5. The review ran about 5,500 random runs
 of chained and single merges with input gaps and output stalls at 8, 16, 24
 and 32 entries a cycle, with probes on the loader's queue and last-word
 flags, the lane buffer's beats, the header windows and the owed words, and
@@ -1122,14 +1122,14 @@ the revision before alike and passes unchained; it was not traced.
      - Finding
      - Answer
      - Covered by
-   * - V1
+   * - Q1
      - minor
      - The header window needs the beat after the header in the buffer and a
        gather stage that takes a window in that cycle, which the
        specification did not say.
      - Stated in the Loader and Throughput sections.
      - Reading only
-   * - V2
+   * - Q2
      - minor
      - The figure for windows that touch three words named no run, and
        4,096 random entries over all 256 words give about 281 cycles a key,
@@ -1137,21 +1137,21 @@ the revision before alike and passes unchained; it was not traced.
      - The figure comes from the directed run ``rate_spread``, a listed
        miss, and the Throughput section says that a wider spread costs more.
      - ``make bench-directed`` (``rate_spread``)
-   * - V3
+   * - Q3
      - minor
      - The last-word bound also applies before the key's first posting
        write, where it is too small by the words still owed.
      - Harmless, because the limit then holds every head slot. The
        specification says so.
      - Reading only
-   * - V4
+   * - Q4
      - not given
      - The header window puts the header decode in series with the gather
        stage's accept, which enables the item registers. The requirements
        name the loader's gather as tight at 1.05 GHz.
      - To be read in the lane's layout at this revision.
      - Lane layout
-   * - V5
+   * - Q5
      - not given
      - A lane that takes every key with a delete container and a posting
        container over all 256 words needs more port cycles than its pair

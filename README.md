@@ -140,6 +140,18 @@ signed-off databases stand.
   one entry in every word of every key, 610 cycles: the lane buffer of four
   beats and the stream's order). The top has 11,607 `clk` flops and 65,351
   cells at synthesis (11,426 and 59,816 before).
+- RTL revision `rtl-freeze-5` (commit `6142f7a`, the lane's loader and the
+  top's sequencer; design review U17 and U18, reviewed from the
+  specification and the change alone, findings Q1 to Q5). The loader takes
+  an array's first window in its header's cycle and closes a container's
+  last word in the operation of its last window, so consecutive arrays of
+  4,096 entries with 16 in every word load in 256 cycles (`rate_entries`,
+  258 before, now a run that must pass, with two faults in `make
+  bench-directed-bad`). The sequencer's last-word bound is read from its
+  registered limits, off the lanes' status path that led `top-grt-11`'s
+  global route. A new listed miss, `rate_spread` (4,096 random entries in
+  200 words a key, up to 262 cycles), shows the loader's remaining limit of
+  two words a cycle. The lane has 43,157 cells at synthesis (43,660 before).
 - The hand-off (`make handoff`, `doc/integration.rst`): the lane's trees of
   both revisions are built on the current outline from `lane-fixed-2` and
   `lane-eco-8` (`make handoff-rev1000-ism_lane handoff-rev1050-ism_lane`);
@@ -166,12 +178,12 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
-| Output rate, directed rate runs | every interval at most 256 cycles | 256 in `rate_load`, `rate_choice`, `rate_idle` and `rate_mix`; 258 in `rate_entries` and 610 in `rate_lanes`, listed misses (`rtl-freeze-4`) | `make bench-directed` |
+| Output rate, directed rate runs | every interval at most 256 cycles | 256 in `rate_load`, `rate_choice`, `rate_idle`, `rate_mix` and `rate_entries`; 610 in `rate_lanes` and 262 in `rate_spread`, listed misses (`rtl-freeze-5`) | `make bench-directed` |
 | Merge end after keys with only a delete container | every merge completes | all 13 merges of `delete_end` complete (`rtl-freeze-4`) | `make bench-directed` |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20 (`rtl-freeze-4`); lane 28 of 30 and 19 of 20 | sign-off's mutants check (survivors in `runs/bench.rst`) |
-| Lane cells | ceiling 48,000 | 43,660 at synthesis | synthesis of the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 28 of 30 and 19 of 20 (`rtl-freeze-5`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Lane cells | ceiling 48,000 | 43,157 at synthesis (`rtl-freeze-5`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
 | Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,520 um2, 2.0), channels 6.7 um; sign-off's die-area goal passes | `make check-levels` and sign-off on `top-final-1` |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
@@ -211,18 +223,21 @@ configurations, and the hand-off targets and integration notes.
 
 Open, each listed in `signoff/pending` or below:
 
-- The output rate in two stream shapes, both held by the lane: consecutive
-  arrays of 4,096 entries in one lane take 258 cycles a key, because the
-  loader spends a close cycle and a header cycle besides the 256 cycles of
-  entries (`rate_entries`); four lanes with one entry in every word of every
-  key take 610 cycles a key, because each lane buffer holds four of the
-  nine beats of a lane's key and the stream's order keeps the next lane's
-  beats behind them (`rate_lanes`). Each needs a change of the lane (a
-  loader that overlaps its close and header cycles with the entries, a
-  deeper lane buffer) and a new layout of both lane revisions. A load that
-  waits for its input no longer shares its port with the reads of its key,
-  which costs the four-lane case about 32 cycles against the revision
-  before.
+- The output rate in three stream shapes, all held by the lane (the
+  specification's Throughput section). Four lanes with one entry in every
+  word of every key take 610 cycles a key, because each lane buffer holds
+  four of the nine beats of a lane's key and the stream's order keeps the
+  next lane's beats behind them (`rate_lanes`). A buffer of ten beats holds
+  256 cycles in that case, but costs 3,072 flops a lane, about a quarter of
+  the standard cell area of the lane's rows, and so a new outline of the
+  lane and the die; it was not made. Arrays of 4,096 entries whose 16-entry
+  windows touch three words take up to 262 cycles a key, because the loader
+  finishes two words a cycle (`rate_spread`). A lane that takes every key
+  with a delete container and a full posting container needs more port
+  cycles than its pair has (266 to 267 cycles in a scratch run of the
+  review, not in the repository). A load that waits for its input no
+  longer shares its port with the reads of its key, which costs the
+  four-lane case about 32 cycles against `9bcaec2`.
 - The top's layout at `rtl-freeze-4`: its rebuild reads -1.65 ps at the
   placement and +0.009 ps after the tree's repair, but -101.9 ps at 21
   endpoints after the global route's repair (`top-grt-11`, estimates;
@@ -308,8 +323,8 @@ directed cases `early_switch`, `delete_busy` and `clear` (design review U7,
 V14, V8) at both levels, with probes bound into the sequencer and the lanes
 that show each situation being reached, sends the twelve sign-off runs
 through the same probes, and runs the merge end and rate runs `delete_end`,
-`rate_load`, `rate_choice`, `rate_idle` and `rate_mix`, which must pass, and
-the two listed misses `rate_lanes` and `rate_entries`, whose interval over
+`rate_load`, `rate_choice`, `rate_idle`, `rate_mix` and `rate_entries`, which
+must pass, and the two listed misses `rate_lanes` and `rate_spread`, whose interval over
 256 cycles is held open only by their rows of `signoff/pending`
 (`runs/bench.rst`).
 
