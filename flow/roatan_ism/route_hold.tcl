@@ -30,13 +30,19 @@ global_route -end_incremental -allow_congestion \
 # the estimator's list of invalid nets through a new estimate from the global
 # route, and the repair then stops at its start (EST-0104, runs top-grt-6 to
 # -9). An estimate from the placement empties the list first.
-set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
-set_dont_touch $delay_cells
+#
+# repair_design runs with the delay cells free: it stops with RSZ-3006 where a
+# net that it buffers has a load that is held (run top-grt-12). The delay
+# cells that it resizes to another master are counted.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 eco_report "global route, after hold at the loads"
+set delay_count [llength [get_cells -quiet -filter "ref_name =~ HB*" *]]
 repair_design
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+utl::info FLW 1087 "slew repair around the delay cells: [expr {$delay_count - [llength $delay_cells]}] of $delay_count taken to another master"
+set_dont_touch $delay_cells
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 unset_dont_touch $delay_cells
 global_route -start_incremental
