@@ -579,6 +579,24 @@ hold figure is the worst at the fast corner.
      - not routed
      - not counted
      - worst after the global route: the owed-word registers behind the lanes' status and the new last-word bound; the rest of the route stage still ran at the end of the session
+   * - top-grt-12
+     - from synthesis: rtl-freeze-5 (RTL of commit ``6142f7a``, route stage of ``b215207``) on rtl-freeze-4's lane views
+     - +1.03 at the placement (ideal clocks); -3.28 after the tree's repair; -28.5 at 6 endpoints after the global route's repair; -352.6 after the port repairs (not traced), -123.5 after the delay cells, -97.4 at the end of the stage (estimates)
+     - -114.5 after the global route's repair; -1,418 at the end (estimates)
+     - -200.1 before the delay cells, -81.8 at the end (estimate)
+     - 0
+     - not routed
+     - 10,377 delay cells, none resized by the slew repair around them
+     - worst at the end: the input stage's base register into the registered last-word bound, across 256 ps of skew between the port branch and the core; the owed-word registers of top-grt-11 no longer fail
+   * - lane-rf5-1
+     - from synthesis: rtl-freeze-5 (commit ``6142f7a``), lane flow of lane-fixed-2
+     - +0.19 after the tree's repair, -12.7 after its hold repair; -0.49 after the global route's repair and -122.3 at the end of that stage (estimates)
+     - -1,181.7 after the global route's repair (estimate)
+     - -12.1 after the tree's hold repair (estimate)
+     - 0 (840.8 mm)
+     - 4 after 18 passes, still routing at the end of the session
+     - 43,157 at synthesis
+     - worst at the global route: the output word_data[44] and the loader's queue slots; final stage, timing rounds and sign-off not reached
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

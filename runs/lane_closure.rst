@@ -433,6 +433,46 @@ checks passing, lane-fixed-2's setup and hold, and 86.335 mW of power against 86
     figures: ... power_mw=86.335 period_ns=1 setup_slack_ns=0.010227 hold_slack_ns=0.010127 timed_endpoints=31944
     SIGNOFF PASS ism_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+The lane at rtl-freeze-5 (lane-rf5-1)
+-------------------------------------
+
+The loader's change of rtl-freeze-5 (design review U17) needs the lane's
+layout again. ``make ism_lane-fixed ism_lane-abstract NUM_CORES=8`` ran
+from synthesis at commit ``6142f7a`` (the flow unchanged since lane-fixed-2,
+the previous databases kept outside the build's stage folders). Synthesis
+gives 43,157 cells (43,660 on rtl-freeze-4). The tree stage's repair ends at
++0.19 ps (lane-fixed-2's rebuild: +0.98 ps), and after its hold repair the
+stage reads -12.7 ps (-5.4 ps before). The global route has no overflow
+(840.8 mm of wire) and its setup repair goes from -148.3 ps on 432 endpoints
+to -0.49 ps on one, led by the loader's queue, but the stage ends at
+-122.3 ps on the global route's estimate (-0.4 ps on rtl-freeze-4)::
+
+    0*    | 0 |   0 |  0 | 0 | 0 | +0.0% | -148.343 | -2750.9 | -25161.3 | 432 | u_loader.u_queue.slot\[2\]\[10\]$_DFFE_PP_/D
+    final | 2 | 201 | 32 | 1 | 7 | +0.0% |   -0.492 | -1181.7 |     -0.5 |   1 | u_loader.u_queue.slot\[3\]\[14\]$_DFFE_PP_/D
+    [INFO FLW-0009] Clock clk slack -122.343
+
+A session on that stage's database, with the stage's SDC and parasitics
+from the global route, reads -115.2 ps at the output ``word_data[44]``,
+whose aligner register drives a long wire through two buffers and an
+inverter to its pin, and -107.6 ps at the queue's slots of the loader: the
+merge stage's ``open`` flag selects which slot takes a pushed word, over a
+buffer tree to the 268 bits of each slot, and the slot registers are
+clocked 96 ps before ``open``. The change adds one term to the second push
+and to the room rule, so the placement and the tree, more than the logic,
+set these paths; this was not separated further.
+
+The detailed route took 18 passes to reach 4 violations (lane-fixed-2's
+rebuild: none after 16). The run's make processes were terminated in its
+14th pass by a process kill that was meant for another run and matched a
+sub-make by name; the router's own process ran on, and the rest of the
+run was started again from its database by a script that waits for it
+(``flow.sh`` stages ``5_3_fillcell`` and ``5_route``, then ``make
+ism_lane-fixed ism_lane-abstract`` and ``make signoff-lane``). At the end of
+this session the router was still in its passes, so the final stage, the
+two timing rounds and sign-off of the lane at rtl-freeze-5 have no figures
+here. The lane's SIGNOFF PASS (lane-fixed-2) and its 1.05 GHz revision
+(lane-eco-8) stand for the lane RTL of rtl-freeze-4 only.
+
 What was not checked
 --------------------
 

@@ -620,6 +620,53 @@ Neither was made in this session. The hold repair at the loads then
 began (worst -179.1 ps), and the rest of the route stage was still running
 at the end of the session that started it.
 
+Top-grt-12: the RTL of rtl-freeze-5
+-----------------------------------
+
+The top was built again from synthesis on rtl-freeze-5 (commit ``6142f7a``
+for the RTL, ``make roatan_ism-grt NUM_CORES=8``), with the sequencer's
+last-word bound registered (design review U18) and the views of the lane of
+rtl-freeze-4, whose ports and port registers the new loader leaves as they
+were (``ROATAN_ISM_LANE_VIEWS`` set to a copy of them). At the placement the
+repair ends at +1.03 ps with ideal clocks, and after the tree at -3.28 ps on
+one endpoint of the encoder's word queue (top-grt-11: -1.65 and +0.009 ps).
+
+At the global route the repair starts at -265.4 ps, led by the enable of
+the sequencer's gate for the current key, and ends at -28.5 ps on six
+endpoints (top-grt-11: -101.9 ps on 21). The owed-word registers are no
+longer among them. The worst is the input stage's last-word report, whose
+32:1 multiplexer over the parse stage's beat also led the placement of
+top-grt-11::
+
+    0*    |  0 |   0 |   0 | 0 |  0 | +0.0% | -265.427 | -121073.7 | -113246.3 | 2158 | u_sequencer.u_current_gate.u_icg/ENA
+    final | 10 | 975 | 254 | 6 | 64 | +0.0% |  -28.453 | -103853.8 |    -114.5 |    6 | u_input_stage.top_word\[14\]$_DFFE_PP_/D
+
+The route stage's report right after the port repairs then reads -352.6 ps
+of setup and -200.1 ps of hold, with 218 ports among the hold misses
+(top-grt-11: -106.1 ps, one port). The jump from the repair's -28.5 ps was
+not traced. After 10,377 delay cells and a second whole global route the
+stage reads setup -123.5 ps and hold -81.8 ps. Its slew repair around the
+delay cells then stopped with RSZ-3006 where a net that it buffers had a
+held delay cell as a load, and the stage now runs that repair with the
+delay cells free (commit ``b215207``: none was taken to another master on
+the rerun). After the setup repair and the give-back the stage ends at
+setup -97.4 ps (TNS -1.42 ns) and hold -81.8 ps, estimates (top-grt-10:
+-70.8 and -64.0 ps)::
+
+    [INFO FLW-1001] global route, after hold at the loads: setup WNS -123.5 ps, hold WNS -81.8 ps
+    [INFO FLW-1087] slew repair around the delay cells: 0 of 10377 taken to another master
+    [INFO FLW-1001] global route, after setup repaired: setup WNS -196.2 ps, hold WNS -81.8 ps
+    [INFO FLW-1001] global route, after setup given back: setup WNS -97.4 ps, hold WNS -81.8 ps
+
+The worst setup path at the end runs from the input stage's base register
+``work_base[8]`` into the registered bound ``current_reported[2]``: its
+launch clock arrives at 1,308.6 ps on the port branch and its capture clock
+at 1,052.3 ps in the core, so 256 ps of the cycle go to the branches' skew.
+The bound subtracts ``W`` from the registered limit. Keeping a registered
+copy of the progress itself, without ``W``, takes ``work_base`` out of the
+path; that change was not made. The worst hold path runs from the merge's
+input registers into ``current_source`` (-63.3 ps at FF).
+
 What was not run
 ----------------
 

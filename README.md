@@ -31,11 +31,18 @@ overflow), against -101.3 ps on `top-grt-4`. Its hold misses (-246.9 ps)
 now stand in the way: after the delay cells, a repair around them and the
 give-back the stage ends at -70.8 ps of setup and -64.0 ps of hold
 (against -155.9 and -82.2 ps on `top-grt-5`), and no detailed route was
-started. The top's RTL has changed since (`rtl-freeze-4`: a merge that
-ended on a delete-only key hung the next merge, and five causes kept the
-output rate above 256 cycles a container in some streams), so the top's
-layout runs from synthesis again; the lane's RTL is unchanged, and its
-signed-off databases stand.
+started. The RTL has changed since (`rtl-freeze-4`: a merge that ended on a
+delete-only key hung the next merge, and five causes kept the output rate
+above 256 cycles a container in some streams; `rtl-freeze-5`: the lane's
+loader overlaps its header and close cycles, and the sequencer's last-word
+bound is registered), so both levels' layouts run from synthesis again. The
+lane's sign-off above is of the lane RTL of `rtl-freeze-4`; the lane of
+`rtl-freeze-5` was still in its detailed route when these figures were
+taken (`lane-rf5-1`: 4 violations after 18 passes, -122.3 ps at the end of
+its global route stage, an estimate). The top of `rtl-freeze-5` reads
+-28.5 ps at six endpoints after its global route's repair (-101.9 ps on
+`rtl-freeze-4`, -25.3 ps on `rtl-freeze-3`), and -97.4 ps of setup and
+-81.8 ps of hold at the end of its route stage (`top-grt-12`, estimates).
 
 - Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
   die-area goal of 168,640 um2 (sign-off's goal item passes on
@@ -168,11 +175,15 @@ committed) and `top-grt-8`, from commit `ef1ab7e` for `top-grt-9`, from
 commit `59864dc` for `top-grt-10` and the top's bench, coverage and
 mutants at `rtl-freeze-3`, from commit `69bd295` (tagged `rtl-freeze-4`) for the
 top's bench, coverage, mutants, directed runs and synthesis counts at that
-revision, from
+revision, from commit `2365e57` (RTL tagged `rtl-freeze-5` at `6142f7a`)
+for the bench, coverage, mutants, directed runs and synthesis counts of
+`rtl-freeze-5` and for `lane-rf5-1`, from commit `b215207` for
+`top-grt-12`, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
-`daf1503`, `87564c9`, `23747ed` and `2479b10` (`rtl-freeze-4`).
+`daf1503`, `87564c9`, `23747ed`, `2479b10` (`rtl-freeze-4`) and `2365e57`
+(`rtl-freeze-5`).
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
@@ -189,11 +200,11 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
-| Lane setup, SS | WNS 0 | +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it | `signoff run signoff/ism_lane.toml` |
+| Lane setup, SS | WNS 0 | lane RTL of `rtl-freeze-4`: +10.2 ps (`lane-fixed-2`, commit `617542e`); -19.3 ps after the first round (`lane-fix-7`), -75.5 ps before it; `rtl-freeze-5`: -122.3 ps at the end of the global route stage (`lane-rf5-1`, estimate), its detailed route not finished | `signoff run signoff/ism_lane.toml` |
 | Lane setup at 0.952 ns, SS | WNS 0 for the ECO revision | +20.4 ps (hold +5.8 ps) after four rounds (`lane-eco-8`, commit `4ede03c`: 2.38% changed, largest move 0.918 um, SIGNOFF PASS); -3.6 ps on one endpoint after three (`lane-eco-7`), -52.6 ps after one (`lane-eco-5`), -37.8 ps before the rounds | `signoff run signoff/ism_lane_eco.toml`, `make check-eco-lane` |
 | Lane hold | 0 | met at every corner, +10.1 ps at FF (`lane-fixed-2`) | `signoff run signoff/ism_lane.toml` |
-| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -25.3 ps at 7 endpoints before the hold cells and -70.8 ps at the end of the stage (`top-grt-10`), -155.9 ps after the hold cells and the give-back (`top-grt-5`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
+| Top setup, SS | WNS 0 | -86.8 ps on 206 endpoints (`top-final-1`, on an earlier lane round's views); at the global route on the lane's final views -25.3 ps at 7 endpoints before the hold cells and -70.8 ps at the end of the stage (`top-grt-10`), -155.9 ps after the hold cells and the give-back (`top-grt-5`); on `rtl-freeze-5` -28.5 ps at 6 endpoints before the hold cells and -97.4 ps at the end of the stage (`top-grt-12`), estimates | `signoff run signoff/roatan_ism.toml --only timing,...`; route stage log |
+| Lane sign-off | SIGNOFF PASS | lane RTL of `rtl-freeze-4`, not run at `rtl-freeze-5`: SIGNOFF PASS (`lane-fixed-2`): 27 checks in the run with `--record`, 28 with the record in a second run on the same database: no slew pin over, DRC and LVS clean, 86.3 mW, IR drop 0.50% | `signoff run signoff/ism_lane.toml` |
 | Lane sign-off, 1.05 GHz revision | SIGNOFF PASS | SIGNOFF PASS at 0.952 ns (`lane-eco-8`, commit `4ede03c`): 29 checks in the run with `--record`; setup +20.4 ps, hold +5.8 ps, 88.3 mW, IR drop 0.52% | `signoff run signoff/ism_lane_eco.toml --record` |
 | Lane release runs | SIGNOFF PASS with `--release` | both revisions pass (`lane-release-1`: 28 checks at 1.0 GHz on `lane-fixed-2`, 30 at 0.952 ns on `lane-eco-8`, records compared) | `signoff run ... --release` |
 | Top hold | 0 | -213.5 ps at SS, -166.6 ps at FF (`top-final-1`, no repair); -82.2 ps at the global route after 6,472 delay cells (`top-grt-5`, estimate); -246.9 ps before 9,845 delay cells and -64.0 ps at the end of the stage (`top-grt-10`, estimate) | sign-off's slack check; route stage log |
@@ -238,14 +249,23 @@ Open, each listed in `signoff/pending` or below:
   review, not in the repository). A load that waits for its input no
   longer shares its port with the reads of its key, which costs the
   four-lane case about 32 cycles against `9bcaec2`.
-- The top's layout at `rtl-freeze-4`: its rebuild reads -1.65 ps at the
-  placement and +0.009 ps after the tree's repair, but -101.9 ps at 21
-  endpoints after the global route's repair (`top-grt-11`, estimates;
-  -25.3 ps on `top-grt-10`): the owed-word bound from the input stage's
-  last-word report puts a key compare and a subtraction behind the lanes'
-  status, which crosses the long hop. The bound can take a registered copy
-  of the progress or be dropped (`runs/top_closure.rst`); neither is made,
-  and the route stage, detailed route and sign-off have not run.
+- The lane's layout at `rtl-freeze-5` (`lane-rf5-1`): its detailed route
+  had 4 violations after 18 passes at the end of this session, and its
+  global route stage ended at -122.3 ps (estimate), led by the output
+  `word_data[44]` and the loader's queue slots, where `rtl-freeze-4`'s
+  lane read -0.4 ps. The final stage, the two timing rounds, the views,
+  sign-off of both lane revisions and the lane's ECO have not run on it
+  (`runs/lane_closure.rst`).
+- The top's layout at `rtl-freeze-5` (`top-grt-12`, on the lane views of
+  `rtl-freeze-4`): -28.5 ps at six endpoints after the global route's
+  repair, the input stage's last-word multiplexer leading; -352.6 ps
+  after the port repairs (the jump was not traced); -97.4 ps of setup and
+  -81.8 ps of hold at the end of the route stage (estimates). The worst
+  path at the end runs from the input stage's `work_base` into the
+  registered last-word bound across 256 ps of skew between the port branch
+  and the core; a registered copy of the progress without `W` would take
+  `work_base` out of it, and was not made. No detailed route, fix stage
+  or sign-off of the top has run at either revision (`runs/top_closure.rst`).
 
 - The top at 1.0 GHz (`top-final-1`, lane-close-4's views and GDS, before
   a fix stage): setup -86.8 ps at SS on 206 endpoints; hold -213.5 ps at
