@@ -17,36 +17,40 @@ module ism_lane_buffer #(
 );
 
     // the loader reads a head register, and the other BEATS - 1 beats wait
-    // in a shift buffer, so that no read multiplexer sits in front of it
+    // in a ring of entries, each written only when its turn comes
     localparam WAITING = BEATS - 1;
-    localparam COUNT_BITS = (WAITING > 3) ? 3 : 2;
+    localparam COUNT_BITS = $clog2(WAITING + 1);
 
     reg [511:0]          beat [0:WAITING-1];
     reg [WAITING-1:0]    header;
     reg [COUNT_BITS-1:0] count;
+    reg [WAITING-1:0]    write_select;
     reg [WAITING-1:0]    oldest;
-
-    wire buffer_clk;
-    wire head_clk;
 
     integer index;
 
-    // waiting beats shift in at entry 0 on every write, the oldest sits at count - 1
-    ism_clock_gate u_gate (
-        .clk(clk),
-        .enable(write),
-        .scan_en(scan_en),
-        .gclk(buffer_clk)
-    );
+    // an entry takes every beat written while it is selected, and is kept
+    // only when the beat does not go straight to the head register, so that
+    // its clock gate sees the write alone and not the loader's pop
+    genvar entry;
 
-    always @(posedge buffer_clk) begin
-        beat[0] <= write_data;
-        header[0] <= write_header;
-        for (index = 1; index < WAITING; index = index + 1) begin
-            beat[index] <= beat[index - 1];
-            header[index] <= header[index - 1];
+    generate
+        for (entry = 0; entry < WAITING; entry = entry + 1) begin : ring
+            wire entry_clk;
+
+            ism_clock_gate u_gate (
+                .clk(clk),
+                .enable(write & write_select[entry]),
+                .scan_en(scan_en),
+                .gclk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                beat[entry] <= write_data;
+                header[entry] <= write_header;
+            end
         end
-    end
+    endgenerate
 
     reg [511:0] oldest_beat;
     reg         oldest_header;
@@ -65,6 +69,7 @@ module ism_lane_buffer #(
     wire waiting = count != {COUNT_BITS{1'b0}};
     wire head_load = (~head_valid | pop) & (waiting | write);
     wire head_direct = ~waiting;
+    wire head_clk;
 
     ism_clock_gate u_head_gate (
         .clk(clk),
@@ -78,23 +83,27 @@ module ism_lane_buffer #(
         head_header <= head_direct ? write_header : oldest_header;
     end
 
-    // occupancy and credits
-    wire                  count_up = write & ~(head_load & head_direct);
-    wire                  count_down = head_load & waiting;
-    wire [COUNT_BITS-1:0] count_next = (count_up && !count_down) ? count + 1'b1 :
-                                       (count_down && !count_up) ? count - 1'b1 : count;
+    // occupancy, ring pointers and credits
+    wire count_up = write & ~(head_load & head_direct);
+    wire count_down = head_load & waiting;
 
     always @(posedge clk) begin
         if (rst) begin
             head_valid <= 1'b0;
             count <= {COUNT_BITS{1'b0}};
-            oldest <= {WAITING{1'b0}};
+            write_select <= {{(WAITING - 1){1'b0}}, 1'b1};
+            oldest <= {{(WAITING - 1){1'b0}}, 1'b1};
             credit <= 1'b0;
         end else begin
             head_valid <= head_load | (head_valid & ~pop);
-            count <= count_next;
-            for (index = 0; index < WAITING; index = index + 1)
-                oldest[index] <= count_next == index + 1;
+            if (count_up && !count_down)
+                count <= count + 1'b1;
+            else if (count_down && !count_up)
+                count <= count - 1'b1;
+            if (count_up)
+                write_select <= {write_select[WAITING-2:0], write_select[WAITING-1]};
+            if (count_down)
+                oldest <= {oldest[WAITING-2:0], oldest[WAITING-1]};
             credit <= pop;
         end
     end

@@ -73,8 +73,9 @@ module ism_loader #(
     wire         room;
     wire         gather_accept;
     wire         gather_busy;
+    wire [1:0]   step_words;
     wire         merge_open;
-    wire [2:0]   queue_count;
+    wire [3:0]   queue_count;
     wire         queue_valid;
     wire         op_valid;
 
@@ -168,18 +169,18 @@ module ism_loader #(
     wire [15:0] run_end = run[15:0] + run[31:16];
     wire        run_change = first_item | (run[15:8] != previous_word);
 
-    // payload steps. A bitmap's words go straight to the queue, so its beats
-    // wait until the gather and merge stages hold nothing of the container before.
-    wire bitmap_ready = ~gather_busy & ~op_valid;
+    // payload steps. A bitmap beat goes to the merge stage's operation
+    // registers, which take it while the gather stage is empty.
+    wire bitmap_ready = ~gather_busy;
     wire array_fire = (state == STATE_ARRAY) & head_valid & gather_accept;
     wire run_fire = (state == STATE_RUNS) & head_valid & gather_accept;
     wire header_window = in_header & header_fire & (header_kind == 2'd0) & (header_count > WINDOW_ENTRIES)
                        & next_valid & gather_accept;
     wire window_fire = array_fire | header_window;
-    wire bitmap_fire = (state == STATE_BITMAP) & head_valid & bitmap_ready & room;
+    wire bitmap_fire = (state == STATE_BITMAP) & head_valid & bitmap_ready & bitmap_room;
     wire array_pop = array_fire & (({1'b0, position} + {1'b0, take} >= 7'd32) | (take == remaining));
     wire run_pop = run_fire & (run_select[15] | (remaining == 16'd1));
-    assign drained = ~gather_busy & ~op_valid & ~merge_open & (queue_count == 3'd0);
+    assign drained = ~gather_busy & ~op_valid & ~merge_open & (queue_count == 4'd0);
 
     assign pop = header_fire | payload_skip | array_pop | run_pop | bitmap_fire;
 
@@ -317,6 +318,7 @@ module ism_loader #(
     assign pair_done[1] = (front_done & take_pair) | (written_done & written_pair);
 
     // gather, merge and queue
+    wire [3:0]            bitmap_last_tag = {key_index, front_delete, ~front_delete & (beat_count == 7'd127)};
     // the tag's low bit marks the container's last window or run, whose
     // item closes the container's last word itself
     wire                  gather_final = (state == STATE_ARRAY) ? (take == remaining) : (remaining == 16'd1);
@@ -330,16 +332,21 @@ module ism_loader #(
     wire [1:0]            op_kind;
     wire [3:0]            op_tag;
     wire                  op_flush;
-    wire                  op_close;
+    wire [1:0]            op_groups;
+    wire                  op_keep;
     wire                  op_final;
     wire [7:0]            op_word_x;
     wire [7:0]            op_word_y;
+    wire [7:0]            op_word_z;
     wire [16*ENTRIES-1:0] op_rows_x;
     wire [16*ENTRIES-1:0] op_columns;
     wire [4*ENTRIES-1:0]  op_rows;
     wire [ENTRIES-1:0]    op_mask_y;
+    wire [ENTRIES-1:0]    op_mask_z;
     wire [7:0]            op_run_low;
     wire [7:0]            op_run_high;
+    wire [255:0]          op_bitmap_even;
+    wire [255:0]          op_bitmap_odd;
 
     ism_loader_gather #(
         .ENTRIES(ENTRIES)
@@ -353,22 +360,33 @@ module ism_loader #(
         .load_entries(gather_entries),
         .load_valid(window_valid),
         .load_change(gather_change),
+        .bitmap_load(bitmap_fire),
+        .bitmap_tag(bitmap_last_tag),
+        .bitmap_word({beat_count, 1'b0}),
+        .bitmap_data(head_data),
+        .open(merge_open),
         .accept(gather_accept),
         .busy(gather_busy),
+        .step_words(step_words),
         .op_valid(op_valid),
         .op_kind(op_kind),
         .op_tag(op_tag),
         .op_flush(op_flush),
-        .op_close(op_close),
+        .op_groups(op_groups),
+        .op_keep(op_keep),
         .op_final(op_final),
         .op_word_x(op_word_x),
         .op_word_y(op_word_y),
+        .op_word_z(op_word_z),
         .op_rows_x(op_rows_x),
         .op_columns(op_columns),
         .op_rows(op_rows),
         .op_mask_y(op_mask_y),
+        .op_mask_z(op_mask_z),
         .op_run_low(op_run_low),
-        .op_run_high(op_run_high)
+        .op_run_high(op_run_high),
+        .op_bitmap_even(op_bitmap_even),
+        .op_bitmap_odd(op_bitmap_odd)
     );
 
     wire         merge_push0_valid;
@@ -379,6 +397,10 @@ module ism_loader #(
     wire [3:0]   merge_push1_tag;
     wire [7:0]   merge_push1_word;
     wire [255:0] merge_push1_data;
+    wire         merge_push2_valid;
+    wire [3:0]   merge_push2_tag;
+    wire [7:0]   merge_push2_word;
+    wire [255:0] merge_push2_data;
 
     ism_loader_merge #(
         .ENTRIES(ENTRIES)
@@ -389,16 +411,21 @@ module ism_loader #(
         .op_kind(op_kind),
         .op_tag(op_tag),
         .op_flush(op_flush),
-        .op_close(op_close),
+        .op_groups(op_groups),
+        .op_keep(op_keep),
         .op_final(op_final),
         .op_word_x(op_word_x),
         .op_word_y(op_word_y),
+        .op_word_z(op_word_z),
         .op_rows_x(op_rows_x),
         .op_columns(op_columns),
         .op_rows(op_rows),
         .op_mask_y(op_mask_y),
+        .op_mask_z(op_mask_z),
         .op_run_low(op_run_low),
         .op_run_high(op_run_high),
+        .op_bitmap_even(op_bitmap_even),
+        .op_bitmap_odd(op_bitmap_odd),
         .open(merge_open),
         .push0_valid(merge_push0_valid),
         .push0_tag(merge_push0_tag),
@@ -407,40 +434,46 @@ module ism_loader #(
         .push1_valid(merge_push1_valid),
         .push1_tag(merge_push1_tag),
         .push1_word(merge_push1_word),
-        .push1_data(merge_push1_data)
+        .push1_data(merge_push1_data),
+        .push2_valid(merge_push2_valid),
+        .push2_tag(merge_push2_tag),
+        .push2_word(merge_push2_word),
+        .push2_data(merge_push2_data)
     );
 
-    // room is judged from registers alone. The queue must take what the merge
-    // stage pushes now and two more words from the next gather step or a
-    // bitmap beat, with nothing written meanwhile, and four slots keep one
-    // word a cycle flowing under this rule.
+    // room: the queue must take what the merge stage pushes now and the
+    // words of the step that advances, with nothing written meanwhile, and a
+    // bitmap beat's two words a cycle later. Seven slots let the words of a
+    // new key wait for its pair while the loader goes on, and let a bitmap
+    // beat follow a container's last step at once.
     wire [1:0]   head_index;
     wire         head_last;
     wire         head_blocked = take_pending & (head_index == key_index) & ~take_now;
     wire         write_accept = write_valid & ~write_hold;
-    wire [2:0]   queue_need = queue_count + {2'b00, merge_push0_valid} + {2'b00, merge_push1_valid};
+    wire [3:0]   queue_need = queue_count + {3'b000, merge_push0_valid} + {3'b000, merge_push1_valid}
+                            + {3'b000, merge_push2_valid};
 
-    // After a container's last operation the merge holds no open word, so
-    // the next operation pushes one word at most, and a third word fits then.
-    assign room = (queue_need <= 3'd2) | ((queue_need == 3'd3) & op_valid & op_final);
+    assign room = queue_need + {2'b00, step_words} <= 4'd7;
+    wire   bitmap_room = queue_need <= 4'd5;
 
     // queued words carry their memory address, source word plus W, and their
     // key's index, delete flag and last posting word flag. Words of a key whose
     // pair is not yet taken wait at the head of the queue.
-    wire [3:0] bitmap_tag = {key_index, front_delete, 1'b0};
-    wire [3:0] bitmap_last_tag = {key_index, front_delete, ~front_delete & (beat_count == 7'd127)};
-
     ism_loader_queue u_queue (
         .clk(clk),
         .rst(rst),
-        .push0_valid(bitmap_fire | merge_push0_valid),
-        .push0_tag(bitmap_fire ? bitmap_tag : merge_push0_tag),
-        .push0_word((bitmap_fire ? {beat_count, 1'b0} : merge_push0_word) + word_shift),
-        .push0_data(bitmap_fire ? head_data[255:0] : merge_push0_data),
-        .push1_valid(bitmap_fire | merge_push1_valid),
-        .push1_tag(bitmap_fire ? bitmap_last_tag : merge_push1_tag),
-        .push1_word((bitmap_fire ? {beat_count, 1'b1} : merge_push1_word) + word_shift),
-        .push1_data(bitmap_fire ? head_data[511:256] : merge_push1_data),
+        .push0_valid(merge_push0_valid),
+        .push0_tag(merge_push0_tag),
+        .push0_word(merge_push0_word + word_shift),
+        .push0_data(merge_push0_data),
+        .push1_valid(merge_push1_valid),
+        .push1_tag(merge_push1_tag),
+        .push1_word(merge_push1_word + word_shift),
+        .push1_data(merge_push1_data),
+        .push2_valid(merge_push2_valid),
+        .push2_tag(merge_push2_tag),
+        .push2_word(merge_push2_word + word_shift),
+        .push2_data(merge_push2_data),
         .pop(write_accept),
         .head_valid(queue_valid),
         .head_tag({head_index, write_delete, head_last}),
