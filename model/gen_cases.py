@@ -22,8 +22,8 @@ FLAG_UNDEFINED = 1
 FLAG_FRAME_ERROR = 2
 
 # memory depths of the testbench
-IN_DEPTH = 8192
-OUT_DEPTH = 8192
+IN_DEPTH = 16384
+OUT_DEPTH = 16384
 PARAM_DEPTH = 256
 
 
@@ -999,7 +999,14 @@ def run_rate_load():
 
 
 def run_rate_lanes():
-    return run_of("rate_lanes", rate_load_merges(), [RATE_LANES_MERGE])
+    run = run_of("rate_lanes", rate_load_merges(), [RATE_LANES_MERGE])
+
+    # lanes 0 to 2 on every key, lane 3 empty, from a generator of its own so that rate_load keeps its contents
+    rng = random.Random(1777)
+    keys = range(12)
+    segments = [[Container(key, ARRAY, each_word(rng, 1)) for key in keys] for _ in range(3)] + [[]]
+    run.add(segments, [0, 0, 0, 0], end_mode="end", empty_end_positions={3: 3 * len(keys)})
+    return run
 
 
 def run_rate_choice():
@@ -1069,8 +1076,43 @@ def run_rate_spread():
     return run
 
 
+def bitmap_or_array(rng, key):
+    if rng.random() < 0.5:
+        return Container(key, BITMAP, full_words(rng))
+    return Container(key, ARRAY, each_word(rng, 16))
+
+
+def bitmaps_after_arrays(containers):
+    return sum(1 for before, after in zip(containers, containers[1:])
+               if before.kind == ARRAY and after.kind == BITMAP)
+
+
+# bitmaps and full arrays at random in one lane, where a bitmap's load follows that of an array
+def run_rate_kinds():
+    run = Run("rate_kinds")
+    rng = random.Random(2222)
+
+    for lane in (1, 3):
+        containers = [bitmap_or_array(rng, key) for key in range(40)]
+        assert bitmaps_after_arrays(containers) >= 3
+        segments, ends = lane_alone(lane, containers)
+        run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+
+    # Key k from lane k mod 2, each lane with its own nonzero W and S. Both lanes share H, so that
+    # their moved keys alternate and each output key needs one full container, which the stream
+    # carries within 256 cycles.
+    shift = rng.randint(1, 255)
+    bases = [base(shift, rng.randint(1, 255), rng.randint(1, 255)) for _ in range(2)] + [0, 0]
+    containers = [bitmap_or_array(rng, key) for key in range(40)]
+    segments = [containers[0::2], containers[1::2], [], []]
+    assert bitmaps_after_arrays(containers) >= 3
+    assert all(bitmaps_after_arrays(lane) >= 3 for lane in segments[:2])
+    run.add(segments, bases, empty_end_positions={2: 40, 3: 40})
+    return run
+
+
 MERGE_END_AND_RATE = [run_delete_end, run_rate_load, run_rate_lanes, run_rate_choice, run_rate_entries,
-                      run_rate_idle, run_rate_mix, run_rate_spread]
+                      run_rate_idle, run_rate_mix, run_rate_spread, run_rate_kinds]
 
 
 # directed cases, run by make bench-directed outside sign-off

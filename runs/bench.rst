@@ -403,36 +403,14 @@ Listed misses
 On the mended RTL ``delete_end``, ``rate_load``, ``rate_choice``,
 ``rate_idle`` and ``rate_mix`` pass, and ``make bench-directed`` fails
 unless they do. ``rate_entries`` joined them with the loader's change below.
-Two runs miss the rate, for causes in the lane, and stay in as listed
-misses:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 24 62
-
-   * - Run
-     - Mended RTL
-     - Cause
-   * - ``rate_lanes``
-     - 610 cycles at every counted key
-     - Each lane's nine beats of a key enter only as its loader frees its
-       lane buffer of four beats, and the stream's order keeps the next
-       lane's beats behind them, so the four loads of a key follow one
-       another.
-   * - ``rate_spread``
-     - 262 cycles at most, mean 259.05, with 17 of 21 counted intervals
-       above 256 (at ``e43ae0a``)
-     - Lane 2 alone sends 24 arrays of 4,096 random entries in words 0 to
-       199. The loader finishes up to two words a cycle, so each 16-entry
-       window whose entries touch three words takes a cycle more.
-
-Each writes a ``PASS`` or ``FAIL`` line named ``bench_`` and the
-run's name, which ``scripts/pending_gate.py`` holds to the row
-``roatan_ism_bench_`` and the run's name in ``signoff/pending``. The row
-holds open only a failure on a header interval above 256 cycles. A hang, a
-mismatch, a probe's failure or a run without a verdict fails the gate, and so
-does a row whose run passes. ``make bench-directed`` on the mended RTL gives,
-at each level:
+``rate_lanes`` missed the rate (610 cycles at every counted key), and
+``rate_spread`` later joined it. Both were held open by rows of
+``signoff/pending`` through a gate in ``scripts/pending_gate.py`` that
+accepted only a header interval above 256 cycles, until they became runs
+that must pass (see Rate runs in the lane below). ``rate_mix`` had left the
+gate before: with the encoder's part of the mended RTL it passed while it
+still had a row, the gate failed with the row unused, and the row was
+removed. ``make bench-directed`` on the mended RTL gave, at each level:
 
 ::
 
@@ -448,8 +426,7 @@ at each level:
     2 findings, OPEN
 
 ``make bench-directed-bad`` builds the mended RTL with a fault for each kind
-of run and requires the run to fail, and it requires the gate to fail on two
-bad inputs:
+of run and requires the run to fail:
 
 .. list-table::
    :header-rows: 1
@@ -467,20 +444,9 @@ bad inputs:
        from its header to its last payload beat, limit 261, 2 bitmaps over
        the limit, 63 header intervals above 256 cycles``, the figures of
        ``9bcaec2``
-   * - ``signoff/pending`` without the row of ``rate_lanes``, and without
-       that of ``rate_spread``
-     - The gate fails on the run's ``FAIL`` line
-   * - ``rate_lanes`` with its last end header taken out of its case files
-     - ``BENCH FAIL watchdog at cycle 100001 in merge 0, 435 of 435 input
-       beats and 396 of 397 output beats taken``, which no row holds, and
-       the row goes unused
 
 Both faults are built without the probes, so that the runs' own checks
-catch them. A run that starts to pass fails the gate with its row unused:
-with the encoder's part of the mended RTL, ``rate_mix`` passed while it
-still had a row, and the gate gave ``FAIL nothing fails under the pending
-row roatan_ism_bench_rate_mix: remove the row``. Its row was removed and the
-run joined those that must pass.
+catch them.
 
 The five runs that pass simulate 6,930 to 34,302 cycles each, in under a
 second. ``signoff run --only bench`` passes its 16 items on the mended RTL
@@ -531,3 +497,82 @@ probes. ``make bench-entries32`` passes every run, ``rate_lanes``
 included. 350 random merges of the review harness (six merges each, with
 input gaps and output stalls) gave no failure on the same RTL, a scratch run
 outside the repository.
+
+Rate runs in the lane
+~~~~~~~~~~~~~~~~~~~~~
+
+``rate_lanes``, ``rate_spread`` and the new ``rate_kinds`` are runs that
+must pass, at ``ENTRIES_PER_CYCLE`` 16 in ``make bench-directed`` and at 32
+in ``make bench-entries32``. The gate of the listed misses, its two rows in
+``signoff/pending`` and its two bad inputs in ``make bench-directed-bad``
+are taken out, so any rate run that fails makes its target fail. At 16
+entries a cycle the first two miss for the causes that the Throughput section
+of the specification gives, the lane buffer of four beats behind the stream's
+order and 16-entry windows whose entries touch three words. The cause of the
+257-cycle intervals of ``rate_kinds`` was not traced.
+
+``rate_lanes`` has a second merge, lanes 0 to 2 on 12 keys with an array of
+one entry in every word and lane 3 empty, all four end headers after the last
+container. It is drawn from a generator of its own, so the case files of
+``rate_load`` are unchanged. ``rate_kinds`` sends 40 consecutive keys, each
+at random a bitmap with no zero word or an array of 4,096 entries with 16 in
+every word. Merges 0 and 1 take them from lane 1 and from lane 3 alone. In
+merge 2 key ``k`` comes from lane ``k mod 2``, with ``BASE0`` 0x00a18a7d and
+``BASE1`` 0x00a15926 (``H`` 161 in both, ``W`` 138 and 89, ``S`` 125 and
+38), so every output key is built from the head of one lane's key and the
+tail of the other's. In every merge at least four bitmaps follow an array in
+the same lane. The shared ``H`` keeps one container a key on the stream. A
+first version of merge 2 with keys 0 to 19 in both lanes needed 258 beats a
+key, more than the stream carries in 256 cycles, and gave 505 to 510 cycles,
+so it was not kept. The bench's stimulus memories hold 16,384 beats each,
+since ``rate_kinds`` has 15,492 input and 15,529 output beats.
+
+The figures below are from the RTL of ``rtl-freeze-5``, before the change
+that these runs are for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run, merge
+     - Case
+     - Before the change, 16 entries
+     - Before the change, 32 entries
+   * - ``rate_lanes`` 0
+     - Four lanes on 12 keys, one entry in every word
+     - 610, mean 610.00
+     - 256, mean 256.00
+   * - ``rate_lanes`` 1
+     - Lanes 0 to 2, the same
+     - 492, mean 492.00
+     - 256, mean 256.00
+   * - ``rate_spread`` 0
+     - Lane 2, 24 arrays of 4,096 random entries in words 0 to 199
+     - 262, mean 259.05
+     - 256, mean 256.00
+   * - ``rate_kinds`` 0
+     - Lane 1, 40 keys, 17 bitmaps and 23 arrays
+     - 257, mean 256.30
+     - 257, mean 256.30
+   * - ``rate_kinds`` 1
+     - Lane 3, 40 keys, 17 bitmaps and 23 arrays
+     - 257, mean 256.19
+     - 257, mean 256.19
+   * - ``rate_kinds`` 2
+     - Lanes 0 and 1 by key parity, shifted bases
+     - 256, mean 256.00
+     - 256, mean 256.00
+
+``make bench-directed-top`` (``NUM_CORES=4``, 6 min 11 s with its build)
+passes its other 21 runs as before and fails these three:
+
+::
+
+    BENCH-DIRECTED FAIL top test=rate_lanes,seed=17: BENCH FAIL container 3 of merge 0 follows its predecessor after 610 cycles, 18 header intervals in all above 256 cycles
+    BENCH-DIRECTED FAIL top test=rate_spread,seed=19: BENCH FAIL container 3 of merge 0 follows its predecessor after 260 cycles, 17 header intervals in all above 256 cycles
+    BENCH-DIRECTED FAIL top test=rate_kinds,seed=20: BENCH FAIL container 3 of merge 0 follows its predecessor after 257 cycles, 18 header intervals in all above 256 cycles
+
+``make bench-entries32`` (5 min 18 s with its build) passes every run but
+``rate_kinds``, which fails with the same line. Neither the lane level of
+``make bench-directed`` nor ``make bench-directed-bad`` was run on these
+files, and sign-off's bench was not run with the larger stimulus memories.

@@ -16,10 +16,6 @@ KINDS = {
     "port_clock_spread": re.compile(
         r"^(top_|lane_)?port_clock_spread .*(the top has no clock tree yet|is above [\d.]+ ps)"),
     "flat_timing": re.compile(r"^flat_(setup|hold) -?[\d.]+ "),
-    "bench_rate_lanes": re.compile(r"^bench_rate_lanes: BENCH FAIL container \d+ of merge 0 follows its predecessor "
-                                   r"after \d+ cycles, \d+ header intervals in all above 256 cycles$"),
-    "bench_rate_spread": re.compile(r"^bench_rate_spread: BENCH FAIL container \d+ of merge 0 follows its predecessor "
-                                    r"after \d+ cycles, \d+ header intervals in all above 256 cycles$"),
 }
 
 # the items that each kind holds, by name: a row counts as unused only when
@@ -30,8 +26,6 @@ ITEMS = {
     "routing_layers": re.compile(r"^(PASS|FAIL) (top|lane)_routing_layers "),
     "port_clock_spread": re.compile(r"^(PASS|FAIL) (top_|lane_)?port_clock_spread "),
     "flat_timing": re.compile(r"^(PASS|FAIL) flat_(setup|hold) "),
-    "bench_rate_lanes": re.compile(r"^(PASS|FAIL) bench_rate_lanes: "),
-    "bench_rate_spread": re.compile(r"^(PASS|FAIL) bench_rate_spread: "),
 }
 
 

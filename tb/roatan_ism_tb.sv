@@ -2,8 +2,8 @@
 
 module roatan_ism_tb;
 
-    localparam IN_DEPTH = 8192;
-    localparam OUT_DEPTH = 8192;
+    localparam IN_DEPTH = 16384;
+    localparam OUT_DEPTH = 16384;
     localparam PARAM_DEPTH = 256;
     localparam RECORD = 16;
     localparam FLAG_UNDEFINED = 1;
@@ -1244,9 +1244,10 @@ module roatan_ism_tb;
     endtask
 
     task automatic test_rate_lanes;
-        if (params[0] != 32'd1)
-            fail($sformatf("rate_lanes case files hold %0d merges, expected 1", params[0]));
+        if (params[0] != 32'd2)
+            fail($sformatf("rate_lanes case files hold %0d merges, expected 2", params[0]));
         rate_merge(0, 2, "four lanes, one entry in every word");
+        rate_merge(1, 2, "lanes 0 to 2, one entry in every word");
         rate_verdict;
     endtask
 
@@ -1268,6 +1269,15 @@ module roatan_ism_tb;
         if (params[0] != 32'd1)
             fail($sformatf("rate_spread case files hold %0d merges, expected 1", params[0]));
         rate_merge(0, 2, "lane 2, arrays of 4,096 random entries in words 0 to 199");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_kinds;
+        if (params[0] != 32'd3)
+            fail($sformatf("rate_kinds case files hold %0d merges, expected 3", params[0]));
+        rate_merge(0, 2, "lane 1, bitmaps and arrays of 16 entries in every word");
+        rate_merge(1, 2, "lane 3, the same with other contents");
+        rate_merge(2, 2, $sformatf("key k from lane k mod 2 with BASE0 0x%08x and BASE1 0x%08x", param(2, 4), param(2, 5)));
         rate_verdict;
     endtask
 
@@ -1387,6 +1397,8 @@ module roatan_ism_tb;
                 test_rate_entries;
             else if (test_name == "rate_spread")
                 test_rate_spread;
+            else if (test_name == "rate_kinds")
+                test_rate_kinds;
             else if (test_name == "rate_idle")
                 test_rate_idle;
             else if (test_name == "rate_mix")
