@@ -123,8 +123,17 @@ DIRECTED_FAULT_LAST_WORD = -e 's/wire \[7:0\]   array_word = parse_data\[16 \* f
 # the loader takes no window in an array header's cycle
 DIRECTED_FAULT_HEADER_WINDOW = -e 's/localparam HEADER_WINDOW = !STRADDLE && (ENTRIES < 32);/localparam HEADER_WINDOW = 0;/'
 
-# the loader's queue takes no third word after a container's last operation
-DIRECTED_FAULT_ROOM = -e 's/assign room = (queue_need <= 3.d2) | ((queue_need == 3.d3) & op_valid & op_final);/assign room = queue_need <= 3'"'"'d2;/'
+# the loader's queue room allows three words for every step, whatever the step pushes
+DIRECTED_FAULT_ROOM = -e 's/assign room = queue_need + {2.b00, step_words} <= 4.d7;/assign room = queue_need <= 4'"'"'d4;/'
+
+# the lane buffer holds four beats, as before the loads of one key ran side by side
+DIRECTED_FAULT_BUFFER = -e 's/(ENTRIES_PER_CYCLE >= 32) ? 8 : 10;/(ENTRIES_PER_CYCLE >= 32) ? 8 : 4;/'
+
+# a bitmap beat waits until the merge stage holds no operation of the container before
+DIRECTED_FAULT_BITMAP = -e 's/wire bitmap_ready = ~gather_busy;/wire bitmap_ready = ~gather_busy \& ~op_valid;/'
+
+# a gather step takes two groups at most
+DIRECTED_FAULT_GROUPS = -e 's/wire take_three = kind_array & has_second & /wire take_three = 1'"'"'b0 \& has_second \& /'
 
 # a stalled head read goes as soon as its word is written, so head reads alternate with loader
 # writes while the pair owes words
@@ -161,7 +170,10 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,reads_alternate_probed,ism_sequencer.v,$(DIRECTED_FAULT_ALTERNATE),early_switch,'probe')
 	$(call directed_fault,last_word_low,ism_input_stage.v,$(DIRECTED_FAULT_LAST_WORD),early_switch,'reported last word')
 	$(call directed_fault,no_header_window,ism_loader.v,$(DIRECTED_FAULT_HEADER_WINDOW),rate_entries,'header intervals',plain)
-	$(call directed_fault,no_third_word,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_entries,'header intervals',plain)
+	$(call directed_fault,room_three_words,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_spread,'header intervals',plain)
+	$(call directed_fault,lane_buffer_four,ism_params.vh,$(DIRECTED_FAULT_BUFFER),rate_lanes,'header intervals',plain)
+	$(call directed_fault,bitmap_waits,ism_loader.v,$(DIRECTED_FAULT_BITMAP),rate_kinds,'header intervals',plain)
+	$(call directed_fault,two_groups,ism_loader_gather.v,$(DIRECTED_FAULT_GROUPS),rate_spread,'header intervals',plain)
 	@echo "bench-directed-bad: every bad input failed"
 
 # The merge end and rate runs again with ENTRIES_PER_CYCLE at 32, the top of its range, on a copy
