@@ -295,8 +295,8 @@ The rows below record the changes of the architecture made after the RTL
 freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
-architecture get. U9 and U10 had the fifth round, U11 to U16 the sixth, and
-U17 and U18 the seventh.
+architecture get. U9 and U10 had the fifth round, U11 to U16 the sixth,
+U17 and U18 the seventh, and U19 to U21 the eighth.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +595,44 @@ U17 and U18 the seventh.
        minimum.
      - Every directed run through the probe's owed-word check, the fault
        ``last_word_low`` in ``make bench-directed-bad``
+   * - U19
+     - serious
+     - Four lanes that each take every key with one entry in every word gave
+       610 cycles a key, and three lanes 492. A lane's key sends nine beats,
+       its buffer held four, and the stream's order kept the next lanes'
+       beats behind the ones that its loader had not yet freed, so the loads
+       of one key followed one another.
+     - ``LANE_BUFFER_BEATS`` is 10 below 32 entries a cycle (8 at 32). The
+       waiting beats sit in a ring of entries, each written behind its own
+       clock gate only when the write pointer selects it. 3,072 more flops a
+       lane, and a new outline of the lane and the die.
+     - Directed run ``rate_lanes`` (fails on a copy with four beats, in
+       ``make bench-directed-bad``), every bench run
+   * - U20
+     - minor
+     - A bitmap after an array took its first beat two cycles after its
+       header, which cost one cycle of the lane's 256 (256.26 cycles a key
+       with random bitmaps and arrays of 4,096 entries). Its words went
+       straight into the queue, so the beat waited until the gather and
+       merge stages held nothing of the array, and the array after a bitmap
+       then found too few words queued to cover its first operations.
+     - A bitmap beat passes through the merge stage's operation registers
+       and is taken whenever the gather stage is empty, so its words enter
+       the queue behind the array's. The queue has seven places.
+     - Directed run ``rate_kinds`` (fails on a copy whose bitmap beat waits
+       for the merge stage)
+   * - U21
+     - minor
+     - Arrays of 4,096 random entries in 200 words gave up to 262 cycles a
+       key. A step finished at most two words, the open word and one more,
+       so a window whose entries touched three words took two cycles, and
+       the input of such an array has no spare cycle at 16 entries a cycle.
+     - A step takes up to three groups and pushes every group that ends
+       inside it, so a window of three words takes one step. The queue takes
+       three pushes a cycle, and its room counts the words of the step that
+       advances rather than the most any step could push.
+     - Directed run ``rate_spread`` (fails on a copy with two groups a step
+       and on one whose room allows three words for every step)
 
 Fourth round
 ------------

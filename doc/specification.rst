@@ -171,16 +171,20 @@ its own registers.
 Input buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane buffer holds ``LANE_BUFFER_BEATS`` beats of 512 bits: 4 for
-``ENTRIES_PER_CYCLE`` up to 16 and 8 above. The credit loop, from the top's
-credit counter through the ``in_`` registers, the buffer and ``in_credit`` back
-to the counter, is five cycles, and the loader drains at most
-``ENTRIES_PER_CYCLE / 32`` beats a cycle from an array. The top starts each
-lane's credit counter at ``LANE_BUFFER_BEATS`` and sends a beat only with a
-credit in hand. The buffer is a head register, which the loader reads, and
-``LANE_BUFFER_BEATS - 1`` waiting beats. The waiting beats are written only
-under ``in_valid`` and the head register only when it takes a beat, and each
-of the two groups sits behind its own clock gate.
+The lane buffer holds ``LANE_BUFFER_BEATS`` beats of 512 bits: 10 for
+``ENTRIES_PER_CYCLE`` below 32 and 8 at 32. Ten beats hold one lane's key of
+nine beats (an array with one entry in every word) and the next header, so
+that the stream's next beats, for the other lanes, pass while the loader
+works through them. The credit loop, from the top's credit counter through
+the ``in_`` registers, the buffer and ``in_credit`` back to the counter, is
+five cycles, and the loader drains at most ``ENTRIES_PER_CYCLE / 32`` beats a
+cycle from an array. The top starts each lane's credit counter at
+``LANE_BUFFER_BEATS`` and sends a beat only with a credit in hand. The buffer
+is a head register, which the loader reads, and a ring of
+``LANE_BUFFER_BEATS - 1`` waiting entries. An entry is written only under
+``in_valid`` while the write pointer selects it, and the head register only
+when it takes a beat, and each entry and the head register sit behind clock
+gates of their own.
 
 Pairs
 ~~~~~
@@ -229,17 +233,17 @@ of the key has been written and its pair has been taken. An end header also
 leaves the loader idle until ``cmd_clear``.
 
 The loader expands each container into 256-bit words and writes each touched
-word once, in rising word order, through a queue of four words ahead of the
+word once, in rising word order, through a queue of seven words ahead of the
 single write port, one word a cycle. A word that no entry touches is never
 written. Each queued word carries its memory address, its key's place in the
 loader's order of keys (two bits), its delete flag and a flag on the last word
 of a posting container, so words of two keys, and of both containers of one
-key, follow each other without a gap. The queue's room is judged from
-registers alone. The gather stage advances, or a bitmap beat is taken, only
-while the queued words and the words that the merge stage pushes in that cycle
-number at most two. When the merge stage holds a container's last operation,
-three are allowed, because no word is open after it and the next operation
-pushes at most one.
+key, follow each other without a gap. A gather step advances only while the
+queued words, the words that the merge stage pushes in that cycle and the
+words of the step itself number at most seven, and a bitmap beat is taken
+only while the first two number at most five. The seven places let the words
+of a new key wait for its pair while the loader goes on, and let a bitmap
+beat follow a container's last step at once.
 
 - Array: ``ENTRIES_PER_CYCLE`` entries a cycle are taken from the buffer
   across word boundaries. Change-of-word flags between neighbouring entries
@@ -247,25 +251,32 @@ pushes at most one.
   priority pick over those flags and the consumed mask. The same stage decodes
   each entry of the word that closes into a row and a column one-hot of 16 bits
   each, so that the merge stage builds that word with one AND and one OR over
-  the entries. The loader finishes up to two words a cycle into the queue, so
-  a window whose entries touch more than two words takes more than one cycle.
+  the entries. A step takes up to three words of a window (groups of
+  entries in one word) and pushes every word that ends inside it: the word
+  left open by the step before, when the window starts a new word, and every
+  group but the window's last, which stays open for the next window unless
+  the container ends there. A step pushes three words at most, so a window
+  that starts a new word takes its third group only when that group is its
+  last and stays open. A window whose entries touch more words takes more
+  than one cycle.
   With ``ENTRIES_PER_CYCLE`` below 32 and a divisor of 32, the first window of
   an array of more than ``ENTRIES_PER_CYCLE`` entries is taken from the beat
   after the header in the header's own cycle, when that beat is in the
   buffer and the gather stage takes a window in that cycle. Otherwise the
   header is taken alone.
 - Bitmap: two words a beat, so a bitmap loads in 256 cycles. Zero words are
-  written too. The first beat waits until the gather and merge stages hold
-  nothing of the container before it.
+  written too. A beat passes through the merge stage's operation registers,
+  which it takes while the gather stage is empty, so that its words enter the
+  queue behind those of the container before, and the first beat is taken
+  in the cycle after the bitmap's header.
 - Runs: one run a cycle, or one word a cycle for a run that covers several
   words. A load takes about the number of runs plus the number of words that
   runs cover.
 
-The last window or run of a container closes the container's last word in
-its own operation. Where that operation also opens a word, the merge stage
-closes it in one more operation, which takes no window. A load therefore
-takes about the larger of ``entries / ENTRIES_PER_CYCLE`` and the touched
-words for an array, plus a latency of a few cycles, and consecutive arrays of
+The last step of a container closes the container's last word in its own
+operation. A load therefore takes about the larger of
+``entries / ENTRIES_PER_CYCLE`` and the touched words for an array, plus a
+latency of a few cycles, and consecutive arrays of
 4,096 entries with 16 in every word take 256 cycles each at
 ``ENTRIES_PER_CYCLE = 16``.
 
@@ -681,7 +692,7 @@ which it is the head to word ``W - 1`` of the next output key, and is then
 free for the load of the next key. With ``W = 0`` the 256 reads are words 0 to
 255 of the key in which it is the head. The handover costs no cycle of the
 pair's port when the next key's first word waits in the queue, and it is then
-written in the first cycle after the last read. The loader runs at most four
+written in the first cycle after the last read. The loader runs at most seven
 words ahead of the port, so a load whose every word takes a gather cycle of
 its own reaches the queue only as fast as the port drains it. With ``W = 0`` the pair is
 released only at the first slot of the next output key, so each bubble
@@ -701,33 +712,34 @@ each other every 256 cycles.
 An array of 4,096 entries keeps the loader's input busy for exactly 256
 cycles at ``ENTRIES_PER_CYCLE = 16``. Its header is taken in the cycle of its
 first window when the beat after it waits in the buffer, as it does while
-input keeps up, and its last word closes in the operation of its last window,
-so consecutive such arrays in one lane follow each other every 256 cycles
-when each window's entries fall in one word. Windows that touch three words cost a
-cycle more each, because the loader finishes two words a cycle.
+input keeps up, and its last word closes in the step of its last window, so
+consecutive such arrays in one lane follow each other every 256 cycles when
+no window's entries touch more than three words. With 4,096 random entries
+in 200 words a key, one lane gives 256 cycles (run ``rate_spread``). A
+bitmap after an array or run list takes its first beat in the cycle after
+its header, as after a bitmap, so mixed bitmaps and arrays of 4,096 entries
+in one lane also give 256 cycles (run ``rate_kinds``).
+
+When several lanes take every key, each lane's key of nine beats waits in
+its lane buffer while the other lanes' beats pass, so the loads of one key
+run side by side and four lanes with one entry in every word of every key
+give 256 cycles (run ``rate_lanes``).
 
 Three cases miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
 
-- Arrays of 4,096 entries whose windows often touch three words, as above.
-  With 4,096 random entries in 200 words a key, one lane gives up to 262
-  cycles between output headers (mean 259.05, run ``rate_spread``), and
-  more when the entries spread over all 256 words.
 - A lane that takes every key, each with a delete container and a posting
   container that touches all 256 words, needs more than the 512 port cycles
   that its pair has for every two keys: 256 reads, 256 posting writes and
   the delete writes.
-- A lane buffer holds four beats, while a key with one entry in every word
-  sends nine beats to the lane. When every lane takes such keys, each lane's
-  beats enter its buffer only as its loader frees it, and the stream's order
-  keeps the next lane's beats behind them, so the four loads of a key follow
-  one another and a key takes 610 cycles. The stream's order leaves no way
-  round the buffer's depth. With ``LANE_BUFFER_BEATS`` set to ten in a copy
-  of the RTL, the same merge holds 256 cycles (eight beats give up to 265
-  and six 418), but ten beats cost 3,072 more flops a lane, about a
-  quarter of the standard cell area that the lane's rows below its memories
-  hold, and so a new outline of the lane and the die. At
-  ``ENTRIES_PER_CYCLE = 32`` the buffer holds eight beats and the case takes
-  256 cycles.
+- A lane that takes every key with 4,096 random entries spread over all 256
+  words. Its pair's port has no spare cycle, and the loader finishes words
+  unevenly from window to window, more than its seven queued words can even
+  out, so some keys take a few cycles more. No directed run holds such a
+  load.
+- A window whose entries touch four or more words takes two steps, so an
+  array of 4,096 entries with clusters of sparse words among dense ones can
+  exceed 256 cycles while it touches fewer than 256 words. No directed run
+  holds such a load.
 
 The sign-off bench measures the rate in the runs below, and all twelve of its
 runs pass.
@@ -785,11 +797,17 @@ output headers checked against 256 cycles.
      - Consecutive arrays of 4,096 entries, 16 in every word, in one lane.
      - 256 cycles.
    * - ``rate_lanes``
-     - Four lanes, each with one entry in every word of every key.
-     - 610 cycles, a listed miss.
+     - Four lanes, and then lanes 0 to 2, each with one entry in every word
+       of every key.
+     - 256 cycles.
    * - ``rate_spread``
      - Consecutive arrays of 4,096 random entries in 200 words, in one lane.
-     - 262 cycles, a listed miss.
+     - 256 cycles.
+   * - ``rate_kinds``
+     - One lane with random bitmaps and arrays of 4,096 entries (16 in every
+       word), on lanes 1 and 3, and keys from lanes 0 and 1 in turn with
+       shifted bases.
+     - 256 cycles.
 
 Clocks, resets and test
 -----------------------

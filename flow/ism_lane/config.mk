@@ -34,8 +34,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export DIE_AREA = 0 0 125.82 214.11
-export CORE_AREA = 0.108 0.27 125.712 213.84
+export DIE_AREA = 0 0 125.82 262.17
+export CORE_AREA = 0.108 0.27 125.712 261.9
 export MACRO_PLACEMENT_TCL = $(ISM_LANE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
