@@ -75,10 +75,10 @@ set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
 set_output_delay {*}$clk_outside -max $stream_budget $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
 set scan_register_budget [expr {0.4 * $reg_clk_period}]
-set_input_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_in[28]}]
-set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[28]}]
-set_output_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_out[28]}]
-set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[28]}]
+set_input_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_in[40]}]
+set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_out[40]}]
+set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[40]}]
 
 # the scan chains carry no data in functional operation, and mode shift times
 # them at 100 MHz, so only their hold checks stay here

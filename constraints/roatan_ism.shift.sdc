@@ -40,8 +40,8 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # register port and scan chain 28
 set reg_clk_outside [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[28]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[28]}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[40]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[40]}]
 set_input_delay {*}$reg_clk_outside -max 4000 $register_inputs
 set_input_delay {*}$reg_clk_outside -min 0 $register_inputs
 set_output_delay {*}$reg_clk_outside -max 4000 $register_outputs

@@ -133,15 +133,15 @@ so that both levels have the same scan interface.
      - Clock
      - Count
      - Flops a chain, at synthesis
-   * - ``scan_in[5s+4:5s]``, ``scan_out[5s+4:5s]``
+   * - ``scan_in[8s+7:8s]``, ``scan_out[8s+7:8s]``
      - ``clk``
-     - 5 for each lane ``s``
-     - at most 1,456 (7,278 flops a lane)
-   * - ``scan_in[27:20]``, ``scan_out[27:20]``
+     - 8 for each lane ``s``
+     - at most 1,401 (11,207 flops a lane)
+   * - ``scan_in[39:32]``, ``scan_out[39:32]``
      - ``clk``
      - 8
      - at most 1,451 (11,607 flops)
-   * - ``scan_in[28]``, ``scan_out[28]``
+   * - ``scan_in[40]``, ``scan_out[40]``
      - ``reg_clk``
      - 1
      - 75
@@ -179,11 +179,11 @@ block's registers, which the resolved SDC names as a reference pin.
      - ``reg_clk``
      - 50%: 2,000 ps
      - 4,000 ps
-   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - ``clk``
      - hold only
      - 4,000 ps
-   * - ``scan_in[28]``, ``scan_out[28]``
+   * - ``scan_in[40]``, ``scan_out[40]``
      - ``reg_clk``
      - hold only
      - 4,000 ps

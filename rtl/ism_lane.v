@@ -21,8 +21,8 @@ module ism_lane (
     output wire [255:0] word_data,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [4:0]   scan_in,
-    output wire [4:0]   scan_out
+    input  wire [7:0]   scan_in,
+    output wire [7:0]   scan_out
 );
 
     `include "ism_params.vh"
@@ -328,6 +328,6 @@ module ism_lane (
         .word_data(word_data)
     );
 
-    assign scan_out = 5'b00000;
+    assign scan_out = 8'd0;
 
 endmodule

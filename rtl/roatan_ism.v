@@ -21,8 +21,8 @@ module roatan_ism (
     output wire [31:0]  reg_rdata,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [28:0]  scan_in,
-    output wire [28:0]  scan_out
+    input  wire [40:0]  scan_in,
+    output wire [40:0]  scan_out
 );
 
     // fabric reset
@@ -275,8 +275,8 @@ module roatan_ism (
         .word_data(word_data[255:0]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[4:0]),
-        .scan_out(scan_out[4:0])
+        .scan_in(scan_in[7:0]),
+        .scan_out(scan_out[7:0])
     );
 
     ism_lane u_lane1 (
@@ -302,8 +302,8 @@ module roatan_ism (
         .word_data(word_data[511:256]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[9:5]),
-        .scan_out(scan_out[9:5])
+        .scan_in(scan_in[15:8]),
+        .scan_out(scan_out[15:8])
     );
 
     ism_lane u_lane2 (
@@ -329,8 +329,8 @@ module roatan_ism (
         .word_data(word_data[767:512]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[14:10]),
-        .scan_out(scan_out[14:10])
+        .scan_in(scan_in[23:16]),
+        .scan_out(scan_out[23:16])
     );
 
     ism_lane u_lane3 (
@@ -356,11 +356,11 @@ module roatan_ism (
         .word_data(word_data[1023:768]),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
-        .scan_in(scan_in[19:15]),
-        .scan_out(scan_out[19:15])
+        .scan_in(scan_in[31:24]),
+        .scan_out(scan_out[31:24])
     );
 
-    assign scan_out[28:20] = 9'd0;
+    assign scan_out[40:32] = 9'd0;
 
     // merge
     wire         merged_valid;

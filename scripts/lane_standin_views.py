@@ -17,7 +17,7 @@ ports = [
     ("stat_pair_tail", "output", 2), ("stat_load_pair", "output", 1),
     ("stat_load_words", "output", 9), ("word_data", "output", 256),
     ("scan_en", "input", 1), ("scan_mode", "input", 1),
-    ("scan_in", "input", 5), ("scan_out", "output", 5),
+    ("scan_in", "input", 8), ("scan_out", "output", 8),
 ]
 
 # the lane's outline, as its flow sets it

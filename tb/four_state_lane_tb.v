@@ -31,7 +31,7 @@ module four_state_lane_tb;
     wire         stat_load_pair;
     wire [8:0]   stat_load_words;
     wire [255:0] word_data;
-    wire [4:0]   scan_out;
+    wire [7:0]   scan_out;
 
     // qualified fields are unknown while their valid is low
     ism_lane dut (
@@ -57,7 +57,7 @@ module four_state_lane_tb;
         .word_data(word_data),
         .scan_en(1'b0),
         .scan_mode(1'b0),
-        .scan_in(5'd0),
+        .scan_in(8'd0),
         .scan_out(scan_out)
     );
 

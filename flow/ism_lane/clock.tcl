@@ -148,4 +148,7 @@ foreach sink $gates {
     lappend ::clock_tap_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
 utl::info FLW 972 "clock trunk with [llength $::clock_tap_nets] tap nets: [llength $strip_sinks] registers in the strip, [join [lmap sinks $channel_sinks {llength $sinks}] { and }] in the channels, [llength $gates] clock gates"
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tap_nets}"
+# The names go in as plain words: a list would brace the gated nets of the
+# lane buffer's ring (u_buffer.ring\[0\].entry_clk), and the tree builder
+# would look for the braces too.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $::clock_tap_nets { }]}"

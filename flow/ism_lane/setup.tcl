@@ -26,6 +26,9 @@ set ::scan_chains {
     {scan_in[2] scan_out[2] clk}
     {scan_in[3] scan_out[3] clk}
     {scan_in[4] scan_out[4] clk}
+    {scan_in[5] scan_out[5] clk}
+    {scan_in[6] scan_out[6] clk}
+    {scan_in[7] scan_out[7] clk}
 }
 
 # floorplan targets: the lane's outline follows from the die-area goal and

@@ -19,15 +19,15 @@ set ::scan_enable_port scan_en
 set ::scan_excluded {*_sync.stage*}
 set ::scan_chain_limit 1500
 set ::scan_chains {
-    {scan_in[20] scan_out[20] clk}
-    {scan_in[21] scan_out[21] clk}
-    {scan_in[22] scan_out[22] clk}
-    {scan_in[23] scan_out[23] clk}
-    {scan_in[24] scan_out[24] clk}
-    {scan_in[25] scan_out[25] clk}
-    {scan_in[26] scan_out[26] clk}
-    {scan_in[27] scan_out[27] clk}
-    {scan_in[28] scan_out[28] reg_clk}
+    {scan_in[32] scan_out[32] clk}
+    {scan_in[33] scan_out[33] clk}
+    {scan_in[34] scan_out[34] clk}
+    {scan_in[35] scan_out[35] clk}
+    {scan_in[36] scan_out[36] clk}
+    {scan_in[37] scan_out[37] clk}
+    {scan_in[38] scan_out[38] clk}
+    {scan_in[39] scan_out[39] clk}
+    {scan_in[40] scan_out[40] reg_clk}
 }
 
 # floorplan and scan targets
