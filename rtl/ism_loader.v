@@ -71,6 +71,7 @@ module ism_loader #(
     reg          written_last;
 
     wire         room;
+    wire         bitmap_room;
     wire         gather_accept;
     wire         gather_busy;
     wire [1:0]   step_words;
@@ -454,7 +455,7 @@ module ism_loader #(
                             + {3'b000, merge_push2_valid};
 
     assign room = queue_need + {2'b00, step_words} <= 4'd7;
-    wire   bitmap_room = queue_need <= 4'd5;
+    assign bitmap_room = queue_need <= 4'd5;
 
     // queued words carry their memory address, source word plus W, and their
     // key's index, delete flag and last posting word flag. Words of a key whose
