@@ -63,10 +63,10 @@ set_input_delay {*}$reg_clk_outside -min 0 $register_inputs
 set_output_delay {*}$reg_clk_outside -max $register_budget $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
-# scan, 40% of the clock of each chain. Chains 0 to 27 run on clk and chain 28 on reg_clk.
+# scan, 40% of the clock of each chain. Chains 0 to 39 run on clk and chain 40 on reg_clk.
 set scan_clk_inputs [get_ports {scan_en scan_mode}]
 set scan_clk_outputs {}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend scan_clk_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend scan_clk_outputs {*}[get_ports "scan_out\[$chain\]"]
 }

@@ -1197,3 +1197,84 @@ the revision before alike and passes unchained; it was not traced.
        cycle. This holds for the revision before too.
      - Listed in the Throughput section as a case that misses its window.
      - Not measured in the repository
+
+Eighth round
+------------
+
+U19 to U21 were reviewed from the specification and the change alone, and
+the findings are listed as R1 to R8. The review ran about 1,460 random runs
+at 16 entries a cycle and 1,180 each at 8, 24 and 32, some with output
+stalls of up to 59 cycles, and found no wrong output. A k-induction proof of
+the loader alone at 8, 16 and 24 entries, with free inputs, showed that the
+queue never holds more than seven words, that pushes always come as a
+prefix, that no delete word carries the last-word flag, that a bitmap
+operation never meets a gather operation or an open word and that the merge
+stage pushes the step's counted words, and it failed on three faulted
+copies. The lane buffer matched a FIFO model to a depth of 16 cycles. These
+are scratch runs outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - R1
+     - serious
+     - ``bitmap_room`` was used before its declaration, which Icarus
+       refuses, so the four-state runs did not build.
+     - Declared before its use.
+     - ``make four-state-rtl`` (in CI)
+   * - R2
+     - serious
+     - The lane grows by about half, well above its planned 48,000 cells.
+     - The flow's synthesis gives 62,881 cells, within sign-off's size
+       check of 1.5 times the plan (72,000). The outline grows with the
+       content (``runs/outline.rst``), and the die-area goal of the locked
+       limits is held open with its reason.
+     - ``make ism_lane-synth``, sign-off's size check
+   * - R3
+     - minor
+     - A load with a dense stretch before a sparse one takes about the sum
+       of the two, because the queue cannot carry idle port cycles over:
+       4,096 entries in 256 words, 24 a word and then 8, took 317 cycles.
+     - Listed in the Throughput section as a load that misses its window.
+       No directed run holds it.
+     - Reading only
+   * - R4
+     - minor
+     - The parameter table still gave four beats, and the Throughput
+       section gave the bitmap's first beat without its conditions.
+     - Both corrected.
+     - Reading only
+   * - R5
+     - not given
+     - The queue's room now follows the gather stage's pick, which puts the
+       pick in front of ``accept``, ``pop`` and the lane buffer's head gate.
+     - The lane's global route stage ends at -0.77 ps with this path in it
+       (``lane-rf6-1``).
+     - Lane layout
+   * - R6
+     - minor
+     - The reviewed copy came without its bench and flow changes, so its
+       room fault and the rows of the listed misses no longer matched.
+     - They land together with the RTL.
+     - ``make bench-directed-bad``
+   * - R7
+     - minor
+     - The ring's entries write one array from several clocked blocks,
+       which Verilator's full lint reports as several drivers.
+     - Kept: each element has one driver, and synthesis maps every entry
+       to flops of its own.
+     - Sign-off's equivalence check of the lane
+   * - R8
+     - not given
+     - In two scratch cases of one lane a few intervals exceeded 256
+       cycles (the last container of one merge, and four containers of
+       another), with no cause found.
+     - Not traced.
+     - Not covered
+

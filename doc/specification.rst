@@ -274,9 +274,10 @@ beat follow a container's last step at once.
   runs cover.
 
 The last step of a container closes the container's last word in its own
-operation. A load therefore takes about the larger of
-``entries / ENTRIES_PER_CYCLE`` and the touched words for an array, plus a
-latency of a few cycles, and consecutive arrays of
+operation. A load whose entries spread evenly over its words therefore
+takes about the larger of ``entries / ENTRIES_PER_CYCLE`` and the touched
+words for an array, plus a latency of a few cycles (the Throughput section
+gives the loads that take longer), and consecutive arrays of
 4,096 entries with 16 in every word take 256 cycles each at
 ``ENTRIES_PER_CYCLE = 16``.
 
@@ -717,15 +718,17 @@ consecutive such arrays in one lane follow each other every 256 cycles when
 no window's entries touch more than three words. With 4,096 random entries
 in 200 words a key, one lane gives 256 cycles (run ``rate_spread``). A
 bitmap after an array or run list takes its first beat in the cycle after
-its header, as after a bitmap, so mixed bitmaps and arrays of 4,096 entries
-in one lane also give 256 cycles (run ``rate_kinds``).
+its header, as after a bitmap, once the gather stage has finished the
+container before and the queue has room for the beat's two words, which
+while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries
+in one lane therefore also give 256 cycles (run ``rate_kinds``).
 
 When several lanes take every key, each lane's key of nine beats waits in
 its lane buffer while the other lanes' beats pass, so the loads of one key
 run side by side and four lanes with one entry in every word of every key
 give 256 cycles (run ``rate_lanes``).
 
-Three cases miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
+Four kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
 
 - A lane that takes every key, each with a delete container and a posting
   container that touches all 256 words, needs more than the 512 port cycles
@@ -738,8 +741,15 @@ Three cases miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
   load.
 - A window whose entries touch four or more words takes two steps, so an
   array of 4,096 entries with clusters of sparse words among dense ones can
-  exceed 256 cycles while it touches fewer than 256 words. No directed run
-  holds such a load.
+  exceed 256 cycles while it touches fewer than 256 words.
+- An array whose dense stretch (more than ``ENTRIES_PER_CYCLE`` entries a
+  word) comes before a sparse one. The dense stretch keeps the gather stage
+  busy while the port idles, and the sparse stretch then keeps the port busy
+  while the gather stage could go faster. The seven queued words cannot
+  carry the idle port cycles over, so such a load takes about the sum of
+  the two stretches' times. 4,096 entries in 256 words, 24 a word in the
+  lower half and 8 in the upper half, took 317 cycles in a scratch run of
+  the design review's eighth round. No directed run holds these loads.
 
 The sign-off bench measures the rate in the runs below, and all twelve of its
 runs pass.
@@ -1264,5 +1274,5 @@ Parameters
      - 16
      - Array entries the loader takes a cycle, 8 to 32.
    * - ``LANE_BUFFER_BEATS``
-     - 4
-     - Lane buffer depth, derived from ``ENTRIES_PER_CYCLE``.
+     - 10
+     - Lane buffer depth, derived from ``ENTRIES_PER_CYCLE`` (8 at 32).

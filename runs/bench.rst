@@ -576,3 +576,93 @@ passes its other 21 runs as before and fails these three:
 ``rate_kinds``, which fails with the same line. Neither the lane level of
 ``make bench-directed`` nor ``make bench-directed-bad`` was run on these
 files, and sign-off's bench was not run with the larger stimulus memories.
+
+After the change
+~~~~~~~~~~~~~~~~
+
+The lane RTL of ``rtl-freeze-6`` (design review U19 to U21) holds ten beats
+of input buffer below 32 entries a cycle, takes a bitmap beat into the merge
+stage's operation registers whenever the gather stage is empty, takes up to
+three word groups in a gather step and queues seven words with three pushes
+a cycle. On it every run of ``make bench-directed`` passes at both levels
+(48 runs through the probes, ``NUM_CORES=4``), and every run of ``make
+bench-entries32`` passes. The largest interval is 256 cycles in every
+merge of the three runs at both values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run, merge
+     - Case
+     - After the change, 16 entries
+     - After the change, 32 entries
+   * - ``rate_lanes``
+     - Four lanes, then lanes 0 to 2
+     - 256 (7,742 cycles in all)
+     - 256 (7,742 cycles)
+   * - ``rate_spread``
+     - Lane 2, 24 arrays of 4,096 random entries in words 0 to 199
+     - 256 (6,934 cycles)
+     - 256 (6,878 cycles)
+   * - ``rate_kinds``
+     - Lanes 1 and 3 with bitmaps after arrays, lanes 0 and 1 in turn
+     - 256 (33,038 cycles)
+     - 256 (33,042 cycles)
+
+::
+
+    BENCH-DIRECTED PASS top test=rate_lanes,seed=17: 7742 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_spread,seed=19: 6934 cycles, the probes' checks held
+    BENCH-DIRECTED PASS top test=rate_kinds,seed=20: 33038 cycles, the probes' checks held
+
+``make bench-directed-bad`` passes with four new faults, each built without
+the probes and each failing its run on the header intervals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - Lane buffer of four beats (``lane_buffer_four``)
+     - ``rate_lanes``: 601 cycles, 18 intervals above 256
+   * - Bitmap beat that waits for the merge stage (``bitmap_waits``)
+     - ``rate_kinds``: 257 cycles, 18 intervals above 256
+   * - Gather step of two groups at most (``two_groups``)
+     - ``rate_spread``: 258 cycles, 15 intervals above 256
+   * - Queue room of three words for every step (``room_three_words``,
+       in place of the earlier ``no_third_word``)
+     - ``rate_spread``: 257 cycles, one interval above 256
+
+The last fault is caught by one interval only, so ``rate_spread`` is a thin
+test of the room rule. The 350 random merges of the review harness (six
+merges a case with input gaps and output stalls) pass on this RTL, and the
+RTL four-state runs of both levels pass.
+
+Scratch simulations outside the repository gave 256 cycles for 4,096 random
+entries in 160 to 240 words on one lane, and up to 260 cycles for 250 and
+256 words, where the pair's port has no spare cycle (the specification's
+Throughput section lists it); lane 3 alone with 210 words gave one interval
+of 258 in 23, in the sequencer's reads rather than the loader, which was not
+traced.
+
+Sign-off's bench, coverage and mutants pass at both levels on this RTL
+(``make ci-bench-top ci-bench-lane``): 16 and 15 bench items, lines and
+branches 100%, mutants 28 of 30 and 19 of 20 at the top, 27 of 30 and 18 of
+20 in the lane. Three survivors are new, and each is equivalent:
+
+- top: ``item_entries[25]`` stuck at 1 in the gather stage's first-entry
+  word pick. Entry 1 is never the first unconsumed entry of a step: a step
+  leaves the item at its second or third change flag, which stand at entry 2
+  or later, or finishes it.
+- lane: ``take_three`` stuck at 0 in ``take_two``'s ``~take_three`` term.
+  Every user of the two decodes tests ``take_three`` first, so the term is
+  redundant.
+- lane: the pair state's ``read_out`` set to 1 when the pair is freed.
+  ``handover`` needs the pair valid and armed, and the next take clears
+  ``read_out``.
+
+The other survivors are those listed above (the buffer's ``header[0]``,
+``in_header_q``, ``slot_first`` in ``passed``, the aligner's ``read_valid``
+reset and the merge's ``track_clear`` reset).

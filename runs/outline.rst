@@ -218,3 +218,45 @@ their own obstruction of M1 to M4.
 
 Not run: detailed routing of any outline here, the lane's placed timing in
 runs -7 and -8, and a top placed with the lane's own timing views.
+
+Outline of rtl-freeze-6
+-----------------------
+
+The lane of ``rtl-freeze-6`` holds ten beats of input buffer, a seven-word
+queue with three pushes a cycle and a third word group in each gather step
+(design review U19 to U21). Its synthesis (``make ism_lane-synth``) gives
+62,881 cells and 19,513.8 um2 with its eight SRAMs, against 43,157 cells and
+16,722.5 um2 at ``rtl-freeze-5``, and 11,207 flops against 7,277. The
+block's synthesized content is then 92,332 um2: four lanes, the output
+SRAMs (5,586 um2) and the top's own 8,691 um2 (top-grt-12's synthesis, whose
+RTL this revision leaves unchanged). At 47% that is 196,452 um2, above the
+die-area goal of 168,640 um2 that the earlier freeze's content set, so
+sign-off's goal item is held open by its row in ``signoff/pending``.
+
+The lane grows in height only, to 125.82 x 262.17 um (971 rows), so the lane
+row keeps its channels and the top keeps its strip of 76.14 um. The die is
+580.608 x 338.31 um (196,425 um2, 1.72 to 1). The lane's SRAM tiers stay at
+its north edge, and its strip grows from 45.8 to 91.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um)
+     - Utilization
+     - Overflow M2 / M3 / M4 / M5 / M6
+     - Wire (mm)
+     - Placed WNS (ps)
+   * - lane-outline-rf6
+     - 125.82 x 262.17
+     - 63.0% of the core, 43.7% outside the SRAMs (9,461 um2 of cells)
+     - 0 / 0 / 0 / 1 / 0
+     - 880
+     - +52.4
+
+The placement and the short global route come from ``make ism_lane-place``,
+``make ism_lane-report`` and ``make ism_lane-congestion`` at commit
+``7bc31e6``'s RTL with this outline, before the lane's scan ports grew to
+eight chains. The top's floorplan on this die places the lanes along the
+north edge with 6.69 um channels and 163 pins on the west edge (0.446 um
+apart), on stand-in views of the lane; it was not placed or routed there.

@@ -14,44 +14,44 @@ SRAMs, 34 in all.
 
 ![the routed top of run top-final-1, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
 
-The design is **not signed off** as a whole. The lane is: after two timing
-rounds on its extracted route it gives SIGNOFF PASS at 1.0 GHz (run
+The design is **not signed off** as a whole, and no layout of the current
+RTL has reached sign-off. The current revision, `rtl-freeze-6` (commit
+`b565419`), mends the last three stream shapes in which the output rate fell
+below one container per 256 cycles, all in the lane: its input buffer holds
+ten beats, a bitmap beat follows an array after one cycle, and a gather step
+finishes up to three words (design review U19 to U21). Every directed rate
+run now passes at 256 cycles at 16 and at 32 entries a cycle. The lane grew
+from 43,157 to 62,881 cells at synthesis and from 5 to 8 scan chains, so the
+lane and the die have a new outline: 125.82 x 262.17 um lanes in a die of
+580.608 x 338.31 um, 47% of the new content. That is above the die-area goal
+of the locked limits (168,640 um2, 47% of the content at an earlier freeze),
+whose item is held open in `signoff/pending` with this reason. The lane of
+`rtl-freeze-6` [LANE_STATUS] The top of `rtl-freeze-6` has been floorplanned
+on stand-in views of the lane only.
+
+Earlier layouts stand for earlier RTL. The lane RTL of `rtl-freeze-4` gives
+SIGNOFF PASS at 1.0 GHz after two timing rounds on its extracted route (run
 `lane-fixed-2`, commit `617542e`), and its 1.05 GHz revision, four timing
 ECO rounds on that routed database, gives SIGNOFF PASS at 0.952 ns (run
 `lane-eco-8`, commit `4ede03c`: 2.38% of the cells changed, largest move
-0.918 um). The top is routed on the new outline with no router violation
-(run `top-final-1`, on the views of an earlier lane round) and fails
-sign-off on setup, hold, slew, 13 pin shorts and four unbuffered scan
-inputs. Rebuilt on the lane's final views, with the plain registers of its
-own tree padded to those behind clock gates, the sequencer's status
-registers held under their lanes in placement, and two RTL changes for
-timing (`rtl-freeze-3`), it reads -25.3 ps of setup at seven endpoints at
-the global route before its hold cells (`top-grt-10`, estimates, no
-overflow), against -101.3 ps on `top-grt-4`. Its hold misses (-246.9 ps)
-now stand in the way: after the delay cells, a repair around them and the
-give-back the stage ends at -70.8 ps of setup and -64.0 ps of hold
-(against -155.9 and -82.2 ps on `top-grt-5`), and no detailed route was
-started. The RTL has changed since (`rtl-freeze-4`: a merge that ended on a
-delete-only key hung the next merge, and five causes kept the output rate
-above 256 cycles a container in some streams; `rtl-freeze-5`: the lane's
-loader overlaps its header and close cycles, and the sequencer's last-word
-bound is registered), so both levels' layouts run from synthesis again. The
-lane's sign-off above is of the lane RTL of `rtl-freeze-4`; the lane of
-`rtl-freeze-5` was still in its detailed route when these figures were
-taken (`lane-rf5-1`: 4 violations after 18 passes, -122.3 ps at the end of
-its global route stage, an estimate). The top of `rtl-freeze-5` reads
--28.5 ps at six endpoints after its global route's repair (-101.9 ps on
-`rtl-freeze-4`, -25.3 ps on `rtl-freeze-3`), and -97.4 ps of setup and
--81.8 ps of hold at the end of its route stage (`top-grt-12`, estimates).
+0.918 um); those ECO scripts stay in the tree and run at that commit. The
+top was routed with no router violation on the outline before (run
+`top-final-1`, on the views of an earlier lane round) and failed sign-off on
+setup, hold, slew, 13 pin shorts and four unbuffered scan inputs. Its
+rebuilds reached the global route only, last on `rtl-freeze-5`
+(`top-grt-12`: -28.5 ps at six endpoints after the global route's repair,
+-97.4 ps of setup and -81.8 ps of hold at the end of its route stage,
+estimates).
 
-- Outline: the die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1), within the
-  die-area goal of 168,640 um2 (sign-off's goal item passes on
-  `top-final-1`), with a 76.14 um strip, the output SRAMs in a column at the
-  west end of the lane row and four lanes of 125.82 x 214.11 um with 6.7 um
-  channels (`runs/outline.rst`, the specification's floorplan section).
-  `make check-levels` passes every item on `top-final-1` with
-  `lane-fixed-2`: 52.7% of the die is used over all levels against the 47%
-  starting utilization.
+- Outline of `rtl-freeze-6`: the die is 580.608 x 338.31 um (196,425 um2,
+  1.72 to 1), 47% of the synthesized content of 92,332 um2, with the
+  76.14 um strip, the output SRAMs in a column at the west end of the lane
+  row and four lanes of 125.82 x 262.17 um with 6.69 um channels
+  (`runs/outline.rst`). The outline before, 580.608 x 290.25 um with lanes
+  of 125.82 x 214.11 um, met the die-area goal of 168,640 um2 (sign-off's
+  goal item passes on `top-final-1`), and `make check-levels` passed every
+  item on `top-final-1` with `lane-fixed-2` (52.7% of the die used over all
+  levels).
 - Lane: `make ism_lane-fixed` takes it from RTL through its final stage and
   two timing rounds on the extracted route. Its tree stage and global route
   at this commit give databases identical to run `lane-close-4`
@@ -159,6 +159,20 @@ its global route stage, an estimate). The top of `rtl-freeze-5` reads
   global route. A new listed miss, `rate_spread` (4,096 random entries in
   200 words a key, up to 262 cycles), shows the loader's remaining limit of
   two words a cycle. The lane has 43,157 cells at synthesis (43,660 before).
+- RTL revision `rtl-freeze-6` (commit `b565419`, the lane only, ports
+  aside; design review U19 to U21, reviewed from the specification and the
+  change alone, findings R1 to R8). The lane buffer holds ten beats below
+  32 entries a cycle, so a lane's key of nine beats waits there while the
+  other lanes' beats pass (`rate_lanes`, four lanes and then three with one
+  entry in every word: 610 and 492 cycles before, 256 now). A bitmap beat
+  goes through the merge stage's operation registers whenever the gather
+  stage is empty (`rate_kinds`, bitmaps after arrays: 257 before). A gather
+  step takes up to three word groups and pushes every finished word, the
+  queue holds seven words with three pushes a cycle, and its room counts
+  the advancing step's own words (`rate_spread`: 262 before). All three
+  are runs that must pass, and `make bench-directed-bad` fails four faulted
+  copies on them. The lane has 62,881 cells and 11,207 flops at synthesis
+  (43,157 and 7,277 before) and eight scan chains, so the top has 41.
 - The hand-off (`make handoff`, `doc/integration.rst`): the lane's trees of
   both revisions are built on the current outline from `lane-fixed-2` and
   `lane-eco-8` (`make handoff-rev1000-ism_lane handoff-rev1050-ism_lane`);
@@ -189,14 +203,14 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
-| Output rate, directed rate runs | every interval at most 256 cycles | 256 in `rate_load`, `rate_choice`, `rate_idle`, `rate_mix` and `rate_entries`; 610 in `rate_lanes` and 262 in `rate_spread`, listed misses (`rtl-freeze-5`) | `make bench-directed` |
+| Output rate, directed rate runs | every interval at most 256 cycles | 256 in every run at 16 and at 32 entries a cycle: `delete_end`, `rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`, `rate_lanes` (610 and 492 before), `rate_spread` (262 before) and `rate_kinds` (257 before) (`rtl-freeze-6`) | `make bench-directed`, `make bench-entries32` |
 | Merge end after keys with only a delete container | every merge completes | all 13 merges of `delete_end` complete (`rtl-freeze-4`) | `make bench-directed` |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 28 of 30 and 19 of 20 (`rtl-freeze-5`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
-| Lane cells | ceiling 48,000 | 43,157 at synthesis (`rtl-freeze-5`) | synthesis of the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, lane 27 of 30 and 18 of 20 (`rtl-freeze-6`; the three new survivors are equivalent, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Lane cells | plan 48,000, sign-off's size check at 1.5 times | 62,881 at synthesis (`rtl-freeze-6`, 1.31 times the plan; 43,157 at `rtl-freeze-5`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
-| Outline | at most 168,640 um2, near 2:1, lane channels at most 12 um | 580.608 x 290.25 um (168,520 um2, 2.0), channels 6.7 um; sign-off's die-area goal passes | `make check-levels` and sign-off on `top-final-1` |
+| Outline | at most 168,640 um2 (locked goal, 47% of an earlier freeze's content), near 2:1, lane channels at most 12 um | 580.608 x 338.31 um (196,425 um2, 1.72), channels 6.69 um, 47% of `rtl-freeze-6`'s content of 92,332 um2; the goal's item is held open in `signoff/pending`. The outline before (580.608 x 290.25 um) met it on `top-final-1` | `runs/outline.rst`; sign-off's goals check |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
@@ -211,51 +225,50 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
-| Scan chains | at most 1,500 flops | lane 5 chains of at most 1,456; top 8 `clk` chains of at most 1,429 and one `reg_clk` chain of 75 (synthesis) | specification, scan |
+| Scan chains | at most 1,500 flops | lane 8 chains of at most 1,401 (`rtl-freeze-6`, synthesis); top 8 `clk` chains of at most 1,452 and one `reg_clk` chain of 75, 41 in all | specification, scan |
 | SLVT share | at most 35% | lane 9.0% (`lane-fixed-2`), top 11.8% (`top-final-1`) | `make check-levels` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), with the
 floorplan and both levels' clock trees derived in the specification; the
-reference model and cases; the RTL revision after the freeze with its bench,
-coverage, mutants and three directed cases; the outline at the die-area
-goal, with `make check-levels` passing on both routed levels; the lane at
-1.0 GHz, from RTL through two timing rounds on its extracted route to
-SIGNOFF PASS (`lane-fixed-2`), with its scan shift and four-state runs
-passing on its netlist; the lane's 1.05 GHz revision, four timing ECO
-rounds on that database to SIGNOFF PASS at 0.952 ns (`lane-eco-8`) with
-`make check-eco-lane` passing, both revisions passing `signoff run
---release` (`lane-release-1`) and their hand-off trees built; the top's detailed route on
-the new outline with no router violation (`top-final-1`), whose four-state
-run passes; the flow's settings taken from one place by every stage that
-loads a database; the ECO stage, its change check and its sign-off
-configurations, and the hand-off targets and integration notes.
+reference model and cases; the RTL revision `rtl-freeze-6` with its bench,
+coverage, mutants, directed cases and rate runs, every one of which passes;
+the outline of `rtl-freeze-6` at 47% of its content. For the lane RTL of
+`rtl-freeze-4` only: the lane at 1.0 GHz, from RTL through two timing
+rounds on its extracted route to SIGNOFF PASS (`lane-fixed-2`), with its
+scan shift and four-state runs passing on its netlist; the lane's 1.05 GHz
+revision, four timing ECO rounds on that database to SIGNOFF PASS at
+0.952 ns (`lane-eco-8`) with `make check-eco-lane` passing, both revisions
+passing `signoff run --release` (`lane-release-1`) and their hand-off trees
+built. On the outline before: the top's detailed route with no router
+violation (`top-final-1`), whose four-state run passes, and `make
+check-levels` passing on both routed levels. The flow's settings taken from
+one place by every stage that loads a database; the ECO stage, its change
+check and its sign-off configurations, and the hand-off targets and
+integration notes (whose databases are those of `rtl-freeze-4`'s lane).
 
 Open, each listed in `signoff/pending` or below:
 
-- The output rate in three stream shapes, all held by the lane (the
-  specification's Throughput section). Four lanes with one entry in every
-  word of every key take 610 cycles a key, because each lane buffer holds
-  four of the nine beats of a lane's key and the stream's order keeps the
-  next lane's beats behind them (`rate_lanes`). A buffer of ten beats holds
-  256 cycles in that case, but costs 3,072 flops a lane, about a quarter of
-  the standard cell area of the lane's rows, and so a new outline of the
-  lane and the die; it was not made. Arrays of 4,096 entries whose 16-entry
-  windows touch three words take up to 262 cycles a key, because the loader
-  finishes two words a cycle (`rate_spread`). A lane that takes every key
-  with a delete container and a full posting container needs more port
-  cycles than its pair has (266 to 267 cycles in a scratch run of the
-  review, not in the repository). A load that waits for its input no
-  longer shares its port with the reads of its key, which costs the
-  four-lane case about 32 cycles against `9bcaec2`.
-- The lane's layout at `rtl-freeze-5` (`lane-rf5-1`): its detailed route
-  had 4 violations after 18 passes at the end of this session, and its
-  global route stage ended at -122.3 ps (estimate), led by the output
-  `word_data[44]` and the loader's queue slots, where `rtl-freeze-4`'s
-  lane read -0.4 ps. The final stage, the two timing rounds, the views,
-  sign-off of both lane revisions and the lane's ECO have not run on it
-  (`runs/lane_closure.rst`).
+- The output rate in four kinds of load, all held by the lane (the
+  specification's Throughput section), none of them in a directed run: a
+  lane that takes every key with a delete container and a full posting
+  container needs more port cycles than its pair has (266 to 267 cycles in
+  a scratch run of the review); 4,096 random entries over all 256 words,
+  where the pair's port has no spare cycle (up to 260 cycles in a scratch
+  run); windows whose entries touch four or more words; and an array whose
+  dense stretch comes before a sparse one, which takes about the sum of the
+  two (317 cycles in a scratch run of the review's eighth round, finding
+  R3). Two scratch cases of the review gave a few intervals above 256 with
+  no cause found (R8).
+- The lane's layout at `rtl-freeze-6` (`lane-rf6-1`, `runs/lane_closure.rst`):
+  [LANE_OPEN]
+- The die-area goal of the locked limits (168,640 um2) is below 47% of the
+  content of `rtl-freeze-6` (196,452 um2); the die of 196,425 um2 meets the
+  requirement it stands for, and the goal's item is held open in
+  `signoff/pending`.
+- The top of `rtl-freeze-6` has no layout beyond a floorplan on stand-in
+  views of the lane; no top layout of any revision has passed sign-off.
 - The top's layout at `rtl-freeze-5` (`top-grt-12`, on the lane views of
   `rtl-freeze-4`): -28.5 ps at six endpoints after the global route's
   repair, the input stage's last-word multiplexer leading; -352.6 ps
@@ -343,9 +356,8 @@ directed cases `early_switch`, `delete_busy` and `clear` (design review U7,
 V14, V8) at both levels, with probes bound into the sequencer and the lanes
 that show each situation being reached, sends the twelve sign-off runs
 through the same probes, and runs the merge end and rate runs `delete_end`,
-`rate_load`, `rate_choice`, `rate_idle`, `rate_mix` and `rate_entries`, which
-must pass, and the two listed misses `rate_lanes` and `rate_spread`, whose interval over
-256 cycles is held open only by their rows of `signoff/pending`
+`rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`,
+`rate_lanes`, `rate_spread` and `rate_kinds`, every one of which must pass
 (`runs/bench.rst`).
 
 The project's own checks outside CI: `make four-state-lane four-state-top`
