@@ -597,6 +597,24 @@ hold figure is the worst at the fast corner.
      - 4 after 18 passes, still routing at the end of the session
      - 43,157 at synthesis
      - worst at the global route: the output word_data[44] and the loader's queue slots; final stage, timing rounds and sign-off not reached
+   * - lane-outline-rf6
+     - placement and a short global route of rtl-freeze-6's lane (RTL of commit ``7bc31e6``, five scan chains) on 125.82 x 262.17 um
+     - +52.4 at the placement (ideal clocks)
+     - 0
+     - not judged (no tree)
+     - 1 (M5, 880 mm)
+     - not routed
+     - 62,874 placed, 9,461 um2 of cells
+     - 63.0% of the core, 43.7% outside the SRAMs; the outline of rtl-freeze-6
+   * - lane-rf6-1
+     - from synthesis: rtl-freeze-6 (commit ``b565419``), lane flow of lane-fixed-2 with the clock trunk's plain net names (``b4df933``)
+     - +0.97 after the tree's repair; +1.13 after the global route's repair and -0.77 at the end of that stage (estimates); -81.6 at 362 endpoints at the final stage, +15.0 after the first round's setup repair
+     - -1,670 at the final stage
+     - -5.6 after the tree's hold repair (estimate); +8.2 at the final stage
+     - 0 (963.5 mm)
+     - 0 after 23 passes
+     - 62,881 at synthesis
+     - worst at the final stage: the queue's head into a pair's write data; the first round's detailed route started again after pin-access stops (FLW-1011) and had not ended at the record; second round, views and sign-off not reached
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -473,6 +473,72 @@ two timing rounds and sign-off of the lane at rtl-freeze-5 have no figures
 here. The lane's SIGNOFF PASS (lane-fixed-2) and its 1.05 GHz revision
 (lane-eco-8) stand for the lane RTL of rtl-freeze-4 only.
 
+Lane of rtl-freeze-6 (lane-rf6-1)
+---------------------------------
+
+The lane RTL of rtl-freeze-6 (commit ``b565419``: ten beats of input buffer,
+bitmap beats through the merge stage, three word groups a gather step, a
+seven-word queue, eight scan chains) was laid out on its new outline of
+125.82 x 262.17 um with the lane flow of lane-fixed-2 (``make ism_lane-fixed
+ism_lane-abstract NUM_CORES=8``). Synthesis gives 62,881 cells (43,157 at
+rtl-freeze-5), placement 63.0% of the core and 43.7% of the rows outside the
+SRAMs (9,461 um2 of cells), and the scan stitch eight chains of 1,400 to
+1,401 flops.
+
+The first try of the tree stage stopped with CTS-0056: the clock trunk
+handed the tree builder its tap nets as a Tcl list, which braced the names
+of the ring's gated nets (``u_buffer.ring\[8\].entry_clk``), and the builder
+looked for the braces. The names now go in as plain words
+(``flow/ism_lane/clock.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - lane-rf6-1
+     - lane-rf5-1
+   * - Setup repair after the tree
+     - -99.3 to +0.97 ps (2,750 cells added in the stage)
+     - +0.19 ps
+   * - Hold after the tree's repair
+     - -5.6 ps
+     - -12.7 ps
+   * - Global route
+     - no overflow, 963.5 mm
+     - no overflow, 840.8 mm
+   * - Setup repair at the global route
+     - -57.7 to +1.13 ps
+     - -148.3 to -0.49 ps
+   * - End of the global route stage (``FLW-0009``)
+     - -0.77 ps
+     - -122.3 ps
+
+These are the flow's estimates from placement and global route parasitics,
+with the SRAMs' typical-only view.
+
+The detailed route ends with no violation after 23 passes (47,610 after
+the first, 220 after the ninth), about 90 minutes at ``NUM_CORES=8``. The
+final stage, on the extracted route, reads setup -81.6 ps at 362 endpoints
+(endpoint TNS -1,670 ps) and hold +8.2 ps, worst at the queue's head into
+a pair's write data (``u_pair1_work_hi.u_mem/wd_in[92]``), the seven-slot
+read multiplexer of U21 in front of the SRAM pins::
+
+    [INFO FLW-1001] before the round: setup WNS -81.6 ps, hold WNS 8.2 ps
+    [INFO FLW-1001] after setup repair: setup WNS 15.0 ps, hold WNS 1.4 ps
+    [INFO FLW-1001] after hold repair: setup WNS 0.9 ps, hold WNS 1.4 ps
+    [INFO FLW-1002] 37 cells added, 143 new or resized, 95 swapped in place to another threshold voltage
+
+The first timing round (``flow/lib/eco.tcl``) mends setup and hold on its
+estimate, but its detailed route stopped twice on a pin without access
+point (``FLW-1011`` at ``u_buffer.beat\[2\]\[86\]`` and at a pair's
+delete flag), and each restart, with the nets at that pin unrouted,
+started again from several thousand violations. At the end of this record
+that route was still running, so the second round, the views of the
+lane's last round, sign-off and the 1.05 GHz ECO of rtl-freeze-6 have no
+figures. The picture ``images/lane_rf6_1_routed.png`` is the final stage's
+route.
+
 What was not checked
 --------------------
 

@@ -10,9 +10,9 @@ own 250 MHz clock. The top level, `roatan_ism`, holds four copies of the
 hardened lane partition `ism_lane` and two output SRAMs; each lane holds eight
 SRAMs, 34 in all.
 
-![the routed lane of run lane-close-4 before its timing round, 125.82 x 214.11 um, the strip at the bottom](runs/images/lane_close_4_routed.png)
+![the routed lane of run lane-rf6-1 (rtl-freeze-6) at its final stage, 125.82 x 262.17 um: the SRAM columns at the top, the strip along the pins at the bottom](runs/images/lane_rf6_1_routed.png)
 
-![the routed top of run top-final-1, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
+![the routed top of run top-final-1 on the outline before rtl-freeze-6, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
 
 The design is **not signed off** as a whole, and no layout of the current
 RTL has reached sign-off. The current revision, `rtl-freeze-6` (commit
@@ -26,7 +26,7 @@ lane and the die have a new outline: 125.82 x 262.17 um lanes in a die of
 580.608 x 338.31 um, 47% of the new content. That is above the die-area goal
 of the locked limits (168,640 um2, 47% of the content at an earlier freeze),
 whose item is held open in `signoff/pending` with this reason. The lane of
-`rtl-freeze-6` [LANE_STATUS] The top of `rtl-freeze-6` has been floorplanned
+`rtl-freeze-6` is routed with no router violation after 23 passes on its new outline (`lane-rf6-1`); its final stage reads -81.6 ps of setup at 362 endpoints and +8.2 ps of hold, and its first timing round's setup repair reaches +15.0 ps (estimate), but that round's detailed route had not ended when these figures were taken, so the lane of this revision has no timing round, views or sign-off yet. The top of `rtl-freeze-6` has been floorplanned
 on stand-in views of the lane only.
 
 Earlier layouts stand for earlier RTL. The lane RTL of `rtl-freeze-4` gives
@@ -262,7 +262,14 @@ Open, each listed in `signoff/pending` or below:
   R3). Two scratch cases of the review gave a few intervals above 256 with
   no cause found (R8).
 - The lane's layout at `rtl-freeze-6` (`lane-rf6-1`, `runs/lane_closure.rst`):
-  [LANE_OPEN]
+  routed with no violation after 23 passes; setup -81.6 ps at 362
+  endpoints at the final stage (TNS -1.67 ns, worst at the queue's head into
+  a pair's write data) and hold +8.2 ps. Its first timing round mends setup
+  to +15.0 ps on its estimate, but its detailed route stopped on pins
+  without access (FLW-1011) and was started again with their nets' wires
+  removed, and had not ended when these figures were taken. The second
+  round, the views, sign-off at 1.0 GHz and the 1.05 GHz ECO of this
+  revision have not run.
 - The die-area goal of the locked limits (168,640 um2) is below 47% of the
   content of `rtl-freeze-6` (196,452 um2); the die of 196,425 um2 meets the
   requirement it stands for, and the goal's item is held open in
