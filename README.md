@@ -192,7 +192,10 @@ top's bench, coverage, mutants, directed runs and synthesis counts at that
 revision, from commit `2365e57` (RTL tagged `rtl-freeze-5` at `6142f7a`)
 for the bench, coverage, mutants, directed runs and synthesis counts of
 `rtl-freeze-5` and for `lane-rf5-1`, from commit `b215207` for
-`top-grt-12`, from
+`top-grt-12`, from commit `b565419` (tagged `rtl-freeze-6`) for the bench,
+coverage, mutants, directed runs and synthesis counts of `rtl-freeze-6` and
+for `lane-rf6-1` (its flow at commit `b565419`, the outline run at
+`7bc31e6`), from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
