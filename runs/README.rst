@@ -612,9 +612,9 @@ hold figure is the worst at the fast corner.
      - -1,670 at the final stage
      - -5.6 after the tree's hold repair (estimate); +8.2 at the final stage
      - 0 (963.5 mm)
-     - 0 after 23 passes
+     - 0 after 23 passes at the final stage; 3,067 after the first round
      - 62,881 at synthesis
-     - worst at the final stage: the queue's head into a pair's write data; the first round's detailed route started again after pin-access stops (FLW-1011) and had not ended at the record; second round, views and sign-off not reached
+     - worst at the final stage: the queue's head into a pair's write data; the first round's detailed route, started again twice after pin-access stops (FLW-1011), ended with 3,067 violations; second round, views and sign-off not reached
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -533,10 +533,23 @@ The first timing round (``flow/lib/eco.tcl``) mends setup and hold on its
 estimate, but its detailed route stopped twice on a pin without access
 point (``FLW-1011`` at ``u_buffer.beat\[2\]\[86\]`` and at a pair's
 delete flag), and each restart, with the nets at that pin unrouted,
-started again from several thousand violations. At the end of this record
-that route was still running, so the second round, the views of the
-lane's last round, sign-off and the 1.05 GHz ECO of rtl-freeze-6 have no
-figures. The picture ``images/lane_rf6_1_routed.png`` is the final stage's
+started again from several thousand violations (9,632, then 10,411). The
+third attempt ran 33 minutes and ended with 3,067 violations, which its last
+passes no longer reduced::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     56      0     35      0      8      0
+    EOL                  0     56      0     68      0     28      0     18      0      0
+    Metal Spacing       33    149      0    121      0     19      0     15      0      0
+    Short                0    408     28    601      1    187      0    103      0     18
+    eolKeepOut           0    420      0    336      0    246      0    105      0      0
+
+The final stage's route had none, so the round's rerouting made them; why
+the router found no access at the two pins, and why the third attempt
+stalled, was not traced. lane-fixed-2's rounds had met the same stop
+(DRT-1231) and recovered. The second round ran on that database when the
+session ended, so the views of the lane's last round, sign-off and the
+1.05 GHz ECO of rtl-freeze-6 have no figures. The picture ``images/lane_rf6_1_routed.png`` is the final stage's
 route.
 
 What was not checked

@@ -26,7 +26,7 @@ lane and the die have a new outline: 125.82 x 262.17 um lanes in a die of
 580.608 x 338.31 um, 47% of the new content. That is above the die-area goal
 of the locked limits (168,640 um2, 47% of the content at an earlier freeze),
 whose item is held open in `signoff/pending` with this reason. The lane of
-`rtl-freeze-6` is routed with no router violation after 23 passes on its new outline (`lane-rf6-1`); its final stage reads -81.6 ps of setup at 362 endpoints and +8.2 ps of hold, and its first timing round's setup repair reaches +15.0 ps (estimate), but that round's detailed route had not ended when these figures were taken, so the lane of this revision has no timing round, views or sign-off yet. The top of `rtl-freeze-6` has been floorplanned
+`rtl-freeze-6` is routed with no router violation after 23 passes on its new outline (`lane-rf6-1`); its final stage reads -81.6 ps of setup at 362 endpoints and +8.2 ps of hold, and its first timing round's setup repair reaches +15.0 ps (estimate), but that round's detailed route, started again twice after stops at pins without access, ended with 3,067 violations (shorts and spacing on M2 to M6), so the lane of this revision has no clean timing round, views or sign-off yet. The top of `rtl-freeze-6` has been floorplanned
 on stand-in views of the lane only.
 
 Earlier layouts stand for earlier RTL. The lane RTL of `rtl-freeze-4` gives
@@ -268,11 +268,13 @@ Open, each listed in `signoff/pending` or below:
   routed with no violation after 23 passes; setup -81.6 ps at 362
   endpoints at the final stage (TNS -1.67 ns, worst at the queue's head into
   a pair's write data) and hold +8.2 ps. Its first timing round mends setup
-  to +15.0 ps on its estimate, but its detailed route stopped on pins
-  without access (FLW-1011) and was started again with their nets' wires
-  removed, and had not ended when these figures were taken. The second
-  round, the views, sign-off at 1.0 GHz and the 1.05 GHz ECO of this
-  revision have not run.
+  to +15.0 ps on its estimate, but its detailed route stopped twice on pins
+  without access (FLW-1011), was started again each time with their nets'
+  wires removed, and ended with 3,067 violations (mostly shorts and
+  end-of-line keep-outs on M2 to M5), against none after the final stage.
+  The cause was not traced. The second round ran on that database at the
+  end of the session; the views, sign-off at 1.0 GHz and the 1.05 GHz ECO
+  of this revision have not run.
 - The die-area goal of the locked limits (168,640 um2) is below 47% of the
   content of `rtl-freeze-6` (196,452 um2); the die of 196,425 um2 meets the
   requirement it stands for, and the goal's item is held open in
