@@ -588,6 +588,15 @@ hold figure is the worst at the fast corner.
      - not routed
      - 10,377 delay cells, none resized by the slew repair around them
      - worst at the end: the input stage's base register into the registered last-word bound, across 256 ps of skew between the port branch and the core; the owed-word registers of top-grt-11 no longer fail
+   * - top-grt-13
+     - from synthesis: rtl-freeze-6 (commit ``b565419``) on lane-rf6-1's final-stage views, die 580.608 x 338.31 um
+     - -124.0 at 169 endpoints before the placement's repair, +0.61 after it (estimate)
+     - 0 after the placement's repair
+     - not reached
+     - not reached
+     - not routed
+     - 69,478 placed
+     - the tree stage was still running at the end of the session
    * - lane-rf5-1
      - from synthesis: rtl-freeze-5 (commit ``6142f7a``), lane flow of lane-fixed-2
      - +0.19 after the tree's repair, -12.7 after its hold repair; -0.49 after the global route's repair and -122.3 at the end of that stage (estimates)

@@ -259,4 +259,5 @@ The placement and the short global route come from ``make ism_lane-place``,
 ``7bc31e6``'s RTL with this outline, before the lane's scan ports grew to
 eight chains. The top's floorplan on this die places the lanes along the
 north edge with 6.69 um channels and 163 pins on the west edge (0.446 um
-apart), on stand-in views of the lane; it was not placed or routed there.
+apart), first on stand-in views of the lane and then in run top-grt-13
+(``top_closure.rst``), which is placed and was not routed.

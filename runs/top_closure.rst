@@ -667,6 +667,26 @@ copy of the progress itself, without ``W``, takes ``work_base`` out of the
 path; that change was not made. The worst hold path runs from the merge's
 input registers into ``current_source`` (-63.3 ps at FF).
 
+The top of rtl-freeze-6 (top-grt-13)
+------------------------------------
+
+The top of rtl-freeze-6 (RTL of commit ``b565419``, the top's own RTL as in
+rtl-freeze-5 but for its 41 scan ports) was started on the new die of
+580.608 x 338.31 um with the lane's views of lane-rf6-1's final stage
+(``make ism_lane-route-abstract``, then ``make roatan_ism-grt
+ROATAN_ISM_LANE_VIEWS=build/ism_lane/views_route NUM_CORES=6``). The
+floorplan places the lanes of 125.82 x 262.17 um along the north edge with
+6.69 um channels above the 76.14 um strip, the output SRAMs at the west end
+of the lane row, 1,158 pins on the south edge and 163 on the west edge
+(0.446 um apart). Placement reads 75% of the core as design area (147,338
+um2, lanes and SRAMs included) and 69,478 cells, and its repair goes from
+-124.0 ps on 169 endpoints (the sequencer's reported-progress registers) to
++0.61 ps (estimate). The tree stage was still in its clock nets' global
+route when the session's figures were taken, so the run has no tree,
+global route or hold figures. An earlier try on the lane's stand-in views
+stopped in the tree stage (FLW-0959, a view not in ps), as those views
+carry no timing.
+
 What was not run
 ----------------
 

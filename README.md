@@ -26,8 +26,9 @@ lane and the die have a new outline: 125.82 x 262.17 um lanes in a die of
 580.608 x 338.31 um, 47% of the new content. That is above the die-area goal
 of the locked limits (168,640 um2, 47% of the content at an earlier freeze),
 whose item is held open in `signoff/pending` with this reason. The lane of
-`rtl-freeze-6` is routed with no router violation after 23 passes on its new outline (`lane-rf6-1`); its final stage reads -81.6 ps of setup at 362 endpoints and +8.2 ps of hold, and its first timing round's setup repair reaches +15.0 ps (estimate), but that round's detailed route, started again twice after stops at pins without access, ended with 3,067 violations (shorts and spacing on M2 to M6), so the lane of this revision has no clean timing round, views or sign-off yet. The top of `rtl-freeze-6` has been floorplanned
-on stand-in views of the lane only.
+`rtl-freeze-6` is routed with no router violation after 23 passes on its new outline (`lane-rf6-1`); its final stage reads -81.6 ps of setup at 362 endpoints and +8.2 ps of hold, and its first timing round's setup repair reaches +15.0 ps (estimate), but that round's detailed route, started again twice after stops at pins without access, ended with 3,067 violations (shorts and spacing on M2 to M6), so the lane of this revision has no clean timing round, views or sign-off yet. The top of `rtl-freeze-6` was placed on the lane's
+final-stage views (`top-grt-13`: +0.61 ps after the placement's repair, an
+estimate) and was in its tree stage when these figures were taken.
 
 Earlier layouts stand for earlier RTL. The lane RTL of `rtl-freeze-4` gives
 SIGNOFF PASS at 1.0 GHz after two timing rounds on its extracted route (run
@@ -279,8 +280,9 @@ Open, each listed in `signoff/pending` or below:
   content of `rtl-freeze-6` (196,452 um2); the die of 196,425 um2 meets the
   requirement it stands for, and the goal's item is held open in
   `signoff/pending`.
-- The top of `rtl-freeze-6` has no layout beyond a floorplan on stand-in
-  views of the lane; no top layout of any revision has passed sign-off.
+- The top of `rtl-freeze-6` was placed on the lane's final-stage views
+  (`top-grt-13`, `runs/top_closure.rst`) and has no tree, route or
+  sign-off; no top layout of any revision has passed sign-off.
 - The top's layout at `rtl-freeze-5` (`top-grt-12`, on the lane views of
   `rtl-freeze-4`): -28.5 ps at six endpoints after the global route's
   repair, the input stage's last-word multiplexer leading; -352.6 ps
