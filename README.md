@@ -201,7 +201,7 @@ commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
 `daf1503`, `87564c9`, `23747ed`, `2479b10` (`rtl-freeze-4`), `2365e57`
-(`rtl-freeze-5`), `f8d34bf` and `c9f376f` (`rtl-freeze-6`, 27.5 min).
+(`rtl-freeze-5`), `f8d34bf`, `c9f376f` (`rtl-freeze-6`, 27.5 min) and `89b1d72` (32.9 min).
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
