@@ -22,8 +22,8 @@ FLAG_UNDEFINED = 1
 FLAG_FRAME_ERROR = 2
 
 # memory depths of the testbench
-IN_DEPTH = 16384
-OUT_DEPTH = 16384
+IN_DEPTH = 32768
+OUT_DEPTH = 32768
 PARAM_DEPTH = 256
 
 
@@ -1111,8 +1111,112 @@ def run_rate_kinds():
     return run
 
 
+# One lane with W above 242, whose loads of all 256 words end after the output key's last slot
+def run_rate_shift():
+    run = Run("rate_shift")
+    rng = random.Random(2323)
+
+    for lane, word_shift in ((0, 243), (2, 250), (3, 255)):
+        bases = [0, 0, 0, 0]
+        bases[lane] = base(rng.randrange(1, 4096), word_shift, rng.randrange(256))
+        segments, ends = lane_alone(lane, [Container(key, BITMAP, full_words(rng)) for key in range(24)])
+        run.add(segments, bases, empty_end_positions=ends)
+
+    segments, ends = lane_alone(1, [Container(key, BITMAP, full_words(rng)) for key in range(40)])
+    run.add(segments, [0, 0x000DFED4, 0, 0], empty_end_positions=ends)
+
+    # Lanes 0 and 1 with H at 0 and 32, so that their keys do not meet, and one of them with W in
+    # 247 to 253. All four end headers come last.
+    near = rng.randrange(2)
+    bases = [base(32 * lane, rng.randint(247, 253) if lane == near else rng.randrange(256), rng.randrange(256))
+             for lane in range(2)] + [0, 0]
+    segments = [[bitmap_or_array(rng, key) for key in range(20)] for _ in range(2)] + [[], []]
+    run.add(segments, bases, end_mode="end", empty_end_positions={2: 40, 3: 40})
+    return run
+
+
+def random_entries(rng, words):
+    return model.bits_from_offsets(rng.sample(range(256 * words), 4096))
+
+
+# One lane whose loads end as the key's first head reads go out. The first three merges hold
+# 4,096 random entries in words 0 to 199, from seeds whose contents miss 256 cycles (nine of the
+# seeds 2400 to 2423 do). The last spreads the entries over all 256 words, which misses on every
+# content.
+HANDOVER_SEEDS = (2400, 2403, 2412)
+
+
+def run_rate_handover():
+    run = Run("rate_handover")
+    for seed in HANDOVER_SEEDS:
+        rng = random.Random(seed)
+        segments, ends = lane_alone(1, [Container(key, ARRAY, random_entries(rng, 200)) for key in range(24)])
+        run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+
+    rng = random.Random(2424)
+    segments, ends = lane_alone(3, [Container(key, ARRAY, random_entries(rng, 256)) for key in range(24)])
+    run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+    return run
+
+
+def block_array(rng, words):
+    """An array of 16 entries in each of a run of consecutive words."""
+    first = rng.randrange(257 - words)
+    return model.bits_from_offsets(256 * index + offset for index in range(first, first + words)
+                                   for offset in rng.sample(range(256), 16))
+
+
+def every_lane(rng, lanes, keys, words_of_key):
+    segments = [[Container(key, ARRAY, block_array(rng, words_of_key(rng))) for key in range(keys)]
+                for _ in range(lanes)]
+    return segments + [[] for _ in range(4 - lanes)]
+
+
+# Several lanes on every key with containers of 17 beats, more than the lane buffer holds
+def run_rate_undecided():
+    run = Run("rate_undecided")
+    rng = random.Random(2525)
+    run.add(every_lane(rng, 2, 32, lambda rng: 32), [0, 0, 0, 0], end_mode="end",
+            empty_end_positions={2: 64, 3: 64})
+    run.add(every_lane(rng, 4, 32, lambda rng: 32), [0, 0, 0, 0], end_mode="end")
+    return run
+
+
+# Four lanes on every key with containers of 41 to 57 beats
+def run_rate_long():
+    run = Run("rate_long")
+    rng = random.Random(2626)
+    run.add(every_lane(rng, 4, 24, lambda rng: rng.randint(80, 112)), [0, 0, 0, 0], end_mode="end")
+    run.add(every_lane(rng, 4, 24, lambda rng: 112), [0, 0, 0, 0], end_mode="end")
+    return run
+
+
+def four_word_windows(rng):
+    """4,096 entries in words 0 to 199: groups of a word of 78 or 79 entries and three words of one."""
+    heavy = [79] * 50
+    for group in rng.sample(range(50), 4):
+        heavy[group] = 78
+    offsets = []
+    for group, count in enumerate(heavy):
+        first = 4 * group
+        offsets += [256 * first + offset for offset in rng.sample(range(256), count)]
+        offsets += [256 * index + rng.randrange(256) for index in range(first + 1, first + 4)]
+    assert len(offsets) == 4096
+    return model.bits_from_offsets(offsets)
+
+
+# One lane with arrays whose 16-entry windows touch four or five words
+def run_rate_windows():
+    run = Run("rate_windows")
+    rng = random.Random(2727)
+    segments, ends = lane_alone(0, [Container(key, ARRAY, four_word_windows(rng)) for key in range(24)])
+    run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+    return run
+
+
 MERGE_END_AND_RATE = [run_delete_end, run_rate_load, run_rate_lanes, run_rate_choice, run_rate_entries,
-                      run_rate_idle, run_rate_mix, run_rate_spread, run_rate_kinds]
+                      run_rate_idle, run_rate_mix, run_rate_spread, run_rate_kinds, run_rate_shift,
+                      run_rate_handover, run_rate_undecided, run_rate_long, run_rate_windows]
 
 
 # directed cases, run by make bench-directed outside sign-off

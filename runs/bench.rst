@@ -666,3 +666,170 @@ branches 100%, mutants 28 of 30 and 19 of 20 at the top, 27 of 30 and 18 of
 The other survivors are those listed above (the buffer's ``header[0]``,
 ``in_header_q``, ``slot_first`` in ``passed``, the aligner's ``read_valid``
 reset and the merge's ``track_clear`` reset).
+
+Rate runs of five more stream shapes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five runs hold stream shapes that still miss 256 cycles a container on the
+RTL of ``rtl-freeze-6``. They are measured like the other rate runs, with
+both streams at full rate, the end headers last and every interval from
+container 2 of each merge counted. Their stimulus and expected output come
+from the reference model (``python3 model/gen_cases.py rate_shift
+rate_handover rate_undecided rate_long rate_windows``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``rate_shift``
+     - One lane on consecutive keys, each a bitmap with no zero word and
+       about a quarter of its bits set, under a base with ``W`` of 243, 250
+       and 255 (24 keys in lanes 0, 2 and 3, random ``H`` and ``S``) and
+       ``BASE1`` 0x000dfed4 (``W`` 254, 40 keys in lane 1). The last merge
+       has lanes 0 and 1 on 20 keys each, bitmaps and arrays of 16 entries
+       in every word at random, with ``BASE0`` 0x0000fc66 (``W`` 252) and
+       ``BASE1`` 0x00200bdb. Their ``H`` of 0 and 32 keep the two lanes'
+       keys apart.
+   * - ``rate_handover``
+     - Lane 1 alone on 24 arrays of 4,096 distinct random offsets in words
+       0 to 199, in three merges of contents that miss the rate (seeds 2400,
+       2403 and 2412, nine of the seeds 2400 to 2423 do), and lane 3 with
+       the offsets over all 256 words.
+   * - ``rate_undecided``
+     - Lanes 0 and 1, then all four lanes, on 32 keys, each lane sending an
+       array of 16 entries in each of 32 consecutive words (17 beats).
+   * - ``rate_long``
+     - All four lanes on 24 keys, each an array of 16 entries in each of 80
+       to 112 consecutive words at random (41 to 57 beats), and a merge
+       with 112 words throughout.
+   * - ``rate_windows``
+     - Lane 0 alone on 24 arrays of 4,096 entries in words 0 to 199, in 50
+       groups of a word of 78 or 79 random entries followed by three words
+       of one entry each.
+
+The figures are those before the RTL change, from ``make
+bench-directed-top`` at 16 entries a cycle and ``make bench-entries32``,
+each giving the largest interval and the mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run, merge
+     - Case
+     - 16 entries
+     - 32 entries
+   * - ``rate_shift`` 0
+     - Lane 0, ``BASE0`` 0x0ab6f3cb (``W`` 243)
+     - 257, mean 256.05
+     - 257, mean 256.05
+   * - ``rate_shift`` 1
+     - Lane 2, ``BASE2`` 0x0b4cfa73 (``W`` 250)
+     - 261, mean 256.23
+     - 261, mean 256.23
+   * - ``rate_shift`` 2
+     - Lane 3, ``BASE3`` 0x0ef8ffb4 (``W`` 255)
+     - 261, mean 258.73
+     - 261, mean 258.73
+   * - ``rate_shift`` 3
+     - Lane 1, ``BASE1`` 0x000dfed4, 40 keys
+     - 261, mean 258.13
+     - 261, mean 258.13
+   * - ``rate_shift`` 4
+     - Lanes 0 and 1, ``W`` 252 in ``BASE0``
+     - 261, mean 256.59
+     - 261, mean 256.59
+   * - ``rate_handover`` 0 to 2
+     - Lane 1, words 0 to 199
+     - 258, 257 and 258, means 256.10, 256.05 and 256.10
+     - 256, mean 256.00
+   * - ``rate_handover`` 3
+     - Lane 3, all 256 words
+     - 259, mean 257.05
+     - 256, mean 256.00
+   * - ``rate_undecided`` 0, 1
+     - Two lanes, then four
+     - 259, mean 259.00
+     - 259, mean 259.00
+   * - ``rate_long`` 0
+     - Four lanes, 80 to 112 words
+     - 380, mean 340.48
+     - 377, mean 338.14
+   * - ``rate_long`` 1
+     - Four lanes, 112 words
+     - 406, mean 406.00
+     - 403, mean 403.00
+   * - ``rate_windows`` 0
+     - Lane 0, windows of four and five words
+     - 300, mean 299.67
+     - 256, mean 256.00
+
+The causes below come from traces of the same shapes and were not traced
+again on these case files. In ``rate_shift`` the switch to the next output
+key waits until the head lane's whole load is written, which with ``W``
+above 242 ends after the key's last slot. In ``rate_handover`` each load ends in the first cycles
+of its key's head reads, and the owed-word rule holds those reads on
+progress reports several cycles old. In ``rate_undecided`` the later lanes'
+headers of a key arrive after the key has been chosen, so those lanes are
+settled only after the switch and each key's first slot goes three cycles
+late. In ``rate_long`` a lane's later beats enter only as its loader frees
+room in the lane buffer, and the stream's order keeps the other lanes'
+beats behind them. In ``rate_windows`` a gather step finishes at most three
+words, so a window whose entries touch four or five words takes two steps.
+
+Each run must fail before the RTL change and pass after it, and the changes
+land one at a time, so the five runs are known misses in
+``DIRECTED_KNOWN_RUNS`` of ``flow/bench/level.mk``. They are run after the
+runs that must pass, and ``scripts/pending_gate.py`` reads their verdicts.
+A row ``roatan_ism_bench_TEST`` of ``signoff/pending`` holds run ``TEST``
+open only for header intervals above 256 cycles after bit-exact output. A
+wrong output, a hang, a crash or a run with no verdict fails under no row,
+and a known miss that passes fails on its unused row, so that it is moved
+to ``DIRECTED_RATE_RUNS`` and its row taken out. ``make bench-entries32``
+runs the same gate on ``ENTRIES32_KNOWN_RUNS``, which holds ``rate_shift``,
+``rate_undecided`` and ``rate_long``. ``rate_handover`` and
+``rate_windows`` pass at 32 entries a cycle and are runs that must pass
+there. ``rate_shift`` needs 19,628 input and 19,672 output beats, so the
+bench's stimulus memories now hold 32,768 beats each.
+
+``make bench-directed-top`` (``NUM_CORES=3``) passes its 24 runs as before,
+and the gate ends with these lines:
+
+::
+
+    OPEN  bench_rate_shift: BENCH FAIL container 24 of merge 0 follows its predecessor after 257 cycles, 44 header intervals in all above 256 cycles [...]
+    OPEN  bench_rate_handover: BENCH FAIL container 4 of merge 0 follows its predecessor after 258 cycles, 17 header intervals in all above 256 cycles [...]
+    OPEN  bench_rate_undecided: BENCH FAIL container 3 of merge 0 follows its predecessor after 259 cycles, 58 header intervals in all above 256 cycles [...]
+    OPEN  bench_rate_long: BENCH FAIL container 3 of merge 0 follows its predecessor after 321 cycles, 42 header intervals in all above 256 cycles [...]
+    OPEN  bench_rate_windows: BENCH FAIL container 3 of merge 0 follows its predecessor after 299 cycles, 21 header intervals in all above 256 cycles [...]
+    5 findings, OPEN
+
+``make bench-directed-lane`` gives the same verdicts and cycle counts
+through the lane's probes. ``signoff run --only bench`` of the top passes
+its 16 items with the larger memories (48 s).
+
+``make bench-entries32`` passes its eleven runs, ``rate_handover`` (27,474
+cycles) and ``rate_windows`` (6,878) included, and ends with ``3 findings,
+OPEN`` on ``rate_shift``, ``rate_undecided`` (259 cycles) and ``rate_long``
+(320 cycles).
+
+``make bench-directed-bad`` holds three bad inputs of the gate, each on the
+top's simulation: ``rate_long`` with its row taken out, ``rate_entries``
+listed as a known miss with a row of its own, and ``rate_windows`` without
+its last end header. Their commands, taken from ``make -n
+bench-directed-bad``, gave:
+
+::
+
+    FAIL  bench_rate_long: BENCH FAIL container 3 of merge 0 follows its predecessor after 321 cycles, 42 header intervals in all above 256 cycles
+    FAIL  nothing fails under the pending row roatan_ism_bench_rate_entries: remove the row
+    FAIL  bench_rate_windows: BENCH FAIL watchdog at cycle 100001 in merge 0, 3099 of 3099 input beats and 2967 of 3097 output beats taken
+
+``make bench-directed-top`` with ``rate_entries`` added to
+``DIRECTED_KNOWN_RUNS`` and a row for it failed on the unused row in the
+same way. A simulation that ends on a segmentation fault gave ``FAIL
+bench_rate_undecided: no BENCH PASS line``, and a missing simulation
+``FAIL bench_rate_undecided: no verdict``. The rest of ``make
+bench-directed-bad`` was not run on these files.

@@ -47,6 +47,15 @@ def main():
             if ":" not in key:
                 rows[key] = reason.strip()
 
+    # A row LEVEL_bench_TEST holds a directed run kept as a known miss of the output rate, and
+    # only its header intervals above 256 cycles, since a hang, a crash or a wrong output must fail.
+    for key in rows:
+        if key.startswith(f"{level}_bench_"):
+            kind = key[len(level) + 1:]
+            KINDS[kind] = re.compile(rf"^{re.escape(kind)}: BENCH FAIL container \d+ of merge \d+ follows its predecessor "
+                                     r"after \d+ cycles, \d+ header intervals in all above 256 cycles$")
+            ITEMS[kind] = re.compile(rf"^(PASS|FAIL) {re.escape(kind)}: ")
+
     failures = [line[5:] for line in lines if line.startswith("FAIL ")]
     used = set()
     status = 0

@@ -2,8 +2,8 @@
 
 module roatan_ism_tb;
 
-    localparam IN_DEPTH = 16384;
-    localparam OUT_DEPTH = 16384;
+    localparam IN_DEPTH = 32768;
+    localparam OUT_DEPTH = 32768;
     localparam PARAM_DEPTH = 256;
     localparam RECORD = 16;
     localparam FLAG_UNDEFINED = 1;
@@ -1281,6 +1281,51 @@ module roatan_ism_tb;
         rate_verdict;
     endtask
 
+    task automatic test_rate_shift;
+        integer merge;
+        if (params[0] != 32'd5)
+            fail($sformatf("rate_shift case files hold %0d merges, expected 5", params[0]));
+        for (merge = 0; merge < 4; merge = merge + 1)
+            rate_merge(merge, 2, $sformatf("one lane with bases 0x%08x 0x%08x 0x%08x 0x%08x, bitmaps with no zero word",
+                                           param(merge, 4), param(merge, 5), param(merge, 6), param(merge, 7)));
+        rate_merge(4, 2, $sformatf("lanes 0 and 1 with BASE0 0x%08x and BASE1 0x%08x, bitmaps and arrays of 16 entries in every word",
+                                   param(4, 4), param(4, 5)));
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_handover;
+        if (params[0] != 32'd4)
+            fail($sformatf("rate_handover case files hold %0d merges, expected 4", params[0]));
+        rate_merge(0, 2, "lane 1, arrays of 4,096 random entries in words 0 to 199");
+        rate_merge(1, 2, "the same with other contents");
+        rate_merge(2, 2, "the same with other contents");
+        rate_merge(3, 2, "lane 3, arrays of 4,096 random entries in all 256 words");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_undecided;
+        if (params[0] != 32'd2)
+            fail($sformatf("rate_undecided case files hold %0d merges, expected 2", params[0]));
+        rate_merge(0, 2, "lanes 0 and 1 on every key, arrays of 16 entries in each of 32 words");
+        rate_merge(1, 2, "four lanes on every key, the same");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_long;
+        if (params[0] != 32'd2)
+            fail($sformatf("rate_long case files hold %0d merges, expected 2", params[0]));
+        rate_merge(0, 2, "four lanes on every key, arrays of 16 entries in each of 80 to 112 words");
+        rate_merge(1, 2, "four lanes on every key, arrays of 16 entries in each of 112 words");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_windows;
+        if (params[0] != 32'd1)
+            fail($sformatf("rate_windows case files hold %0d merges, expected 1", params[0]));
+        rate_merge(0, 2, "lane 0, arrays of 4,096 entries in groups of a word of 78 or 79 and three words of one");
+        rate_verdict;
+    endtask
+
     task automatic test_rate_idle;
         if (params[0] != 32'd2)
             fail($sformatf("rate_idle case files hold %0d merges, expected 2", params[0]));
@@ -1399,6 +1444,16 @@ module roatan_ism_tb;
                 test_rate_spread;
             else if (test_name == "rate_kinds")
                 test_rate_kinds;
+            else if (test_name == "rate_shift")
+                test_rate_shift;
+            else if (test_name == "rate_handover")
+                test_rate_handover;
+            else if (test_name == "rate_undecided")
+                test_rate_undecided;
+            else if (test_name == "rate_long")
+                test_rate_long;
+            else if (test_name == "rate_windows")
+                test_rate_windows;
             else if (test_name == "rate_idle")
                 test_rate_idle;
             else if (test_name == "rate_mix")

@@ -36,6 +36,14 @@ DIRECTED_RATE_RUNS = +test=delete_end,+seed=12 +test=rate_load,+seed=13 +test=ra
 	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16 +test=rate_lanes,+seed=17 +test=rate_entries,+seed=18 \
 	+test=rate_spread,+seed=19 +test=rate_kinds,+seed=20
 
+# Known misses of the output rate. Each gives a PASS or FAIL line named bench_TEST to
+# scripts/pending_gate.py, which holds open only header intervals above 256 cycles, by the row
+# roatan_ism_bench_TEST of signoff/pending. A known miss that passes fails the gate on its unused
+# row, and then belongs in DIRECTED_RATE_RUNS.
+DIRECTED_KNOWN_RUNS = +test=rate_shift,+seed=21 +test=rate_handover,+seed=22 +test=rate_undecided,+seed=23 \
+	+test=rate_long,+seed=24 +test=rate_windows,+seed=25
+
+directed_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
 directed_log_name = $(subst +,,$(subst $(comma),_,$(1)))
 
 # $(1) simulation, $(2) level, $(3) REACH variable prefix, $(4) log folder
@@ -50,6 +58,23 @@ define directed_cases
 		--plusargs '$(subst $(comma), ,$(run))' --log $(4)/rate_runs/$(call directed_log_name,$(run)).log \
 		--label '$(2) $(subst +,,$(run))' || status=1;) \
 	exit $$status
+	$(call directed_known,$(1),$(4),.,$(DIRECTED_KNOWN_RUNS))
+	@echo "$(2) known misses:"
+	python3 scripts/pending_gate.py $(4)/known_runs.log roatan_ism signoff/pending
+endef
+
+# A run that gives no verdict line, such as one that crashes, fails under no row. With no runs the
+# log holds only its closing line.
+# $(1) simulation, $(2) log folder, $(3) folder that holds tests/cases, $(4) runs
+define directed_known
+	@mkdir -p $(2)
+	@{ :; $(foreach run,$(4),verdict=$$(python3 scripts/bench_directed.py --sim $(1) --test $(run) --root $(3) \
+		--plusargs '$(subst $(comma), ,$(run))' --log $(2)/known_runs/$(call directed_log_name,$(run)).log \
+		--label bench_$(call directed_test,$(run))); \
+		echo "$${verdict:-BENCH-DIRECTED FAIL bench_$(call directed_test,$(run)): no verdict}" | sed 's/^BENCH-DIRECTED //';) } \
+		> $(2)/known_runs.log
+	@failed=$$(grep -c '^FAIL ' $(2)/known_runs.log); \
+		if [ "$$failed" = 0 ]; then echo "bench targets met"; else echo "$$failed bench checks failed"; fi >> $(2)/known_runs.log
 endef
 
 .PHONY: bench-directed bench-directed-top bench-directed-lane bench-directed-bad
@@ -148,6 +173,52 @@ DIRECTED_FAULT_STATUS = -e "/^ *load_pair <= 1'b0;$$/d" -e "0,/^ *load_words <= 
 # the merge's nonzero flag leaves out the fourth lane's word
 DIRECTED_FAULT_FLAG = -e 's/merged_nonzero <= |(input0 | input1 | input2 | input3);/merged_nonzero <= |(input0 | input1 | input2);/'
 
+# a known miss whose row is taken out of signoff/pending
+# $(1) test
+define directed_known_unheld
+	@rm -rf $(DIRECTED_BAD)/unheld_$(1) && mkdir -p $(DIRECTED_BAD)/unheld_$(1)
+	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/unheld_$(1),.,$(filter +test=$(1)$(comma)%,$(DIRECTED_KNOWN_RUNS)))
+	grep -v '^roatan_ism_bench_$(1) ' signoff/pending > $(DIRECTED_BAD)/unheld_$(1)/pending
+	! cmp -s signoff/pending $(DIRECTED_BAD)/unheld_$(1)/pending
+	! python3 scripts/pending_gate.py $(DIRECTED_BAD)/unheld_$(1)/known_runs.log roatan_ism $(DIRECTED_BAD)/unheld_$(1)/pending \
+		> $(DIRECTED_BAD)/unheld_$(1)/gate.log
+	@grep '^FAIL  bench_$(1): ' $(DIRECTED_BAD)/unheld_$(1)/gate.log \
+		|| { cat $(DIRECTED_BAD)/unheld_$(1)/gate.log; echo "BENCH-DIRECTED FAIL $(1) without its row: failed for another reason"; exit 1; }
+	@echo "BENCH-DIRECTED PASS $(1) without its row: the gate fails as it must"
+endef
+
+# a run that passes, listed as a known miss with a row of its own
+# $(1) test
+define directed_known_passing
+	@rm -rf $(DIRECTED_BAD)/passing_$(1) && mkdir -p $(DIRECTED_BAD)/passing_$(1)
+	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/passing_$(1),.,$(filter +test=$(1)$(comma)%,$(DIRECTED_RATE_RUNS)))
+	{ cat signoff/pending; echo 'roatan_ism_bench_$(1)  a run that must pass, held as a known miss'; } > $(DIRECTED_BAD)/passing_$(1)/pending
+	! python3 scripts/pending_gate.py $(DIRECTED_BAD)/passing_$(1)/known_runs.log roatan_ism $(DIRECTED_BAD)/passing_$(1)/pending \
+		> $(DIRECTED_BAD)/passing_$(1)/gate.log
+	@grep '^FAIL  nothing fails under the pending row roatan_ism_bench_$(1):' $(DIRECTED_BAD)/passing_$(1)/gate.log \
+		|| { cat $(DIRECTED_BAD)/passing_$(1)/gate.log; echo "BENCH-DIRECTED FAIL $(1) as a known miss: failed for another reason"; exit 1; }
+	@echo "BENCH-DIRECTED PASS $(1) as a known miss: the gate fails as it must"
+endef
+
+# a known miss that hangs: the last end header is taken out of the case files of a run of one merge
+# $(1) test
+define directed_known_hang
+	@rm -rf $(DIRECTED_BAD)/hang_$(1) && mkdir -p $(DIRECTED_BAD)/hang_$(1)/tests/cases
+	@cp -r tests/cases/$(1) $(DIRECTED_BAD)/hang_$(1)/tests/cases/
+	@python3 -c "import sys; folder = sys.argv[1]; \
+		beats = open(folder + '/in.hex').read().splitlines(); open(folder + '/in.hex', 'w').write('\n'.join(beats[:-1]) + '\n'); \
+		words = open(folder + '/params.hex').read().splitlines(); assert int(words[1], 16) == 1; \
+		words[18] = '%08x' % (int(words[18], 16) - 1); open(folder + '/params.hex', 'w').write('\n'.join(words) + '\n')" \
+		$(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)
+	! cmp -s tests/cases/$(1)/in.hex $(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)/in.hex
+	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/hang_$(1),$(DIRECTED_BAD)/hang_$(1),$(filter +test=$(1)$(comma)%,$(DIRECTED_KNOWN_RUNS)))
+	! python3 scripts/pending_gate.py $(DIRECTED_BAD)/hang_$(1)/known_runs.log roatan_ism signoff/pending \
+		> $(DIRECTED_BAD)/hang_$(1)/gate.log
+	@grep '^FAIL  bench_$(1): .*watchdog' $(DIRECTED_BAD)/hang_$(1)/gate.log \
+		|| { cat $(DIRECTED_BAD)/hang_$(1)/gate.log; echo "BENCH-DIRECTED FAIL $(1) without its last end header: failed for another reason"; exit 1; }
+	@echo "BENCH-DIRECTED PASS $(1) without its last end header: the gate fails as it must"
+endef
+
 bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_flipped,early_switch,top,$(DIRECTED_OUT)/top/obj/sim)
 	$(call directed_flipped,delete_busy,top,$(DIRECTED_OUT)/top/obj/sim)
@@ -174,11 +245,19 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,lane_buffer_four,ism_params.vh,$(DIRECTED_FAULT_BUFFER),rate_lanes,'header intervals',plain)
 	$(call directed_fault,bitmap_waits,ism_loader.v,$(DIRECTED_FAULT_BITMAP),rate_kinds,'header intervals',plain)
 	$(call directed_fault,two_groups,ism_loader_gather.v,$(DIRECTED_FAULT_GROUPS),rate_spread,'header intervals',plain)
+	$(call directed_known_unheld,rate_long)
+	$(call directed_known_passing,rate_entries)
+	$(call directed_known_hang,rate_windows)
 	@echo "bench-directed-bad: every bad input failed"
 
 # The merge end and rate runs again with ENTRIES_PER_CYCLE at 32, the top of its range, on a copy
 # of the RTL in the build folder. Outside CI and sign-off, which build the delivered value.
 ENTRIES32_OUT ?= build/bench_entries32
+
+# rate_handover and rate_windows pass at 32 entries a cycle, so they are runs that must pass there.
+ENTRIES32_KNOWN_RUNS = $(filter $(DIRECTED_KNOWN_RUNS),+test=rate_shift,+seed=21 +test=rate_undecided,+seed=23 \
+	+test=rate_long,+seed=24)
+ENTRIES32_RUNS = $(DIRECTED_RATE_RUNS) $(filter-out $(ENTRIES32_KNOWN_RUNS),$(DIRECTED_KNOWN_RUNS))
 
 .PHONY: bench-entries32
 
@@ -191,7 +270,10 @@ $(ENTRIES32_OUT)/obj/sim: $(DIRECTED_TOP_SOURCES) rtl/ism_params.vh $(DIRECTED_M
 
 bench-entries32: $(ENTRIES32_OUT)/obj/sim
 	@status=0; \
-	$(foreach run,$(DIRECTED_RATE_RUNS),python3 scripts/bench_directed.py --sim $< --test $(run) \
+	$(foreach run,$(ENTRIES32_RUNS),python3 scripts/bench_directed.py --sim $< --test $(run) \
 		--plusargs '$(subst $(comma), ,$(run))' --log $(ENTRIES32_OUT)/$(call directed_log_name,$(run)).log \
 		--label '32 entries a cycle, $(subst +,,$(run))' || status=1;) \
 	exit $$status
+	$(call directed_known,$<,$(ENTRIES32_OUT),.,$(ENTRIES32_KNOWN_RUNS))
+	@echo "32 entries a cycle, known misses:"
+	python3 scripts/pending_gate.py $(ENTRIES32_OUT)/known_runs.log roatan_ism signoff/pending
