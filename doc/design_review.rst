@@ -296,7 +296,8 @@ freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
 architecture get. U9 and U10 had the fifth round, U11 to U16 the sixth,
-U17 and U18 the seventh, and U19 to U21 the eighth.
+U17 and U18 the seventh, and U19 to U21 the eighth. U22 has not yet had
+that review.
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +634,26 @@ U17 and U18 the seventh, and U19 to U21 the eighth.
        advances rather than the most any step could push.
      - Directed run ``rate_spread`` (fails on a copy with two groups a step
        and on one whose room allows three words for every step)
+   * - U22
+     - minor
+     - Arrays of 4,096 entries in 200 words, in 50 groups of a word of 78
+       or 79 entries and three words of one entry each, gave 300 cycles a
+       key at 16 entries a cycle and 550 at 8. A step finished at most three
+       words, so a window that reached into a group of sparse words took two
+       steps. A window can touch as many words as it has entries, and a word
+       builder for each would not scale. With 4,096 random entries over all
+       256 words the queue of seven words also stopped the gather stage.
+     - The gather stage takes every window in one step and keeps the open
+       word. The merge stage builds the finished open word and the new open
+       word, and pushes the window's other finished groups as one window
+       item, which takes one place in the queue. A single word builder at
+       the head of the queue builds one word a cycle from the head place
+       into the head word register, which drives the write port. The queue
+       has 16 places below 24 entries a cycle and 8 above 16. 2,938 more
+       flops a lane (14,145), 70,046 cells at synthesis (62,881 before)
+       and 20,892 um2 of content (19,514 um2), so the outline grows again.
+     - Every bench and directed run, bit-exact. No directed run holds the
+       new case's rate.
 
 Fourth round
 ------------

@@ -233,32 +233,44 @@ of the key has been written and its pair has been taken. An end header also
 leaves the loader idle until ``cmd_clear``.
 
 The loader expands each container into 256-bit words and writes each touched
-word once, in rising word order, through a queue of seven words ahead of the
-single write port, one word a cycle. A word that no entry touches is never
-written. Each queued word carries its memory address, its key's place in the
-loader's order of keys (two bits), its delete flag and a flag on the last word
-of a posting container, so words of two keys, and of both containers of one
-key, follow each other without a gap. A gather step advances only while the
-queued words, the words that the merge stage pushes in that cycle and the
-words of the step itself number at most seven, and a bitmap beat is taken
-only while the first two number at most five. The seven places let the words
-of a new key wait for its pair while the loader goes on, and let a bitmap
-beat follow a container's last step at once.
+word once, in rising word order, through a queue ahead of the single write
+port, one word a cycle. A word that no entry touches is never written. The
+queue has ``LOADER_QUEUE_SLOTS`` places. A place holds either one finished
+word with its memory address, or one window item: a window's entries, their
+change-of-word flags and a mask of the entries whose groups the window
+finishes, however many they are. Each place carries its key's place in the
+loader's order of keys (two bits), its delete flag and a flag on the last
+word of a posting container, so words of two keys, and of both containers of
+one key, follow each other without a gap. A word builder at the head of the
+queue takes one finished word a cycle from the head place, the next group
+of a window item or the stored word, into the head word register, which
+drives the write port. A window item leaves the queue with its last group.
+
+A gather step advances only while the occupied places, the places that the
+merge stage fills in that cycle and the places that the step may fill number
+at most ``LOADER_QUEUE_SLOTS``. A step may fill one place for the open word
+that it finishes and one for a window item, which is counted whenever the
+window has a second group, or ends the container with a first group that
+starts a new word. A run segment may fill one place for the open word and one
+for its own word. A bitmap beat is taken only while the first two leave two
+places free. The places let the words of a new key wait for its pair while the
+loader goes on, and let the loader run ahead of the port by as many places.
 
 - Array: ``ENTRIES_PER_CYCLE`` entries a cycle are taken from the buffer
-  across word boundaries. Change-of-word flags between neighbouring entries
-  are computed one stage ahead, so that the loop that settles in one cycle is a
-  priority pick over those flags and the consumed mask. The same stage decodes
-  each entry of the word that closes into a row and a column one-hot of 16 bits
-  each, so that the merge stage builds that word with one AND and one OR over
-  the entries. A step takes up to three words of a window (groups of
-  entries in one word) and pushes every word that ends inside it: the word
-  left open by the step before, when the window starts a new word, and every
-  group but the window's last, which stays open for the next window unless
-  the container ends there. A step pushes three words at most, so a window
-  that starts a new word takes its third group only when that group is its
-  last and stays open. A window whose entries touch more words takes more
-  than one cycle.
+  across word boundaries, and change-of-word flags between neighbouring
+  entries are computed one stage ahead. The gather stage takes each window
+  in one step, whatever number of words its entries touch. The entries of
+  one word form a group. The open word is the last group of the window
+  before, which may continue into this window. When the window's first
+  group continues the open word, the two form a finished word, unless that
+  group is the window's only one and the container goes on. When the first
+  group starts a new word, the open word is finished alone. Every later
+  group but the last is finished too, and the last stays open unless the
+  container ends there. The merge stage has two word builders, each an AND
+  and an OR over the entries' row and column one-hots: one for the window's
+  first group, which it ORs into the finished open word, and one for the
+  last group, which becomes the open word. It pushes the finished open word
+  as one place and the window's other finished groups as one window item.
   With ``ENTRIES_PER_CYCLE`` below 32 and a divisor of 32, the first window of
   an array of more than ``ENTRIES_PER_CYCLE`` entries is taken from the beat
   after the header in the header's own cycle, when that beat is in the
@@ -267,8 +279,8 @@ beat follow a container's last step at once.
 - Bitmap: two words a beat, so a bitmap loads in 256 cycles. Zero words are
   written too. A beat passes through the merge stage's operation registers,
   which it takes while the gather stage is empty, so that its words enter the
-  queue behind those of the container before, and the first beat is taken
-  in the cycle after the bitmap's header.
+  queue behind those of the container before, each in a place of its own,
+  and the first beat is taken in the cycle after the bitmap's header.
 - Runs: one run a cycle, or one word a cycle for a run that covers several
   words. A load takes about the number of runs plus the number of words that
   runs cover.
@@ -693,14 +705,15 @@ which it is the head to word ``W - 1`` of the next output key, and is then
 free for the load of the next key. With ``W = 0`` the 256 reads are words 0 to
 255 of the key in which it is the head. The handover costs no cycle of the
 pair's port when the next key's first word waits in the queue, and it is then
-written in the first cycle after the last read. The loader runs at most seven
-words ahead of the port, so a load whose every word takes a gather cycle of
-its own reaches the queue only as fast as the port drains it. With ``W = 0`` the pair is
-released only at the first slot of the next output key, so each bubble
-between the two keys leaves its port idle for a cycle. A pair whose keys touch
-all 256 words otherwise uses its port in every cycle, with 256 reads and 256
-writes for every two keys. Input is limited by the 512-bit stream and by the
-loader of the lane being fed, which writes at most one word a cycle.
+written in the first cycle after the last read. The loader runs at most
+``LOADER_QUEUE_SLOTS`` places ahead of the port, so a load whose every word
+takes a gather cycle of its own reaches the queue only as fast as the port
+drains it. With ``W = 0`` the pair is released only at the first slot of the
+next output key, so each bubble between the two keys leaves its port idle for
+a cycle. A pair whose keys touch all 256 words otherwise uses its port in
+every cycle, with 256 reads and 256 writes for every two keys. Input is
+limited by the 512-bit stream and by the loader of the lane being fed, which
+writes at most one word a cycle.
 
 When one lane takes every key and every load touches all 256 words, each
 pair's port carries 256 reads of one key and 256 writes of the key two places
@@ -710,46 +723,48 @@ key's slots back to back. A bitmap's beats are taken every other cycle, so
 the next header fits in the cycle after its last beat, and bitmaps follow
 each other every 256 cycles.
 
-An array of 4,096 entries keeps the loader's input busy for exactly 256
-cycles at ``ENTRIES_PER_CYCLE = 16``. Its header is taken in the cycle of its
-first window when the beat after it waits in the buffer, as it does while
-input keeps up, and its last word closes in the step of its last window, so
-consecutive such arrays in one lane follow each other every 256 cycles when
-no window's entries touch more than three words. With 4,096 random entries
-in 200 words a key, one lane gives 256 cycles (run ``rate_spread``). A
-bitmap after an array or run list takes its first beat in the cycle after
-its header, as after a bitmap, once the gather stage has finished the
-container before and the queue has room for the beat's two words, which
-while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries
-in one lane therefore also give 256 cycles (run ``rate_kinds``).
+An array of 4,096 entries keeps the loader's input busy for exactly 256 cycles
+at ``ENTRIES_PER_CYCLE = 16``. Its header is taken in the cycle of its first
+window when the beat after it waits in the buffer, as it does while input
+keeps up, and its last word closes in the step of its last window, so
+consecutive such arrays in one lane follow each other every 256 cycles,
+whatever number of words a window's entries touch. With 4,096 random entries
+in 200 words a key, one lane gives 256 cycles (run ``rate_spread``), and so do
+50 groups of four words, a word of 78 or 79 entries and three words of one
+entry each. A bitmap after an array or run list takes its first beat in the
+cycle after its header, as after a bitmap, once the gather stage has finished
+the container before and the queue has room for the beat's two words, which
+while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries in
+one lane therefore also give 256 cycles (run ``rate_kinds``).
 
 When several lanes take every key, each lane's key of nine beats waits in
 its lane buffer while the other lanes' beats pass, so the loads of one key
 run side by side and four lanes with one entry in every word of every key
 give 256 cycles (run ``rate_lanes``).
 
-Four kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
+Three kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
 
 - A lane that takes every key, each with a delete container and a posting
   container that touches all 256 words, needs more than the 512 port cycles
   that its pair has for every two keys: 256 reads, 256 posting writes and
   the delete writes.
 - A lane that takes every key with 4,096 random entries spread over all 256
-  words. Its pair's port has no spare cycle, and the loader finishes words
-  unevenly from window to window, more than its seven queued words can even
-  out, so some keys take a few cycles more. No directed run holds such a
+  words. Its pair's port has no spare cycle, and each load starts at its
+  pair's handover, which comes as the key before it is done, so by then the
+  loader has finished only the words of the new key's first few windows.
+  The loader finishes words unevenly from window to window, and where it
+  falls further behind the port than that lead, the port idles and the key
+  takes a cycle or a few more. Each such cycle delays the handovers after it
+  and so adds to the lead of the later loads. No directed run holds such a
   load.
-- A window whose entries touch four or more words takes two steps, so an
-  array of 4,096 entries with clusters of sparse words among dense ones can
-  exceed 256 cycles while it touches fewer than 256 words.
 - An array whose dense stretch (more than ``ENTRIES_PER_CYCLE`` entries a
   word) comes before a sparse one. The dense stretch keeps the gather stage
   busy while the port idles, and the sparse stretch then keeps the port busy
-  while the gather stage could go faster. The seven queued words cannot
-  carry the idle port cycles over, so such a load takes about the sum of
-  the two stretches' times. 4,096 entries in 256 words, 24 a word in the
-  lower half and 8 in the upper half, took 317 cycles in a scratch run of
-  the design review's eighth round. No directed run holds these loads.
+  while the gather stage could go faster. The queue carries the idle port
+  cycles over only as far as its places reach, so such a load takes about
+  the sum of the two stretches' times less that reach. 4,096 entries in 256
+  words, 24 a word in the lower half and 8 in the upper half, take about
+  307 cycles each in one lane. No directed run holds these loads.
 
 The sign-off bench measures the rate in the runs below, and all twelve of its
 runs pass.
@@ -1276,3 +1291,7 @@ Parameters
    * - ``LANE_BUFFER_BEATS``
      - 10
      - Lane buffer depth, derived from ``ENTRIES_PER_CYCLE`` (8 at 32).
+   * - ``LOADER_QUEUE_SLOTS``
+     - 16
+     - Places in the loader's queue, derived from ``ENTRIES_PER_CYCLE``
+       (8 above 16).

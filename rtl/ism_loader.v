@@ -27,6 +27,10 @@ module ism_loader #(
     output reg  [8:0]   load_words
 );
 
+    `include "ism_params.vh"
+
+    localparam QUEUE_SLOTS = LOADER_QUEUE_SLOTS;
+
     // entry positions inside a beat: windows start on multiples of STEP, and
     // a window crosses into the next beat only when N does not divide 32
     localparam STEP = (ENTRIES % 32 == 0) ? 32 : (ENTRIES % 16 == 0) ? 16 : (ENTRIES % 8 == 0) ? 8 :
@@ -76,7 +80,8 @@ module ism_loader #(
     wire         gather_busy;
     wire [1:0]   step_words;
     wire         merge_open;
-    wire [3:0]   queue_count;
+    wire [4:0]   queue_count;
+    wire         queue_empty;
     wire         queue_valid;
     wire         op_valid;
 
@@ -181,7 +186,7 @@ module ism_loader #(
     wire bitmap_fire = (state == STATE_BITMAP) & head_valid & bitmap_ready & bitmap_room;
     wire array_pop = array_fire & (({1'b0, position} + {1'b0, take} >= 7'd32) | (take == remaining));
     wire run_pop = run_fire & (run_select[15] | (remaining == 16'd1));
-    assign drained = ~gather_busy & ~op_valid & ~merge_open & (queue_count == 4'd0);
+    assign drained = ~gather_busy & ~op_valid & ~merge_open & queue_empty;
 
     assign pop = header_fire | payload_skip | array_pop | run_pop | bitmap_fire;
 
@@ -333,17 +338,17 @@ module ism_loader #(
     wire [1:0]            op_kind;
     wire [3:0]            op_tag;
     wire                  op_flush;
-    wire [1:0]            op_groups;
+    wire                  op_several;
     wire                  op_keep;
     wire                  op_final;
-    wire [7:0]            op_word_x;
-    wire [7:0]            op_word_y;
-    wire [7:0]            op_word_z;
-    wire [16*ENTRIES-1:0] op_rows_x;
-    wire [16*ENTRIES-1:0] op_columns;
-    wire [4*ENTRIES-1:0]  op_rows;
-    wire [ENTRIES-1:0]    op_mask_y;
-    wire [ENTRIES-1:0]    op_mask_z;
+    wire                  op_window;
+    wire [7:0]            op_word_first;
+    wire [7:0]            op_word_last;
+    wire [16*ENTRIES-1:0] op_entries;
+    wire [ENTRIES-1:0]    op_change;
+    wire [ENTRIES-1:0]    op_mask_first;
+    wire [ENTRIES-1:0]    op_mask_last;
+    wire [ENTRIES-1:0]    op_finish;
     wire [7:0]            op_run_low;
     wire [7:0]            op_run_high;
     wire [255:0]          op_bitmap_even;
@@ -373,35 +378,35 @@ module ism_loader #(
         .op_kind(op_kind),
         .op_tag(op_tag),
         .op_flush(op_flush),
-        .op_groups(op_groups),
+        .op_several(op_several),
         .op_keep(op_keep),
         .op_final(op_final),
-        .op_word_x(op_word_x),
-        .op_word_y(op_word_y),
-        .op_word_z(op_word_z),
-        .op_rows_x(op_rows_x),
-        .op_columns(op_columns),
-        .op_rows(op_rows),
-        .op_mask_y(op_mask_y),
-        .op_mask_z(op_mask_z),
+        .op_window(op_window),
+        .op_word_first(op_word_first),
+        .op_word_last(op_word_last),
+        .op_entries(op_entries),
+        .op_change(op_change),
+        .op_mask_first(op_mask_first),
+        .op_mask_last(op_mask_last),
+        .op_finish(op_finish),
         .op_run_low(op_run_low),
         .op_run_high(op_run_high),
         .op_bitmap_even(op_bitmap_even),
         .op_bitmap_odd(op_bitmap_odd)
     );
 
-    wire         merge_push0_valid;
-    wire [3:0]   merge_push0_tag;
-    wire [7:0]   merge_push0_word;
-    wire [255:0] merge_push0_data;
-    wire         merge_push1_valid;
-    wire [3:0]   merge_push1_tag;
-    wire [7:0]   merge_push1_word;
-    wire [255:0] merge_push1_data;
-    wire         merge_push2_valid;
-    wire [3:0]   merge_push2_tag;
-    wire [7:0]   merge_push2_word;
-    wire [255:0] merge_push2_data;
+    wire                  merge_push0_valid;
+    wire [3:0]            merge_push0_tag;
+    wire [7:0]            merge_push0_word;
+    wire [255:0]          merge_push0_data;
+    wire                  merge_push1_valid;
+    wire                  merge_push1_window;
+    wire [3:0]            merge_push1_tag;
+    wire [7:0]            merge_push1_word;
+    wire [255:0]          merge_push1_data;
+    wire [16*ENTRIES-1:0] merge_push1_entries;
+    wire [ENTRIES-1:0]    merge_push1_change;
+    wire [ENTRIES-1:0]    merge_push1_finish;
 
     ism_loader_merge #(
         .ENTRIES(ENTRIES)
@@ -412,17 +417,17 @@ module ism_loader #(
         .op_kind(op_kind),
         .op_tag(op_tag),
         .op_flush(op_flush),
-        .op_groups(op_groups),
+        .op_several(op_several),
         .op_keep(op_keep),
         .op_final(op_final),
-        .op_word_x(op_word_x),
-        .op_word_y(op_word_y),
-        .op_word_z(op_word_z),
-        .op_rows_x(op_rows_x),
-        .op_columns(op_columns),
-        .op_rows(op_rows),
-        .op_mask_y(op_mask_y),
-        .op_mask_z(op_mask_z),
+        .op_window(op_window),
+        .op_word_first(op_word_first),
+        .op_word_last(op_word_last),
+        .op_entries(op_entries),
+        .op_change(op_change),
+        .op_mask_first(op_mask_first),
+        .op_mask_last(op_mask_last),
+        .op_finish(op_finish),
         .op_run_low(op_run_low),
         .op_run_high(op_run_high),
         .op_bitmap_even(op_bitmap_even),
@@ -433,54 +438,57 @@ module ism_loader #(
         .push0_word(merge_push0_word),
         .push0_data(merge_push0_data),
         .push1_valid(merge_push1_valid),
+        .push1_window(merge_push1_window),
         .push1_tag(merge_push1_tag),
         .push1_word(merge_push1_word),
         .push1_data(merge_push1_data),
-        .push2_valid(merge_push2_valid),
-        .push2_tag(merge_push2_tag),
-        .push2_word(merge_push2_word),
-        .push2_data(merge_push2_data)
+        .push1_entries(merge_push1_entries),
+        .push1_change(merge_push1_change),
+        .push1_finish(merge_push1_finish)
     );
 
     // room: the queue must take what the merge stage pushes now and the
-    // words of the step that advances, with nothing written meanwhile, and a
-    // bitmap beat's two words a cycle later. Seven slots let the words of a
-    // new key wait for its pair while the loader goes on, and let a bitmap
-    // beat follow a container's last step at once.
+    // places of the step that advances, with nothing leaving meanwhile, and
+    // a bitmap beat's two words a cycle later. A window item takes one place
+    // whatever number of words it finishes.
     wire [1:0]   head_index;
     wire         head_last;
     wire         head_blocked = take_pending & (head_index == key_index) & ~take_now;
     wire         write_accept = write_valid & ~write_hold;
-    wire [3:0]   queue_need = queue_count + {3'b000, merge_push0_valid} + {3'b000, merge_push1_valid}
-                            + {3'b000, merge_push2_valid};
+    wire [4:0]   queue_need = queue_count + {4'b0000, merge_push0_valid} + {4'b0000, merge_push1_valid};
 
-    assign room = queue_need + {2'b00, step_words} <= 4'd7;
-    assign bitmap_room = queue_need <= 4'd5;
+    assign room = queue_need + {3'b000, step_words} <= QUEUE_SLOTS;
+    assign bitmap_room = queue_need <= QUEUE_SLOTS - 2;
 
     // queued words carry their memory address, source word plus W, and their
     // key's index, delete flag and last posting word flag. Words of a key whose
-    // pair is not yet taken wait at the head of the queue.
-    ism_loader_queue u_queue (
+    // pair is not yet taken wait in the head register.
+    ism_loader_queue #(
+        .ENTRIES(ENTRIES),
+        .SLOTS(QUEUE_SLOTS)
+    ) u_queue (
         .clk(clk),
         .rst(rst),
+        .word_shift(word_shift),
         .push0_valid(merge_push0_valid),
         .push0_tag(merge_push0_tag),
-        .push0_word(merge_push0_word + word_shift),
+        .push0_word(merge_push0_word),
         .push0_data(merge_push0_data),
         .push1_valid(merge_push1_valid),
+        .push1_window(merge_push1_window),
         .push1_tag(merge_push1_tag),
-        .push1_word(merge_push1_word + word_shift),
+        .push1_word(merge_push1_word),
         .push1_data(merge_push1_data),
-        .push2_valid(merge_push2_valid),
-        .push2_tag(merge_push2_tag),
-        .push2_word(merge_push2_word + word_shift),
-        .push2_data(merge_push2_data),
+        .push1_entries(merge_push1_entries),
+        .push1_change(merge_push1_change),
+        .push1_finish(merge_push1_finish),
         .pop(write_accept),
         .head_valid(queue_valid),
         .head_tag({head_index, write_delete, head_last}),
         .head_word(write_address),
         .head_data(write_data),
-        .count(queue_count)
+        .count(queue_count),
+        .empty(queue_empty)
     );
 
     assign write_valid = queue_valid & ~head_blocked;

@@ -22,17 +22,17 @@ module ism_loader_gather #(
     output reg  [1:0]              op_kind,
     output reg  [3:0]              op_tag,
     output reg                     op_flush,
-    output reg  [1:0]              op_groups,
+    output reg                     op_several,
     output reg                     op_keep,
     output reg                     op_final,
-    output reg  [7:0]              op_word_x,
-    output reg  [7:0]              op_word_y,
-    output reg  [7:0]              op_word_z,
-    output reg  [16*ENTRIES-1:0]   op_rows_x,
-    output reg  [16*ENTRIES-1:0]   op_columns,
-    output reg  [4*ENTRIES-1:0]    op_rows,
-    output reg  [ENTRIES-1:0]      op_mask_y,
-    output reg  [ENTRIES-1:0]      op_mask_z,
+    output reg                     op_window,
+    output reg  [7:0]              op_word_first,
+    output reg  [7:0]              op_word_last,
+    output reg  [16*ENTRIES-1:0]   op_entries,
+    output reg  [ENTRIES-1:0]      op_change,
+    output reg  [ENTRIES-1:0]      op_mask_first,
+    output reg  [ENTRIES-1:0]      op_mask_last,
+    output reg  [ENTRIES-1:0]      op_finish,
     output reg  [7:0]              op_run_low,
     output reg  [7:0]              op_run_high,
     output wire [255:0]            op_bitmap_even,
@@ -47,81 +47,75 @@ module ism_loader_gather #(
     reg  [1:0]             item_kind;
     reg  [3:0]             item_tag;
     reg  [16*ENTRIES-1:0]  item_entries;
-    reg  [ENTRIES-1:0]     live;
-    reg  [ENTRIES-1:0]     unconsumed;
+    reg  [ENTRIES-1:0]     item_entry_valid;
+    reg  [ENTRIES-1:0]     item_change_flags;
     reg                    item_first;
-    reg                    item_change;
     reg  [7:0]             run_word;
-
-    reg  [7:0]             word_x;
-    reg  [7:0]             word_y;
-    reg  [7:0]             word_z;
-    reg  [16*ENTRIES-1:0]  rows_x;
-    reg  [16*ENTRIES-1:0]  columns;
-    reg  [4*ENTRIES-1:0]   rows;
 
     integer step;
     integer entry;
-    integer code;
 
-    // live holds the change flags after the first unconsumed entry. A
-    // saturating prefix count of them, in thermometer code, marks the
-    // entries at or after the first, second and third flag.
-    reg [ENTRIES-1:0] upto_first;
-    reg [ENTRIES-1:0] upto_second;
-    reg [ENTRIES-1:0] upto_third;
-    reg [ENTRIES-1:0] carry_first;
-    reg [ENTRIES-1:0] carry_second;
-    reg [ENTRIES-1:0] carry_third;
+    // groups of the window: a change flag after the first entry opens a
+    // group. The saturating prefix count marks the entries at or after the
+    // first and the second flag, and the suffix OR the entries before the
+    // last flag.
+    wire [ENTRIES-1:0] later_change = item_change_flags & {{(ENTRIES - 1){1'b1}}, 1'b0};
+    reg  [ENTRIES-1:0] upto_first;
+    reg  [ENTRIES-1:0] upto_second;
+    reg  [ENTRIES-1:0] carry_first;
+    reg  [ENTRIES-1:0] carry_second;
+    reg  [ENTRIES-1:0] change_after;
 
     always @(*) begin
-        upto_first = live;
+        upto_first = later_change;
         upto_second = {ENTRIES{1'b0}};
-        upto_third = {ENTRIES{1'b0}};
         for (step = 1; step < ENTRIES; step = step * 2) begin
             carry_first = upto_first << step;
             carry_second = upto_second << step;
-            carry_third = upto_third << step;
-            upto_third = upto_third | carry_third | (upto_second & carry_first) | (upto_first & carry_second);
             upto_second = upto_second | carry_second | (upto_first & carry_first);
             upto_first = upto_first | carry_first;
         end
+        change_after = later_change >> 1;
+        for (step = 1; step < ENTRIES; step = step * 2)
+            change_after = change_after | (change_after >> step);
     end
 
-    wire [ENTRIES-1:0] before_first = upto_first << 1;
-    wire [ENTRIES-1:0] before_second = upto_second << 1;
-    wire [ENTRIES-1:0] before_third = upto_third << 1;
-    wire               has_first = upto_first[ENTRIES-1];
-    wire               has_second = upto_second[ENTRIES-1];
-    wire               has_third = upto_third[ENTRIES-1];
+    wire has_first = |later_change;
+    wire has_second = upto_second[ENTRIES-1];
+    wire [ENTRIES-1:0] mask_first = item_entry_valid & ~upto_first;
+    wire [ENTRIES-1:0] mask_last = item_entry_valid & ~change_after;
 
     // run segment
     wire [15:0] run_start = item_entries[15:0];
     wire [15:0] run_end = item_entries[31:16];
     wire        run_last = run_word == run_end[15:8];
 
-    // A step takes up to three groups of the item, one word each, and
-    // finishes the words that end inside it: the open word when the first
-    // group starts a new one, and every group but the item's last, which
-    // stays open for the next window unless the container ends here. A step
-    // pushes three words at most, so a window that starts a new word takes
-    // its third group only when that group is the last and stays open.
+    // An array window is taken in one step. Its first group either joins
+    // the open word, which is then finished unless the window has one group
+    // and the container goes on, or starts a new word, and the open word is
+    // finished alone. Every later group but the last is finished too, and
+    // the last stays open unless the container ends here. The finished open
+    // word leaves as a word of its own and the other finished groups as one
+    // window item.
     wire kind_array = item_kind == KIND_ARRAY;
     wire item_final = item_tag[0];
     wire open_now = op_valid ? op_keep : open;
-    wire flush = ~item_first | item_change;
-    wire flush_push = flush & open_now;
-    wire take_three = kind_array & has_second & (~flush_push | (~has_third & ~item_final));
-    wire take_two = kind_array & has_first & ~take_three;
-    wire finish = ~kind_array ? run_last :
-                  take_three ? ~has_third :
-                  take_two ? ~has_second : ~has_first;
+    wire flush = ~item_first | item_change_flags[0];
+    wire finish = kind_array | run_last;
     wire keep = finish & ~item_final;
+    wire push_open = kind_array ? (flush ? open_now : has_first | item_final) : flush & open_now;
+    wire push_window = kind_array ? (flush ? has_first | item_final : has_second | (has_first & item_final)) : ~keep;
     wire advance = item_valid & room;
 
-    // words the step pushes, for the queue's room
-    assign step_words = {1'b0, flush_push} + (take_three ? (keep ? 2'd2 : 2'd3) :
-                                              take_two ? (keep ? 2'd1 : 2'd2) : {1'b0, ~keep});
+    wire [ENTRIES-1:0] closing = flush ? item_entry_valid : item_entry_valid & upto_first;
+    wire [ENTRIES-1:0] finish_mask = item_final ? closing : closing & ~mask_last;
+
+    // Places the step may take in the queue, for its room. A window with a
+    // second group counts a window item even when that group merely stays
+    // open, so that no prefix count of its flags sits in front of the room.
+    wire may_push_window = kind_array ? has_first | (flush & item_final) : ~keep;
+
+    assign step_words = {1'b0, push_open} + {1'b0, may_push_window};
     wire item_done = advance & finish;
 
     assign accept = ~item_valid | item_done;
@@ -136,69 +130,55 @@ module ism_loader_gather #(
             item_valid <= 1'b0;
     end
 
+    // A bitmap beat comes only while no item is held, so its odd word waits
+    // in the entry field for the merge stage where that field is wide enough.
+    localparam EVEN_SHARED = 16 * ENTRIES >= 256;
+    wire [1023:0] beat_field = {512'd0, bitmap_data};
+    wire [1023:0] odd_field = {768'd0, bitmap_data[511:256]};
+
+    always @(posedge clk) begin
+        if (EVEN_SHARED && bitmap_load)
+            item_entries <= odd_field[16*ENTRIES-1:0];
+        else if (load && accept)
+            item_entries <= load_entries;
+    end
+
     always @(posedge clk) begin
         if (load && accept) begin
             item_kind <= load_kind;
             item_tag <= load_tag;
-            item_entries <= load_entries;
-            live <= load_change & {{(ENTRIES - 1){1'b1}}, 1'b0};
-            unconsumed <= load_valid;
+            item_entry_valid <= load_valid;
+            item_change_flags <= load_change;
             item_first <= 1'b1;
-            item_change <= load_change[0];
             run_word <= load_entries[15:8];
         end else if (advance) begin
-            if (take_three) begin
-                live <= live & before_third;
-                unconsumed <= unconsumed & upto_third;
-            end else if (take_two) begin
-                live <= live & before_second;
-                unconsumed <= unconsumed & upto_second;
-            end else begin
-                live <= live & before_first;
-                unconsumed <= unconsumed & upto_first;
-            end
             item_first <= 1'b0;
             run_word <= run_word + 8'd1;
         end
     end
 
-    // words of the three groups and their bit positions. The entries of the
-    // first group are decoded here to a row and a column of the word, so
-    // that the merge stage only ANDs and ORs them.
-    wire [ENTRIES-1:0] first_entry = unconsumed & ~(unconsumed << 1);
-    wire [ENTRIES-1:0] first_change = live & ~before_first;
-    wire [ENTRIES-1:0] second_change = live & upto_second & ~before_second;
-    wire [ENTRIES-1:0] mask_x = unconsumed & ~upto_first;
+    // first and last word of the window
+    reg [7:0] word_first;
+    reg [7:0] word_last;
+    wire [ENTRIES-1:0] last_entry = item_entry_valid & ~(item_entry_valid >> 1);
 
     always @(*) begin
-        word_x = 8'd0;
-        word_y = 8'd0;
-        word_z = 8'd0;
-        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-            word_x = word_x | ({8{first_entry[entry]}} & item_entries[16 * entry + 8 +: 8]);
-            word_y = word_y | ({8{first_change[entry]}} & item_entries[16 * entry + 8 +: 8]);
-            word_z = word_z | ({8{second_change[entry]}} & item_entries[16 * entry + 8 +: 8]);
-            rows[4 * entry +: 4] = item_entries[16 * entry + 4 +: 4];
-            for (code = 0; code < 16; code = code + 1) begin
-                rows_x[16 * entry + code] = mask_x[entry] & (item_entries[16 * entry + 4 +: 4] == code);
-                columns[16 * entry + code] = item_entries[16 * entry +: 4] == code;
-            end
-        end
+        word_first = item_entries[15:8];
+        word_last = 8'd0;
+        for (entry = 0; entry < ENTRIES; entry = entry + 1)
+            word_last = word_last | ({8{last_entry[entry]}} & item_entries[16 * entry + 8 +: 8]);
     end
 
     wire [7:0] run_low = item_first ? run_start[7:0] : 8'h00;
     wire [7:0] run_high = run_last ? run_end[7:0] : 8'hff;
 
-    // the row and column fields carry a bitmap beat where they are wide
-    // enough, and a register of its own carries it below 16 entries
-    localparam SHARED = 16 * ENTRIES >= 256;
-    wire [511:0] odd_field = {256'd0, bitmap_data[511:256]};
-
+    // the operation's entry field carries the even word and the item's the
+    // odd one, and a register of its own carries the beat below 16 entries
     generate
-        if (SHARED) begin : bitmap_fields
-            assign op_bitmap_even = op_rows_x[255:0];
-            assign op_bitmap_odd = op_columns[255:0];
-        end else begin : bitmap_register
+        if (EVEN_SHARED) begin : beat_fields
+            assign op_bitmap_even = op_entries[255:0];
+            assign op_bitmap_odd = item_entries[255:0];
+        end else begin : beat_register
             reg [511:0] beat;
 
             always @(posedge clk)
@@ -225,17 +205,17 @@ module ism_loader_gather #(
         op_kind <= bitmap_load ? KIND_BITMAP : item_kind;
         op_tag <= bitmap_load ? bitmap_tag : item_tag;
         op_flush <= flush;
-        op_groups <= take_three ? 2'd3 : take_two ? 2'd2 : 2'd1;
+        op_several <= has_first;
         op_keep <= ~bitmap_load & keep;
         op_final <= ~bitmap_load & finish & item_final;
-        op_word_x <= bitmap_load ? bitmap_word : kind_array ? word_x : run_word;
-        op_word_y <= word_y;
-        op_word_z <= word_z;
-        op_rows_x <= (SHARED && bitmap_load) ? bitmap_data[16*ENTRIES-1:0] : rows_x;
-        op_columns <= (SHARED && bitmap_load) ? odd_field[16*ENTRIES-1:0] : columns;
-        op_rows <= rows;
-        op_mask_y <= unconsumed & upto_first & ~upto_second;
-        op_mask_z <= unconsumed & upto_second & ~upto_third;
+        op_window <= ~bitmap_load & kind_array & push_window;
+        op_word_first <= bitmap_load ? bitmap_word : kind_array ? word_first : run_word;
+        op_word_last <= kind_array ? word_last : run_word;
+        op_entries <= (EVEN_SHARED && bitmap_load) ? beat_field[16*ENTRIES-1:0] : item_entries;
+        op_change <= later_change;
+        op_mask_first <= mask_first;
+        op_mask_last <= mask_last;
+        op_finish <= finish_mask;
         op_run_low <= run_low;
         op_run_high <= run_high;
     end

@@ -1,84 +1,171 @@
-module ism_loader_queue (
-    input  wire         clk,
-    input  wire         rst,
-    input  wire         push0_valid,
-    input  wire [3:0]   push0_tag,
-    input  wire [7:0]   push0_word,
-    input  wire [255:0] push0_data,
-    input  wire         push1_valid,
-    input  wire [3:0]   push1_tag,
-    input  wire [7:0]   push1_word,
-    input  wire [255:0] push1_data,
-    input  wire         push2_valid,
-    input  wire [3:0]   push2_tag,
-    input  wire [7:0]   push2_word,
-    input  wire [255:0] push2_data,
-    input  wire         pop,
-    output wire         head_valid,
-    output wire [3:0]   head_tag,
-    output wire [7:0]   head_word,
-    output wire [255:0] head_data,
-    output reg  [3:0]   count
+module ism_loader_queue #(
+    parameter ENTRIES = 16,
+    parameter SLOTS = 12
+) (
+    input  wire                    clk,
+    input  wire                    rst,
+    input  wire [7:0]              word_shift,
+    input  wire                    push0_valid,
+    input  wire [3:0]              push0_tag,
+    input  wire [7:0]              push0_word,
+    input  wire [255:0]            push0_data,
+    input  wire                    push1_valid,
+    input  wire                    push1_window,
+    input  wire [3:0]              push1_tag,
+    input  wire [7:0]              push1_word,
+    input  wire [255:0]            push1_data,
+    input  wire [16*ENTRIES-1:0]   push1_entries,
+    input  wire [ENTRIES-1:0]      push1_change,
+    input  wire [ENTRIES-1:0]      push1_finish,
+    input  wire                    pop,
+    output reg                     head_valid,
+    output reg  [3:0]              head_tag,
+    output reg  [7:0]              head_word,
+    output reg  [255:0]            head_data,
+    output reg  [4:0]              count,
+    output wire                    empty
 );
 
-    localparam SLOTS = 7;
+    // A slot holds a finished word (address and data) or a window item
+    // (entries, change flags and the entries of the groups that it finishes).
+    localparam ITEM = 18 * ENTRIES;
+    localparam BODY = ITEM > 256 ? ITEM : 256;
+    localparam WIDTH = BODY + 13;
 
-    reg [267:0]     slot [0:SLOTS-1];
+    reg [WIDTH-1:0] slot [0:SLOTS-1];
     reg [SLOTS-1:0] write_select;
     reg [SLOTS-1:0] read_select;
 
     integer index;
 
-    // one-hot pointers over the slots. Pushes come as a prefix (push0, then
-    // push1, then push2), land in order, and each slot takes its push
-    // straight from the select, with no merging mux.
+    wire [BODY-1:0] word_body0 = push0_data;
+    wire [BODY-1:0] word_body1 = push1_data;
+    wire [BODY-1:0] item_body1 = {push1_finish, push1_change, push1_entries};
+    wire [WIDTH-1:0] entry0 = {1'b0, push0_tag, push0_word + word_shift, word_body0};
+    wire [WIDTH-1:0] entry1 = {push1_window, push1_tag, push1_word + word_shift, push1_window ? item_body1 : word_body1};
+
+    // one-hot pointers over the slots. push1 lands behind push0 when both
+    // come, and each slot takes its push straight from the select.
     wire [SLOTS-1:0] write_one = {write_select[SLOTS-2:0], write_select[SLOTS-1]};
     wire [SLOTS-1:0] write_two = {write_select[SLOTS-3:0], write_select[SLOTS-1:SLOTS-2]};
-    wire [SLOTS-1:0] write_three = {write_select[SLOTS-4:0], write_select[SLOTS-1:SLOTS-3]};
     wire [SLOTS-1:0] take0 = {SLOTS{push0_valid}} & write_select;
-    wire [SLOTS-1:0] take1 = {SLOTS{push1_valid}} & write_one;
-    wire [SLOTS-1:0] take2 = {SLOTS{push2_valid}} & write_two;
+    wire [SLOTS-1:0] take1 = {SLOTS{push1_valid}} & (push0_valid ? write_one : write_select);
+    wire [1:0]       pushes = {1'b0, push0_valid} + {1'b0, push1_valid};
 
     always @(posedge clk) begin
         for (index = 0; index < SLOTS; index = index + 1) begin
             if (take0[index])
-                slot[index] <= {push0_tag, push0_word, push0_data};
+                slot[index] <= entry0;
             else if (take1[index])
-                slot[index] <= {push1_tag, push1_word, push1_data};
-            else if (take2[index])
-                slot[index] <= {push2_tag, push2_word, push2_data};
+                slot[index] <= entry1;
         end
     end
+
+    // head slot and its next group
+    reg [WIDTH-1:0] head;
+
+    always @(*) begin
+        head = {WIDTH{1'b0}};
+        for (index = 0; index < SLOTS; index = index + 1)
+            head = head | ({WIDTH{read_select[index]}} & slot[index]);
+    end
+
+    wire                  stored = count != 5'd0;
+    wire                  head_window = head[WIDTH-1];
+    wire [3:0]            stored_tag = head[WIDTH-2 -: 4];
+    wire [7:0]            stored_word = head[WIDTH-6 -: 8];
+    wire [16*ENTRIES-1:0] entries = head[16*ENTRIES-1:0];
+    wire [ENTRIES-1:0]    change = head[17*ENTRIES-1 -: ENTRIES];
+    wire [ENTRIES-1:0]    finish = head[18*ENTRIES-1 -: ENTRIES];
+
+    reg  [ENTRIES-1:0] built;
+    reg  [ENTRIES-1:0] beyond;
+    integer step;
+
+    wire [ENTRIES-1:0] rest = finish & ~built;
+    wire [ENTRIES-1:0] start = rest & ~(rest << 1);
+    wire [ENTRIES-1:0] later = change & rest & ~start;
+
+    always @(*) begin
+        beyond = later;
+        for (step = 1; step < ENTRIES; step = step * 2)
+            beyond = beyond | (beyond << step);
+    end
+
+    wire [ENTRIES-1:0] group = rest & ~beyond;
+    wire               group_last = ~|later;
+
+    // word builder over the group's entries
+    reg  [ENTRIES-1:0] row [0:15];
+    reg  [ENTRIES-1:0] column [0:15];
+    reg  [7:0]         group_word;
+    wire [255:0]       group_bits;
+    integer entry;
+    integer code;
+
+    always @(*) begin
+        group_word = 8'd0;
+        for (entry = 0; entry < ENTRIES; entry = entry + 1)
+            group_word = group_word | ({8{start[entry]}} & entries[16 * entry + 8 +: 8]);
+        for (code = 0; code < 16; code = code + 1) begin
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                row[code][entry] = group[entry] & (entries[16 * entry + 4 +: 4] == code);
+                column[code][entry] = entries[16 * entry +: 4] == code;
+            end
+        end
+    end
+
+    genvar bit_row;
+    genvar bit_col;
+
+    generate
+        for (bit_row = 0; bit_row < 16; bit_row = bit_row + 1) begin : build_row
+            for (bit_col = 0; bit_col < 16; bit_col = bit_col + 1) begin : build_col
+                assign group_bits[16 * bit_row + bit_col] = |(row[bit_row] & column[bit_col]);
+            end
+        end
+    endgenerate
+
+    // The head word is a register, so that the write port is driven from a
+    // flop. It takes the next word when it is empty or written, and a window
+    // slot leaves after its last group.
+    wire advance = stored & (~head_valid | pop);
+    wire leave = advance & (~head_window | group_last);
 
     always @(posedge clk) begin
         if (rst) begin
             write_select <= {{(SLOTS - 1){1'b0}}, 1'b1};
             read_select <= {{(SLOTS - 1){1'b0}}, 1'b1};
-            count <= 4'd0;
+            count <= 5'd0;
+            built <= {ENTRIES{1'b0}};
+            head_valid <= 1'b0;
         end else begin
-            if (push2_valid)
-                write_select <= write_three;
-            else if (push1_valid)
+            if (push1_valid && push0_valid)
                 write_select <= write_two;
-            else if (push0_valid)
+            else if (push0_valid || push1_valid)
                 write_select <= write_one;
-            if (pop)
+            if (leave)
                 read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
-            count <= count + {3'b000, push0_valid} + {3'b000, push1_valid} + {3'b000, push2_valid} - {3'b000, pop};
+            count <= count + {3'b000, pushes} - {4'b0000, leave};
+            if (leave)
+                built <= {ENTRIES{1'b0}};
+            else if (advance)
+                built <= built | group;
+            if (advance)
+                head_valid <= 1'b1;
+            else if (pop)
+                head_valid <= 1'b0;
         end
     end
 
-    reg [267:0] head;
-
-    always @(*) begin
-        head = 268'd0;
-        for (index = 0; index < SLOTS; index = index + 1)
-            head = head | ({268{read_select[index]}} & slot[index]);
+    always @(posedge clk) begin
+        if (advance) begin
+            head_tag <= {stored_tag[3:1], stored_tag[0] & (~head_window | group_last)};
+            head_word <= head_window ? group_word + word_shift : stored_word;
+            head_data <= head_window ? group_bits : head[255:0];
+        end
     end
 
-    assign head_valid = count != 4'd0;
-    assign head_tag = head[267:264];
-    assign head_word = head[263:256];
-    assign head_data = head[255:0];
+    assign empty = ~stored & ~head_valid;
 
 endmodule
