@@ -34,14 +34,14 @@ DIRECTED_SIGNOFF_RUNS = $(shell python3 -c "import json; print(' '.join(a.replac
 # and go through the probes like the sign-off runs.
 DIRECTED_RATE_RUNS = +test=delete_end,+seed=12 +test=rate_load,+seed=13 +test=rate_choice,+seed=14 \
 	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16 +test=rate_lanes,+seed=17 +test=rate_entries,+seed=18 \
-	+test=rate_spread,+seed=19 +test=rate_kinds,+seed=20
+	+test=rate_spread,+seed=19 +test=rate_kinds,+seed=20 +test=rate_windows,+seed=25 \
+	+test=rate_undecided,+seed=23
 
 # Known misses of the output rate. Each gives a PASS or FAIL line named bench_TEST to
 # scripts/pending_gate.py, which holds open only header intervals above 256 cycles, by the row
 # roatan_ism_bench_TEST of signoff/pending. A known miss that passes fails the gate on its unused
 # row, and then belongs in DIRECTED_RATE_RUNS.
-DIRECTED_KNOWN_RUNS = +test=rate_shift,+seed=21 +test=rate_handover,+seed=22 +test=rate_undecided,+seed=23 \
-	+test=rate_long,+seed=24 +test=rate_windows,+seed=25
+DIRECTED_KNOWN_RUNS = +test=rate_shift,+seed=21 +test=rate_handover,+seed=22 +test=rate_long,+seed=24
 
 directed_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
 directed_log_name = $(subst +,,$(subst $(comma),_,$(1)))
@@ -148,8 +148,8 @@ DIRECTED_FAULT_LAST_WORD = -e 's/wire \[7:0\]   array_word = parse_data\[16 \* f
 # the loader takes no window in an array header's cycle
 DIRECTED_FAULT_HEADER_WINDOW = -e 's/localparam HEADER_WINDOW = !STRADDLE && (ENTRIES < 32);/localparam HEADER_WINDOW = 0;/'
 
-# the loader's queue room allows three words for every step, whatever the step pushes
-DIRECTED_FAULT_ROOM = -e 's/assign room = queue_need + {2.b00, step_words} <= 4.d7;/assign room = queue_need <= 4'"'"'d4;/'
+# the loader's queue has four places
+DIRECTED_FAULT_ROOM = -e 's/assign room = queue_need + {3.b000, step_words} <= QUEUE_SLOTS;/assign room = queue_need + {3'"'"'b000, step_words} <= 5'"'"'d4;/'
 
 # the lane buffer holds four beats, as before the loads of one key ran side by side
 DIRECTED_FAULT_BUFFER = -e 's/(ENTRIES_PER_CYCLE >= 32) ? 8 : 10;/(ENTRIES_PER_CYCLE >= 32) ? 8 : 4;/'
@@ -157,8 +157,8 @@ DIRECTED_FAULT_BUFFER = -e 's/(ENTRIES_PER_CYCLE >= 32) ? 8 : 10;/(ENTRIES_PER_C
 # a bitmap beat waits until the merge stage holds no operation of the container before
 DIRECTED_FAULT_BITMAP = -e 's/wire bitmap_ready = ~gather_busy;/wire bitmap_ready = ~gather_busy \& ~op_valid;/'
 
-# a gather step takes two groups at most
-DIRECTED_FAULT_GROUPS = -e 's/wire take_three = kind_array & has_second & /wire take_three = 1'"'"'b0 \& has_second \& /'
+# the queue's head builds a window's words every other cycle
+DIRECTED_FAULT_GROUPS = -e 's/wire advance = stored & (~head_valid | pop);/wire advance = stored \& (~head_valid | (pop \& ~head_window));/'
 
 # a stalled head read goes as soon as its word is written, so head reads alternate with loader
 # writes while the pair owes words
@@ -200,15 +200,15 @@ define directed_known_passing
 	@echo "BENCH-DIRECTED PASS $(1) as a known miss: the gate fails as it must"
 endef
 
-# a known miss that hangs: the last end header is taken out of the case files of a run of one merge
+# a known miss that hangs: the case keeps its first merge only, without that merge's last end header
 # $(1) test
 define directed_known_hang
 	@rm -rf $(DIRECTED_BAD)/hang_$(1) && mkdir -p $(DIRECTED_BAD)/hang_$(1)/tests/cases
 	@cp -r tests/cases/$(1) $(DIRECTED_BAD)/hang_$(1)/tests/cases/
 	@python3 -c "import sys; folder = sys.argv[1]; \
-		beats = open(folder + '/in.hex').read().splitlines(); open(folder + '/in.hex', 'w').write('\n'.join(beats[:-1]) + '\n'); \
-		words = open(folder + '/params.hex').read().splitlines(); assert int(words[1], 16) == 1; \
-		words[18] = '%08x' % (int(words[18], 16) - 1); open(folder + '/params.hex', 'w').write('\n'.join(words) + '\n')" \
+		words = open(folder + '/params.hex').read().splitlines(); count = int(words[18], 16); \
+		beats = open(folder + '/in.hex').read().splitlines(); open(folder + '/in.hex', 'w').write('\n'.join(beats[:count]) + '\n'); \
+		words[1] = '%08x' % 1; words[18] = '%08x' % (count - 1); open(folder + '/params.hex', 'w').write('\n'.join(words) + '\n')" \
 		$(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)
 	! cmp -s tests/cases/$(1)/in.hex $(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)/in.hex
 	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/hang_$(1),$(DIRECTED_BAD)/hang_$(1),$(filter +test=$(1)$(comma)%,$(DIRECTED_KNOWN_RUNS)))
@@ -241,20 +241,20 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,reads_alternate_probed,ism_sequencer.v,$(DIRECTED_FAULT_ALTERNATE),early_switch,'probe')
 	$(call directed_fault,last_word_low,ism_input_stage.v,$(DIRECTED_FAULT_LAST_WORD),early_switch,'reported last word')
 	$(call directed_fault,no_header_window,ism_loader.v,$(DIRECTED_FAULT_HEADER_WINDOW),rate_entries,'header intervals',plain)
-	$(call directed_fault,room_three_words,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_spread,'header intervals',plain)
+	$(call directed_fault,room_four_places,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_spread,'header intervals',plain)
 	$(call directed_fault,lane_buffer_four,ism_params.vh,$(DIRECTED_FAULT_BUFFER),rate_lanes,'header intervals',plain)
 	$(call directed_fault,bitmap_waits,ism_loader.v,$(DIRECTED_FAULT_BITMAP),rate_kinds,'header intervals',plain)
-	$(call directed_fault,two_groups,ism_loader_gather.v,$(DIRECTED_FAULT_GROUPS),rate_spread,'header intervals',plain)
+	$(call directed_fault,window_every_other,ism_loader_queue.v,$(DIRECTED_FAULT_GROUPS),rate_windows,'header intervals',plain)
 	$(call directed_known_unheld,rate_long)
 	$(call directed_known_passing,rate_entries)
-	$(call directed_known_hang,rate_windows)
+	$(call directed_known_hang,rate_long)
 	@echo "bench-directed-bad: every bad input failed"
 
 # The merge end and rate runs again with ENTRIES_PER_CYCLE at 32, the top of its range, on a copy
 # of the RTL in the build folder. Outside CI and sign-off, which build the delivered value.
 ENTRIES32_OUT ?= build/bench_entries32
 
-# rate_handover and rate_windows pass at 32 entries a cycle, so they are runs that must pass there.
+# rate_handover passes at 32 entries a cycle, so it is a run that must pass there.
 ENTRIES32_KNOWN_RUNS = $(filter $(DIRECTED_KNOWN_RUNS),+test=rate_shift,+seed=21 +test=rate_undecided,+seed=23 \
 	+test=rate_long,+seed=24)
 ENTRIES32_RUNS = $(DIRECTED_RATE_RUNS) $(filter-out $(ENTRIES32_KNOWN_RUNS),$(DIRECTED_KNOWN_RUNS))
