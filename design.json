@@ -24,6 +24,7 @@
     "rtl/ism_sequencer.v",
     "rtl/ism_sram_256x128.v",
     "rtl/ism_sram_256x256.v",
+    "rtl/ism_sram_64x256.v",
     "rtl/ism_sync.v",
     "rtl/ism_top_popcount16.v",
     "rtl/ism_top_sum16.v",
@@ -86,6 +87,7 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x256",
+    "fakeram7_64x256",
     "ism_lane"
   ],
   "platform": "asap7",

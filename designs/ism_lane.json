@@ -10,7 +10,8 @@
     "rtl/ism_pair_state.v",
     "rtl/ism_aligner.v",
     "rtl/ism_clock_gate.v",
-    "rtl/ism_sram_256x128.v"
+    "rtl/ism_sram_256x128.v",
+    "rtl/ism_sram_64x256.v"
   ],
   "inc": [
     "rtl"
@@ -76,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ism_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -296,7 +296,8 @@ freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
 architecture get. U9 and U10 had the fifth round, U11 to U16 the sixth,
-U17 and U18 the seventh, and U19 to U21 the eighth.
+U17 and U18 the seventh, and U19 to U21 the eighth. U22 has not yet been
+reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +634,29 @@ U17 and U18 the seventh, and U19 to U21 the eighth.
        advances rather than the most any step could push.
      - Directed run ``rate_spread`` (fails on a copy with two groups a step
        and on one whose room allows three words for every step)
+   * - U22
+     - serious
+     - Four lanes that each take every key with arrays of 16 entries in each
+       of 80 to 112 words (41 to 57 beats) gave 279 to 406 cycles a key at 16
+       entries a cycle and 283 at 32, and four lanes of 960 entries gave 331
+       at 8. A lane's later beats entered only as its loader freed room, and
+       the stream's order kept the other lanes' beats behind them, so the
+       loads of one key followed one another. The ten beats of U19 cover a
+       key of nine beats.
+     - The lane buffer holds a whole container: a front of four registers
+       (six above 16 entries a cycle) ahead of 128 beats of SRAM, four
+       ``fakeram7_64x256`` in two banks of even and odd beats, so that a
+       write and a read fit in every cycle. A beat bypasses the SRAM while
+       none is stored. The top's credits are 131 a lane, the input stage
+       holds a lane's headers while its key queue holds 10 keys, and a
+       lane's last-word report stands from the cycle after its loader has
+       taken the container's last beat. Each lane has four SRAMs
+       (6,224 um2) more and 2,939 flops fewer at 16 entries a cycle, and the
+       top 388 flops more. The lane's floorplan has no place for the SRAMs
+       yet.
+     - Every bench run, with the buffer's checks that no stored beat meets a
+       full SRAM and that the ring never overflows, and the input stage's
+       check of the queue count
 
 Fourth round
 ------------

@@ -171,20 +171,60 @@ its own registers.
 Input buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane buffer holds ``LANE_BUFFER_BEATS`` beats of 512 bits: 10 for
-``ENTRIES_PER_CYCLE`` below 32 and 8 at 32. Ten beats hold one lane's key of
-nine beats (an array with one entry in every word) and the next header, so
-that the stream's next beats, for the other lanes, pass while the loader
-works through them. The credit loop, from the top's credit counter through
-the ``in_`` registers, the buffer and ``in_credit`` back to the counter, is
-five cycles, and the loader drains at most ``ENTRIES_PER_CYCLE / 32`` beats a
-cycle from an array. The top starts each lane's credit counter at
-``LANE_BUFFER_BEATS`` and sends a beat only with a credit in hand. The buffer
-is a head register, which the loader reads, and a ring of
-``LANE_BUFFER_BEATS - 1`` waiting entries. An entry is written only under
-``in_valid`` while the write pointer selects it, and the head register only
-when it takes a beat, and each entry and the head register sit behind clock
-gates of their own.
+The lane buffer holds a whole container of every kind, so that a lane can
+take in its next key's container at the stream's rate while its loader still
+works on the key before. The other lanes' beats of the stream then pass, the
+loads of one key run side by side, and the stream can run up to a key ahead
+of the loads in every lane. The buffer is a front of ``LANE_FRONT_BEATS``
+registers ahead of 128 beats of SRAM. The front covers the SRAM's read
+latency while the loader drains ``ENTRIES_PER_CYCLE / 32`` beats a cycle, with
+4 registers up to 16 entries a cycle and 6 above.
+
+The front is a head register, which the loader reads, and a ring of
+``LANE_FRONT_BEATS - 1`` waiting entries, the oldest of which the loader sees
+as the next beat. An entry is written only while the write pointer selects it,
+and the head register only when it takes a beat, each behind a clock gate of
+its own. A beat goes into the front when the ring has room and no beat is
+stored or in flight from the SRAM. Otherwise it is stored, and every later
+beat is stored too until the SRAM is empty again, so the order is kept and a
+lane that is nearly empty passes its beats on exactly as a register buffer
+would.
+
+The SRAM is four ``ism_sram_64x256`` memories in two banks of 64 lines. Bank 0
+holds the even beats and bank 1 the odd ones, each beat as a low and a high
+half of 256 bits. A stored beat is written from the lane's ``in_`` register in
+the cycle after ``in_valid``, to avoid a staging register, so a write always
+takes its bank. A read is issued while the ring has a place for it, counting
+the beat that is in flight, and waits a cycle when the write of the same cycle
+is in its bank. Writes alternate between the banks, so a read waits at most
+one cycle in a row, and the SRAM carries one write and one read in every cycle
+at the stream's full rate. Read data is written into the ring, or straight
+into the head register when the ring is empty, in the cycle after the read. A
+flag for each stored beat, in flops, marks headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Beat
+     - Cycles from the lane's ``in_`` register to the loader
+   * - into the front
+     - 1
+   * - stored
+     - 3 or more (write, read, ring)
+
+The top starts each lane's credit counter at ``LANE_BUFFER_BEATS`` (131 at
+16 entries a cycle), the 128 beats of SRAM and the ring's entries, and sends
+a beat only with a credit in hand. The head register is not counted. A read
+is held only while the ring has no place for it or while a write meets it in
+its bank, and the latter never happens with an odd number of stored beats.
+The SRAM therefore fills to 128 beats only while the ring and the head
+register are full, when no credit is left, and a stored beat never meets a
+full SRAM. The buffer returns a credit for every beat that the loader takes.
+The credit counters are 8 bits wide, and whether a lane has a credit is
+registered with the counter, so the send decision still starts from a
+register. The credit loop, from the counter through the ``in_`` registers,
+the buffer and ``in_credit`` back to the counter, is five cycles.
 
 Pairs
 ~~~~~
@@ -425,8 +465,13 @@ beats, which in turn wait for the key's slots.
 Each lane has a key queue of 16 moved keys, holding the keys that the
 sequencer has not yet visited. Every such key has its header in the skid
 buffer, in the ``in_`` registers, in the lane buffer, in the loader waiting
-for its pair, or in a pair. These together hold at most 14 headers, so the
-queue cannot overflow.
+for its pair, or in a pair. The lane buffer alone can hold 65 headers, so the
+input stage counts each lane's queued keys as the queue does, from the pushes
+and the sequencer's pops, and holds a header for a lane at the head of the
+skid buffer while that lane's queue holds 10 keys. The headers already
+accepted, parsed or sent can push at most five more before the count shows
+them, so the queue cannot overflow. Payload beats are not held, and the
+sequencer's visits to the queued keys need no beat behind the held header.
 
 Sequencer
 ~~~~~~~~~
@@ -533,7 +578,12 @@ A container's last word is known before the loader reaches it. The input
 stage takes, from the last payload beat of each posting container, the
 highest source word that the container touches (the word of its last entry,
 the word in which its last run ends, or 255 for a bitmap) and reports it for
-the container's lane with the container's key. While the report names the
+the container's lane with the container's key, from the cycle after the
+lane's loader has taken that last beat, as the returned credits show. The lane
+buffer can hold a whole container ahead, and a report made as the beat passed
+the input stage would then name a later key than the one that the switch
+needs. Each lane keeps two reports waiting, and a third replaces the younger
+of them, which then goes unreported. While the report names the
 lane's expected key, the pair owes at most that word less ``P``. Before the
 key's first posting word is written this bound is too small by the words
 still owed, but the limit then holds every head slot. The sequencer takes ``P`` for this bound from its
@@ -723,10 +773,15 @@ container before and the queue has room for the beat's two words, which
 while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries
 in one lane therefore also give 256 cycles (run ``rate_kinds``).
 
-When several lanes take every key, each lane's key of nine beats waits in
-its lane buffer while the other lanes' beats pass, so the loads of one key
-run side by side and four lanes with one entry in every word of every key
-give 256 cycles (run ``rate_lanes``).
+When several lanes take every key, each lane's container waits in its lane
+buffer while the other lanes' beats pass, so the loads of one key run side by
+side. Keys whose containers the stream carries in 256 cycles (at most 256
+beats in all), and whose loads each fit their window, then follow each other
+every 256 cycles once the stream has run a key ahead of the loads. Four lanes
+with one entry in every word of every key give 256 cycles (run
+``rate_lanes``). Until the stream has run a key ahead, a lane's header can
+reach the sequencer after its key has been chosen, which costs that key three
+cycles.
 
 Four kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
 
@@ -1273,6 +1328,10 @@ Parameters
    * - ``ENTRIES_PER_CYCLE``
      - 16
      - Array entries the loader takes a cycle, 8 to 32.
+   * - ``LANE_FRONT_BEATS``
+     - 4
+     - Registers of the lane buffer's front, the head register and the ring
+       (6 above 16 entries a cycle).
    * - ``LANE_BUFFER_BEATS``
-     - 10
-     - Lane buffer depth, derived from ``ENTRIES_PER_CYCLE`` (8 at 32).
+     - 131
+     - Credits a lane, the 128 beats of SRAM and the ring's entries.

@@ -17,6 +17,7 @@ module ism_input_stage (
     output reg  [511:0] in_data,
     output wire [3:0]   push,
     output wire [16:0]  push_key,
+    input  wire [3:0]   key_pop,
     output reg  [32:0]  last_address,
     output reg  [1:0]   last_segment,
     output reg          last_posting,
@@ -174,38 +175,101 @@ module ism_input_stage (
     wire [15:0]  run_end = last_run[15:0] + last_run[31:16];
     wire         frame_end = parse_valid & ~parse_header & (remaining == 13'd1) & frame_posting;
 
-    always @(posedge clk) begin
-        if (rst | ~busy)
-            top_valid <= 4'd0;
-        else if (frame_end)
-            top_valid[current_lane] <= 1'b1;
-    end
+    wire [7:0]   frame_word = (frame_kind == 2'd0) ? array_word : (frame_kind == 2'd2) ? run_end[15:8] : 8'd255;
 
-    always @(posedge clk) begin
-        if (frame_end) begin
-            top_key[16*current_lane +: 16] <= frame_key;
-            top_word[8*current_lane +: 8] <= (frame_kind == 2'd0) ? array_word : (frame_kind == 2'd2) ? run_end[15:8] : 8'd255;
+    // a report stands from the cycle after the lane's loader has taken the
+    // container's last beat, which the returned credits show, until the next
+    // one of that lane. Reported as the beat is parsed, it would be replaced
+    // by a later key's while the lane buffer holds whole containers, before
+    // the switch that needs it. Two reports wait a lane, and a third
+    // replaces the younger one, whose key then goes without a report.
+    genvar report;
+    generate
+        for (report = 0; report < 4; report = report + 1) begin : reports
+            reg  [8:0]  parsed;
+            reg  [8:0]  taken;
+            reg  [1:0]  waiting;
+            reg  [32:0] first;
+            reg  [32:0] second;
+            wire        own = parse_valid & (parse_lane == report);
+            wire        arrive = frame_end & (current_lane == report);
+            wire [8:0]  parsed_next = parsed + {8'd0, own};
+            wire [8:0]  behind = taken - first[8:0];
+            wire        due = waiting[0] & ~behind[8];
+            wire [32:0] arrival = {frame_key, frame_word, parsed_next};
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    parsed <= 9'd0;
+                    taken <= 9'd0;
+                end else begin
+                    parsed <= parsed_next;
+                    taken <= taken + {8'd0, in_credit[report]};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~busy)
+                    waiting <= 2'b00;
+                else if (arrive)
+                    waiting <= (due & ~waiting[1]) ? 2'b01 : {waiting[0], 1'b1};
+                else if (due)
+                    waiting <= {1'b0, waiting[1]};
+            end
+
+            always @(posedge clk) begin
+                if (due & ~(arrive & ~waiting[1]))
+                    first <= second;
+                else if (arrive & ~waiting[0])
+                    first <= arrival;
+                else if (due)
+                    first <= arrival;
+                if (arrive & (waiting[0] & ~due | waiting[1]))
+                    second <= arrival;
+            end
+
+            always @(posedge clk) begin
+                if (rst | ~busy)
+                    top_valid[report] <= 1'b0;
+                else if (due)
+                    top_valid[report] <= 1'b1;
+            end
+
+            always @(posedge clk) begin
+                if (due) begin
+                    top_key[16*report +: 16] <= first[32:17];
+                    top_word[8*report +: 8] <= first[16:9];
+                end
+            end
         end
-    end
+    endgenerate
 
     // send the head beat to its lane
-    reg  [3:0] credit0;
-    reg  [3:0] credit1;
-    reg  [3:0] credit2;
-    reg  [3:0] credit3;
-    wire [3:0] credit_ok;
+    reg  [7:0] credit0;
+    reg  [7:0] credit1;
+    reg  [7:0] credit2;
+    reg  [7:0] credit3;
+    // whether each lane has a credit, kept as a register beside its counter
+    reg  [3:0] credit_ok;
+    wire [3:0] credit_many = {credit3 > 8'd1, credit2 > 8'd1, credit1 > 8'd1, credit0 > 8'd1};
+    wire [3:0] credit_one = {credit3 == 8'd1, credit2 == 8'd1, credit1 == 8'd1, credit0 == 8'd1};
+    reg  [3:0] key_room;
     wire       head_parsing;
     wire       head_header;
     wire [1:0] head_lane;
     wire       send;
     wire [3:0] sent;
 
-    assign credit_ok = {credit3 != 4'd0, credit2 != 4'd0, credit1 != 4'd0, credit0 != 4'd0};
     assign head_parsing = parse_valid & (parse_entry == read_pointer);
     assign head_header = head_parsing ? parse_header : entry_header[read_pointer];
     assign head_lane = head_parsing ? parse_lane : (read_pointer ? entry_lane[3:2] : entry_lane[1:0]);
-    assign send = entry_valid[read_pointer] & credit_ok[head_lane];
+    assign send = entry_valid[read_pointer] & credit_ok[head_lane] & (~head_header | key_room[head_lane]);
     assign sent = {4{send}} & (4'b0001 << head_lane);
+
+    wire [7:0] credit0_next = credit0 + {7'd0, in_credit[0]} - {7'd0, sent[0]};
+    wire [7:0] credit1_next = credit1 + {7'd0, in_credit[1]} - {7'd0, sent[1]};
+    wire [7:0] credit2_next = credit2 + {7'd0, in_credit[2]} - {7'd0, sent[2]};
+    wire [7:0] credit3_next = credit3 + {7'd0, in_credit[3]} - {7'd0, sent[3]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -214,10 +278,11 @@ module ism_input_stage (
             read_pointer <= 1'b0;
             in_valid <= 4'd0;
             in_header <= 4'd0;
-            credit0 <= LANE_BUFFER_BEATS[3:0];
-            credit1 <= LANE_BUFFER_BEATS[3:0];
-            credit2 <= LANE_BUFFER_BEATS[3:0];
-            credit3 <= LANE_BUFFER_BEATS[3:0];
+            credit0 <= LANE_BUFFER_BEATS[7:0];
+            credit1 <= LANE_BUFFER_BEATS[7:0];
+            credit2 <= LANE_BUFFER_BEATS[7:0];
+            credit3 <= LANE_BUFFER_BEATS[7:0];
+            credit_ok <= 4'b1111;
         end else begin
             entry_valid[0] <= (entry_valid[0] & ~(send & ~read_pointer)) | load0;
             entry_valid[1] <= (entry_valid[1] & ~(send & read_pointer)) | load1;
@@ -225,11 +290,17 @@ module ism_input_stage (
             read_pointer <= read_pointer ^ send;
             in_valid <= sent;
             in_header <= sent & {4{head_header}};
-            credit0 <= credit0 + {3'd0, in_credit[0]} - {3'd0, sent[0]};
-            credit1 <= credit1 + {3'd0, in_credit[1]} - {3'd0, sent[1]};
-            credit2 <= credit2 + {3'd0, in_credit[2]} - {3'd0, sent[2]};
-            credit3 <= credit3 + {3'd0, in_credit[3]} - {3'd0, sent[3]};
+            credit0 <= credit0_next;
+            credit1 <= credit1_next;
+            credit2 <= credit2_next;
+            credit3 <= credit3_next;
+            credit_ok <= in_credit | credit_many | (credit_one & ~sent);
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst)
+            assert (credit_ok == {credit3 != 8'd0, credit2 != 8'd0, credit1 != 8'd0, credit0 != 8'd0});
     end
 
     always @(posedge clk) begin
@@ -480,12 +551,42 @@ module ism_input_stage (
         end
     end
 
+    // keys in each lane's key queue, counted as the queue counts them. A
+    // lane's header is held at the skid buffer while its queue holds
+    // KEY_HOLD keys, because the headers already accepted, parsed or sent can
+    // still push up to five more before the count shows them.
+    localparam KEY_HOLD = 5'd10;
+
+    reg [19:0] queued;
+
+    genvar queue;
+    generate
+        for (queue = 0; queue < 4; queue = queue + 1) begin : keys
+            wire [4:0] queued_next = queued[5*queue +: 5] + {4'd0, push[queue]} - {4'd0, key_pop[queue]};
+
+            always @(posedge clk) begin
+                if (rst | ~busy) begin
+                    queued[5*queue +: 5] <= 5'd0;
+                    key_room[queue] <= 1'b1;
+                end else begin
+                    queued[5*queue +: 5] <= queued_next;
+                    key_room[queue] <= queued_next < KEY_HOLD;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst)
+                    assert (queued[5*queue +: 5] <= 5'd16);
+            end
+        end
+    endgenerate
+
     // a lane is idle once its end header has gone to it and its loader has
     // taken every beat that was sent, which the returned credits show. Its
     // loader takes the end header behind a key without a posting container
     // only once that key's words are written.
-    wire [3:0] credit_full = {credit3 == LANE_BUFFER_BEATS[3:0], credit2 == LANE_BUFFER_BEATS[3:0],
-                              credit1 == LANE_BUFFER_BEATS[3:0], credit0 == LANE_BUFFER_BEATS[3:0]};
+    wire [3:0] credit_full = {credit3 == LANE_BUFFER_BEATS[7:0], credit2 == LANE_BUFFER_BEATS[7:0],
+                              credit1 == LANE_BUFFER_BEATS[7:0], credit0 == LANE_BUFFER_BEATS[7:0]};
     wire [3:0] entry0_for = {4{entry_valid[0]}} & (4'b0001 << entry_lane[1:0]);
     wire [3:0] entry1_for = {4{entry_valid[1]}} & (4'b0001 << entry_lane[3:2]);
 

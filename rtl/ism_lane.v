@@ -87,7 +87,7 @@ module ism_lane (
     wire         pop;
 
     ism_lane_buffer #(
-        .BEATS(LANE_BUFFER_BEATS)
+        .FRONT(LANE_FRONT_BEATS)
     ) u_buffer (
         .clk(clk),
         .rst(rst),

@@ -1,5 +1,5 @@
 module ism_lane_buffer #(
-    parameter BEATS = 4
+    parameter FRONT = 6
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -16,9 +16,11 @@ module ism_lane_buffer #(
     output reg          credit
 );
 
-    // the loader reads a head register, and the other BEATS - 1 beats wait
-    // in a ring of entries, each written only when its turn comes
-    localparam WAITING = BEATS - 1;
+    // the loader reads a head register, and the other FRONT - 1 beats of the
+    // front wait in a ring of entries, each written only when its turn comes.
+    // Beats that find the ring full, and every beat after them until the SRAM
+    // is empty again, pass through 128 beats of SRAM behind the ring.
+    localparam WAITING = FRONT - 1;
     localparam COUNT_BITS = $clog2(WAITING + 1);
 
     reg [511:0]          beat [0:WAITING-1];
@@ -28,6 +30,101 @@ module ism_lane_buffer #(
     reg [WAITING-1:0]    oldest;
 
     integer index;
+
+    // stored beats, even ones in bank 0 and odd ones in bank 1, so that a
+    // write and a read of one cycle meet in one bank only when the stored
+    // count is even, and the read then waits a cycle
+    reg  [6:0]   store_pointer;
+    reg  [6:0]   fetch_pointer;
+    reg  [7:0]   stored;
+    reg  [127:0] stored_header;
+    reg          landing;
+    reg          landing_bank;
+    reg          landing_header;
+    wire [511:0] bank0_data;
+    wire [511:0] bank1_data;
+
+    wire any_stored = stored != 8'd0;
+    wire ring_room = count < WAITING;
+    wire direct = ~any_stored & ~landing & ring_room;
+    wire store = write & ~direct;
+    wire store_bank = store_pointer[0];
+    wire fetch_bank = fetch_pointer[0];
+    wire fetch_room = ({1'b0, count} + {{COUNT_BITS{1'b0}}, landing}) < WAITING;
+    wire fetch = any_stored & fetch_room & ~(store & (store_bank == fetch_bank));
+
+    wire [1:0] bank_write = {2{store}} & {store_bank, ~store_bank};
+    wire [1:0] bank_read = {2{fetch}} & {fetch_bank, ~fetch_bank};
+    wire [1:0] bank_enable = bank_write | bank_read;
+    wire [5:0] bank0_address = bank_write[0] ? store_pointer[6:1] : fetch_pointer[6:1];
+    wire [5:0] bank1_address = bank_write[1] ? store_pointer[6:1] : fetch_pointer[6:1];
+
+    ism_sram_64x256 u_bank0_lo (
+        .clk(clk),
+        .ce(bank_enable[0]),
+        .we(bank_write[0]),
+        .addr(bank0_address),
+        .wdata(write_data[255:0]),
+        .rdata(bank0_data[255:0])
+    );
+
+    ism_sram_64x256 u_bank0_hi (
+        .clk(clk),
+        .ce(bank_enable[0]),
+        .we(bank_write[0]),
+        .addr(bank0_address),
+        .wdata(write_data[511:256]),
+        .rdata(bank0_data[511:256])
+    );
+
+    ism_sram_64x256 u_bank1_lo (
+        .clk(clk),
+        .ce(bank_enable[1]),
+        .we(bank_write[1]),
+        .addr(bank1_address),
+        .wdata(write_data[255:0]),
+        .rdata(bank1_data[255:0])
+    );
+
+    ism_sram_64x256 u_bank1_hi (
+        .clk(clk),
+        .ce(bank_enable[1]),
+        .we(bank_write[1]),
+        .addr(bank1_address),
+        .wdata(write_data[511:256]),
+        .rdata(bank1_data[511:256])
+    );
+
+    always @(posedge clk) begin
+        if (store)
+            stored_header[store_pointer] <= write_header;
+        if (fetch) begin
+            landing_bank <= fetch_bank;
+            landing_header <= stored_header[fetch_pointer];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            store_pointer <= 7'd0;
+            fetch_pointer <= 7'd0;
+            stored <= 8'd0;
+            landing <= 1'b0;
+        end else begin
+            if (store)
+                store_pointer <= store_pointer + 7'd1;
+            if (fetch)
+                fetch_pointer <= fetch_pointer + 7'd1;
+            stored <= stored + {7'd0, store} - {7'd0, fetch};
+            landing <= fetch;
+        end
+    end
+
+    // the front takes a beat from the input or, one cycle after its read,
+    // from the SRAM, never both in one cycle
+    wire         front_write = (write & direct) | landing;
+    wire         front_header = landing ? landing_header : write_header;
+    wire [511:0] front_data = landing ? (landing_bank ? bank1_data : bank0_data) : write_data;
 
     // an entry takes every beat written while it is selected, and is kept
     // only when the beat does not go straight to the head register, so that
@@ -40,14 +137,14 @@ module ism_lane_buffer #(
 
             ism_clock_gate u_gate (
                 .clk(clk),
-                .enable(write & write_select[entry]),
+                .enable(front_write & write_select[entry]),
                 .scan_en(scan_en),
                 .gclk(entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                beat[entry] <= write_data;
-                header[entry] <= write_header;
+                beat[entry] <= front_data;
+                header[entry] <= front_header;
             end
         end
     endgenerate
@@ -65,9 +162,9 @@ module ism_lane_buffer #(
     end
 
     // head register, filled from the oldest waiting beat or straight from
-    // the input register when none waits
+    // the front's input when none waits
     wire waiting = count != {COUNT_BITS{1'b0}};
-    wire head_load = (~head_valid | pop) & (waiting | write);
+    wire head_load = (~head_valid | pop) & (waiting | front_write);
     wire head_direct = ~waiting;
     wire head_clk;
 
@@ -79,12 +176,12 @@ module ism_lane_buffer #(
     );
 
     always @(posedge head_clk) begin
-        head_data <= head_direct ? write_data : oldest_beat;
-        head_header <= head_direct ? write_header : oldest_header;
+        head_data <= head_direct ? front_data : oldest_beat;
+        head_header <= head_direct ? front_header : oldest_header;
     end
 
     // occupancy, ring pointers and credits
-    wire count_up = write & ~(head_load & head_direct);
+    wire count_up = front_write & ~(head_load & head_direct);
     wire count_down = head_load & waiting;
 
     always @(posedge clk) begin
@@ -110,5 +207,13 @@ module ism_lane_buffer #(
 
     assign next_valid = waiting;
     assign next_data = oldest_beat;
+
+    // the top's credits keep every beat inside the buffer
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(store && stored == 8'd128));
+            assert (!(count_up && !count_down && count == WAITING));
+        end
+    end
 
 endmodule

@@ -106,6 +106,7 @@ module roatan_ism (
     wire [511:0] in_data;
     wire [3:0]   push;
     wire [16:0]  push_key;
+    wire [3:0]   pop;
     wire [32:0]  last_address;
     wire [1:0]   last_segment;
     wire         last_posting;
@@ -138,6 +139,7 @@ module roatan_ism (
         .in_data(in_data),
         .push(push),
         .push_key(push_key),
+        .key_pop(pop),
         .last_address(last_address),
         .last_segment(last_segment),
         .last_posting(last_posting),
@@ -158,7 +160,6 @@ module roatan_ism (
 
     wire [3:0]  head_valid;
     wire [67:0] head_key;
-    wire [3:0]  pop;
 
     genvar lane;
     generate

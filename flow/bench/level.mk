@@ -5,7 +5,7 @@
 DIRECTED_OUT ?= build/bench_directed
 comma := ,
 DIRECTED_CASES = early_switch delete_busy clear
-DIRECTED_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v tb/models/ICGx2_ASAP7_75t_R.v
+DIRECTED_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v tb/models/fakeram7_64x256.v tb/models/ICGx2_ASAP7_75t_R.v
 DIRECTED_TOP_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 DIRECTED_LANE_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/ism_lane.json')); print(' '.join(dict.fromkeys(d['files'] + d['bench']['files'])))")
 DIRECTED_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
