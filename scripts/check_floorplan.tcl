@@ -67,6 +67,33 @@ dict for {half contents} $role {
     }
 }
 
+# buffer SRAMs: the low halves in the west column facing east, the high
+# halves in the east column facing west, bank 1 on bank 0, both below the
+# working tier
+set buffers [instances_of $::buffer_sram_master]
+if {[llength $buffers] != 4} {
+    fail "[llength $buffers] $::buffer_sram_master instances, not four"
+}
+foreach inst $buffers {
+    lassign [buffer_sram_role $inst] bank half
+    dict set bank_of $half $bank $inst
+    set want [expr {$half eq "lo" ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $want} {
+        fail "[$inst getName] is [$inst getOrient], its pins face away from the middle ($want wanted)"
+    }
+    foreach pair {0 1} {
+        if {[dict exists $role $half work $pair] && [[$inst getBBox] yMax] > [[[dict get $role $half work $pair] getBBox] yMin]} {
+            fail "[$inst getName] is not below the working tier"
+        }
+    }
+}
+dict for {half banks} $bank_of {
+    if {[dict size $banks] == 2 && [[[dict get $banks 1] getBBox] yMin] < [[[dict get $banks 0] getBBox] yMax]} {
+        fail "the $half bank 1 SRAM does not stand on bank 0"
+    }
+}
+lappend srams {*}$buffers
+
 # each SRAM side stands flush, inside its keep-out, or at the clearance from
 # the core edge and from other SRAMs, so that no short row is left beside it
 proc gap_ok {gap} {

@@ -97,8 +97,8 @@ read_sdc $constraints
 
 # The lane's own constraints give its SRAMs, which have only a typical view,
 # 10% of derate. The top's constraints name only the top's SRAM.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
 # Parasitics are read once, after the SDC: a load set after them is timed
 # wrongly, and a second reading of the lanes' parasitics with no timing in

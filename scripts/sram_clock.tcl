@@ -14,8 +14,11 @@ proc clock_pins_hold {master pin} {
     return $held
 }
 
-proc sram_clock_hold {master} {
-    set ::sram_clock_nets [clock_pins_hold $master clk]
+proc sram_clock_hold {masters} {
+    set ::sram_clock_nets {}
+    foreach master $masters {
+        set ::sram_clock_nets [dict merge $::sram_clock_nets [clock_pins_hold $master clk]]
+    }
     utl::info FLW 950 "[dict size $::sram_clock_nets] SRAM clock pins held off the tree"
 }
 

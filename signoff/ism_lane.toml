@@ -25,6 +25,11 @@ sdc = ["constraints/ism_lane.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the lane buffer's SRAM, whose platform model is an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 # the lane's share of each lane-to-top hop, derived in the specification
 [[timing.port]]
 name = "*"

@@ -39,6 +39,11 @@ reason = "1.05 GHz timing ECO of the frozen 1.0 GHz lane: only sizes, threshold 
 [[macro]]
 name = "fakeram_256x128"
 
+# the lane buffer's SRAM, whose platform model is an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 # the lane's share of each lane-to-top hop, derived in the specification
 [[timing.port]]
 name = "*"

@@ -29,6 +29,11 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
+# the lane buffer's SRAM, whose platform model is an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 [[macro]]
 name = "ism_lane"
 lef = "build/ism_lane/$lane_views/ism_lane.lef"

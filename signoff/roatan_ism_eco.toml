@@ -37,6 +37,11 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
+# the lane buffer's SRAM, whose platform model is an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 # the lane after its own ECO rounds, signed off by signoff/ism_lane_eco.toml
 [[macro]]
 name = "ism_lane"

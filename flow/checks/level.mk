@@ -1,7 +1,7 @@
 # scan shift and four-state simulations, which sign-off does not run
 
 CHECKS_OUT ?= build/checks
-CHECKS_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v
+CHECKS_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v tb/models/fakeram7_64x256.v
 
 # Netlists with stitched chains are written from the placed databases at every
 # run unless given. The checks build no flow stage and take every database and

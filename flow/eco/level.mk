@@ -133,7 +133,7 @@ $(ECO_LANE_VIEWS)/ism_lane_%.lib: $(ECO_LANE_LAST).odb flow/ism_lane/views.tcl $
 		ISM_LANE_VIEW=$* ISM_LANE_VIEWS=$(CURDIR)/$(ECO_LANE_VIEWS) \
 		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ECO_LANE_RESULTS)/eco$(ECO_ROUNDS)/6_final.odb \
 		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ECO_LANE_RESULTS)/eco$(ECO_ROUNDS)/6_final.spef \
-		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib'
 	test -s $@
 
 $(ECO_LANE_VIEWS)/ism_lane.lef: $(ECO_LANE_VIEWS)/ism_lane_slow.lib

@@ -54,7 +54,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(fore
 HANDOFF_KIT_slow = SS
 HANDOFF_KIT_typical = TT
 HANDOFF_KIT_fast = FF
-HANDOFF_SRAM_ism_lane = $(LEVELS_LIB_DIR)/fakeram_256x128.lib
+HANDOFF_SRAM_ism_lane = $(LEVELS_LIB_DIR)/fakeram_256x128.lib $(LEVELS_LIB_DIR)/fakeram7_64x256.lib
 HANDOFF_SRAM_roatan_ism = $(LEVELS_LIB_DIR)/fakeram7_256x256.lib
 handoff_liberty = $(call levels_cells,$(HANDOFF_KIT_$(3))) $(HANDOFF_SRAM_$(2)) \
 	$(if $(filter roatan_ism,$(2)),$(HANDOFF_OUT)/$(1)/ism_lane/ism_lane_$(3).lib)

@@ -3,7 +3,7 @@ source [file dirname [info script]]/../lib/odb.tcl
 source [file dirname [info script]]/../../scripts/sram_clock.tcl
 source [file dirname [info script]]/../../scripts/clock_trunk.tcl
 
-sram_clock_hold $::sram_master
+sram_clock_hold [list $::sram_master $::buffer_sram_master]
 
 # The tree is built on the platform's clock wire estimate (51 ohm/um), which
 # the top's global route matched within 6 ps, not on the M5 estimate of the

@@ -11,8 +11,8 @@ export SDC_FILE = $(ISM_LANE_ROOT)/constraints/ism_lane.func.sdc
 export ISM_LANE_SDC = $(SDC_FILE)
 export FLOW_SETUP = $(ISM_LANE_FLOW)/setup.tcl
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # every session
 export LAYER_PARASITICS_FILE = $(ISM_LANE_FLOW)/setup.tcl
@@ -22,8 +22,8 @@ export SKIP_REPORT_METRICS = 1
 
 # repair corners, with the SRAM's single view in both
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # synth
 export CORNER = WC
@@ -34,8 +34,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export DIE_AREA = 0 0 125.82 262.17
-export CORE_AREA = 0.108 0.27 125.712 261.9
+export DIE_AREA = 0 0 154.224 290.25
+export CORE_AREA = 0.108 0.27 154.116 289.98
 export MACRO_PLACEMENT_TCL = $(ISM_LANE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

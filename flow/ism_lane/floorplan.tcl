@@ -88,6 +88,44 @@ foreach inst $srams {
     utl::info FLW 912 "[$inst getName] at ([format %.3f $x], [format %.3f $y]) $orientation"
 }
 
+# The buffer's SRAMs stand in two columns right below the working tier, flush
+# with the west and east core edges: the low halves of both banks in the west
+# column with their pins facing east, the high halves in the east column
+# facing west, like the pins of the beat's halves along the south edge. Bank 1
+# stands on bank 0, and the strip below holds the pins, the front and the
+# loader.
+set buffers [instances_of $::buffer_sram_master]
+if {[llength $buffers] != 4} {
+    utl::error FLW 916 "expected four $::buffer_sram_master instances, found [llength $buffers]"
+}
+set buffer_master [[lindex $buffers 0] getMaster]
+set buffer_width [microns [$buffer_master getWidth]]
+set buffer_height [microns [$buffer_master getHeight]]
+set bank_y [list]
+set y $south
+foreach bank {1 0} {
+    set y [expr {$edge + floor(($y - $buffer_height - $edge) / $m4_pitch + 1e-6) * $m4_pitch}]
+    set bank_y [linsert $bank_y 0 $y]
+}
+set buffer_south [lindex $bank_y 0]
+if {$buffer_south - $edge < $::sram_edge_clearance} {
+    utl::error FLW 917 "the buffer's SRAMs stand [format %.2f [expr {$buffer_south - $edge}]] um above the south edge, under $::sram_edge_clearance um"
+}
+foreach inst $buffers {
+    lassign [buffer_sram_role $inst] bank half
+    if {$half eq "lo"} {
+        set x $left
+        set orientation MY
+    } else {
+        set x [expr {$right - $buffer_width}]
+        set orientation R0
+    }
+    set y [lindex $bank_y $bank]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    utl::info FLW 918 "[$inst getName] at ([format %.3f $x], [format %.3f $y]) $orientation"
+}
+lappend srams {*}$buffers
+
 set channel [expr {$middle - $left - $sram_width}]
 utl::info FLW 913 "channels [format %.3f $channel] um, SRAMs [format %.2f [expr {$south - $edge}]] um above the south edge"
 

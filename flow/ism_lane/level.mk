@@ -2,7 +2,7 @@
 ISM_LANE_SOURCE ?= $(if $(wildcard rtl/ism_lane.v),rtl,stub)
 ifeq ($(ISM_LANE_SOURCE),rtl)
 ISM_LANE_VERILOG = $(addprefix rtl/, ism_lane.v ism_lane_buffer.v ism_loader.v ism_loader_gather.v \
-	ism_loader_merge.v ism_loader_queue.v ism_pair_state.v ism_aligner.v ism_clock_gate.v ism_sram_256x128.v)
+	ism_loader_merge.v ism_loader_queue.v ism_pair_state.v ism_aligner.v ism_clock_gate.v ism_sram_256x128.v ism_sram_64x256.v)
 ISM_LANE_BUILD ?= build/ism_lane
 else
 ISM_LANE_VERILOG = build/ism_lane_stub/ism_lane.v rtl/ism_clock_gate.v rtl/ism_sram_256x128.v
@@ -204,8 +204,9 @@ ci-lane: $(ISM_LANE_BUILD)/checks/placed_func.log $(ISM_LANE_BUILD)/checks/place
 	$(ISM_LANE_BUILD)/checks/floorplan.log
 CI_TARGETS += ci-lane
 
-# the floorplan check must fail on a lane with a turned and a pulled SRAM, the
-# clock pin on the north edge and routing up to M7, and name each fault
+# the floorplan check must fail on a lane with a turned and a pulled SRAM, a
+# turned buffer SRAM, the clock pin on the north edge and routing up to M7, and
+# name each fault
 ism_lane-check-floorplan-bad: $(ISM_LANE_CHECKED)
 	@mkdir -p $(ISM_LANE_BUILD)/checks
 	if $(ISM_LANE_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
@@ -214,7 +215,7 @@ ism_lane-check-floorplan-bad: $(ISM_LANE_CHECKED)
 		> $(ISM_LANE_BUILD)/checks/floorplan_bad.log; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	for fault in 'u_pair0_work_lo.u_mem is R0' 'u_pair1_del_hi.u_mem stands 6.00 um from the east' \
-		'clk is not on the south edge' 'routes up to M7'; do \
+		'clk is not on the south edge' 'routes up to M7' 'u_buffer.u_bank1_hi.u_mem is MY'; do \
 		grep -q "FAIL.*$$fault" $(ISM_LANE_BUILD)/checks/floorplan_bad.log || \
 		{ echo "check_floorplan missed: $$fault"; exit 1; }; done
 
@@ -249,7 +250,7 @@ $(ISM_LANE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_LAST).odb flow/ism_lane/views.tcl c
 		ISM_LANE_VIEW=$* ISM_LANE_VIEWS=$(CURDIR)/$(ISM_LANE_VIEWS) \
 		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_LAST_RESULTS)/6_final.odb \
 		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_LAST_RESULTS)/6_final.spef \
-		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib'
 	test -s $@
 
 $(ISM_LANE_VIEWS)/ism_lane.lef: $(ISM_LANE_VIEWS)/ism_lane_slow.lib
@@ -267,7 +268,7 @@ $(ISM_LANE_ROUTE_VIEWS)/ism_lane_%.lib: $(ISM_LANE_BUILD)/ism_lane.final.odb flo
 		ISM_LANE_VIEW=$* ISM_LANE_VIEWS=$(CURDIR)/$(ISM_LANE_ROUTE_VIEWS) \
 		ISM_LANE_VIEW_DATABASE=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.odb \
 		ISM_LANE_VIEW_SPEF=$(CURDIR)/$(ISM_LANE_RESULTS)/6_final.spef \
-		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib'
 	test -s $@
 
 $(ISM_LANE_ROUTE_VIEWS)/ism_lane.lef: $(ISM_LANE_ROUTE_VIEWS)/ism_lane_slow.lib

@@ -15,5 +15,5 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the SRAM supply pins are east-west M4 bars under the M5 straps
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256} -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -11,6 +11,7 @@ global_connect
 
 # floorplan
 set ::sram_master fakeram_256x128
+set ::buffer_sram_master fakeram7_64x256
 set ::sram_keep_out 2.0
 set ::sram_edge_clearance 14.0
 set ::work_tier_turned 1

@@ -36,7 +36,7 @@ LEVELS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 levels_cells = $(foreach vt,LVT RVT SLVT,$(addprefix $(LEVELS_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	SEQ_$(vt)_$(1)_nldm_220123.lib))
-LEVELS_LANE_SRAM_LIB = $(LEVELS_LIB_DIR)/fakeram_256x128.lib
+LEVELS_LANE_SRAM_LIB = $(LEVELS_LIB_DIR)/fakeram_256x128.lib $(LEVELS_LIB_DIR)/fakeram7_64x256.lib
 LEVELS_TOP_SRAM_LIB = $(LEVELS_LIB_DIR)/fakeram7_256x256.lib
 LEVELS_VIEW_SS = slow
 LEVELS_VIEW_FF = fast

@@ -41,6 +41,13 @@ proc source_through_buffers {net} {
 }
 
 # the lane's SRAM role from its instance name: pair, content and half
+proc buffer_sram_role {inst} {
+    if {![regexp {bank([01])_(lo|hi)} [$inst getName] -> bank half]} {
+        utl::error FLW 902 "[$inst getName] does not name its bank and half"
+    }
+    return [list $bank $half]
+}
+
 proc sram_role {inst} {
     if {![regexp {pair([0-9]+)_(work|del)_(lo|hi)} [$inst getName] -> pair content half]} {
         utl::error FLW 901 "[$inst getName] does not name its pair, content and half"

@@ -184,7 +184,7 @@ $(ROATAN_ISM_OUT)/placed.png: $(ROATAN_ISM_OUT)/roatan_ism.place.odb flow/roatan
 # picture of the routed top from its GDS, the lanes' content included, with
 # the SRAMs' outlines from their LEFs (ROATAN_ISM_IMAGE_STAGE final or fix)
 ROATAN_ISM_IMAGE_STAGE ?= fix
-ROATAN_ISM_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+ROATAN_ISM_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 $(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).png: $(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).odb scripts/gds_image.py
 	$(PYTHON_EXE) scripts/gds_image.py $(ROATAN_ISM_OUT)/roatan_ism.$(ROATAN_ISM_IMAGE_STAGE).gds $@ 1600 \
 		$(ROATAN_ISM_IMAGE_LEFS) --block ism_lane

@@ -17,3 +17,9 @@ $pulled setPlacementStatus LOCKED
 set die [$block getDieArea]
 place_pin -pin_name clk -layer M5 -location [list 64.012 [expr {[$die yMax] / 1000.0 - 0.2}]] \
     -pin_size {0.024 0.4} -force_to_die_boundary
+
+# a buffer high half turned to face the east edge
+set buffer [$block findInst u_buffer.u_bank1_hi.u_mem]
+$buffer setPlacementStatus PLACED
+$buffer setOrient MY
+$buffer setPlacementStatus LOCKED
