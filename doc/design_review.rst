@@ -296,7 +296,8 @@ freeze: what was found, the change and the run that covers it. U1 to U6, with
 the floorplan change of the same time, had the fourth round below. U7 came
 after that round and has not yet had the review that later changes of the
 architecture get. U9 and U10 had the fifth round, U11 to U16 the sixth,
-U17 and U18 the seventh, and U19 to U21 the eighth.
+U17 and U18 the seventh, and U19 to U21 the eighth. U22 has not yet had its
+review.
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +634,31 @@ U17 and U18 the seventh, and U19 to U21 the eighth.
        advances rather than the most any step could push.
      - Directed run ``rate_spread`` (fails on a copy with two groups a step
        and on one whose room allows three words for every step)
+   * - U22
+     - minor
+     - One lane of bitmaps over all 256 words with ``W`` of 243 to 255 gave
+       up to 258.75 cycles a key. The load of each key ends after its last
+       slot, and the switch waited until the load was written and reported
+       done, although the next key's tail slots need only their own words.
+       Two to four lanes on every key with 17 beats each gave 259 cycles,
+       because a lane whose header came after the choice joined the key only
+       once it was current and then waited for its limit. Arrays of 4,096
+       random entries in 200 words lost a cycle on some keys, because the
+       bound from the reported last word was two cycles older than the
+       progress and was dropped after a switch.
+     - The switch waits only for undecided lanes. The tail slots of
+       ``K + 1`` follow the limit and owed words of the pair that headed ``K``,
+       with that pair's reads counted across the switch, and a set tail flag
+       makes ``K + 1`` a candidate before the load is done. An undecided lane
+       joins or leaves the chosen key before the switch, and a lane that
+       joins has its limit registered in the joining cycle. The owed words
+       take the reported last word with the same status as the limits, from
+       pair matches registered a cycle before, so the key compares stay off
+       the status path of U18. 167 more flops in the sequencer, no lane or
+       port change. Arrays of 4,096 random entries in 200 words can still
+       lose a cycle where a load's last word is due in the port cycle of its
+       key's first read.
+     - The directed cases of these three shapes, every bench run
 
 Fourth round
 ------------

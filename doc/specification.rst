@@ -451,8 +451,9 @@ key has no head words in it.
 
 The next key is the smallest candidate. It may be chosen once every expected
 lane is done with the current key, so that its tail flag is final, or at once
-when the candidate is ``K + 1`` and heads a lane's key queue, because no tail
-flag can then change the choice.
+when the candidate is ``K + 1`` and heads a lane's key queue or an expected
+lane's pair has already set its tail flag, because no tail flag can then
+change the choice.
 
 A lane that has not ended and has an empty key queue can send a header for
 output key ``K'`` only with moved start address at least ``65,536 K' +
@@ -466,11 +467,13 @@ itself until the triple is above (``65,536 K + B[15:0]``, lane, 0), and it
 then starts the key undecided. Its words from ``W`` up would be head words, and they are not
 issued while it is undecided. A later triple or its end header leaves it out
 of the key. Its own header for the key pushes the key into its queue, from
-which it is popped, and the lane then expects the key like the others. Every
+which it is popped, and the lane then expects the key like the others. The
+lane is settled in the cycle in which its queue shows the header or the key
+can no longer come, whether the key is current or still waits for its switch
+as the chosen key. A lane that joins the key in the cycle of the switch holds
+its head words for one cycle, until its limit has been registered. Every
 undecided lane is settled before the sequencer switches away from the key and
-before it takes its next snapshot. The choice therefore waits for no header,
-and the header that settles a lane comes while the key's first words are
-issued.
+before it takes its next snapshot. The choice therefore waits for no header.
 
 The candidate comes from a snapshot, and the lanes left open are read from
 the live end flags and triple at the choice. The candidate stands while no
@@ -480,35 +483,50 @@ expected lanes were done at the snapshot or the candidate is ``K + 1``. The
 chosen key's fields load in the first check cycle, the key is chosen in the
 second, and the switch can follow in the next cycle.
 
-The sequencer switches to the chosen key only when every expected lane is done
-with the current key, so a key chosen early still waits for the loads whose
-words its tail slots read. When all lanes have ended and are idle, every key
-queue is empty and no tail is pending, the merge ends: the sequencer sends
-``cmd_clear`` and the encoder emits the end header. The idle condition keeps
+The sequencer switches to the chosen key after the current key's last slot
+once no lane is undecided. It does not wait for the current key's loads. The
+tail words of ``K + 1`` read the pairs that head ``K``, and the slot rule
+below holds each of them until its word has been written. A chosen key other
+than ``K + 1`` has no tail words in any pair, and it was chosen only after
+every expected lane was done with ``K``.
+
+When all lanes have ended and are idle, every key queue is empty and no
+tail is pending, the merge ends: the sequencer sends ``cmd_clear`` and the
+encoder emits the end header. The idle condition keeps
 the merge from ending while a lane's loader still holds input of it, such as
 the delete words of a key that has no posting container, which would
 otherwise be cut off by ``cmd_clear`` and leave the rest of the container and
 the end header in the lane buffer for the next merge.
 
-A slot of output word ``j`` is issued when, for every expected lane with
-``j >= W`` (a head word), that lane is done with the key or reports
-``stat_load_words`` above ``j - W`` with ``stat_load_pair`` naming the pair
-that holds the key, and when the output buffer control allows word ``j`` of
-the buffer of ``K`` to be written. Tail words are always ready, because the
-switch to a key waits until the loads of the key before it are done. Reported
+A slot of output word ``j`` is issued when the following holds for every
+lane, and when the output buffer control allows word ``j`` of the buffer of
+``K`` to be written:
+
+- with ``j >= W`` (a head word), if the lane expects ``K``: the lane is done
+  with ``K`` or reports ``stat_load_words`` above ``j - W`` with
+  ``stat_load_pair`` naming the pair that holds ``K``;
+- with ``j < W`` (a tail word), if the key before ``K`` was ``K - 1`` and
+  the lane expected it: the lane is done with ``K - 1`` or reports
+  ``stat_load_words`` above ``256 - W + j`` with ``stat_load_pair`` naming
+  the pair that holds ``K - 1``.
+
+Other tail words read no written word and are always ready. Reported
 progress only grows, so a stale report is safe.
 
 A slot read takes the pair's single port from the loader, which holds its
-write for that cycle. A head slot of a lane whose head pair may still owe
-words is issued only when the port cycles that the reported progress cannot
-show yet, less the head reads among them, leave room for every word that the
-pair can still owe, and otherwise it waits. The rule holds in every cycle,
-for the first slot of a key with ``W = 0`` too, so a key's head reads start
-only when its load is within five words of its end. Reads that followed the
-load's progress instead would take every second port cycle from it, the load
-would run at half rate, and the loader, which serves the lane's containers in
-order, would hold the next key's load behind it although that key's pair was
-free.
+write for that cycle. A slot that reads a pair that may still owe words, a
+head slot of the key's own pair or a tail slot of the pair that headed
+``K - 1``, is issued only when the port cycles that the reported progress
+cannot show yet, less the reads of that pair among them, leave room for every
+word that the pair can still owe, and otherwise it waits. The reads of
+``K - 1``'s head words stay counted for the tail slots of ``K``, because
+they read the same pair, and the count starts again at the first head slot.
+The rule holds in every cycle, for the first slot of a key too, so a key's
+reads of a loading pair start only when its load is within five words of its
+end. Reads that followed the load's progress instead would take every second
+port cycle from it, the load would run at half rate, and the loader, which
+serves the lane's containers in order, would hold the next key's load behind
+it although that key's pair was free.
 
 A delete-only key has no posting words, so its slots read only zeros, but the
 loader's last delete writes for it can still be waiting. Its head slots, and
@@ -524,7 +542,7 @@ before its first posting word, so a pair whose last reported posting word is
 ``P`` owes at most ``255 - P`` words, and none once it is done. The report
 that the sequencer holds when it decides a slot shows the writes of every port
 cycle but the five just before the decided one. Those five cycles, less the
-head reads issued into them, are the room. A ready loader write therefore
+reads of the pair issued into them, are the room. A ready loader write therefore
 waits at most five port cycles for the reads of its own key, and a load that
 writes every word up to its last one in consecutive cycles, such as a bitmap,
 gets its first head read in the port cycle after its last write.
@@ -533,18 +551,23 @@ A container's last word is known before the loader reaches it. The input
 stage takes, from the last payload beat of each posting container, the
 highest source word that the container touches (the word of its last entry,
 the word in which its last run ends, or 255 for a bitmap) and reports it for
-the container's lane with the container's key. While the report names the
-lane's expected key, the pair owes at most that word less ``P``. Before the
-key's first posting word is written this bound is too small by the words
-still owed, but the limit then holds every head slot. The sequencer takes ``P`` for this bound from its
-registered limits, a cycle older than the report that it decides on, and
-registers the bound, so that no path from the lanes' status passes through
-it. A smaller ``P`` only loosens the bound. The bound is not applied in the
-cycle after a switch, nor before the next key's limits have been read from
-its own status, two cycles after the next key is loaded. A load that ends
-below word 250 is then covered within two cycles of its end and not only when
-it reports done. A later posting container of the same lane replaces the
-report, and the bound is then 255, as without it.
+the container's lane with the container's key. While the report names a
+key that the sequencer follows, the pair owes at most that word less ``P``,
+and without such a report at most 255 less ``P``. Before the key's first
+posting word is written this bound is too small by the words still owed, but
+the limit then holds every slot of the pair. The sequencer registers the
+lane's reported word with a flag for each key that it follows (the current
+key, the next key and the key whose pair the tail slots read), set when the
+report names that key, and for each of them which pair held the key a cycle
+before. Only ``stat_load_words``, ``stat_load_pair`` and
+``stat_pair_done`` then reach the subtraction from the lanes, and the key
+compares stay off that path. A match can be late only by a take, which resets
+the pair's progress and done flag, so a late match never loosens the bound.
+The owed words use the same status as the limits, so a load that ends below
+word 250 is covered as soon as its last word is reported. The next key's
+match is taken from the candidate while its fields load, and its reported
+word is then 255 for a cycle. A later posting container of the same lane
+replaces the report, and the bound is then 255, as without it.
 
 Merge, counters and output buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,7 +731,11 @@ later for every two output keys, so it has no spare cycle. Such a load ends
 just as its key's first head read is due, and the slot rule then issues the
 key's slots back to back. A bitmap's beats are taken every other cycle, so
 the next header fits in the cycle after its last beat, and bitmaps follow
-each other every 256 cycles.
+each other every 256 cycles. With ``W`` above 242 the load ends after its
+key's last slot, while the next key's tail slots run. Those slots follow its
+progress word by word, and each finds its word written about 256 cycles
+before, so the switch loses no cycle and bitmaps follow each other every 256
+cycles at every ``W``.
 
 An array of 4,096 entries keeps the loader's input busy for exactly 256
 cycles at ``ENTRIES_PER_CYCLE = 16``. Its header is taken in the cycle of its
@@ -716,17 +743,24 @@ first window when the beat after it waits in the buffer, as it does while
 input keeps up, and its last word closes in the step of its last window, so
 consecutive such arrays in one lane follow each other every 256 cycles when
 no window's entries touch more than three words. With 4,096 random entries
-in 200 words a key, one lane gives 256 cycles (run ``rate_spread``). A
-bitmap after an array or run list takes its first beat in the cycle after
-its header, as after a bitmap, once the gather stage has finished the
-container before and the queue has room for the beat's two words, which
-while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries
+in 200 words a key, one lane gives 256 cycles in run ``rate_spread``. Such a
+load starts at its pair's handover and takes about 256 cycles of windows, so
+on some contents its last word is still due in the port cycle of its key's
+first head read. The read or the write then waits, and that key takes 257
+cycles. A bitmap after an array or run list takes its first beat in the
+cycle after its header, as after a bitmap, once the gather stage has
+finished the container before and the queue has room for the beat's two
+words, which while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries
 in one lane therefore also give 256 cycles (run ``rate_kinds``).
 
 When several lanes take every key, each lane's key of nine beats waits in
 its lane buffer while the other lanes' beats pass, so the loads of one key
 run side by side and four lanes with one entry in every word of every key
-give 256 cycles (run ``rate_lanes``).
+give 256 cycles (run ``rate_lanes``). Where a lane's container is longer than
+its buffer, the other lanes' beats of the next key fill their buffers while
+their pairs are busy, and the lane's header of that key comes after the key
+has been chosen. The lane joins the chosen key as soon as its queue shows the
+header, before the switch, so the key's first slot does not wait for it.
 
 Four kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
 
@@ -1131,15 +1165,24 @@ Sequencer and output buffers
 - The merge's ``write_ahead`` flags a write to a buffer that its SRAM latches
   two edges later. The encoder holds its read issue in that cycle and reports
   the hold in ``rd_waiting``, which makes the buffer shared until release.
-- The slot rule compares ``j + 1`` with ``W`` of the lane, so that tail
-  words, which read the other pair, are not slowed. The owed words of each
-  lane are registered from the same status as its limit and saturate at 7,
-  and the head slots of the last four cycles are kept for each lane and
-  cleared at a switch, because the previous key's slots read other pairs.
-  In the cycle after a switch the owed words are taken from the copy
-  registered for the next key, which is one cycle fresher than the limit.
-  The flag for the first slot of a key is taken from the next key's limit
-  and owed words, and with ``W = 0`` it needs at most five owed words.
+- The sequencer keeps three sets of progress for each lane: the current
+  key's head pair, the next key's and the pair that the current key's tail
+  slots read. Each set has a limit, owed words saturated at 7 and a flag
+  for the lane's reported last word. At a switch to ``K + 1`` the current set moves to the
+  tail set and the next set to the current one. Otherwise the tail set
+  reads as always ready. The slot rule compares ``j + 1`` with ``W`` of the
+  lane to take the limit and owed words of the head set or of the tail set.
+  The tail limit counts in the same units as the head limit, so tail word
+  ``j`` is ready while ``j + 256`` is below it.
+- The reads of the last four cycles are kept for each lane. They carry over
+  a switch to ``K + 1``, because the tail slots read the pair that the last
+  head slots read, and they are cleared at any other switch and at the
+  first head slot. In the cycle after a switch the head pair's owed words
+  are taken from the copy registered for the next key. The flag for the
+  first slot of a key comes, with ``W = 0``, from the next key's limit and
+  at most five owed words, and otherwise, at a switch to ``K + 1``, from the
+  current set that becomes the tail set, whose limit must be above 256 and
+  whose owed words must fit beside the reads in flight.
 - The end flags that the sequencer reads are taken at the parse of each end
   header, one edge after it, while the order check's end flags come two edges
   later. A lane's flag is held low while a header of that lane is in the
@@ -1148,15 +1191,20 @@ Sequencer and output buffers
 - An undecided lane holds the lane flag of its head words low. The flag is
   taken from the lane's settling in the same cycle, so a lane that leaves
   the key lets its next head word go in the following cycle. A lane that
-  joins the key is held for one more cycle, until its limit has been
-  registered from the expected key. Lanes that have left between the choice
-  and the switch start the key settled. A lane whose header for the key
-  arrives in that window starts it undecided and joins in the first cycle
-  after the switch.
-- The next key's fields (``next_key``, ``next_expect``, ``next_source``)
-  load in the first check cycle behind their own clock gate. A key is chosen
-  from the second check cycle on, and its limits and owed words are
-  registered at the end of that cycle, in time for a switch in the next.
+  joins the current key has its limit and owed words registered from the
+  key's status at the end of the joining cycle, so its next head word can
+  also go in the following cycle. Between the choice and the switch an
+  undecided lane joins or leaves the chosen key in the same way, and the
+  next key's limits follow from the next cycle. A lane that joins in the
+  cycle of the switch is held for one more cycle, because the current limits
+  then load from the next key's copy, which does not yet expect it.
+- ``next_key`` and ``next_source`` load in the first check cycle behind
+  their own clock gate, and ``next_expect`` loads with them and then gains
+  the lanes that join. In that cycle the next key's pair matches are taken
+  from the candidate, and its reported word is left at 255, which only
+  loosens the bound for a cycle. A key is chosen from the second
+  check cycle on, and its limits and owed words are registered at the end of
+  that cycle, in time for a switch in the next.
 - The input stage keeps an open flag for each lane, set by the lane's delete
   header and cleared by the next header that it checks. While the flag is set
   the lane's delete is the last triple, so the delete-only report takes its
