@@ -136,8 +136,8 @@ define directed_fault
 		--label '$(4) on RTL with $(1)' --expect-fail --expect-reason $(5)
 endef
 
-# the switch to a key no longer waits for the head pairs of the key before it
-DIRECTED_FAULT_SWITCH = -e 's/assign switch = next_valid & head_done & /assign switch = next_valid \& /'
+# the tail slots after a switch no longer follow the load of the pair that they read
+DIRECTED_FAULT_SWITCH = -e 's/wire tail_start = tail_follow\[lane\];/wire tail_start = 1'"'"'b0;/'
 
 # the merge ends while a lane's loader still holds input of it
 DIRECTED_FAULT_IDLE = -e 's/ & snap_idle;$$/;/'
@@ -162,7 +162,7 @@ DIRECTED_FAULT_GROUPS = -e 's/wire advance = stored & (~head_valid | pop);/wire 
 
 # a stalled head read goes as soon as its word is written, so head reads alternate with loader
 # writes while the pair owes words
-DIRECTED_FAULT_ALTERNATE = -e 's/ & ~(head_word\[lane\] & ~covered_same);$$/;/'
+DIRECTED_FAULT_ALTERNATE = -e 's/ready_same = (offset_same < limit_same) & covered_same;$$/ready_same = (offset_same < limit_same);/'
 
 # the loader leaves a key without a posting container before its pair is taken
 DIRECTED_FAULT_DELETE = -e 's/wire        settled = drained & ~take_pending;/wire        settled = drained;/'
@@ -232,7 +232,7 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_unreached,early_switch,lane,$(DIRECTED_OUT)/lane/obj/sim,DIRECTED_LANE_REACH)
 	$(call directed_unreached,delete_busy,lane,$(DIRECTED_OUT)/lane/obj/sim,DIRECTED_LANE_REACH)
 	$(call directed_unreached,clear,lane,$(DIRECTED_OUT)/lane/obj/sim,DIRECTED_LANE_REACH)
-	$(call directed_fault,switch_without_done,ism_sequencer.v,$(DIRECTED_FAULT_SWITCH),early_switch,'differs|probe')
+	$(call directed_fault,tail_without_load,ism_sequencer.v,$(DIRECTED_FAULT_SWITCH),early_switch,'differs|probe')
 	$(call directed_fault,delete_leaves_untaken,ism_loader.v,$(DIRECTED_FAULT_DELETE),delete_busy,'probe|watchdog|differs')
 	$(call directed_fault,status_kept,ism_loader.v,$(DIRECTED_FAULT_STATUS),clear,'status after cmd_clear')
 	$(call directed_fault,flag_without_lane3,ism_merge.v,$(DIRECTED_FAULT_FLAG),workload,'nonzero flag')
