@@ -1152,10 +1152,20 @@ def run_rate_handover():
         rng = random.Random(seed)
         segments, ends = lane_alone(1, [Container(key, ARRAY, random_entries(rng, 200)) for key in range(24)])
         run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+    return run
 
-    rng = random.Random(2424)
-    segments, ends = lane_alone(3, [Container(key, ARRAY, random_entries(rng, 256)) for key in range(24)])
-    run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+
+# One lane with arrays of 4,096 random entries over all 256 words, on contents
+# whose words finish unevenly enough to idle the pair's port
+RANDOM_SEEDS = (2424, 3000, 3001)
+
+
+def run_rate_random():
+    run = Run("rate_random")
+    for seed in RANDOM_SEEDS:
+        rng = random.Random(seed)
+        segments, ends = lane_alone(3, [Container(key, ARRAY, random_entries(rng, 256)) for key in range(24)])
+        run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
     return run
 
 
@@ -1216,7 +1226,7 @@ def run_rate_windows():
 
 MERGE_END_AND_RATE = [run_delete_end, run_rate_load, run_rate_lanes, run_rate_choice, run_rate_entries,
                       run_rate_idle, run_rate_mix, run_rate_spread, run_rate_kinds, run_rate_shift,
-                      run_rate_handover, run_rate_undecided, run_rate_long, run_rate_windows]
+                      run_rate_handover, run_rate_random, run_rate_undecided, run_rate_long, run_rate_windows]
 
 
 # directed cases, run by make bench-directed outside sign-off

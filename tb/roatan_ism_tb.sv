@@ -1294,12 +1294,20 @@ module roatan_ism_tb;
     endtask
 
     task automatic test_rate_handover;
-        if (params[0] != 32'd4)
-            fail($sformatf("rate_handover case files hold %0d merges, expected 4", params[0]));
+        if (params[0] != 32'd3)
+            fail($sformatf("rate_handover case files hold %0d merges, expected 3", params[0]));
         rate_merge(0, 2, "lane 1, arrays of 4,096 random entries in words 0 to 199");
         rate_merge(1, 2, "the same with other contents");
         rate_merge(2, 2, "the same with other contents");
-        rate_merge(3, 2, "lane 3, arrays of 4,096 random entries in all 256 words");
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_random;
+        integer merge;
+        if (params[0] != 32'd3)
+            fail($sformatf("rate_random case files hold %0d merges, expected 3", params[0]));
+        for (merge = 0; merge < 3; merge = merge + 1)
+            rate_merge(merge, 2, "lane 3, arrays of 4,096 random entries in all 256 words");
         rate_verdict;
     endtask
 
@@ -1448,6 +1456,8 @@ module roatan_ism_tb;
                 test_rate_shift;
             else if (test_name == "rate_handover")
                 test_rate_handover;
+            else if (test_name == "rate_random")
+                test_rate_random;
             else if (test_name == "rate_undecided")
                 test_rate_undecided;
             else if (test_name == "rate_long")
