@@ -63,10 +63,10 @@ set_input_delay {*}$reg_clk_outside -min 0 $register_inputs
 set_output_delay {*}$reg_clk_outside -max $register_budget $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
-# scan, 40% of the clock of each chain. Chains 0 to 39 run on clk and chain 40 on reg_clk.
+# scan, 40% of the clock of each chain. Chains 0 to 40 run on clk and chain 41 on reg_clk.
 set scan_clk_inputs [get_ports {scan_en scan_mode}]
 set scan_clk_outputs {}
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 41} {incr chain} {
     lappend scan_clk_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend scan_clk_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
@@ -75,10 +75,10 @@ set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
 set_output_delay {*}$clk_outside -max $stream_budget $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
 set scan_register_budget [expr {0.4 * $reg_clk_period}]
-set_input_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_in[40]}]
-set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[40]}]
-set_output_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_out[40]}]
-set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[40]}]
+set_input_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_in[41]}]
+set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[41]}]
+set_output_delay {*}$reg_clk_outside -max $scan_register_budget [get_ports {scan_out[41]}]
+set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[41]}]
 
 # the scan chains carry no data in functional operation, and mode shift times
 # them at 100 MHz, so only their hold checks stay here

@@ -25,11 +25,11 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# fabric ports, scan chains 0 to 39 included
+# fabric ports, scan chains 0 to 40 included
 set clk_outside [at_mean_arrival clk]
 set clk_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
 set clk_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 41} {incr chain} {
     lappend clk_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend clk_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
@@ -38,10 +38,10 @@ set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
-# register port and scan chain 40
+# register port and scan chain 41
 set reg_clk_outside [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[40]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[40]}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[41]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[41]}]
 set_input_delay {*}$reg_clk_outside -max 4000 $register_inputs
 set_input_delay {*}$reg_clk_outside -min 0 $register_inputs
 set_output_delay {*}$reg_clk_outside -max 4000 $register_outputs

@@ -136,12 +136,12 @@ so that both levels have the same scan interface.
    * - ``scan_in[8s+7:8s]``, ``scan_out[8s+7:8s]``
      - ``clk``
      - 8 for each lane ``s``
-     - at most 1,401 (11,207 flops a lane)
-   * - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - at most 1,401 (11,206 flops a lane)
+   * - ``scan_in[40:32]``, ``scan_out[40:32]``
      - ``clk``
-     - 8
-     - at most 1,451 (11,607 flops)
-   * - ``scan_in[40]``, ``scan_out[40]``
+     - 9
+     - at most 1,353 (12,252 flops at the top, 75 of them on ``reg_clk``)
+   * - ``scan_in[41]``, ``scan_out[41]``
      - ``reg_clk``
      - 1
      - 75
@@ -179,11 +179,11 @@ block's registers, which the resolved SDC names as a reference pin.
      - ``reg_clk``
      - 50%: 2,000 ps
      - 4,000 ps
-   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - ``scan_in[40:0]``, ``scan_out[40:0]``
      - ``clk``
      - hold only
      - 4,000 ps
-   * - ``scan_in[40]``, ``scan_out[40]``
+   * - ``scan_in[41]``, ``scan_out[41]``
      - ``reg_clk``
      - hold only
      - 4,000 ps

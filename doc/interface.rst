@@ -114,11 +114,11 @@ of ``clk``. The register port is sampled and driven on the rising edge of
      - Scan test mode. Held at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 41
+     - 42
      - Scan chain inputs.
    * - ``scan_out``
      - out
-     - 41
+     - 42
      - Scan chain outputs.
 
 Containers

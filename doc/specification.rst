@@ -936,13 +936,14 @@ register and one full cycle of reset everywhere with margin, and 4 ``reg_clk``
 cycles cover the bridge's synchronizer.
 
 Every flop but the synchronizers is on a scan chain, and no chain holds more
-than 1,500 flops. At synthesis a lane has 11,207 flops, so it needs eight
-chains (at most 1,401 flops each), and the top has 11,607 ``clk`` flops,
-which need eight (at most 1,451 each). With the ``reg_clk`` chain of 75 flops
-that makes 41 chains. ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` belong
-to lane ``s``, indices 32 to 39 to the top's ``clk`` chains and 40 to its
-``reg_clk`` chain. The block's 56,510 flops need at least 38 chains of
-1,500, and the split by level and by clock gives 41. Clock gates are ``ism_clock_gate``
+than 1,500 flops. At synthesis a lane has 11,206 flops, so it needs eight
+chains (at most 1,401 flops each), and the top has 12,252 flops, of which
+at most 12,177 are ``clk`` flops on its chains, which need nine (at most
+1,353 each). With the ``reg_clk`` chain of 75 flops
+that makes 42 chains. ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` belong
+to lane ``s``, indices 32 to 40 to the top's ``clk`` chains and 41 to its
+``reg_clk`` chain. The block's 57,076 flops need at least 39 chains of
+1,500, and the split by level and by clock gives 42. Clock gates are ``ism_clock_gate``
 wrappers of the kit's integrated clock gate, with its test enable on
 ``scan_en``, so that every gated register shifts in ``shift`` mode.
 

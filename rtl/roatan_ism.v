@@ -21,8 +21,8 @@ module roatan_ism (
     output wire [31:0]  reg_rdata,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [40:0]  scan_in,
-    output wire [40:0]  scan_out
+    input  wire [41:0]  scan_in,
+    output wire [41:0]  scan_out
 );
 
     // fabric reset
@@ -361,7 +361,7 @@ module roatan_ism (
         .scan_out(scan_out[31:24])
     );
 
-    assign scan_out[40:32] = 9'd0;
+    assign scan_out[41:32] = 10'd0;
 
     // merge
     wire         merged_valid;

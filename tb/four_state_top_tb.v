@@ -32,7 +32,7 @@ module four_state_top_tb;
     reg  [31:0]  reg_wdata = 32'hxxxx_xxxx;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
-    wire [40:0]  scan_out;
+    wire [41:0]  scan_out;
 
     roatan_ism dut (
         .clk(clk),
@@ -57,7 +57,7 @@ module four_state_top_tb;
         .reg_rdata(reg_rdata),
         .scan_en(1'b0),
         .scan_mode(1'b0),
-        .scan_in(41'd0),
+        .scan_in(42'd0),
         .scan_out(scan_out)
     );
 

@@ -41,8 +41,8 @@ module roatan_ism_tb;
     wire [31:0]  reg_rdata;
     reg          scan_en = 1'b0;
     reg          scan_mode = 1'b0;
-    reg  [40:0]  scan_in = 41'd0;
-    wire [40:0]  scan_out;
+    reg  [41:0]  scan_in = 42'd0;
+    wire [41:0]  scan_out;
 
     roatan_ism dut (
         .clk(clk),

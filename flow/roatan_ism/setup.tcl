@@ -27,7 +27,8 @@ set ::scan_chains {
     {scan_in[37] scan_out[37] clk}
     {scan_in[38] scan_out[38] clk}
     {scan_in[39] scan_out[39] clk}
-    {scan_in[40] scan_out[40] reg_clk}
+    {scan_in[40] scan_out[40] clk}
+    {scan_in[41] scan_out[41] reg_clk}
 }
 
 # floorplan and scan targets

@@ -21,7 +21,7 @@ proc west_pin_names {block} {
         }
     }
     lappend west scan_en scan_mode
-    for {set chain 0} {$chain < 41} {incr chain} {
+    for {set chain 0} {$chain < 42} {incr chain} {
         lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
     foreach name $west {
