@@ -824,7 +824,7 @@ reach the sequencer after its key has been chosen. The lane then joins the
 chosen key as soon as its queue shows the header, before the switch, so the
 key's first slot does not wait for it.
 
-Three kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the lane:
+Three kinds of load miss their window, all in the lane:
 
 - A lane that takes every key, each with a delete container and a posting
   container that touches all 256 words, needs more than the 512 port cycles
@@ -832,13 +832,16 @@ Three kinds of load miss their window at ``ENTRIES_PER_CYCLE = 16``, all in the 
   the delete writes.
 - A lane that takes every key with 4,096 random entries spread over all 256
   words. Its pair's port has no spare cycle, and each load starts at its
-  pair's handover, which comes as the key before it is done, so by then the
-  loader has finished only the words of the new key's first few windows.
-  The loader finishes words unevenly from window to window, and where it
-  falls further behind the port than that lead, the port idles and the key
-  takes a cycle or a few more. Each such cycle delays the handovers after it
-  and so adds to the lead of the later loads. No directed run holds such a
-  load.
+  pair's handover with only the words of the new key's first windows
+  queued. The loader finishes words unevenly from window to window, and
+  where it falls further behind the port than that lead, the port idles
+  and the key takes a cycle or a few more. Each such cycle delays the
+  handovers after it and so adds to the lead of the later loads, so the
+  losses fall in the first keys of such a stream: up to 259 cycles at
+  ``ENTRIES_PER_CYCLE = 16`` on two of the three contents of run
+  ``rate_random`` (a known miss of the directed bench), and up to 515
+  against 512 at 8 in scratch runs. At 24 and 32 such loads take 256
+  cycles.
 - An array whose dense stretch (more than ``ENTRIES_PER_CYCLE`` entries a
   word) comes before a sparse one. The dense stretch keeps the gather stage
   busy while the port idles, and the sparse stretch then keeps the port busy
@@ -915,6 +918,31 @@ output headers checked against 256 cycles.
        word), on lanes 1 and 3, and keys from lanes 0 and 1 in turn with
        shifted bases.
      - 256 cycles.
+   * - ``rate_windows``
+     - Arrays of 4,096 entries in 200 words, in groups of a word of 78 or 79
+       entries and three words of one entry, in one lane.
+     - 256 cycles.
+   * - ``rate_undecided``
+     - Lanes 0 and 1, and then all four lanes, on every key with 16 entries
+       in each of 32 consecutive words (17 beats).
+     - 256 cycles.
+   * - ``rate_shift``
+     - One lane of bitmaps with no zero word at ``W`` of 243, 250, 254 and
+       255, and lanes 0 and 1 with bitmaps and arrays at ``W = 252``.
+     - 256 cycles.
+   * - ``rate_handover``
+     - Arrays of 4,096 random entries in words 0 to 199, in one lane, on three
+       contents.
+     - 256 cycles.
+   * - ``rate_long``
+     - Four lanes on every key with 16 entries in each of 80 to 112
+       consecutive words (41 to 57 beats), and in each of 112.
+     - 256 cycles.
+   * - ``rate_random``
+     - Arrays of 4,096 random entries over all 256 words, in one lane, on
+       three contents.
+     - Known miss: 256 cycles on the first content, up to 258 and 259 on the
+       others (256 at 32 entries a cycle).
 
 Clocks, resets and test
 -----------------------
@@ -1026,18 +1054,20 @@ registers of the leaf that they stand in for.
 Floorplan and power
 -------------------
 
-The die is 580.608 x 290.25 um (168,521 um2, 2.0 to 1). The outline follows
-from the 47% starting utilization: the synthesized content at the first RTL
-freeze is 79,260 um2 (four lanes of 16,356 um2 with their SRAMs, 8,250 um2 of
-top logic and 5,586 um2 of output SRAMs), which at 47% gives 168,640 um2, or
-580.7 x 290.4 um at 2 to 1. The die is the largest that the placement site
-(0.054 x 0.27 um) allows inside that area.
+The die is 694.224 x 365.04 um (253,420 um2, 1.90 to 1). The outline follows
+from the 47% starting utilization: the synthesized content is 119,161.5 um2
+(four lanes of 26,106.5 um2 with their twelve SRAMs, 9,149.5 um2 of top logic
+and 5,586 um2 of output SRAMs), which at 47% gives 253,535 um2. The die is the
+largest near 2 to 1 that the placement site (0.054 x 0.27 um) and the lane row
+below allow inside that area. The first outline, 580.608 x 290.25 um, followed
+in the same way from the 79,260 um2 of the first RTL freeze.
 
 The four lanes stand in a row along the north edge, lane 0 at the west, lane 3
 flush with the east edge. The two output SRAMs (33.25 x 84 um) stand upright
 in a column at the west end of the lane row, both mirrored so that their pins
-face east across a channel of 24 um. The lanes share the remaining 523.36 um
-with three channels of 6.69 um between them, so a lane is 125.82 um wide.
+face east across a channel of 24 um. The lanes share the remaining 636.97 um
+with three channels of 6.69 um between them, so a lane is 154.224 um wide and
+288.9 um tall.
 
 The south strip below the lanes is 76.14 um tall and holds the top's logic and
 the stream pins. Its height follows from the top's routing, not from its cells.
@@ -1046,7 +1076,7 @@ the top (the input bus to every lane, the lane words to the merge, the output
 bus to its pins) and all of its cells share the strip. A strip of 46.17 um
 held the top's cells at 38.7% of its rows and overflowed 111,860 gcells in a
 short global route, and a strip of 76.14 um overflowed none. The lanes take
-the rest of the height, 214.11 um.
+the rest of the height.
 
 The register port, scan and clock pins lie on the west edge of the strip,
 below the output SRAMs, whose M4 supply pins reach the die edge. The stream
@@ -1054,29 +1084,33 @@ pins keep the router's order and are spread over the whole south edge. On
 their side the output SRAMs would offer the router no access point on their M4
 pins, and in the strip they would take its east-west tracks over their width.
 
-A lane's eight SRAMs (16.72 x 84 um) form two tiers of four, the delete tier
-flush with the north edge and the working tier right below it, 44.28 um above
-the lane's south edge. From west to east the columns hold pair 0's low half,
-pair 1's low half, pair 0's high half and pair 1's high half. Pair 0's columns
-are mirrored, so that both low halves face the west channel and both high
-halves the east one, each 29.34 um wide. Bit ``i`` of the read word
-(``W AND NOT D``) needs that bit of four SRAMs, and all four come out into one
-channel. The working tier is turned upside down, since an SRAM's read pins lie
-in its lowest 37 um. Its read pins then meet the delete tier's at the boundary
-between the tiers, and its write and address pins face the loader. The turned
-SRAMs stand a whole number of rows off the 2.16 um grid that keeps the others'
-pins on M4 tracks, 1.32 um below the delete tier. The floorplan takes the
-smallest such offset, stops when none fits, and checks every SRAM's pins
-against the M4 tracks after placement.
+A lane's eight pair SRAMs (16.72 x 84 um) form two tiers of four, the delete
+tier flush with the north edge and the working tier right below it. From west
+to east the columns hold pair 0's low half, pair 1's low half, pair 0's high
+half and pair 1's high half. Pair 0's columns are mirrored, so that both low
+halves face the west channel and both high halves the east one, each 43.54 um
+wide. Bit ``i`` of the read word (``W AND NOT D``) needs that bit of four
+SRAMs, and all four come out into one channel. The working tier is turned
+upside down, since an SRAM's read pins lie in its lowest 37 um. Its read pins
+then meet the delete tier's at the boundary between the tiers, and its write
+and address pins face the loader. The turned SRAMs stand a whole number of
+rows off the 2.16 um grid that keeps the others' pins on M4 tracks, 1.32 um
+below the delete tier. The floorplan takes the smallest such offset, stops
+when none fits, and checks every SRAM's pins against the M4 tracks after
+placement.
 
-The rows below the working tier hold the input buffer, the loader and the port
-registers. The lane's 893 pins lie on its south edge on M5, in slices of two
-input bits and one output bit, with the control group and the clock at the
-middle. With each pair facing its own channel, as the lane first had it, a
-lane of this width overflowed 178,543 gcells in a short global route. The
-grouping by halves, the turned working tier and the split word gather bring
-that to 152 gcells at 125.82 x 214.11 um. The route stage's global route of
-that lane, with its full congestion iterations, ends with no overflow.
+The lane buffer's four SRAMs (33.25 x 46.8 um) stand in two columns right
+below the working tier, flush with the west and east core edges, bank 1 on
+bank 0. The low halves of both banks stand in the west column, mirrored so
+that their pins face east, and the high halves in the east column facing west,
+as the input bits of each half lie on their side of the south edge. The
+columns leave an 87.5 um channel between them for the lane buffer's front, the
+loader and the port registers, which also fill the rows below the columns.
+The lane's pins lie on its south edge on M5, in slices of two input bits and
+one output bit, with the control group and the clock at the middle. With each
+pair facing its own channel, as the lane first had it, a lane of 125.82 um
+overflowed 178,543 gcells in a short global route; the grouping by halves,
+the turned working tier and the split word gather brought that to 152 gcells.
 
 Rows shorter than 14 um get no tap cells, so every SRAM stands flush with an
 edge or at least 14 um from it. Each SRAM has a keep-out of 2 um. The strip's

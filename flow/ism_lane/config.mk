@@ -34,8 +34,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export DIE_AREA = 0 0 154.224 290.25
-export CORE_AREA = 0.108 0.27 154.116 289.98
+export DIE_AREA = 0 0 154.224 288.9
+export CORE_AREA = 0.108 0.27 154.116 288.63
 export MACRO_PLACEMENT_TCL = $(ISM_LANE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

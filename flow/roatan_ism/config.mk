@@ -35,8 +35,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export DIE_AREA = 0 0 694.224 366.39
-export CORE_AREA = 0 0.27 694.224 366.39
+export DIE_AREA = 0 0 694.224 365.04
+export CORE_AREA = 0 0.27 694.224 365.04
 export MACRO_PLACEMENT_TCL = $(ROATAN_ISM_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
