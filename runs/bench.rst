@@ -232,6 +232,118 @@ because the input stage reports every delete-only key. The runs use
 the memory and clock gate models in ``tb/models`` under Verilator, which
 reads unknown data as zero, and no gate-level netlist was simulated.
 
+Probes after the switch without a load wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer no longer waits for the head pairs of ``K`` before it
+switches to ``K + 1``. It waits only for undecided lanes, and the tail slots
+of ``K + 1`` then follow the pair that headed ``K`` (design review U24). The
+probes' checks of the old rule, ``switch from key 1 while lane 0 still loads
+its head pair`` at the top and ``first slot of key 2 before pair 1 is done
+with key 1`` in the lane, are replaced by the slot rule of the Sequencer
+section.
+
+The top's probe checks every issued slot in each lane that takes part in
+it. A head slot (``j >= W``) is checked in a lane that has popped the key
+from its queue, and a tail slot (``j < W``) in a lane that popped ``K - 1``
+when the key before was ``K - 1``. The pair that the slot reads must hold
+the source key, and its source word (``j - W``, or ``256 - W + j`` for a
+tail slot) must be below ``stat_load_words`` of that pair, unless the pair
+is done or the key was reported delete-only. The owed-word room now covers
+tail slots as well. Reads are counted by the pair that they read, so the
+head reads of ``K`` count for the first tail slots of ``K + 1``, and the
+count starts again at the first head slot. The lane's probe checks the same
+word for every slot that reaches the lane, against the lane's own status.
+It leaves out keys that have had no posting header in the lane.
+
+``switch_wait`` can no longer occur. ``early_switch`` must now reach
+``tail_loading`` at both levels, a tail slot that reads a pair whose load
+is still running. The lane's ``switch_after_load`` is gone too, because the
+next key's first slot no longer waits for the pair to be done. Its
+``last_slot_loading`` still holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``early_switch``
+     - Before U24
+     - After U24
+   * - Cycles
+     - 5,014
+     - 4,810
+   * - Switch wait after the last slot of key 1
+     - 52 cycles
+     - none, key 2's first slot reaches lane 0 one cycle after
+   * - Tail slots issued while their pair loads (top)
+     - none
+     - 171
+
+The checks were run on faulty copies of the sequencer. The first two faults
+are those of ``make bench-directed-bad``, whose commands were run by hand.
+The others are local copies that are not in ``flow/bench/level.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault, run
+     - First failing line
+   * - ``tail_without_load``, ``early_switch``
+     - ``tail slot 1 of key 2 in lane 0 with 1 words owed and 5 reads of
+       pair 1 in the last five cycles at cycle 1772``
+   * - ``reads_alternate_probed``, ``early_switch``
+     - ``head slot 192 of key 1 in lane 0 with 134 words owed and 0 reads of
+       pair 1 in the last five cycles at cycle 598``
+   * - Tail slots without their limit but with the room, ``early_switch``
+     - ``tail slot 126 of key 3 in lane 2 before source word 254 is written
+       on pair 1 (254 words final) at cycle 4282``
+   * - ``tail_without_load`` with the lane's probe only, ``early_switch``
+     - ``slot 190 of key 2 before source word 254 of key 1 is written on pair
+       1 (254 words final) at cycle 1963``
+   * - Head slots without their limit and room, ``rate_load``, with the room
+       check of the top's probe turned off
+     - ``head slot 7 of key 0 in lane 3 before source word 7 is written on
+       pair 0 (7 words final) at cycle 153``
+
+The written-word check of head slots fails only when the room check is off.
+Head slots that keep the room but ignore their limit passed every case and
+every sign-off and rate run, because in these runs no head slot reaches a
+word that is still owed while five or fewer words are owed. With ``W`` of
+192 and 128 in ``early_switch``, the slow last words of each load are read
+by tail slots. With the room dropped as well, the room check fails first.
+The misses for a head slot whose key has no pair yet, and for a tail slot
+after its pair has been released, were not seen to fail.
+
+``make bench-directed`` with ``NUM_CORES=4`` passes all 26 runs at each level
+(the three cases, twelve sign-off runs and eleven merge end and rate runs).
+The three known misses now pass at 16 entries a cycle, so the gate fails on
+their unused rows and the target ends with an error after the top's runs,
+and ``make bench-directed-lane`` was run on its own:
+
+::
+
+    PASS bench_rate_shift: 42786 cycles, the probes' checks held
+    PASS bench_rate_handover: 27662 cycles, the probes' checks held
+    PASS bench_rate_long: 13850 cycles, the probes' checks held
+    FAIL  nothing fails under the pending row roatan_ism_bench_rate_shift: remove the row
+    FAIL  nothing fails under the pending row roatan_ism_bench_rate_handover: remove the row
+    FAIL  nothing fails under the pending row roatan_ism_bench_rate_long: remove the row
+    0 findings, FAIL
+
+``make bench-entries32``, which builds without the probes, passes its
+twelve runs and fails its gate in the
+same way on ``rate_shift`` (42,786 cycles) and ``rate_long`` (13,842
+cycles). The rows of ``signoff/pending`` and ``DIRECTED_KNOWN_RUNS`` are
+unchanged.
+
+The probes still leave some of the rule unchecked. The top takes a lane's
+part in a key from the pops of its key queue, and a delete-only key counts
+as written once the input stage has reported it. The lane's probe leaves out
+a read of a pair before the key's posting header has reached the lane. No
+probe checks that a key other than ``K + 1`` is chosen only after every
+expected lane is done with ``K``.
+
 Merge end and output rate
 -------------------------
 

@@ -22,8 +22,8 @@ module ism_lane_probe (
 
     integer cycle = 0;
     integer loading_slots = 0;
-    integer switch_waits = 0;
-    integer longest_wait = 0;
+    integer loading_tails = 0;
+    integer longest_gap = 0;
     integer delete_arrivals = 0;
     integer delete_takes = 0;
     integer clear_status = 0;
@@ -67,39 +67,65 @@ module ism_lane_probe (
         key1_previous <= stat_pair1_key;
     end
 
-    // last slot of a key while its head pair still loads
-    reg        switch_pending = 1'b0;
-    reg [16:0] switch_key = 17'd0;
-    integer    switch_pair = 0;
-    integer    switch_cycle = 0;
+    // source keys whose posting header reached the lane in this merge
+    bit posting [int];
+
+    always @(posedge clk) begin
+        if (rst || cmd_clear)
+            posting.delete();
+        else if (in_valid && in_header && in_data[1:0] != 2'd3 && !in_data[2])
+            posting[in_data[31:16]] = 1'b1;
+    end
+
+    // A slot of word j reads source word j - W of the pair holding K - H, or with j < W source
+    // word 256 - W + j of the pair holding K - 1 - H. That word must be written, or the pair
+    // done, when the slot reaches the lane. Keys without a posting header here are left out,
+    // because a delete-only key reads zeros and the sequencer does not wait for its pair's done.
+    reg        loading_open = 1'b0;
+    reg [16:0] loading_key = 17'd0;
+    integer    loading_cycle = 0;
+    integer    source_word;
+    reg [16:0] read_key;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
-        if (rst) begin
-            switch_pending = 1'b0;
+        if (rst || cmd_clear) begin
+            loading_open = 1'b0;
         end else if (cmd_valid) begin
-            if (cmd_first && switch_pending) begin
-                if (!stat_pair_valid[switch_pair] || pair_key(switch_pair) != switch_key - base_offset[31:16]
-                        || !stat_pair_done[switch_pair])
-                    miss($sformatf("first slot of key %0d before pair %0d is done with key %0d", cmd_key, switch_pair,
-                                   switch_key));
-                switch_waits = switch_waits + 1;
-                if (cycle - switch_cycle > longest_wait)
-                    longest_wait = cycle - switch_cycle;
-                if (switch_waits == 1)
-                    $display("REACHED switch_after_load: first slot of key %0d %0d cycles after the last slot of key %0d, once pair %0d was done, cycle %0d (%m)",
-                             cmd_key, cycle - switch_cycle, switch_key, switch_pair, cycle);
-                switch_pending = 1'b0;
+            if (cmd_word < base_offset[15:8]) begin
+                read_key = cmd_key - 17'd1;
+                source_word = 256 - base_offset[15:8] + cmd_word;
+            end else begin
+                read_key = cmd_key;
+                source_word = cmd_word - base_offset[15:8];
             end
+            pair = holder(read_key);
+            if (pair >= 0 && posting.exists(pair_key(pair)) && !stat_pair_done[pair]) begin
+                if (stat_load_pair != pair || stat_load_words <= source_word)
+                    miss($sformatf("slot %0d of key %0d before source word %0d of key %0d is written on pair %0d (%0d words final)",
+                                   cmd_word, cmd_key, source_word, read_key, pair,
+                                   stat_load_pair == pair ? stat_load_words : 9'd0));
+                if (read_key != cmd_key) begin
+                    loading_tails = loading_tails + 1;
+                    if (loading_tails == 1)
+                        $display("REACHED tail_loading: tail slot %0d of key %0d reads pair %0d while it loads key %0d (%0d words final), cycle %0d (%m)",
+                                 cmd_word, cmd_key, pair, read_key, stat_load_words, cycle);
+                end
+            end
+
+            if (cmd_first && loading_open && cmd_key == loading_key + 17'd1 && cycle - loading_cycle > longest_gap)
+                longest_gap = cycle - loading_cycle;
+            if (cmd_first)
+                loading_open = 1'b0;
+
             if (cmd_word == 8'd255) begin
                 pair = holder(cmd_key);
                 if (pair >= 0 && !stat_pair_done[pair] && stat_load_pair == pair && stat_load_words != 9'd0
                         && stat_load_words != 9'd256) begin
                     loading_slots = loading_slots + 1;
-                    switch_pending = 1'b1;
-                    switch_key = cmd_key;
-                    switch_pair = pair;
-                    switch_cycle = cycle;
+                    loading_open = 1'b1;
+                    loading_key = cmd_key;
+                    loading_cycle = cycle;
                     $display("REACHED last_slot_loading: last slot of key %0d while pair %0d has %0d final words, cycle %0d (%m)",
                              cmd_key, pair, stat_load_words, cycle);
                 end
@@ -268,8 +294,8 @@ module ism_lane_probe (
     end
 
     final begin
-        $display("probe %m: %0d last slots while loading, %0d switch waits (longest %0d cycles), %0d busy empty deletes and %0d takes, clears with status %0d, with pair 1 %0d, pair 0 first after pair 0 %0d, carry %0d",
-                 loading_slots, switch_waits, longest_wait, delete_arrivals, delete_takes, clear_status, clear_load_pair,
+        $display("probe %m: %0d last slots while loading, %0d tail slots of a loading pair, next key's first slot at most %0d cycles after such a last slot, %0d busy empty deletes and %0d takes, clears with status %0d, with pair 1 %0d, pair 0 first after pair 0 %0d, carry %0d",
+                 loading_slots, loading_tails, longest_gap, delete_arrivals, delete_takes, clear_status, clear_load_pair,
                  clear_pair0, clear_carry);
     end
 

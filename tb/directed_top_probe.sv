@@ -2,6 +2,9 @@ module ism_sequencer_probe (
     input wire         clk,
     input wire         rst,
     input wire         busy,
+    input wire [3:0]   head_valid,
+    input wire [67:0]  head_key,
+    input wire [3:0]   pop,
     input wire         started,
     input wire         issuing,
     input wire         issue,
@@ -32,9 +35,8 @@ module ism_sequencer_probe (
 
     integer cycle = 0;
     integer early_choices = 0;
-    integer switch_waits = 0;
-    integer wait_cycles = 0;
-    integer longest_wait = 0;
+    integer loading_switches = 0;
+    integer loading_tails = 0;
     integer owed_waits = 0;
     integer delete_reports = 0;
     integer delete_takes = 0;
@@ -69,14 +71,25 @@ module ism_sequencer_probe (
         bound = last_word.exists(source) ? last_word[source] : 255;
     endfunction
 
+    // keys that the input stage reported delete-only, and keys popped from each lane's queue,
+    // by lane and moved key, for the whole merge
+    bit delete_reported [int];
+    bit expected [int];
+
+    function automatic bit delete_only_key(input integer lane, input [16:0] key);
+        delete_only_key = delete_reported.exists(lane * 131072 + key);
+    endfunction
+
+    function automatic bit expects(input integer lane, input [16:0] key);
+        expects = expected.exists(lane * 131072 + key);
+    endfunction
+
     // words that the pair can still owe by the specification's slot rule. A key that the input
     // stage has reported delete-only owes none.
-    reg [3:0] current_delete_only = 4'd0;
-
-    function automatic integer owed(input integer lane, input integer pair);
+    function automatic integer owed(input integer lane, input integer pair, input bit delete_only_pair);
         integer final_word;
         final_word = stat_load_pair[lane] == pair ? stat_load_words[9*lane +: 9] : 0;
-        if (stat_pair_done[2*lane+pair] || final_word == 256 || current_delete_only[lane])
+        if (stat_pair_done[2*lane+pair] || final_word == 256 || delete_only_pair)
             owed = 0;
         else if (bound(lane, pair) < final_word)
             owed = 0;
@@ -84,26 +97,58 @@ module ism_sequencer_probe (
             owed = bound(lane, pair) - final_word;
     endfunction
 
-    // head reads of the current key in each lane over the last five cycles
-    reg [4:0] head_reads [0:3];
+    // source word written on the pair, or the pair done
+    function automatic bit written(input integer lane, input integer pair, input bit delete_only_pair,
+                                   input integer source_word);
+        written = stat_pair_done[2*lane+pair] || delete_only_pair
+                  || (stat_load_pair[lane] == pair && stat_load_words[9*lane +: 9] > source_word);
+    endfunction
+
+    // pair read by each lane's slot in the last five cycles, or -1
+    integer pair_reads [0:3][0:4];
 
     initial
         for (integer index = 0; index < 4; index = index + 1)
-            head_reads[index] = 5'd0;
+            for (integer age = 0; age < 5; age = age + 1)
+                pair_reads[index][age] = -1;
+
+    function automatic integer reads_of(input integer lane, input integer pair);
+        reads_of = 0;
+        for (integer age = 0; age < 5; age = age + 1)
+            if (pair_reads[lane][age] == pair)
+                reads_of = reads_of + 1;
+    endfunction
 
     task automatic miss(input string what);
         $display("BENCH FAIL probe %m: %s at cycle %0d", what, cycle);
         $finish;
     endtask
 
-    // early switch
+    // key before the switch, and the lanes whose pair of it the tail slots read
+    reg [16:0] previous_key = 17'd0;
+    reg        previous_started = 1'b0;
+    reg [3:0]  previous_expected = 4'd0;
+
+    // slot rule
     integer lane;
     integer pair;
     integer words_owed;
+    integer shift;
+    integer source_word;
+    bit     tail;
+    bit     delete_only_pair;
+    string  slot_name;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
         if (!rst) begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                if (pop[lane] && head_valid[lane])
+                    expected[lane * 131072 + head_key[17*lane +: 17]] = 1'b1;
+                if (delete_only[lane])
+                    delete_reported[lane * 131072 + delete_key[17*lane +: 17]] = 1'b1;
+            end
+
             if (choose && started && !head_done) begin
                 early_choices = early_choices + 1;
                 if (early_choices == 1)
@@ -111,38 +156,52 @@ module ism_sequencer_probe (
                              current_key, cycle);
             end
 
-            if (started && !issuing && next_valid && !head_done)
-                wait_cycles = wait_cycles + 1;
-            if (switch_now) begin
-                if (wait_cycles > 0) begin
-                    switch_waits = switch_waits + 1;
-                    if (wait_cycles > longest_wait)
-                        longest_wait = wait_cycles;
-                    $display("REACHED switch_wait: key %0d fully issued, its successor chosen, %0d cycles waited for its head pairs, cycle %0d",
-                             current_key, wait_cycles, cycle);
-                end
-                wait_cycles = 0;
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    pair = holder(lane, current_key);
-                    if (started && pair >= 0 && stat_load_pair[lane] == pair && stat_load_words[9*lane +: 9] != 9'd0
-                            && stat_load_words[9*lane +: 9] != 9'd256 && !stat_pair_done[2*lane+pair])
-                        miss($sformatf("switch from key %0d while lane %0d still loads its head pair (%0d words final)",
-                                       current_key, lane, stat_load_words[9*lane +: 9]));
-                end
-            end
-
-            // A head slot is issued only when the five port cycles that the pair's progress
-            // cannot show yet, less the head reads among them, leave room for every word that
-            // the pair can still owe. The live progress is fresher than the sequencer's, so its
-            // owed words are never more.
+            // A slot of word j reads, in every lane that expects its key, source word j - W of the
+            // pair holding K - H (head), or with j < W source word 256 - W + j of the pair that
+            // held K - 1 (tail) when the key before was K - 1. The word must be written, or the
+            // pair done, when the slot is issued. The read also needs the room of the five port
+            // cycles that the pair's progress cannot show yet, less that pair's reads among them,
+            // for every word that the pair can still owe. The live progress is fresher than the
+            // sequencer's, so its owed words are never more.
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                pair = holder(lane, current_key);
-                if (started && issuing && word >= work_base[32*lane+8 +: 8] && pair >= 0) begin
-                    words_owed = owed(lane, pair);
-                    if (issue && words_owed + $countones(head_reads[lane]) > 5)
-                        miss($sformatf("head slot %0d of key %0d in lane %0d with %0d words owed and %0d head reads in the last five cycles",
-                                       word, current_key, lane, words_owed, $countones(head_reads[lane])));
-                    if (!issue && words_owed > 0 && word - work_base[32*lane+8 +: 8] < stat_load_words[9*lane +: 9]
+                shift = work_base[32*lane+8 +: 8];
+                tail = word < shift;
+                pair = -1;
+                if (started && issuing && !tail && expects(lane, current_key)) begin
+                    pair = holder(lane, current_key);
+                    delete_only_pair = delete_only_key(lane, current_key);
+                    source_word = word - shift;
+                    slot_name = "head";
+                    if (issue && pair < 0)
+                        miss($sformatf("head slot %0d of key %0d in lane %0d before a pair holds its source key",
+                                       word, current_key, lane));
+                end else if (started && issuing && tail && previous_started && current_key == previous_key + 17'd1
+                        && previous_expected[lane]) begin
+                    pair = holder(lane, previous_key);
+                    delete_only_pair = delete_only_key(lane, previous_key);
+                    source_word = 256 - shift + word;
+                    slot_name = "tail";
+                    if (issue && pair < 0)
+                        miss($sformatf("tail slot %0d of key %0d in lane %0d after the pair of key %0d is released",
+                                       word, current_key, lane, previous_key));
+                end
+
+                if (pair >= 0) begin
+                    words_owed = owed(lane, pair, delete_only_pair);
+                    if (issue && !written(lane, pair, delete_only_pair, source_word))
+                        miss($sformatf("%s slot %0d of key %0d in lane %0d before source word %0d is written on pair %0d (%0d words final)",
+                                       slot_name, word, current_key, lane, source_word, pair,
+                                       stat_load_pair[lane] == pair ? stat_load_words[9*lane +: 9] : 0));
+                    if (issue && words_owed + reads_of(lane, pair) > 5)
+                        miss($sformatf("%s slot %0d of key %0d in lane %0d with %0d words owed and %0d reads of pair %0d in the last five cycles",
+                                       slot_name, word, current_key, lane, words_owed, reads_of(lane, pair), pair));
+                    if (issue && tail && !stat_pair_done[2*lane+pair] && !delete_only_pair) begin
+                        loading_tails = loading_tails + 1;
+                        if (loading_tails == 1)
+                            $display("REACHED tail_loading: tail slot %0d of key %0d in lane %0d reads pair %0d while it loads (%0d words final), cycle %0d",
+                                     word, current_key, lane, pair, stat_load_words[9*lane +: 9], cycle);
+                    end
+                    if (!issue && !tail && words_owed > 0 && written(lane, pair, delete_only_pair, source_word)
                             && stat_load_pair[lane] == pair) begin
                         owed_waits = owed_waits + 1;
                         if (owed_waits == 1)
@@ -150,10 +209,26 @@ module ism_sequencer_probe (
                                      word, current_key, lane, words_owed, cycle);
                     end
                 end
-                if (switch_now)
-                    head_reads[lane] = 5'd0;
-                else
-                    head_reads[lane] = {head_reads[lane][3:0], issue && word >= work_base[32*lane+8 +: 8]};
+
+                for (integer age = 4; age > 0; age = age - 1)
+                    pair_reads[lane][age] = pair_reads[lane][age - 1];
+                pair_reads[lane][0] = issue ? pair : -1;
+            end
+
+            // a switch that leaves a posting load of the key before unfinished
+            if (switch_now) begin
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    pair = holder(lane, current_key);
+                    if (started && pair >= 0 && !stat_pair_done[2*lane+pair] && !delete_only_key(lane, current_key)) begin
+                        loading_switches = loading_switches + 1;
+                        if (loading_switches == 1)
+                            $display("REACHED switch_loading: switch from key %0d while lane %0d loads its head pair (%0d words final), cycle %0d",
+                                     current_key, lane, stat_load_pair[lane] == pair ? stat_load_words[9*lane +: 9] : 0, cycle);
+                    end
+                    previous_expected[lane] = expects(lane, current_key);
+                end
+                previous_key = current_key;
+                previous_started = started;
             end
 
             // the reported last word bounds every posting write of its key
@@ -166,14 +241,10 @@ module ism_sequencer_probe (
                 if (top_valid[lane])
                     last_word[lane * 65536 + top_key[16*lane +: 16]] = top_word[8*lane +: 8];
             end
-            if (!busy)
+            if (!busy) begin
                 last_word.delete();
-
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                if (switch_now)
-                    current_delete_only[lane] = 1'b0;
-                else if (delete_only[lane] && delete_key[17*lane +: 17] == current_key)
-                    current_delete_only[lane] = 1'b1;
+                delete_reported.delete();
+                expected.delete();
             end
         end
     end
@@ -316,8 +387,8 @@ module ism_sequencer_probe (
     end
 
     final begin
-        $display("probe %m: %0d early choices, %0d switch waits (longest %0d cycles), %0d owed head waits, %0d busy delete reports and %0d takes, clears with status %0d, with pair 1 %0d, pair 0 first after pair 0 %0d",
-                 early_choices, switch_waits, longest_wait, owed_waits, delete_reports, delete_takes, clear_status,
+        $display("probe %m: %0d early choices, %0d switches from a loading pair, %0d tail slots of a loading pair, %0d owed head waits, %0d busy delete reports and %0d takes, clears with status %0d, with pair 1 %0d, pair 0 first after pair 0 %0d",
+                 early_choices, loading_switches, loading_tails, owed_waits, delete_reports, delete_takes, clear_status,
                  clear_load_pair, clear_pair0);
     end
 
@@ -327,6 +398,9 @@ bind ism_sequencer ism_sequencer_probe u_probe (
     .clk(clk),
     .rst(rst),
     .busy(busy),
+    .head_valid(head_valid),
+    .head_key(head_key),
+    .pop(pop),
     .started(started),
     .issuing(issuing),
     .issue(issue),

@@ -12,10 +12,10 @@ DIRECTED_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -
 	--top-module roatan_ism_tb
 
 # what each case must reach, as the probes name it
-DIRECTED_TOP_REACH_early_switch = early_choice switch_wait owed_wait
+DIRECTED_TOP_REACH_early_switch = early_choice tail_loading owed_wait
 DIRECTED_TOP_REACH_delete_busy = delete_report_busy delete_take
 DIRECTED_TOP_REACH_clear = clear_status clear_load_pair clear_pair0
-DIRECTED_LANE_REACH_early_switch = last_slot_loading switch_after_load
+DIRECTED_LANE_REACH_early_switch = last_slot_loading tail_loading
 DIRECTED_LANE_REACH_delete_busy = delete_busy delete_busy_held delete_busy_done
 DIRECTED_LANE_REACH_clear = clear_status clear_load_pair clear_pair0 clear_carry
 
