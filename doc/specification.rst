@@ -218,7 +218,7 @@ The top starts each lane's credit counter at ``LANE_BUFFER_BEATS`` (131 at
 a beat only with a credit in hand. The head register is not counted. A read
 is held only while the ring has no place for it or while a write meets it in
 its bank, and the latter never happens with an odd number of stored beats.
-The SRAM therefore fills to 128 beats only while the ring and the head
+The SRAM could therefore hold 128 beats only while the ring and the head
 register are full, when no credit is left, and a stored beat never meets a
 full SRAM. The buffer returns a credit for every beat that the loader takes.
 The credit counters are 8 bits wide, and whether a lane has a credit is
@@ -252,7 +252,11 @@ head word 255 of output key ``k + H``. Such a pair keeps its key, done and tail
 flags until the first slot of the next output key, because the sequencer may
 still need them to choose that key, and it is released in that slot's cycle.
 A pair is also freed at the first slot of an output key ``K`` with
-``k < K - H - 1``. ``cmd_clear`` frees both pairs.
+``k < K - H - 1``. ``cmd_clear`` frees both pairs. The last delete writes of
+a key that has no posting container can reach its pair after the pair's last
+read, and then usually after the pair is freed. Such a key's slots read only
+zeros, and the loader takes no other pair until those writes are done, so
+no read sees them.
 
 Loader
 ~~~~~~
@@ -842,14 +846,15 @@ Three kinds of load miss their window, all in the lane:
   ``rate_random`` (a known miss of the directed bench), and up to 515
   against 512 at 8 in scratch runs. At 24 and 32 such loads take 256
   cycles.
-- An array whose dense stretch (more than ``ENTRIES_PER_CYCLE`` entries a
-  word) comes before a sparse one. The dense stretch keeps the gather stage
-  busy while the port idles, and the sparse stretch then keeps the port busy
-  while the gather stage could go faster. The queue carries the idle port
-  cycles over only as far as its places reach, so such a load takes about
-  the sum of the two stretches' times less that reach. 4,096 entries in 256
-  words, 24 a word in the lower half and 8 in the upper half, take about
-  307 cycles each in one lane. No directed run holds these loads.
+- An array with a dense stretch (more than ``ENTRIES_PER_CYCLE`` entries a
+  word) and a sparse one, in either order. The dense stretch keeps the
+  gather stage busy while the port idles, and the sparse stretch keeps the
+  port busy while the gather stage could go faster. The queue carries idle
+  cycles of one over to the other only as far as its places reach, so such
+  a load takes about the sum of the two stretches' times less that reach.
+  4,096 entries in 256 words, 24 a word in one half and 8 in the other,
+  take 307 to 310 cycles each in one lane at ``ENTRIES_PER_CYCLE = 16`` and
+  256 at 24 and 32, in scratch runs. No directed run holds these loads.
 
 The sign-off bench measures the rate in the runs below, and all twelve of its
 runs pass.

@@ -250,9 +250,9 @@ module ism_sequencer_probe (
     end
 
     // delete-only keys reported while both pairs of their lane hold other keys, each taken before the
-    // sequencer passes it
-    reg [16:0] delete_pending_key [0:3][0:3];
-    reg        delete_taken [0:3][0:3];
+    // sequencer passes it. A lane's key queue holds 16 keys, so as many can wait.
+    reg [16:0] delete_pending_key [0:3][0:15];
+    reg        delete_taken [0:3][0:15];
     integer    delete_count [0:3];
     reg [3:0]  delete_previous = 4'd0;
     reg [67:0] delete_key_previous = 68'd0;
@@ -271,8 +271,8 @@ module ism_sequencer_probe (
                 if (delete_only[lane] && (!delete_previous[lane]
                         || delete_key[17*lane +: 17] != delete_key_previous[17*lane +: 17])
                         && stat_pair_valid[2*lane +: 2] == 2'b11 && holder(lane, delete_key[17*lane +: 17]) < 0) begin
-                    if (delete_count[lane] == 4)
-                        miss($sformatf("more than four delete-only keys of lane %0d wait", lane));
+                    if (delete_count[lane] == 16)
+                        miss($sformatf("more than sixteen delete-only keys of lane %0d wait", lane));
                     delete_pending_key[lane][delete_count[lane]] = delete_key[17*lane +: 17];
                     delete_taken[lane][delete_count[lane]] = 1'b0;
                     delete_count[lane] = delete_count[lane] + 1;

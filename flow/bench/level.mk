@@ -160,6 +160,10 @@ DIRECTED_FAULT_BITMAP = -e 's/wire bitmap_ready = ~gather_busy;/wire bitmap_read
 # the queue's head builds a window's words every other cycle
 DIRECTED_FAULT_GROUPS = -e 's/wire advance = stored & (~head_valid | pop);/wire advance = stored \& (~head_valid | (pop \& ~head_window));/'
 
+# tail slots keep the owed-word room but no longer wait for their word on the pair that they read
+DIRECTED_FAULT_TAIL_LIMIT = -e 's/: tail_limit\[10\*lane+9:10\*lane\];$$/: 10'"'"'h3FF;/' \
+	-e 's/: ~tail_start | ((current_limit\[10\*lane+9:10\*lane\] > 10'"'"'d256) \& covered_first);/: ~tail_start | covered_first;/'
+
 # a stalled head read goes as soon as its word is written, so head reads alternate with loader
 # writes while the pair owes words
 DIRECTED_FAULT_ALTERNATE = -e 's/ready_same = (offset_same < limit_same) & covered_same;$$/ready_same = (offset_same < limit_same);/'
@@ -233,6 +237,7 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_unreached,delete_busy,lane,$(DIRECTED_OUT)/lane/obj/sim,DIRECTED_LANE_REACH)
 	$(call directed_unreached,clear,lane,$(DIRECTED_OUT)/lane/obj/sim,DIRECTED_LANE_REACH)
 	$(call directed_fault,tail_without_load,ism_sequencer.v,$(DIRECTED_FAULT_SWITCH),early_switch,'differs|probe')
+	$(call directed_fault,tail_unwritten,ism_sequencer.v,$(DIRECTED_FAULT_TAIL_LIMIT),early_switch,'before source word')
 	$(call directed_fault,delete_leaves_untaken,ism_loader.v,$(DIRECTED_FAULT_DELETE),delete_busy,'probe|watchdog|differs')
 	$(call directed_fault,status_kept,ism_loader.v,$(DIRECTED_FAULT_STATUS),clear,'status after cmd_clear')
 	$(call directed_fault,flag_without_lane3,ism_merge.v,$(DIRECTED_FAULT_FLAG),workload,'nonzero flag')
