@@ -1347,3 +1347,73 @@ are scratch runs outside the repository.
      - Not traced.
      - Not covered
 
+
+Ninth round
+-----------
+
+U22 to U24 were reviewed from the specification and the change alone, and
+the findings are listed as S1 to S6. The review ran 526 random and new cases
+at each of 8, 16, 24 and 32 entries a cycle, with output stalls of up to 39
+cycles and input gaps of up to 29 (tiny containers, a full lane buffer,
+``W`` above 0, deletes and run lists), against scratch probes that compared
+the lane buffer with a FIFO model, every slot with a scoreboard of pair
+writes and the owed-word room, the loader's queue with its bound, the input
+stage's key count with the real queue and every last-word report with its
+container. It found no wrong output. These are scratch runs outside the
+repository; formal proofs of the new queue, the lane buffer and the report
+queue were not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - S1
+     - serious
+     - Two probe checks and the reach label ``switch_wait`` still held the
+       switch rule that U24 removes, so ``early_switch``, ``stalls`` and
+       ``rate_shift`` failed in the directed bench.
+     - The probes check every head and tail slot against the progress and
+       the owed-word room of the pair that it reads, and ``early_switch``
+       reaches ``tail_loading``.
+     - ``make bench-directed``; faults ``tail_without_load`` and
+       ``tail_unwritten`` in ``make bench-directed-bad``
+   * - S2
+     - minor
+     - The top probe allowed four waiting delete-only keys a lane, fewer
+       than the deeper lane buffer lets the stream send ahead.
+     - The table holds 16, as many as a lane's key queue.
+     - ``make bench-directed``
+   * - S3
+     - minor
+     - A sparse stretch before a dense one misses the window as much as
+       the reverse (310 and 307.75 cycles against 307).
+     - The Throughput section states the miss for either order.
+     - Not covered
+   * - S4
+     - minor
+     - The Throughput section said no directed run holds random entries
+       over all 256 words, its table left out five rate runs, and the
+       Input buffer section said the SRAM fills to 128 beats, which no run
+       reached (127 at most).
+     - Text and table follow the bench, and the SRAM's 128 beats are given
+       as a bound.
+     - Not covered
+   * - S5
+     - not given
+     - The last delete writes of a key without a posting container can
+       reach its pair after the pair's last read.
+     - The Pairs section says so and why no read sees them.
+     - Not covered
+   * - S6
+     - not given
+     - The loader's queue adds about 2,900 flops a lane and the lane buffer
+       gives about as many back but adds four SRAMs; not synthesized by
+       the review.
+     - The lane's synthesis gives 67,961 cells, 11,206 flops and
+       26,106.5 um2 with its twelve SRAMs, which set the new outline.
+     - ``make ism_lane-synth``
