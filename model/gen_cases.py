@@ -410,6 +410,12 @@ def run_basic():
     for output_key, (bits, kind) in enumerate(items):
         lane = output_key % 4
         segments[lane].append(Container(output_key - lane, kind, bits))
+
+    # Fifteen entries a word, the last at offset 0x85. For every alignment of the 16-entry
+    # windows, some window's entry 13 closes its first word with bits 7:4 at 8.
+    row_eight = [256 * word + 8 * index + 3 for word in range(64) for index in range(14)]
+    row_eight += [256 * word + 0x85 for word in range(64)]
+    segments[0].append(Container(20, ARRAY, model.bits_from_offsets(row_eight)))
     run.add(segments, [base(lane, 0, 0) for lane in range(4)])
     return run
 
@@ -545,7 +551,11 @@ def run_stalls():
     # fills the encoder's header and format queues while the merge goes on.
     lane0 = [Container(key, ARRAY, clustered(rng, 40, 100, 2) if key in (1, 6) else
                        clustered(rng, rng.randint(1, 20), rng.randrange(256), 1)) for key in range(10)]
-    run.add([lane0, [], [], []], [0, 0, 0, 0], empty_end_positions={1: 0, 2: 0, 3: 0})
+
+    # Lane 1 sets words 0 and 255 of every key, so that each key has few nonzero words and ends
+    # on one while its early word list waits behind the stall.
+    lane1 = [Container(key, ARRAY, model.bits_from_offsets([key + 1, 256 * 255 + 2 * key])) for key in range(10)]
+    run.add([lane0, lane1, [], []], [0, 0, 0, 0], empty_end_positions={2: 0, 3: 0})
 
     # With 40 words at the stall, the encoder finishes that container's reads only when the stall
     # ends, and the one-word container after it finishes in the next cycle.
@@ -560,6 +570,12 @@ def run_overrun():
     rng = random.Random(55)
     lane1 = [Container(0, ARRAY, spread(4096)), Container(1, ARRAY, spread(1024, 7)),
              Container(2, ARRAY, spread(4096, 3))]
+
+    # Two entries in each of 167 words and three in the last. Every window touches about eight
+    # words and fills the loader's queue, and the last window is one entry of the open word.
+    lane1.append(Container(3, ARRAY, model.bits_from_offsets(
+        [256 * word + 3 + 7 * index for word in range(168) for index in range(3 if word == 167 else 2)])))
+
     run.add([[], lane1, [], []], [0, base(1, 0, 0), 0, 0], empty_end_positions={0: 9, 2: 9, 3: 9})
 
     bases = [base(2, 0x00, 0x05), base(0, 0x21, 0x00), base(1, 0x44, 0x22), base(2, 0x80, 0x08)]
@@ -572,6 +588,14 @@ def run_overrun():
         lanes[3].append(Container(output_key - 2, kind, bits))
     add_delete(rng, lanes[0], 3, lanes[0][3].bits)
     lanes[0].sort(key=lambda item: (item.key, not item.delete))
+
+    # One entry in each of 200 words, then 69 in each of 56, on lane 2's first pair. Its head
+    # reads start while the dense words still load, so loader writes meet slot reads there.
+    late_rng = random.Random(5505)
+    sparse_then_dense = model.bits_from_offsets(
+        [256 * word + late_rng.randrange(256) for word in range(200)]
+        + [256 * word + offset for word in range(200, 256) for offset in late_rng.sample(range(0, 256, 2), 69)])
+    lanes[2].insert(0, Container(0, ARRAY, sparse_then_dense))
     run.add(lanes, bases)
     return run
 
@@ -673,6 +697,14 @@ def run_encoder():
     lane3 = [Container(0, ARRAY, model.bits_from_offsets([0x0F00, 0x0F01, 0xFFFF])),
              Container(0xFFFF, RUNS, model.bits_from_runs([(0, 10), (0xFF00, 0x100)]))]
     run.add([lane0, lane1, lane2, lane3], bases)
+
+    # Lanes 1 and 3 alone on eight arrays of 4,096 random entries in words 0 to 199. Their loads
+    # end as the first head reads of their keys go out, which rest on the lane's report of the
+    # container's last word.
+    for lane in (1, 3):
+        handover_rng = random.Random(HANDOVER_SEEDS[0])
+        segments, ends = lane_alone(lane, [Container(key, ARRAY, random_entries(handover_rng, 200)) for key in range(8)])
+        run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
     return run
 
 

@@ -833,3 +833,132 @@ same way. A simulation that ends on a segmentation fault gave ``FAIL
 bench_rate_undecided: no BENCH PASS line``, and a missing simulation
 ``FAIL bench_rate_undecided: no verdict``. The rest of ``make
 bench-directed-bad`` was not run on these files.
+
+Mutants of the current RTL
+--------------------------
+
+On the RTL with the lane buffer in SRAM, the loader's whole-window steps and
+the sequencer's new switch rules, sign-off's function checks (``make
+ci-bench-top ci-bench-lane``) passed, but the top caught only 28 of 30
+general and 15 of 20 control mutants and the lane 26 of 30 and 19 of 20. Six
+survivors were new. Each of them changes what the ports show, so four
+sign-off runs were extended until each is caught. The stimulus and expected
+output come from the reference model (``python3 model/gen_cases.py basic
+overrun stalls encoder``), and only the extended merges changed in those
+files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Mutant
+     - Effect
+     - Stimulus
+   * - top 1, ``rst | ~busy`` inverted in ``reports[1].waiting`` of the
+       input stage
+     - Lane 1 gives no last-word report during a merge, so the sequencer
+       takes word 255 and holds a key's first head reads longer.
+     - ``encoder`` merge 2, lane 1 alone from an idle start on eight arrays
+       of 4,096 random entries in words 0 to 199 (the contents of
+       ``rate_handover`` merge 0), every interval from container 2 held to
+       256 cycles.
+   * - top 95, bit 6 of ``reports[3].parsed`` inverted
+     - The count flips bit 6 every cycle, so about half of lane 3's reports
+       carry a count 64 beats off, and a late one leaves the reads without
+       it.
+     - ``encoder`` merge 3, the same contents on lane 3.
+   * - top 93, lane 2's ``write_hold`` blind to pair 0's slot
+     - A loader write to pair 0 goes ahead in a cycle in which a slot reads
+       that pair, at the read's address.
+     - ``overrun`` merge 1, a new first key of lane 2 with one entry in each
+       of 200 words and 69 in each of the last 56. Its head reads start
+       while the dense words still load, and a scratch probe of the RTL
+       counted five writes held on pair 0.
+   * - top 96, ``hit`` stuck at 1 in ``append`` of the encoder's list of
+       buffer 1
+     - Buffer 1's early word list takes the merged word in every cycle
+       whose held nonzero flag is set, bubbles and buffer 0's writes
+       included, until it holds five words.
+     - ``stalls`` merge 1, lane 1 setting words 0 and 255 of each of the ten
+       keys. A key of buffer 1 that waits for the encoder behind the long
+       output stall then ends on a nonzero word, and the bubbles after it
+       add words to its list.
+   * - top 106, ``op_kind == KIND_RUN`` stuck at 1 in lane 1's
+       ``segment_done``
+     - An array's last window that lies in the open word pushes that word
+       twice, while the room taken for its step counts one.
+     - ``overrun`` merge 0, a fourth key of lane 1 with two entries in each
+       of 167 words and three in the last. Every window fills the loader's
+       queue, and the last window is one entry of the open word.
+   * - lane 29, ``op_entries[16 * entry + 4 +: 4] == row`` stuck at 0 for
+       row 8 and entry 13 in ``row_first``
+     - Entry 13 of a window is dropped when its bits 7:4 are 8 and it
+       closes the window's first word.
+     - ``basic`` merge 3, a lane 0 key with fifteen entries in each of 64
+       words, the last at offset 0x85, so that every alignment of the
+       windows meets the case.
+
+Each top mutant was first run on the new cases with sign-off's mutant
+netlist and the changed testbench, built by the command of its mutant log
+into a folder of its own, and lane 29 with sign-off's own lane build, whose
+``basic`` task did not change. The same runs pass on a Verilator build of
+the RTL, and sign-off then gave these lines in its mutant logs:
+
+::
+
+    1:   BENCH FAIL container 4 of merge 2 follows its predecessor after 257 cycles, 1 containers in all above the limit of 256 cycles
+    95:  BENCH FAIL container 4 of merge 3 follows its predecessor after 257 cycles, 1 containers in all above the limit of 256 cycles
+    93:  BENCH FAIL merge 1 output beat 7 (container 1) differs
+    96:  BENCH FAIL merge 1 output beat 10 (container 5) differs
+    106: BENCH FAIL merge 0 output beat 291 (container 3) differs
+    29:  BENCH FAIL merge 3 output beat 161 (container 17) differs (lane)
+
+The ``encoder`` run now holds four merges, and the testbench measures
+merges 2 and 3 like the rate runs. Mutants 1 and 95 are caught by one
+interval of 257 cycles each, so that test is thin, and a later change of the
+sequencer's timing can hide them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``make ci-bench-top ci-bench-lane NUM_CORES=3``
+     - Before
+     - After
+   * - Top, general mutants
+     - 28 of 30
+     - 29 of 30
+   * - Top, control mutants
+     - 15 of 20
+     - 19 of 20
+   * - Lane, general mutants
+     - 26 of 30
+     - 27 of 30
+   * - Lane, control mutants
+     - 19 of 20
+     - 19 of 20
+
+Bench and coverage pass at both levels (16 and 15 bench items, lines and
+branches 100%), and the workload still prints 256.00 cycles per
+container. No new survivor appeared. The six that remain are those of the
+revisions before, with their reasons unchanged: the aligner's
+``read_valid`` reset and the merge's ``track_clear`` reset at the top, and
+the buffer's ``header[0]``, ``in_header_q``, ``slot_first`` in ``passed``
+and the pair state's ``read_out`` when freed in the lane.
+
+``make bench-directed-top`` and ``make bench-directed-lane``
+(``NUM_CORES=3``) pass the changed runs ``basic``, ``overrun`` and
+``encoder`` through the probes. Each fails three runs on its probes' check
+of the switch (``early_switch``, ``rate_shift`` and ``stalls``, the last in
+its merge 0, which did not change), and stops before its known misses:
+
+::
+
+    BENCH-DIRECTED FAIL top test=stalls,seed=4: BENCH FAIL probe roatan_ism_tb.dut.u_sequencer.u_probe.miss: switch from key 10 while lane 3 still loads its head pair (252 words final) at cycle 4025
+    BENCH-DIRECTED FAIL lane test=stalls,seed=4: BENCH FAIL probe roatan_ism_tb.dut.u_lane3.u_probe.miss: first slot of key 11 before pair 0 is done with key 10 at cycle 4028
+
+Neither the probes, the RTL nor the cases of these three runs up to that
+cycle changed, so the failures do not come from the new stimulus. The
+probes' checks and the sequencer's switch rule disagree, and that was left
+as it is. The changed merge 1 of ``stalls`` was therefore not run through
+the probes.

@@ -635,7 +635,13 @@ module roatan_ism_tb;
         interval_limit = 0;
         run_merge(1, 5, 5);
 
-        // an interval over the limit fails the run once both merges have been compared
+        // lanes 1 and 3 alone from an idle start, at full rate
+        if (params[0] != 32'd4)
+            fail($sformatf("encoder case files hold %0d merges, expected 4", params[0]));
+        rate_merge(2, 2, "lane 1, arrays of 4,096 random entries in words 0 to 199");
+        rate_merge(3, 2, "lane 3, the same contents");
+
+        // an interval over the limit fails the run once every merge has been compared
         if (interval_misses > 0)
             fail($sformatf("%s, %0d containers in all above the limit of 256 cycles", interval_first_miss,
                            interval_misses));
