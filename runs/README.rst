@@ -623,7 +623,16 @@ hold figure is the worst at the fast corner.
      - 0 (963.5 mm)
      - 0 after 23 passes at the final stage; 3,067 after the first round
      - 62,881 at synthesis
-     - worst at the final stage: the queue's head into a pair's write data; the first round's detailed route, started again twice after pin-access stops (FLW-1011), ended with 3,067 violations; second round, views and sign-off not reached
+     - worst at the final stage: the queue's head into a pair's write data; the first round's detailed route, started again twice after pin-access stops (FLW-1011), ended with 3,067 violations; the second round's detailed route on that database reached 0 violations (its log, 41 min of routing) and was stopped in its fill step when the session ended; views and sign-off not reached
+   * - lane-outline-rf7
+     - floorplan, placement and a short global route of the RTL after rtl-freeze-6 (commit ``641ba97``: lane buffer of 128 beats in four SRAMs, 16-place loader queue) on 154.224 x 288.9 um, ``NUM_CORES=6``
+     - -299.6 at the placement (ideal clocks), on the lane buffer's read select; -141.7 in the loader queue's head builder
+     - -34,140
+     - -12.1 (estimate)
+     - 1,118 in 931 gcells (1,425 mm), at the mouths of the pair channels above the buffer SRAM columns
+     - not routed
+     - 67,961 at synthesis, 72,867 placed
+     - 63.0% of the core, 39.0% outside the SRAMs; ``runs/outline.rst``
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -261,3 +261,66 @@ eight chains. The top's floorplan on this die places the lanes along the
 north edge with 6.69 um channels and 163 pins on the west edge (0.446 um
 apart), first on stand-in views of the lane and then in run top-grt-13
 (``top_closure.rst``), which is placed and was not routed.
+
+Outline of the RTL after rtl-freeze-6
+-------------------------------------
+
+Each lane of the current RTL holds its input in 128 beats of SRAM (four
+``fakeram7_64x256``, 33.25 x 46.8 um), its loader's queue has 16 places, and
+the top's input stage and sequencer grew (design review U22 to U24). The
+lane's synthesis (``make ism_lane-synth``) gives 67,961 cells, 11,206 flops
+and 26,106.5 um2 with its twelve SRAMs (17,460 um2 of them). The top's
+synthesis on stand-in lane views gives 9,149.5 um2 of its own cells and
+12,252 flops. The block's synthesized content is then 119,161.5 um2: four
+lanes, the output SRAMs (5,586 um2) and the top's cells. At 47% that is
+253,535 um2, above the locked die-area goal of 196,452 um2 (47% of
+``rtl-freeze-6``'s content), so sign-off's goal item is held open by its row
+in ``signoff/pending``.
+
+The four buffer SRAMs do not fit side by side in a lane of 125.82 um, and
+the die must stay near 2 to 1, so the lanes grow in both directions, to
+154.224 x 288.9 um (1,070 rows). With the output SRAM column, its 24 um
+channel and three lane channels of 6.69 um the die is 694.224 x 365.04 um
+(253,420 um2, 1.90 to 1), with the 76.14 um strip unchanged. The pair SRAMs
+keep their tiers and columns, and the pair channels widen from 29.34 to
+43.54 um. The buffer SRAMs stand in two columns right below the working
+tier, flush with the west and east core edges (low halves west, facing east;
+high halves east, facing west; bank 1 on bank 0), which leaves an 87.5 um
+channel between them and a strip of 24.9 um below them along the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um)
+     - Utilization
+     - Overflow M2 / M3 / M4 / M5 / M6
+     - Wire (mm)
+     - Placed WNS (ps)
+   * - lane-outline-rf7
+     - 154.224 x 288.9
+     - 63.0% of the core, 39.0% outside the SRAMs (10,514 um2 of cells)
+     - 71 / 251 / 307 / 463 / 26 (931 gcells)
+     - 1,425
+     - -299.6
+
+The placement, the report and the short global route come from ``make
+build/ism_lane/ism_lane.place.odb ism_lane-report ism_lane-congestion`` at
+commit ``641ba97`` (``NUM_CORES=6``), with 72,867 placed cells, 12,926 of
+them buffers, and 18.7% SLVT. The worst overflow lies at the mouths of the
+pair channels, where the buffer SRAM columns meet the working tier (for
+example 6 tracks at (32.5, 116.8) and 5 at (59.3, 117.4) um), on the
+loader's window nets (``op_entries``, ``op_mask_first`` and
+``op_mask_last``) that run from the strip up to the working tier's write
+pins. A lane with its buffer SRAMs at the south edge's corners would leave
+the mouths open, but its pins would then share 87.5 um of the south edge,
+under the two free tracks a pin that the pin plan needs. The worst placed
+paths start at the lane buffer's read select (``landing_bank``), whose
+fan-out of 512 multiplexers is buffered across the lane (-299.6 ps), and in
+the loader queue's head builder (-141.7 ps) and push data (-130.4 ps). The
+picture of the placement is ``images/lane_outline_rf7_placed.png`` and that
+of the congestion ``images/lane_outline_rf7_congestion.png``.
+
+Not run: the lane's tree, global route with full congestion iterations and
+detailed route on this outline, and the top's floorplan and placement on
+this die.
