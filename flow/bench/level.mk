@@ -151,8 +151,11 @@ DIRECTED_FAULT_HEADER_WINDOW = -e 's/localparam HEADER_WINDOW = !STRADDLE && (EN
 # the loader's queue has four places
 DIRECTED_FAULT_ROOM = -e 's/assign room = queue_need + {3.b000, step_words} <= QUEUE_SLOTS;/assign room = queue_need + {3'"'"'b000, step_words} <= 5'"'"'d4;/'
 
-# the lane buffer holds four beats, as before the loads of one key ran side by side
-DIRECTED_FAULT_BUFFER = -e 's/(ENTRIES_PER_CYCLE >= 32) ? 8 : 10;/(ENTRIES_PER_CYCLE >= 32) ? 8 : 4;/'
+# the lane's credits allow four beats, as before the loads of one key ran side by side
+DIRECTED_FAULT_BUFFER = -e 's/^localparam LANE_BUFFER_BEATS = LANE_FRONT_BEATS + 127;/localparam LANE_BUFFER_BEATS = 4;/'
+
+# the lane's credits cover the front and nine beats of SRAM, as if the buffer held no whole container
+DIRECTED_FAULT_BUFFER_SHORT = -e 's/^localparam LANE_BUFFER_BEATS = LANE_FRONT_BEATS + 127;/localparam LANE_BUFFER_BEATS = LANE_FRONT_BEATS + 9;/'
 
 # a bitmap beat waits until the merge stage holds no operation of the container before
 DIRECTED_FAULT_BITMAP = -e 's/wire bitmap_ready = ~gather_busy;/wire bitmap_ready = ~gather_busy \& ~op_valid;/'
@@ -248,6 +251,7 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,no_header_window,ism_loader.v,$(DIRECTED_FAULT_HEADER_WINDOW),rate_entries,'header intervals',plain)
 	$(call directed_fault,room_four_places,ism_loader.v,$(DIRECTED_FAULT_ROOM),rate_spread,'header intervals',plain)
 	$(call directed_fault,lane_buffer_four,ism_params.vh,$(DIRECTED_FAULT_BUFFER),rate_lanes,'header intervals',plain)
+	$(call directed_fault,lane_buffer_short,ism_params.vh,$(DIRECTED_FAULT_BUFFER_SHORT),rate_long,'header intervals',plain)
 	$(call directed_fault,bitmap_waits,ism_loader.v,$(DIRECTED_FAULT_BITMAP),rate_kinds,'header intervals',plain)
 	$(call directed_fault,window_every_other,ism_loader_queue.v,$(DIRECTED_FAULT_GROUPS),rate_windows,'header intervals',plain)
 	$(call directed_known_unheld,rate_random)
