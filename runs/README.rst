@@ -633,6 +633,24 @@ hold figure is the worst at the fast corner.
      - not routed
      - 67,961 at synthesis, 72,867 placed
      - 63.0% of the core, 39.0% outside the SRAMs; ``runs/outline.rst``
+   * - lane-timing-buffer
+     - lane-outline-rf7's RTL with the lane buffer's read side in eight sliced landing registers, placed again (``NUM_CORES=4``); not taken into the RTL
+     - -220.0 at the placement, in the loader; the buffer's worst -86.9 (SRAM address)
+     - -62,500
+     - -11.5 (estimate)
+     - not judged
+     - not routed
+     - 73,983 placed
+     - 557 flops more; with lane-timing-queue 76,830 cells and 12,593 flops at synthesis, above the size check and eight chains
+   * - lane-timing-queue
+     - lane-outline-rf7's RTL with registered landing and head places in the loader's queue, placed again (``NUM_CORES=3``); not taken into the RTL
+     - -116.0 at the placement, on the lane buffer's select; head builder +60.0, push data -39.9
+     - -580
+     - not read
+     - not judged
+     - not routed
+     - 77,331 placed
+     - 830 flops more; see lane-timing-buffer
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -321,6 +321,37 @@ the loader queue's head builder (-141.7 ps) and push data (-130.4 ps). The
 picture of the placement is ``images/lane_outline_rf7_placed.png`` and that
 of the congestion ``images/lane_outline_rf7_congestion.png``.
 
+Two timing trials on this placement were made in separate checkouts and
+placed again (``NUM_CORES`` 3 and 4), each from synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Placed WNS / TNS
+     - Paths
+   * - lane-timing-buffer
+     - the lane buffer's read side in eight 64-bit slices beside the SRAM
+       columns, each with its own landing register and kept copies of the
+       bank select and pointers (557 flops more)
+     - -220.0 ps / -62.5 ns
+     - the select's path gone; SRAM to landing +71.9 ps; SRAM address and
+       chip enable -86.9 ps; the worst now in the loader (-220.0 ps)
+   * - lane-timing-queue
+     - the queue's pushes land in two registers that add ``W``, the head
+       place is a register of its own, the gather stage registers the
+       column one-hots (830 flops more)
+     - -116.0 ps / -0.58 ns
+     - head builder -141.7 to +60.0 ps; push data -130.4 to -39.9 ps; the
+       worst the lane buffer's select (-116.0 ps)
+
+Both kept every bench and directed run bit-exact and at the same rate. Taken
+together they give a lane of 76,830 cells, 12,593 flops and 27,135.8 um2 at
+synthesis, above sign-off's size check of 72,000 cells and above eight scan
+chains of 1,500 flops, so neither is in the RTL. The next timing revision
+has to reach the same paths with fewer cells and flops.
+
 Not run: the lane's tree, global route with full congestion iterations and
 detailed route on this outline, and the top's floorplan and placement on
 this die.

@@ -8,27 +8,50 @@ bitmap or run containers in key order on a 512-bit AXI4-Stream output. Base
 offsets and counters sit behind a request/acknowledge register port on its
 own 250 MHz clock. The top level, `roatan_ism`, holds four copies of the
 hardened lane partition `ism_lane` and two output SRAMs; each lane holds eight
-SRAMs, 34 in all.
+SRAMs for its working and delete containers and four for its input buffer,
+50 in all (the plan had 34, before the lane buffer moved into SRAM).
 
-![the routed lane of run lane-rf6-1 (rtl-freeze-6) at its final stage, 125.82 x 262.17 um: the SRAM columns at the top, the strip along the pins at the bottom](runs/images/lane_rf6_1_routed.png)
+![the placed lane of the current RTL (run lane-outline-rf7), 154.224 x 288.9 um: the pair SRAMs' two tiers at the top, the lane buffer's four SRAMs in two columns below them, the loader between them and the pins along the bottom](runs/images/lane_outline_rf7_placed.png)
 
 ![the routed top of run top-final-1 on the outline before rtl-freeze-6, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
 
 The design is **not signed off** as a whole, and no layout of the current
-RTL has reached sign-off. The current revision, `rtl-freeze-6` (commit
-`b565419`), mends the last three stream shapes in which the output rate fell
-below one container per 256 cycles, all in the lane: its input buffer holds
-ten beats, a bitmap beat follows an array after one cycle, and a gather step
-finishes up to three words (design review U19 to U21). Every directed rate
-run now passes at 256 cycles at 16 and at 32 entries a cycle. The lane grew
-from 43,157 to 62,881 cells at synthesis and from 5 to 8 scan chains, so the
-lane and the die have a new outline: 125.82 x 262.17 um lanes in a die of
-580.608 x 338.31 um, 47% of the new content. That is above the die-area goal
-of the locked limits (168,640 um2, 47% of the content at an earlier freeze),
-whose item is held open in `signoff/pending` with this reason. The lane of
-`rtl-freeze-6` is routed with no router violation after 23 passes on its new outline (`lane-rf6-1`); its final stage reads -81.6 ps of setup at 362 endpoints and +8.2 ps of hold, and its first timing round's setup repair reaches +15.0 ps (estimate), but that round's detailed route, started again twice after stops at pins without access, ended with 3,067 violations (shorts and spacing on M2 to M6), so the lane of this revision has no clean timing round, views or sign-off yet. The top of `rtl-freeze-6` was placed on the lane's
-final-stage views (`top-grt-13`: +0.61 ps after the placement's repair, an
-estimate) and was in its tree stage when these figures were taken.
+RTL has been routed. The current RTL (commit `9c589aa`, tagged
+`rtl-freeze-7`) mends five more stream shapes in which the output rate fell
+below one container per 256 cycles (design review U22 to U24, reviewed in
+its ninth round, S1 to S6). The sequencer switches to the next output key
+without waiting for the current key's whole load: the new key's tail slots
+follow the load of the pair that they read word by word, owed words come
+from the lane's progress in the same cycle, and a lane that starts a key
+undecided joins it before the switch. The loader takes a whole window in one
+step, however many words its entries touch, and builds one finished word a
+cycle at the head of a 16-place queue. Each lane buffers 128 beats of input
+in four SRAMs ahead of a four-beat register front, so the stream can run a
+key ahead of the loads. Every directed rate run passes at 16 and at 32
+entries a cycle except `rate_random` (4,096 random entries over all 256
+words in one lane: 258 and 259 cycles on two of its three contents), a known
+miss held by its row in `signoff/pending`. The lane has 67,961 cells at
+synthesis (sign-off's size check allows 72,000), 11,206 flops and twelve
+SRAMs, so the SRAM count is 50 where the plan had 34, and the block's
+content is 119,161.5 um2. The die is 694.224 x 365.04 um (47% of that
+content) with lanes of 154.224 x 288.9 um, above the locked die-area goal of
+196,452 um2, whose item is held open. The top has 12,252 flops and so nine
+`clk` scan chains, 42 scan ports in all. The lane's first placement on its
+new floorplan (`lane-outline-rf7`) reads -299.6 ps of setup at SS, an
+estimate, on the lane buffer's read select, and its short global route
+overflows 931 gcells at the mouths of the pair channels above the buffer's
+SRAM columns. Two timing trials on that placement (registered landing
+slices in the lane buffer, and landing registers and a head place in the
+loader's queue) took the worst path to -220.0 and -116.0 ps, but together
+they made the lane 76,830 cells and 12,593 flops at synthesis, above the
+size check and above eight scan chains, and were not taken into the RTL
+(`runs/outline.rst`).
+
+The layouts of `rtl-freeze-6`, the revision before, stay as records: its
+lane was routed with no router violation (`lane-rf6-1`: -81.6 ps of setup at
+its final stage; the second timing round's detailed route reached no
+violation when the session that ran it ended) and its top was placed
+(`top-grt-13`). Neither reached views or sign-off.
 
 Earlier layouts stand for earlier RTL. The lane RTL of `rtl-freeze-4` gives
 SIGNOFF PASS at 1.0 GHz after two timing rounds on its extracted route (run
@@ -44,7 +67,12 @@ rebuilds reached the global route only, last on `rtl-freeze-5`
 -97.4 ps of setup and -81.8 ps of hold at the end of its route stage,
 estimates).
 
-- Outline of `rtl-freeze-6`: the die is 580.608 x 338.31 um (196,425 um2,
+- Outline of `rtl-freeze-7`: the die is 694.224 x 365.04 um (253,420 um2,
+  1.90 to 1), 47% of the synthesized content of 119,161.5 um2, with the
+  76.14 um strip, the output SRAM column and four lanes of 154.224 x
+  288.9 um; a lane's buffer SRAMs stand in two columns below its working
+  tier (`runs/outline.rst`, `lane-outline-rf7`). Outline of
+  `rtl-freeze-6`: 580.608 x 338.31 um (196,425 um2,
   1.72 to 1), 47% of the synthesized content of 92,332 um2, with the
   76.14 um strip, the output SRAMs in a column at the west end of the lane
   row and four lanes of 125.82 x 262.17 um with 6.69 um channels
@@ -174,6 +202,17 @@ estimates).
   are runs that must pass, and `make bench-directed-bad` fails four faulted
   copies on them. The lane has 62,881 cells and 11,207 flops at synthesis
   (43,157 and 7,277 before) and eight scan chains, so the top has 41.
+- RTL revision `rtl-freeze-7` (commit `9c589aa`; design review U22 to U24,
+  reviewed from the specification and the change alone, findings S1 to S6).
+  The sequencer's switch waits only for undecided lanes, tail slots follow
+  the previous key's load (`rate_shift`: up to 258.73 cycles before), owed
+  words come from fresh progress (`rate_handover`: 256.10 before), and an
+  undecided lane joins the chosen key before the switch (`rate_undecided`:
+  259 before). The loader takes a whole window a step (`rate_windows`: 300
+  before). The lane buffer holds 128 beats in four SRAMs (`rate_long`: up
+  to 406 before). All five are runs that must pass, at 16 and at 32 entries
+  a cycle, and `make bench-directed-bad` fails faulted copies on them. The
+  top has 12,252 flops, so 42 scan ports.
 - The hand-off (`make handoff`, `doc/integration.rst`): the lane's trees of
   both revisions are built on the current outline from `lane-fixed-2` and
   `lane-eco-8` (`make handoff-rev1000-ism_lane handoff-rev1050-ism_lane`);
@@ -196,25 +235,28 @@ for the bench, coverage, mutants, directed runs and synthesis counts of
 `top-grt-12`, from commit `b565419` (tagged `rtl-freeze-6`) for the bench,
 coverage, mutants, directed runs and synthesis counts of `rtl-freeze-6` and
 for `lane-rf6-1` (its flow at commit `b565419`, the outline run at
-`7bc31e6`), from
+`7bc31e6`), from commit `9c589aa` (tagged `rtl-freeze-7`) for the bench,
+coverage, mutants, directed runs, synthesis counts and outline of the current
+RTL and for `lane-outline-rf7`, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
 `daf1503`, `87564c9`, `23747ed`, `2479b10` (`rtl-freeze-4`), `2365e57`
-(`rtl-freeze-5`), `f8d34bf`, `c9f376f` (`rtl-freeze-6`, 27.5 min) and `89b1d72` (32.9 min).
+(`rtl-freeze-5`), `f8d34bf`, `c9f376f` (`rtl-freeze-6`, 27.5 min), `89b1d72` (32.9 min) and `9c589aa`
+(`rtl-freeze-7`, 42.3 min beside other jobs).
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
-| Output rate, directed rate runs | every interval at most 256 cycles | 256 in every run at 16 and at 32 entries a cycle: `delete_end`, `rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`, `rate_lanes` (610 and 492 before), `rate_spread` (262 before) and `rate_kinds` (257 before) (`rtl-freeze-6`) | `make bench-directed`, `make bench-entries32` |
+| Output rate, directed rate runs | every interval at most 256 cycles | 256 at 16 and at 32 entries a cycle in `delete_end`, `rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`, `rate_lanes`, `rate_spread`, `rate_kinds`, `rate_windows` (300 before), `rate_undecided` (259), `rate_shift` (261), `rate_handover` (258) and `rate_long` (406); `rate_random` is a known miss at 16 (256, 258 and 259 on its three contents; 256 at 32) (`rtl-freeze-7`) | `make bench-directed`, `make bench-entries32` |
 | Merge end after keys with only a delete container | every merge completes | all 13 merges of `delete_end` complete (`rtl-freeze-4`) | `make bench-directed` |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, lane 27 of 30 and 18 of 20 (`rtl-freeze-6`; the three new survivors are equivalent, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
-| Lane cells | plan 48,000, sign-off's size check at 1.5 times | 62,881 at synthesis (`rtl-freeze-6`, 1.31 times the plan; 43,157 at `rtl-freeze-5`) | synthesis of the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 27 of 30 and 19 of 20 (`rtl-freeze-7`, after new stimulus for its six new survivors, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Lane cells | plan 48,000, sign-off's size check at 1.5 times | 67,961 at synthesis (`rtl-freeze-7`, 1.42 times the plan; 62,881 at `rtl-freeze-6`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
-| Outline | at most 168,640 um2 (locked goal, 47% of an earlier freeze's content), near 2:1, lane channels at most 12 um | 580.608 x 338.31 um (196,425 um2, 1.72), channels 6.69 um, 47% of `rtl-freeze-6`'s content of 92,332 um2; the goal's item is held open in `signoff/pending`. The outline before (580.608 x 290.25 um) met it on `top-final-1` | `runs/outline.rst`; sign-off's goals check |
+| Outline | at most 196,452 um2 (locked goal, 47% of `rtl-freeze-6`'s content), near 2:1, lane channels at most 12 um | 694.224 x 365.04 um (253,420 um2, 1.90), channels 6.69 um, 47% of `rtl-freeze-7`'s content of 119,161.5 um2; the goal's item is held open in `signoff/pending`. The first outline (580.608 x 290.25 um) met its goal on `top-final-1` | `runs/outline.rst`; sign-off's goals check |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
@@ -229,16 +271,17 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
-| Scan chains | at most 1,500 flops | lane 8 chains of at most 1,401 (`rtl-freeze-6`, synthesis); top 8 `clk` chains of at most 1,452 and one `reg_clk` chain of 75, 41 in all | specification, scan |
+| Scan chains | at most 1,500 flops | lane 8 chains of at most 1,401 (`rtl-freeze-7`, synthesis); top 9 `clk` chains of at most 1,353 and one `reg_clk` chain of 75, 42 in all | specification, scan |
 | SLVT share | at most 35% | lane 9.0% (`lane-fixed-2`), top 11.8% (`top-final-1`) | `make check-levels` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), with the
 floorplan and both levels' clock trees derived in the specification; the
-reference model and cases; the RTL revision `rtl-freeze-6` with its bench,
-coverage, mutants, directed cases and rate runs, every one of which passes;
-the outline of `rtl-freeze-6` at 47% of its content. For the lane RTL of
+reference model and cases; the RTL revision `rtl-freeze-7` with its bench,
+coverage, mutants, directed cases and rate runs, every one of which passes
+but the known miss `rate_random`;
+the outline of `rtl-freeze-7` at 47% of its content. For the lane RTL of
 `rtl-freeze-4` only: the lane at 1.0 GHz, from RTL through two timing
 rounds on its extracted route to SIGNOFF PASS (`lane-fixed-2`), with its
 scan shift and four-state runs passing on its netlist; the lane's 1.05 GHz
@@ -254,17 +297,34 @@ integration notes (whose databases are those of `rtl-freeze-4`'s lane).
 
 Open, each listed in `signoff/pending` or below:
 
-- The output rate in four kinds of load, all held by the lane (the
-  specification's Throughput section), none of them in a directed run: a
-  lane that takes every key with a delete container and a full posting
-  container needs more port cycles than its pair has (266 to 267 cycles in
-  a scratch run of the review); 4,096 random entries over all 256 words,
-  where the pair's port has no spare cycle (up to 260 cycles in a scratch
-  run); windows whose entries touch four or more words; and an array whose
-  dense stretch comes before a sparse one, which takes about the sum of the
-  two (317 cycles in a scratch run of the review's eighth round, finding
-  R3). Two scratch cases of the review gave a few intervals above 256 with
-  no cause found (R8).
+- The output rate in three kinds of load, all held by the lane (the
+  specification's Throughput section): a lane that takes every key with a
+  delete container and a full posting container needs more port cycles than
+  its pair has (about 262 to 268 cycles in scratch runs); 4,096 random
+  entries over all 256 words, where the pair's port has no spare cycle and
+  the first keys of such a stream lose a cycle or a few (`rate_random`, a
+  known miss at 16 entries a cycle, 258 and 259 cycles; up to 515 against
+  512 at 8 in scratch runs); and an array with a dense and a sparse stretch
+  in either order, which takes about the sum of the two less the queue's
+  reach (307 to 310 cycles in scratch runs, findings R3 and S3). At 8
+  entries a cycle the directed bench does not run (`make bench-entries32`
+  runs 32 only). Two scratch cases of the eighth review gave a few
+  intervals above 256 with no cause found (R8), and one chained merge of
+  the ninth review's scratch runs (r3_115) was stopped without a verdict.
+- The layout of `rtl-freeze-7`: only its lane's floorplan, placement and a
+  short global route (`lane-outline-rf7`): -299.6 ps of setup at SS at the
+  placement (estimate) on the lane buffer's read select, -141.7 ps in the
+  loader queue's head builder and -130.4 ps in its push data, and 931
+  gcells of overflow at the pair channels' mouths. The timing trials that
+  mend the first two make the lane too large for the size check and for
+  eight scan chains (76,830 cells and 12,593 flops), so the RTL still needs
+  a timing revision, and with it the floorplan a second look. Neither level
+  has a tree, route, views or sign-off at this revision, and the top has no
+  floorplan on the new die.
+- The SRAM count: the lane buffer's four SRAMs a lane make 50 SRAMs where
+  the plan has 34, and the locked lane limits give a power figure for the
+  pair SRAMs only (`macro_mw.fakeram_256x128`), so the lane buffer SRAMs'
+  power rests on their Liberty alone at sign-off.
 - The lane's layout at `rtl-freeze-6` (`lane-rf6-1`, `runs/lane_closure.rst`):
   routed with no violation after 23 passes; setup -81.6 ps at 362
   endpoints at the final stage (TNS -1.67 ns, worst at the queue's head into
@@ -273,11 +333,13 @@ Open, each listed in `signoff/pending` or below:
   without access (FLW-1011), was started again each time with their nets'
   wires removed, and ended with 3,067 violations (mostly shorts and
   end-of-line keep-outs on M2 to M5), against none after the final stage.
-  The cause was not traced. The second round ran on that database at the
-  end of the session; the views, sign-off at 1.0 GHz and the 1.05 GHz ECO
-  of this revision have not run.
-- The die-area goal of the locked limits (168,640 um2) is below 47% of the
-  content of `rtl-freeze-6` (196,452 um2); the die of 196,425 um2 meets the
+  The cause was not traced. The second round's detailed route on that
+  database reached no violation after about 41 minutes and was stopped in
+  its fill step when the session ended; the views, sign-off at 1.0 GHz and
+  the 1.05 GHz ECO of that revision have not run, and its RTL is now
+  superseded.
+- The die-area goal of the locked limits (196,452 um2) is below 47% of the
+  content of `rtl-freeze-7` (253,535 um2); the die of 253,420 um2 meets the
   requirement it stands for, and the goal's item is held open in
   `signoff/pending`.
 - The top of `rtl-freeze-6` was placed on the lane's final-stage views
@@ -330,11 +392,14 @@ Open, each listed in `signoff/pending` or below:
   build at one pinned thread count was not checked: its four rounds ran at
   `NUM_CORES` 12, 8, 6 and 6 (`runs/eco.rst`).
 - Mutant survivors: in the lane the buffer's `header[0]` and `in_header_q`
-  stuck at 1 and the pair state's `slot_first` stuck at 1 (equivalent from the
-  top's ports, per the bench record); at the top the aligner's `read_valid`
+  stuck at 1, the pair state's `slot_first` stuck at 1 and its `read_out`
+  set when freed (equivalent from the top's ports, per the bench record);
+  at the top the aligner's `read_valid`
   reset value and the merge's `track_clear` reset (equivalent under the
   16-cycle minimum reset).
-- Repeated code: the leaf buffer search of `scripts/sram_clock.tcl` in
+- Repeated code: the row and column decode of the word builders in
+  `rtl/ism_loader_merge.v` and `rtl/ism_loader_queue.v`, and the SRAM
+  wrappers and their models, one a macro; the leaf buffer search of `scripts/sram_clock.tcl` in
   `scripts/clock_trunk.tcl`, the parse of the slew report in two procedures
   of `flow/lib/eco.tcl`, and the making of a new buffer and its net in
   `flow/lib/eco_split.tcl`, `eco_split_slew` of `flow/lib/eco.tcl`,
@@ -348,7 +413,11 @@ Open, each listed in `signoff/pending` or below:
   (`flow/roatan_ism/clock_tap.tcl`).
 - The router's stops on pins without access point (DRT-1231) after a round
   on a routed database: each costs a first pass (about 30 minutes at the
-  top); their cause was not found.
+  top); their cause was not found. Two mutants of the top (the input
+  stage's report queue) are killed by a single interval of 257 cycles, a
+  thin margin. Two checks of the directed top probe (a head slot with no
+  pair yet, a tail slot after its pair's release) have not been seen to
+  fail on a faulted copy.
 - Not run: the top's hand-off on the new outline, the top's ECO, the top's
   release runs, the `v1.0` tags and the release as a whole.
 
@@ -371,8 +440,10 @@ V14, V8) at both levels, with probes bound into the sequencer and the lanes
 that show each situation being reached, sends the twelve sign-off runs
 through the same probes, and runs the merge end and rate runs `delete_end`,
 `rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`,
-`rate_lanes`, `rate_spread` and `rate_kinds`, every one of which must pass
-(`runs/bench.rst`).
+`rate_lanes`, `rate_spread`, `rate_kinds`, `rate_windows`, `rate_undecided`,
+`rate_shift`, `rate_handover` and `rate_long`, every one of which must pass,
+and the known miss `rate_random`, which must fail on its header intervals
+alone while its row in `signoff/pending` holds it (`runs/bench.rst`).
 
 The project's own checks outside CI: `make four-state-lane four-state-top`
 (netlists), `make scan-shift-top`, `make bench-directed-bad`, `make check-levels` (utilization, outline,
