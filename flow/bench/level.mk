@@ -207,15 +207,15 @@ define directed_known_passing
 	@echo "BENCH-DIRECTED PASS $(1) as a known miss: the gate fails as it must"
 endef
 
-# a known miss that hangs: the case keeps its first merge only, without that merge's last end header
+# a known miss that hangs: the case loses its last beat, the end header of its last merge
 # $(1) test
 define directed_known_hang
 	@rm -rf $(DIRECTED_BAD)/hang_$(1) && mkdir -p $(DIRECTED_BAD)/hang_$(1)/tests/cases
 	@cp -r tests/cases/$(1) $(DIRECTED_BAD)/hang_$(1)/tests/cases/
 	@python3 -c "import sys; folder = sys.argv[1]; \
-		words = open(folder + '/params.hex').read().splitlines(); count = int(words[18], 16); \
-		beats = open(folder + '/in.hex').read().splitlines(); open(folder + '/in.hex', 'w').write('\n'.join(beats[:count]) + '\n'); \
-		words[1] = '%08x' % 1; words[18] = '%08x' % (count - 1); open(folder + '/params.hex', 'w').write('\n'.join(words) + '\n')" \
+		words = open(folder + '/params.hex').read().splitlines(); last = 18 + 16 * (int(words[1], 16) - 1); \
+		beats = open(folder + '/in.hex').read().splitlines(); open(folder + '/in.hex', 'w').write('\n'.join(beats[:-1]) + '\n'); \
+		words[last] = '%08x' % (int(words[last], 16) - 1); open(folder + '/params.hex', 'w').write('\n'.join(words) + '\n')" \
 		$(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)
 	! cmp -s tests/cases/$(1)/in.hex $(DIRECTED_BAD)/hang_$(1)/tests/cases/$(1)/in.hex
 	$(call directed_known,$(DIRECTED_OUT)/top/obj/sim,$(DIRECTED_BAD)/hang_$(1),$(DIRECTED_BAD)/hang_$(1),$(filter +test=$(1)$(comma)%,$(DIRECTED_KNOWN_RUNS)))
