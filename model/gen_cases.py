@@ -891,6 +891,15 @@ def run_regs():
              Container(0x100, ARRAY, clustered(rng, 40, 0, 3))]
     lane3 = [Container(3, RUNS, random_runs(rng, 10, 50, 20, 40)), Container(15, ARRAY, clustered(rng, 200, 200, 56))]
     run.add([lane0, lane1, lane2, lane3], bases)
+
+    # more IDs moved above 2^32 - 1, so that the dropped count passes 2^17 during this merge and
+    # the carry of its split sum reaches the upper bits (the count before it is below 2^17)
+    bases = [base(0xFFFF, 0, 0), base(0xFFFE, 0x20, 0), 0, 0]
+    lane0 = [Container(0, ARRAY, clustered(rng, 200, 10, 60)), Container(1, RUNS, model.KEY_MASK),
+             Container(2, BITMAP, dense(rng, 1))]
+    lane1 = [Container(1, RUNS, random_runs(rng, 20, 0, 256, 1500)), Container(3, ARRAY, clustered(rng, 500, 0, 256))]
+    stats = run.add([lane0, lane1, [], []], bases, empty_end_positions={2: 0, 3: 0})
+    assert stats["dropped"] >= 1 << 16
     return run
 
 

@@ -1082,6 +1082,16 @@ module roatan_ism_tb;
         expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after merge 3");
         check_counters("after the merge at the top of the ID space");
         $display("top of the ID space: %0d IDs emitted and %0d dropped", param(3, 9), param(3, 10));
+
+        // the dropped count passes 2^17 during this merge, with the counters read while they count
+        @(posedge reg_clk);
+        write_bases(4);
+        start_merge(4, 0, 10);
+        watch_counters(4);
+        finish_merge(4);
+        expect_reg(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after merge 4");
+        check_counters("after the dropped count passes 2^17");
+        $display("dropped count past 2^17: %0d dropped in all", expect_dropped);
     endtask
 
     // A merge whose ports stop moving is abandoned with a fabric reset, and the run goes on to the
