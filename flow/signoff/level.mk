@@ -1,20 +1,40 @@
-# every level from a clean checkout to GDS and through its fix stage and ECO rounds, then sign-off and the project's
-# own checks. A failing step does not stop the steps that do not need it, and
-# the target fails at the end if any step failed.
+# every level from a clean checkout to GDS and through its fix stage and ECO
+# rounds, then sign-off and the project's own checks. Each level is built
+# first and judged after. A step whose build needs a level that was not built
+# is not started and counts as failed, so that the top is never built on the
+# lane's stand-in views here and a lane stage that stopped is not run again
+# for the ECO. A failing sign-off run stops nothing, and the target fails at
+# the end if any step failed.
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
+SIGNOFF_BUILT = $(SIGNOFF_OUT)/built
+
+# $(1) the levels built before, $(2) target and its variables, $(3) name, $(4) level that it builds or empty
+define signoff_step
+	@if [ -n "$(strip $(1))" ] && ! ( cd $(SIGNOFF_BUILT) && ls $(1) ) >/dev/null 2>&1; then \
+		echo "make signoff: $(3) not started, since $(1) was not built"; echo $(3) >> $(SIGNOFF_FAILED); \
+	elif $(MAKE) $(2); then \
+		$(if $(4),touch $(SIGNOFF_BUILT)/$(4);) true; \
+	else \
+		echo $(3) >> $(SIGNOFF_FAILED); \
+	fi
+endef
 
 .PHONY: signoff signoff-lane signoff-top signoff-checks
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) signoff-lane || echo signoff-lane >> $(SIGNOFF_FAILED)
-	$(MAKE) signoff-top || echo signoff-top >> $(SIGNOFF_FAILED)
-	$(MAKE) signoff-eco-lane || echo signoff-eco-lane >> $(SIGNOFF_FAILED)
-	$(MAKE) signoff-eco-top || echo signoff-eco-top >> $(SIGNOFF_FAILED)
-	$(MAKE) signoff-checks || echo signoff-checks >> $(SIGNOFF_FAILED)
+	@rm -rf $(SIGNOFF_BUILT) $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_BUILT)
+	$(call signoff_step,,$(ISM_LANE_LAST).odb ism_lane-abstract ism_lane-route-abstract,build-lane,lane)
+	$(call signoff_step,lane,signoff-lane,signoff-lane,)
+	$(call signoff_step,lane,roatan_ism-fix ROATAN_ISM_LANE_VIEWS=$(ISM_LANE_VIEWS),build-top,top)
+	$(call signoff_step,top,signoff-top ROATAN_ISM_LANE_VIEWS=$(ISM_LANE_VIEWS),signoff-top,)
+	$(call signoff_step,lane,ism_lane-eco ism_lane-eco-abstract,build-eco-lane,eco_lane)
+	$(call signoff_step,eco_lane,signoff-eco-lane,signoff-eco-lane,)
+	$(call signoff_step,top eco_lane,roatan_ism-eco,build-eco-top,eco_top)
+	$(call signoff_step,eco_top,signoff-eco-top,signoff-eco-top,)
+	$(call signoff_step,,signoff-checks,signoff-checks,)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # the lane, whole, then its views for the top
