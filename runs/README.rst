@@ -651,6 +651,33 @@ hold figure is the worst at the fast corner.
      - not routed
      - 77,331 placed
      - 830 flops more; see lane-timing-buffer
+   * - lane-rf7-grt-1
+     - global route of the first clean ``make signoff`` run's lane placement (``rtl-freeze-7``), ``-allow_congestion``, ten extra iterations, the earlier layer adjustments
+     - not timed
+     - not timed
+     - not judged
+     - 352 (M2 13, M3 89, M4 57, M5 175, M6 18), 1,466.8 mm
+     - not routed
+     - placed lane of that run
+     - the tree stage's padding route of that run stopped with GRT-0116; ``signoff_flow.rst``
+   * - lane-rf7-grt-2
+     - as lane-rf7-grt-1 with adjustments M2 0.15, M3 0.05, M4 0.10, M5 0.05, M6 0.10
+     - not timed
+     - not timed
+     - not judged
+     - 0 (1,405.8 mm)
+     - not routed
+     - placed lane of that run
+     - these adjustments are now the route stage's; ``signoff_flow.rst``
+   * - lane-rf7-1
+     - ``make signoff`` from a clean checkout at commit ``3f35657`` (``NUM_CORES=8``), lane only: tree stage, stopped in its setup repair after the tree
+     - -371.5 before the repair after the tree, -83.5 after 820 of its steps (estimates)
+     - -32,844 before, -13,993 after 820 steps
+     - not reached
+     - 0 in the padding route
+     - not routed
+     - 74,329 after the tree
+     - 280.7 ps of setup skew on a loader path; 3,796 endpoints failing; ``signoff_flow.rst``
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)
@@ -674,7 +701,7 @@ Records: ``placement.rst`` (both levels at first placement), ``sizing.rst``
 (cell counts and ``ENTRIES_PER_CYCLE``), ``bench.rst`` (bench and workload),
 ``lane_outline.rst``, ``outline.rst``, ``lane_candidate.rst``, ``lane_clock_tree.rst``, ``lane_route.rst``,
 ``top_floorplan.rst``, ``top_views.rst``, ``top_clock_tree.rst``,
-``top_route.rst``, ``signoff_lane.rst``, ``signoff_top.rst``, ``fix.rst``, ``lane_closure.rst``, ``top_closure.rst``, ``eco.rst`` and
+``top_route.rst``, ``signoff_lane.rst``, ``signoff_flow.rst`` (``make signoff`` from a clean checkout), ``signoff_top.rst``, ``fix.rst``, ``lane_closure.rst``, ``top_closure.rst``, ``eco.rst`` and
 ``handoff.rst`` (the hand-off rules on the previous outline's databases). Pictures are in ``images/``.
 
 The RTL is frozen at tag ``rtl-freeze-1``. After it, an RTL change needs a

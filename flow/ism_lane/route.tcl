@@ -3,7 +3,7 @@
 # columns and run up to the working tier's write pins, are the narrowest
 # passage: with 0.25 on M2, M4 and M6 and 0.10 on M3 and M5 the router left
 # 352 gcells of overflow there after ten extra iterations (M5 175, M3 89, M4
-# 57), and none with the adjustments below (runs/outline.rst).
+# 57), and none with the adjustments below (runs/signoff_flow.rst).
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.10

@@ -16,7 +16,13 @@ SRAMs for its working and delete containers and four for its input buffer,
 ![the routed top of run top-final-1 on the outline before rtl-freeze-6, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
 
 The design is **not signed off** as a whole, and no layout of the current
-RTL has been routed. The current RTL (commit `9c589aa`, tagged
+RTL has been routed. `make signoff` from a clean checkout of this commit
+reaches no sign-off run: its lane build was stopped in the tree stage's
+setup repair (-371.5 ps before it, -83.5 ps after two hours of it, at 3,796
+endpoints; run `lane-rf7-1`, `runs/signoff_flow.rst`), after the global
+route's layer adjustments were eased so that the pair channels' mouths no
+longer overflow (352 gcells before, where the tree stage stopped with
+GRT-0116). The current RTL (commit `9c589aa`, tagged
 `rtl-freeze-7`) mends five more stream shapes in which the output rate fell
 below one container per 256 cycles (design review U22 to U24, reviewed in
 its ninth round, S1 to S6). The sequencer switches to the next output key
@@ -237,7 +243,9 @@ coverage, mutants, directed runs and synthesis counts of `rtl-freeze-6` and
 for `lane-rf6-1` (its flow at commit `b565419`, the outline run at
 `7bc31e6`), from commit `9c589aa` (tagged `rtl-freeze-7`) for the bench,
 coverage, mutants, directed runs, synthesis counts and outline of the current
-RTL and for `lane-outline-rf7`, from
+RTL and for `lane-outline-rf7`, from commit `3a53dd8` for the first clean
+run of `make signoff` and `lane-rf7-grt-1` and `-2`, from commit `3f35657`
+for `lane-rf7-1`, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
 from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
@@ -318,9 +326,21 @@ Open, each listed in `signoff/pending` or below:
   gcells of overflow at the pair channels' mouths. The timing trials that
   mend the first two make the lane too large for the size check and for
   eight scan chains (76,830 cells and 12,593 flops), so the RTL still needs
-  a timing revision, and with it the floorplan a second look. Neither level
-  has a tree, route, views or sign-off at this revision, and the top has no
-  floorplan on the new die.
+  a timing revision, and with it the floorplan a second look. The global
+  route's layer adjustments are now eased, and the lane's placement then
+  routes globally with no overflow (`lane-rf7-grt-2`); its tree stage
+  passes its padding route, and its setup repair after the tree went from
+  -371.5 to -83.5 ps in two hours at 3,796 endpoints before it was stopped
+  (`lane-rf7-1`, `runs/signoff_flow.rst`). Neither level has a route, views
+  or sign-off at this revision. The top's floorplan and placement on the
+  new die ran once, on the lane's stand-in views, whose timing is none, so
+  only as a check that the stages run (design area 194,088 um2, 77% of the
+  core with the lanes as blocks), and were not recorded further.
+- `make signoff` on this commit reaches no sign-off run and exits with an
+  error: the lane is not built through its stages in one run
+  (`runs/signoff_flow.rst`), so its sign-off, the top, both ECO revisions
+  and the project's checks on their databases all fail or are not started.
+  Sign-off's record (`runs/signoff.csv`) holds figures of earlier RTL.
 - The SRAM count: the lane buffer's four SRAMs a lane make 50 SRAMs where
   the plan has 34, and the locked lane limits give a power figure for the
   pair SRAMs only (`macro_mw.fakeram_256x128`), so the lane buffer SRAMs'
@@ -463,7 +483,15 @@ which the top was built against up to `top-final-1`.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on the lane and then the top, and runs the project's own
 checks on the final databases and netlists; it takes hours and runs outside
-CI. `make handoff` writes each level's GDS, LEF, Liberty by corner,
+CI. Each level is built before it is judged, and a step whose level was not
+built is not started but counted as failed. At this commit it does not
+reach a sign-off run: from a clean checkout the lane stops in its tree
+stage (`runs/signoff_flow.rst`), so every later step fails, and the target
+exits with an error. `runs/signoff.csv`, the record that sign-off's
+`record` check compares a run with, holds the figures of the last recorded
+runs, which are of earlier RTL (`lane-fixed-2` and `lane-eco-8` on the lane
+of `rtl-freeze-4`, the top of `rtl-freeze-2`); no build of the current RTL
+reproduces them. `make handoff` writes each level's GDS, LEF, Liberty by corner,
 netlist, SPEF by corner, SDC by mode and a manifest, and the top's pin file,
 under `build/handoff/REVISION/LEVEL/` for both revisions (`make
 handoff-rev1000` or `handoff-rev1050` for one revision, `make
