@@ -671,7 +671,7 @@ hold figure is the worst at the fast corner.
      - these adjustments are now the route stage's; ``signoff_flow.rst``
    * - lane-rf7-1
      - ``make signoff`` from a clean checkout at commit ``3f35657`` (``NUM_CORES=8``), lane only: tree stage, stopped in its setup repair after the tree
-     - -371.5 before the repair after the tree, -83.5 after 820 of its steps (estimates)
+     - -371.5 before the repair after the tree, -83.5 after 820 of its steps and still at 920, when it was stopped (estimates)
      - -32,844 before, -13,993 after 820 steps
      - not reached
      - 0 in the padding route

@@ -72,7 +72,9 @@ latency at a loader register against 451.3 ps at the lane buffer's head gate
 endpoints failing and went from -371.5 ps (the lane buffer's
 ``head_data``) to -83.5 ps after 820 steps, about two hours in, with the
 loader queue's ``head_word`` and ``slot`` registers and the lane buffer's
-``beat`` registers at the worst:
+``beat`` registers at the worst; from there to step 920, about 25 minutes later,
+the worst endpoint (``u_buffer.beat[1][8]``) stayed at -83.5 ps and the
+total moved by under 0.1 ns:
 
 ::
 
@@ -80,10 +82,11 @@ loader queue's ``head_word`` and ``slot`` registers and the lane buffer's
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -371.476 |   -32844.4 |  -203413.6 |   3796 | u_buffer.head_data\[189\]$_DFF_P_/D
          100* |       1 |      81 |       13 |      1 |     5 |    +0.0% | -146.580 |   -22691.9 |  -153176.1 |   3796 | u_loader.u_queue.head_word\[6\]$_DFFE_PP_/D
          820* |      20 |     610 |      153 |      6 |    61 |    +0.1% |  -83.489 |   -13992.8 |   -85695.6 |   3796 | u_buffer.beat\[1\]\[8\]$_DFF_P_/D
+         920* |      22 |     695 |      174 |      7 |    64 |    +0.1% |  -83.489 |   -13912.1 |   -85173.2 |   3796 | u_buffer.beat\[1\]\[8\]$_DFF_P_/D
 
-The run was stopped there, before the hold repair, the route stage, the
-timing rounds, the views and any sign-off run, since the session that ran
-it ended. So no level of the current RTL has a routed database, and
+The run was stopped there by hand, at step 920 and about two and a half
+hours into the tree stage, before the hold repair, the route stage, the
+timing rounds, the views and any sign-off run. So no level of the current RTL has a routed database, and
 ``make signoff`` on this commit does not reach a sign-off run of either
 level; how long the rest of the chain takes on the current RTL is not
 known. The slow repair comes from the timing that the placement left
