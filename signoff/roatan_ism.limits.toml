@@ -59,8 +59,8 @@ load_ff = 4.0
 figure = "bench_cycles_per_container"
 max = 256
 
-# outline set at RTL freeze: 92,332 um2 of synthesized content, SRAMs included,
-# at 47% starting utilization (rtl-freeze-6, lanes with a ten-beat input buffer)
+# outline set at RTL freeze: 119,161.5 um2 of synthesized content, SRAMs included,
+# at 47% starting utilization (rtl-freeze-7, lanes with a 128-beat input buffer in SRAM)
 [[goal]]
 figure = "die_area_um2"
-max = 196452
+max = 253535

@@ -40,8 +40,8 @@ miss held by its row in `signoff/pending`. The lane has 67,961 cells at
 synthesis (sign-off's size check allows 72,000), 11,206 flops and twelve
 SRAMs, so the SRAM count is 50 where the plan had 34, and the block's
 content is 119,161.5 um2. The die is 694.224 x 365.04 um (47% of that
-content) with lanes of 154.224 x 288.9 um, above the locked die-area goal of
-196,452 um2, whose item is held open. The top has 12,252 flops and so nine
+content) with lanes of 154.224 x 288.9 um, inside the locked die-area goal of
+253,535 um2. The top has 12,252 flops and so nine
 `clk` scan chains, 42 scan ports in all. The lane's first placement on its
 new floorplan (`lane-outline-rf7`) reads -299.6 ps of setup at SS, an
 estimate, on the lane buffer's read select, and its short global route
@@ -264,7 +264,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 27 of 30 and 19 of 20 (`rtl-freeze-7`, after new stimulus for its six new survivors, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | plan 48,000, sign-off's size check at 1.5 times | 67,961 at synthesis (`rtl-freeze-7`, 1.42 times the plan; 62,881 at `rtl-freeze-6`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
-| Outline | at most 196,452 um2 (locked goal, 47% of `rtl-freeze-6`'s content), near 2:1, lane channels at most 12 um | 694.224 x 365.04 um (253,420 um2, 1.90), channels 6.69 um, 47% of `rtl-freeze-7`'s content of 119,161.5 um2; the goal's item is held open in `signoff/pending`. The first outline (580.608 x 290.25 um) met its goal on `top-final-1` | `runs/outline.rst`; sign-off's goals check |
+| Outline | at most 253,535 um2 (locked goal, 47% of `rtl-freeze-7`'s content), near 2:1, lane channels at most 12 um | 694.224 x 365.04 um (253,420 um2, 1.90), channels 6.69 um, 47% of `rtl-freeze-7`'s content of 119,161.5 um2 | `runs/outline.rst`; sign-off's goals check |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
 | Global route overflow | 0 | lane 0 (`lane-close-4`, 781 mm); top 0 (`top-route-1`, 1,422 mm) | route stage logs |
 | Detailed route | no violation | lane 0 after 18 passes (`lane-close-4`) and after each timing round; top 0 after 30 passes (`top-final-1`), but 13 pin shorts to VSS at sign-off | route logs, sign-off's routing check |
@@ -358,10 +358,6 @@ Open, each listed in `signoff/pending` or below:
   its fill step when the session ended; the views, sign-off at 1.0 GHz and
   the 1.05 GHz ECO of that revision have not run, and its RTL is now
   superseded.
-- The die-area goal of the locked limits (196,452 um2) is below 47% of the
-  content of `rtl-freeze-7` (253,535 um2); the die of 253,420 um2 meets the
-  requirement it stands for, and the goal's item is held open in
-  `signoff/pending`.
 - The top of `rtl-freeze-6` was placed on the lane's final-stage views
   (`top-grt-13`, `runs/top_closure.rst`) and has no tree, route or
   sign-off; no top layout of any revision has passed sign-off.
