@@ -1265,9 +1265,56 @@ def run_rate_windows():
     return run
 
 
+# One lane on every key with a delete array and a bitmap of no zero word, so that its pair's
+# port carries the delete writes on top of 256 reads and 256 posting writes for every two keys
+DELETE_ENTRIES = (1, 2, 4, 13, 16)
+
+
+def run_rate_delete():
+    run = Run("rate_delete")
+    rng = random.Random(2828)
+    for entries in DELETE_ENTRIES:
+        containers = []
+        for key in range(24):
+            bits = full_words(rng)
+            doomed = model.bits_from_offsets(rng.sample(model.offsets(bits), entries))
+            containers.append(Container(key, ARRAY, doomed, delete=True))
+            containers.append(Container(key, BITMAP, bits))
+        segments, ends = lane_alone(1, containers)
+        run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+    return run
+
+
+def uneven_halves(rng, dense_first):
+    """4,096 entries: 24 in each word of one half and 8 in each word of the other."""
+    counts = [24] * 128 + [8] * 128 if dense_first else [8] * 128 + [24] * 128
+    return model.bits_from_offsets(256 * index + offset for index, count in enumerate(counts)
+                                   for offset in rng.sample(range(256), count))
+
+
+# One lane of arrays with a dense and a sparse half: the dense half first on every key, the sparse
+# half first on every key, and either first at random
+def run_rate_uneven():
+    run = Run("rate_uneven")
+    rng = random.Random(2929)
+    for order in ("dense", "sparse", "either"):
+        containers = []
+        firsts = []
+        for key in range(24):
+            dense_first = order == "dense" or (order == "either" and rng.random() < 0.5)
+            firsts.append(dense_first)
+            containers.append(Container(key, ARRAY, uneven_halves(rng, dense_first)))
+        if order == "either":
+            assert any(before != after for before, after in zip(firsts[2:], firsts[3:]))
+        segments, ends = lane_alone(2, containers)
+        run.add(segments, [0, 0, 0, 0], empty_end_positions=ends)
+    return run
+
+
 MERGE_END_AND_RATE = [run_delete_end, run_rate_load, run_rate_lanes, run_rate_choice, run_rate_entries,
                       run_rate_idle, run_rate_mix, run_rate_spread, run_rate_kinds, run_rate_shift,
-                      run_rate_handover, run_rate_random, run_rate_undecided, run_rate_long, run_rate_windows]
+                      run_rate_handover, run_rate_random, run_rate_undecided, run_rate_long, run_rate_windows,
+                      run_rate_delete, run_rate_uneven]
 
 
 # directed cases, run by make bench-directed outside sign-off

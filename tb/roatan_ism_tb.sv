@@ -1350,6 +1350,26 @@ module roatan_ism_tb;
         rate_verdict;
     endtask
 
+    // the first beat of each merge is the delete header of key 0
+    task automatic test_rate_delete;
+        integer merge;
+        if (params[0] != 32'd5)
+            fail($sformatf("rate_delete case files hold %0d merges, expected 5", params[0]));
+        for (merge = 0; merge < 5; merge = merge + 1)
+            rate_merge(merge, 2, $sformatf("lane 1, a delete array of %0d entries and a bitmap with no zero word on every key",
+                                           in_mem[param(merge, 0)][47:32]));
+        rate_verdict;
+    endtask
+
+    task automatic test_rate_uneven;
+        if (params[0] != 32'd3)
+            fail($sformatf("rate_uneven case files hold %0d merges, expected 3", params[0]));
+        rate_merge(0, 2, "lane 2, arrays of 24 entries in each word of words 0 to 127 and 8 in each of 128 to 255");
+        rate_merge(1, 2, "lane 2, the same with the sparse half first");
+        rate_merge(2, 2, "lane 2, the same with either half first at random");
+        rate_verdict;
+    endtask
+
     task automatic test_rate_idle;
         if (params[0] != 32'd2)
             fail($sformatf("rate_idle case files hold %0d merges, expected 2", params[0]));
@@ -1480,6 +1500,10 @@ module roatan_ism_tb;
                 test_rate_long;
             else if (test_name == "rate_windows")
                 test_rate_windows;
+            else if (test_name == "rate_delete")
+                test_rate_delete;
+            else if (test_name == "rate_uneven")
+                test_rate_uneven;
             else if (test_name == "rate_idle")
                 test_rate_idle;
             else if (test_name == "rate_mix")
