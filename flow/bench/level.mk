@@ -35,13 +35,14 @@ DIRECTED_SIGNOFF_RUNS = $(shell python3 -c "import json; print(' '.join(a.replac
 DIRECTED_RATE_RUNS = +test=delete_end,+seed=12 +test=rate_load,+seed=13 +test=rate_choice,+seed=14 \
 	+test=rate_idle,+seed=15 +test=rate_mix,+seed=16 +test=rate_lanes,+seed=17 +test=rate_entries,+seed=18 \
 	+test=rate_spread,+seed=19 +test=rate_kinds,+seed=20 +test=rate_windows,+seed=25 \
-	+test=rate_undecided,+seed=23 +test=rate_shift,+seed=21 +test=rate_handover,+seed=22 +test=rate_long,+seed=24
+	+test=rate_undecided,+seed=23 +test=rate_shift,+seed=21 +test=rate_handover,+seed=22 +test=rate_long,+seed=24 \
+	+test=rate_delete,+seed=27
 
 # Known misses of the output rate. Each gives a PASS or FAIL line named bench_TEST to
 # scripts/pending_gate.py, which holds open only header intervals above 256 cycles, by the row
 # roatan_ism_bench_TEST of signoff/pending. A known miss that passes fails the gate on its unused
 # row, and then belongs in DIRECTED_RATE_RUNS.
-DIRECTED_KNOWN_RUNS = +test=rate_random,+seed=26
+DIRECTED_KNOWN_RUNS = +test=rate_random,+seed=26 +test=rate_uneven,+seed=28
 
 directed_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
 directed_log_name = $(subst +,,$(subst $(comma),_,$(1)))
@@ -255,6 +256,7 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 	$(call directed_fault,bitmap_waits,ism_loader.v,$(DIRECTED_FAULT_BITMAP),rate_kinds,'header intervals',plain)
 	$(call directed_fault,window_every_other,ism_loader_queue.v,$(DIRECTED_FAULT_GROUPS),rate_windows,'header intervals',plain)
 	$(call directed_known_unheld,rate_random)
+	$(call directed_known_unheld,rate_uneven)
 	$(call directed_known_passing,rate_entries)
 	$(call directed_known_hang,rate_random)
 	@echo "bench-directed-bad: every bad input failed"
@@ -263,8 +265,8 @@ bench-directed-bad: $(DIRECTED_OUT)/top/obj/sim $(DIRECTED_OUT)/lane/obj/sim
 # of the RTL in the build folder. Outside CI and sign-off, which build the delivered value.
 ENTRIES32_OUT ?= build/bench_entries32
 
-# rate_random passes at 32 entries a cycle, so it is a run that must pass there.
-ENTRIES32_KNOWN_RUNS = $(filter-out +test=rate_random$(comma)%,$(DIRECTED_KNOWN_RUNS))
+# rate_random and rate_uneven pass at 32 entries a cycle, so they are runs that must pass there.
+ENTRIES32_KNOWN_RUNS = $(filter-out +test=rate_random$(comma)% +test=rate_uneven$(comma)%,$(DIRECTED_KNOWN_RUNS))
 ENTRIES32_RUNS = $(DIRECTED_RATE_RUNS) $(filter-out $(ENTRIES32_KNOWN_RUNS),$(DIRECTED_KNOWN_RUNS))
 
 .PHONY: bench-entries32
