@@ -948,6 +948,18 @@ output headers checked against 256 cycles.
        three contents.
      - Known miss: 256 cycles on the first content, up to 258 and 259 on the
        others (256 at 32 entries a cycle).
+   * - ``rate_delete``
+     - One lane on every key with a delete array of 1, 2, 4, 13 or 16 random
+       entries of the key's IDs (one count a merge) ahead of a bitmap with no
+       zero word.
+     - Misses: 257 to 272 cycles, 256 plus the delete words, at 16 and at 32
+       entries a cycle.
+   * - ``rate_uneven``
+     - Arrays of 4,096 entries in one lane, 24 in each word of one half and 8
+       in each word of the other, with the dense half first, the sparse half
+       first and either at random.
+     - Known miss: 307, 310 and 307 to 321 cycles (256 at 32 entries a
+       cycle).
 
 Clocks, resets and test
 -----------------------
