@@ -202,6 +202,21 @@ at the stream's full rate. Read data is written into the ring, or straight
 into the head register when the ring is empty, in the cycle after the read. A
 flag for each stored beat, in flops, marks headers.
 
+The read side is built as eight slices of 64 bits. Each slice has its own
+registers for the four selects of its bits: whether a read lands in this
+cycle, the bank that was read, whether a beat waits in the ring, and the
+oldest entry of the ring. They choose between the two banks and the ``in_``
+register, pick the oldest entry for the loader's next beat, and choose the
+head register's input. The two SRAM columns stand at opposite edges of the
+lane, and one register driving all 512 bits of a select would miss the
+clock. The landing flag, the waiting flag and the oldest entry hold the same
+values as the buffer's own control registers in every cycle. The bank takes
+the lowest bit of the read pointer in every cycle, which is the bank read
+whenever a read lands, so the slices leave the behaviour at the ports
+unchanged. The copies carry a keep attribute, because synthesis would
+otherwise merge them. They add six flops a slice with four front registers
+and eight with six.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70

@@ -10,7 +10,7 @@ module ism_lane_buffer #(
     input  wire         pop,
     output reg          head_valid,
     output reg          head_header,
-    output reg  [511:0] head_data,
+    output wire [511:0] head_data,
     output wire         next_valid,
     output wire [511:0] next_data,
     output reg          credit
@@ -22,6 +22,8 @@ module ism_lane_buffer #(
     // is empty again, pass through 128 beats of SRAM behind the ring.
     localparam WAITING = FRONT - 1;
     localparam COUNT_BITS = $clog2(WAITING + 1);
+    localparam SLICES = 8;
+    localparam SLICE_BITS = 512 / SLICES;
 
     reg [511:0]          beat [0:WAITING-1];
     reg [WAITING-1:0]    header;
@@ -39,7 +41,6 @@ module ism_lane_buffer #(
     reg  [7:0]   stored;
     reg  [127:0] stored_header;
     reg          landing;
-    reg          landing_bank;
     reg          landing_header;
     wire [511:0] bank0_data;
     wire [511:0] bank1_data;
@@ -98,10 +99,8 @@ module ism_lane_buffer #(
     always @(posedge clk) begin
         if (store)
             stored_header[store_pointer] <= write_header;
-        if (fetch) begin
-            landing_bank <= fetch_bank;
+        if (fetch)
             landing_header <= stored_header[fetch_pointer];
-        end
     end
 
     always @(posedge clk) begin
@@ -124,7 +123,83 @@ module ism_lane_buffer #(
     // from the SRAM, never both in one cycle
     wire         front_write = (write & direct) | landing;
     wire         front_header = landing ? landing_header : write_header;
-    wire [511:0] front_data = landing ? (landing_bank ? bank1_data : bank0_data) : write_data;
+    wire [511:0] front_data;
+    wire [511:0] oldest_beat;
+
+    // ring and head control, shared by the slices
+    wire waiting = count != {COUNT_BITS{1'b0}};
+    wire head_load = (~head_valid | pop) & (waiting | front_write);
+    wire head_direct = ~waiting;
+    wire count_up = front_write & ~(head_load & head_direct);
+    wire count_down = head_load & waiting;
+
+    wire [COUNT_BITS-1:0] count_step_up = {{(COUNT_BITS - 1){1'b0}}, count_up};
+    wire [COUNT_BITS-1:0] count_step_down = {{(COUNT_BITS - 1){1'b0}}, count_down};
+    wire [COUNT_BITS-1:0] count_next = count + count_step_up - count_step_down;
+    wire [WAITING-1:0]    oldest_next = count_down ? {oldest[WAITING-2:0], oldest[WAITING-1]} : oldest;
+
+    wire head_clk;
+
+    ism_clock_gate u_head_gate (
+        .clk(clk),
+        .enable(head_load),
+        .scan_en(scan_en),
+        .gclk(head_clk)
+    );
+
+    // Each 64-bit slice of the read side selects from its own copies of the
+    // landing flag, bank, waiting flag and oldest entry, because one register
+    // driving all 512 bits across both SRAM columns misses the clock. The
+    // keep attribute stops synthesis from merging the copies.
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : read_slice
+            localparam LOW = slice * SLICE_BITS;
+
+            reg               landing_copy;
+            reg               bank_copy;
+            reg               waiting_copy;
+            reg [WAITING-1:0] oldest_copy;
+            reg [SLICE_BITS-1:0] head_slice;
+            reg [SLICE_BITS-1:0] oldest_slice;
+
+            integer position;
+
+            (* keep *)
+            always @(posedge clk) begin
+                bank_copy <= fetch_bank;
+                if (rst) begin
+                    landing_copy <= 1'b0;
+                    waiting_copy <= 1'b0;
+                    oldest_copy <= {{(WAITING - 1){1'b0}}, 1'b1};
+                end else begin
+                    landing_copy <= fetch;
+                    waiting_copy <= count_next != {COUNT_BITS{1'b0}};
+                    oldest_copy <= oldest_next;
+                end
+            end
+
+            wire [SLICE_BITS-1:0] stored_slice = bank_copy ? bank1_data[LOW +: SLICE_BITS] : bank0_data[LOW +: SLICE_BITS];
+
+            assign front_data[LOW +: SLICE_BITS] = landing_copy ? stored_slice : write_data[LOW +: SLICE_BITS];
+
+            always @(*) begin
+                oldest_slice = {SLICE_BITS{1'b0}};
+                for (position = 0; position < WAITING; position = position + 1)
+                    oldest_slice = oldest_slice | ({SLICE_BITS{oldest_copy[position]}} & beat[position][LOW +: SLICE_BITS]);
+            end
+
+            assign oldest_beat[LOW +: SLICE_BITS] = oldest_slice;
+
+            // head register, filled from the oldest waiting beat or straight
+            // from the front's input when none waits
+            always @(posedge head_clk)
+                head_slice <= waiting_copy ? oldest_slice : front_data[LOW +: SLICE_BITS];
+
+            assign head_data[LOW +: SLICE_BITS] = head_slice;
+        end
+    endgenerate
 
     // an entry takes every beat written while it is selected, and is kept
     // only when the beat does not go straight to the head register, so that
@@ -149,41 +224,18 @@ module ism_lane_buffer #(
         end
     endgenerate
 
-    reg [511:0] oldest_beat;
-    reg         oldest_header;
+    reg oldest_header;
 
     always @(*) begin
-        oldest_beat = 512'd0;
         oldest_header = 1'b0;
-        for (index = 0; index < WAITING; index = index + 1) begin
-            oldest_beat = oldest_beat | ({512{oldest[index]}} & beat[index]);
+        for (index = 0; index < WAITING; index = index + 1)
             oldest_header = oldest_header | (oldest[index] & header[index]);
-        end
     end
 
-    // head register, filled from the oldest waiting beat or straight from
-    // the front's input when none waits
-    wire waiting = count != {COUNT_BITS{1'b0}};
-    wire head_load = (~head_valid | pop) & (waiting | front_write);
-    wire head_direct = ~waiting;
-    wire head_clk;
-
-    ism_clock_gate u_head_gate (
-        .clk(clk),
-        .enable(head_load),
-        .scan_en(scan_en),
-        .gclk(head_clk)
-    );
-
-    always @(posedge head_clk) begin
-        head_data <= head_direct ? front_data : oldest_beat;
+    always @(posedge head_clk)
         head_header <= head_direct ? front_header : oldest_header;
-    end
 
     // occupancy, ring pointers and credits
-    wire count_up = front_write & ~(head_load & head_direct);
-    wire count_down = head_load & waiting;
-
     always @(posedge clk) begin
         if (rst) begin
             head_valid <= 1'b0;
@@ -193,14 +245,10 @@ module ism_lane_buffer #(
             credit <= 1'b0;
         end else begin
             head_valid <= head_load | (head_valid & ~pop);
-            if (count_up && !count_down)
-                count <= count + 1'b1;
-            else if (count_down && !count_up)
-                count <= count - 1'b1;
+            count <= count_next;
+            oldest <= oldest_next;
             if (count_up)
                 write_select <= {write_select[WAITING-2:0], write_select[WAITING-1]};
-            if (count_down)
-                oldest <= {oldest[WAITING-2:0], oldest[WAITING-1]};
             credit <= pop;
         end
     end
