@@ -213,8 +213,9 @@ clock. The landing flag, the waiting flag and the oldest entry hold the same
 values as the buffer's own control registers in every cycle. The bank takes
 the lowest bit of the read pointer in every cycle, which is the bank read
 whenever a read lands, so the slices leave the behaviour at the ports
-unchanged. The copies carry a keep attribute, because synthesis would
-otherwise merge them. They add six flops a slice with four front registers
+unchanged. The process that loads the copies carries a keep attribute,
+because synthesis would otherwise merge them (the attribute on a ``reg`` is
+not enough). They add six flops a slice with four front registers
 and eight with six.
 
 .. list-table::

@@ -150,7 +150,8 @@ module ism_lane_buffer #(
     // Each 64-bit slice of the read side selects from its own copies of the
     // landing flag, bank, waiting flag and oldest entry, because one register
     // driving all 512 bits across both SRAM columns misses the clock. The
-    // keep attribute stops synthesis from merging the copies.
+    // keep attribute stands on the process, because synthesis ignores it on
+    // a reg and merges the copies.
     genvar slice;
 
     generate
