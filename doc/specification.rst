@@ -215,8 +215,8 @@ the lowest bit of the read pointer in every cycle, which is the bank read
 whenever a read lands, so the slices leave the behaviour at the ports
 unchanged. The process that loads the copies carries a keep attribute,
 because synthesis would otherwise merge them (the attribute on a ``reg`` is
-not enough). They add six flops a slice with four front registers
-and eight with six.
+not enough). The copies add six flops a slice with four front registers and
+eight with six.
 
 .. list-table::
    :header-rows: 1
