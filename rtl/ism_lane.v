@@ -113,10 +113,14 @@ module ism_lane (
     wire [1:0]   pair_tail;
     wire         write_valid;
     wire         write_pair;
-    wire         write_delete;
     wire [7:0]   write_address;
     wire [255:0] write_data;
     wire         write_hold;
+    wire         delete_valid;
+    wire         delete_pair;
+    wire [7:0]   delete_address;
+    wire [255:0] delete_data;
+    wire         delete_hold;
 
     ism_loader #(
         .ENTRIES(ENTRIES_PER_CYCLE)
@@ -139,10 +143,14 @@ module ism_lane (
         .pair_tail(pair_tail),
         .write_valid(write_valid),
         .write_pair(write_pair),
-        .write_delete(write_delete),
         .write_address(write_address),
         .write_data(write_data),
         .write_hold(write_hold),
+        .delete_valid(delete_valid),
+        .delete_pair(delete_pair),
+        .delete_address(delete_address),
+        .delete_data(delete_data),
+        .delete_hold(delete_hold),
         .load_pair(stat_load_pair),
         .load_words(stat_load_words)
     );
@@ -156,12 +164,14 @@ module ism_lane (
     wire [1:0] slot_work = slot_select & work_written;
     wire [1:0] slot_delete = slot_select & delete_written;
 
-    // a slot read owns its pair, so the loader write waits a cycle
+    // a slot read owns its pair, so the loader's writes to it wait a cycle
     assign write_hold = write_pair ? slot_select[1] : slot_select[0];
+    assign delete_hold = delete_pair ? slot_select[1] : slot_select[0];
 
     wire       write_go = write_valid & ~write_hold;
-    wire [1:0] work_write = {2{write_go & ~write_delete}} & {write_pair, ~write_pair};
-    wire [1:0] delete_write = {2{write_go & write_delete}} & {write_pair, ~write_pair};
+    wire       delete_go = delete_valid & ~delete_hold;
+    wire [1:0] work_write = {2{write_go}} & {write_pair, ~write_pair};
+    wire [1:0] delete_write = {2{delete_go}} & {delete_pair, ~delete_pair};
 
     ism_pair_state u_pair0_state (
         .clk(clk),
@@ -174,7 +184,8 @@ module ism_lane (
         .tail_set(pair_tail[0]),
         .work_write(work_write[0]),
         .delete_write(delete_write[0]),
-        .write_address(write_address),
+        .work_address(write_address),
+        .delete_address(delete_address),
         .slot_valid(cmd_valid_q),
         .slot_first(cmd_first_q),
         .slot_key(cmd_key_q),
@@ -201,7 +212,8 @@ module ism_lane (
         .tail_set(pair_tail[1]),
         .work_write(work_write[1]),
         .delete_write(delete_write[1]),
-        .write_address(write_address),
+        .work_address(write_address),
+        .delete_address(delete_address),
         .slot_valid(cmd_valid_q),
         .slot_first(cmd_first_q),
         .slot_key(cmd_key_q),
@@ -222,8 +234,10 @@ module ism_lane (
     // pair memories
     wire [1:0] work_enable = slot_work | work_write;
     wire [1:0] delete_enable = slot_delete | delete_write;
-    wire [7:0] pair0_address = slot_select[0] ? cmd_word_q : write_address;
-    wire [7:0] pair1_address = slot_select[1] ? cmd_word_q : write_address;
+    wire [7:0] work0_address = slot_select[0] ? cmd_word_q : write_address;
+    wire [7:0] work1_address = slot_select[1] ? cmd_word_q : write_address;
+    wire [7:0] delete0_address = slot_select[0] ? cmd_word_q : delete_address;
+    wire [7:0] delete1_address = slot_select[1] ? cmd_word_q : delete_address;
 
     wire [255:0] work0_data;
     wire [255:0] work1_data;
@@ -234,7 +248,7 @@ module ism_lane (
         .clk(clk),
         .ce(work_enable[0]),
         .we(work_write[0]),
-        .addr(pair0_address),
+        .addr(work0_address),
         .wdata(write_data[127:0]),
         .rdata(work0_data[127:0])
     );
@@ -243,7 +257,7 @@ module ism_lane (
         .clk(clk),
         .ce(work_enable[0]),
         .we(work_write[0]),
-        .addr(pair0_address),
+        .addr(work0_address),
         .wdata(write_data[255:128]),
         .rdata(work0_data[255:128])
     );
@@ -252,8 +266,8 @@ module ism_lane (
         .clk(clk),
         .ce(delete_enable[0]),
         .we(delete_write[0]),
-        .addr(pair0_address),
-        .wdata(write_data[127:0]),
+        .addr(delete0_address),
+        .wdata(delete_data[127:0]),
         .rdata(delete0_data[127:0])
     );
 
@@ -261,8 +275,8 @@ module ism_lane (
         .clk(clk),
         .ce(delete_enable[0]),
         .we(delete_write[0]),
-        .addr(pair0_address),
-        .wdata(write_data[255:128]),
+        .addr(delete0_address),
+        .wdata(delete_data[255:128]),
         .rdata(delete0_data[255:128])
     );
 
@@ -270,7 +284,7 @@ module ism_lane (
         .clk(clk),
         .ce(work_enable[1]),
         .we(work_write[1]),
-        .addr(pair1_address),
+        .addr(work1_address),
         .wdata(write_data[127:0]),
         .rdata(work1_data[127:0])
     );
@@ -279,7 +293,7 @@ module ism_lane (
         .clk(clk),
         .ce(work_enable[1]),
         .we(work_write[1]),
-        .addr(pair1_address),
+        .addr(work1_address),
         .wdata(write_data[255:128]),
         .rdata(work1_data[255:128])
     );
@@ -288,8 +302,8 @@ module ism_lane (
         .clk(clk),
         .ce(delete_enable[1]),
         .we(delete_write[1]),
-        .addr(pair1_address),
-        .wdata(write_data[127:0]),
+        .addr(delete1_address),
+        .wdata(delete_data[127:0]),
         .rdata(delete1_data[127:0])
     );
 
@@ -297,8 +311,8 @@ module ism_lane (
         .clk(clk),
         .ce(delete_enable[1]),
         .we(delete_write[1]),
-        .addr(pair1_address),
-        .wdata(write_data[255:128]),
+        .addr(delete1_address),
+        .wdata(delete_data[255:128]),
         .rdata(delete1_data[255:128])
     );
 

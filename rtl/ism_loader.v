@@ -19,10 +19,14 @@ module ism_loader #(
     output wire [1:0]   pair_tail,
     output wire         write_valid,
     output wire         write_pair,
-    output wire         write_delete,
     output wire [7:0]   write_address,
     output wire [255:0] write_data,
     input  wire         write_hold,
+    output wire         delete_valid,
+    output wire         delete_pair,
+    output wire [7:0]   delete_address,
+    output wire [255:0] delete_data,
+    input  wire         delete_hold,
     output reg          load_pair,
     output reg  [8:0]   load_words
 );
@@ -455,6 +459,13 @@ module ism_loader #(
     wire         head_last;
     wire         head_blocked = take_pending & (head_index == key_index) & ~take_now;
     wire         write_accept = write_valid & ~write_hold;
+    wire         delete_ready;
+    wire [1:0]   delete_index;
+    wire         delete_waits = delete_ready & take_pending & (delete_index == key_index);
+    wire         delete_blocked = delete_waits & ~take_now;
+    wire         delete_accept = delete_valid & ~delete_hold;
+    wire         parked;
+    wire [1:0]   parked_index;
     wire [4:0]   queue_need = queue_count + {4'b0000, merge_push0_valid} + {4'b0000, merge_push1_valid};
 
     assign room = queue_need + {3'b000, step_words} <= QUEUE_SLOTS;
@@ -484,15 +495,35 @@ module ism_loader #(
         .push1_finish(merge_push1_finish),
         .pop(write_accept),
         .head_valid(queue_valid),
-        .head_tag({head_index, write_delete, head_last}),
+        .head_tag({head_index, head_last}),
         .head_word(write_address),
         .head_data(write_data),
+        .delete_pop(delete_accept),
+        .delete_waits(delete_blocked),
+        .delete_valid(delete_ready),
+        .delete_index(delete_index),
+        .delete_word(delete_address),
+        .delete_data(delete_data),
+        .parked(parked),
+        .parked_index(parked_index),
         .count(queue_count),
         .empty(queue_empty)
     );
 
-    assign write_valid = queue_valid & ~head_blocked;
+    // A posting word waits while a delete word of its key below it, or any
+    // delete word before the last posting word, is still to be written, so
+    // that the reported progress and done cover the delete memories too.
+    wire [7:0] write_word = write_address - word_shift;
+    wire [7:0] delete_word = delete_address - word_shift;
+    wire       delete_same = delete_ready & (delete_index == head_index);
+    wire       parked_same = parked & (parked_index == head_index);
+    wire       delete_behind = (delete_same & (head_last | (delete_word < write_word))) |
+                               (parked_same & (head_last | ~delete_ready));
+
+    assign write_valid = queue_valid & ~head_blocked & ~delete_behind;
     assign write_pair = head_index[0];
+    assign delete_valid = delete_ready & ~delete_blocked;
+    assign delete_pair = delete_index[0];
 
     // tail of the key: a posting ID at or above 0x10000 - B[15:0]. The word
     // is reduced by rows of 16 bits and judged a cycle after its write.
@@ -514,8 +545,7 @@ module ism_loader #(
             tail_mask[index] = index >= tail_bit[3:0];
     end
 
-    wire       posting_write = write_accept & ~write_delete;
-    wire [7:0] write_word = write_address - word_shift;
+    wire       posting_write = write_accept;
 
     always @(posedge clk) begin
         if (rst)

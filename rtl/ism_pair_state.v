@@ -9,7 +9,8 @@ module ism_pair_state (
     input  wire        tail_set,
     input  wire        work_write,
     input  wire        delete_write,
-    input  wire [7:0]  write_address,
+    input  wire [7:0]  work_address,
+    input  wire [7:0]  delete_address,
     input  wire        slot_valid,
     input  wire        slot_first,
     input  wire [16:0] slot_key,
@@ -95,7 +96,8 @@ module ism_pair_state (
     // slots follow the reported progress.
     reg       flag_work;
     reg       flag_delete;
-    reg [7:0] flag_address;
+    reg [7:0] flag_work_address;
+    reg [7:0] flag_delete_address;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -105,7 +107,8 @@ module ism_pair_state (
             flag_work <= work_write;
             flag_delete <= delete_write;
         end
-        flag_address <= write_address;
+        flag_work_address <= work_address;
+        flag_delete_address <= delete_address;
     end
 
     always @(posedge clk) begin
@@ -114,9 +117,9 @@ module ism_pair_state (
             delete_flags <= 256'd0;
         end else begin
             if (flag_work)
-                work_flags[flag_address] <= 1'b1;
+                work_flags[flag_work_address] <= 1'b1;
             if (flag_delete)
-                delete_flags[flag_address] <= 1'b1;
+                delete_flags[flag_delete_address] <= 1'b1;
         end
     end
 

@@ -9,6 +9,7 @@ localparam LANE_FRONT_BEATS = (ENTRIES_PER_CYCLE > 16) ? 6 : 4;
 localparam LANE_BUFFER_BEATS = LANE_FRONT_BEATS + 127;
 
 // places in the loader's queue, each a finished word or a window of
-// entries. Below 24 entries a cycle the queue carries a load's lead over its
-// pair's handover, and above 16 the loader outruns the port anyway.
-localparam LOADER_QUEUE_SLOTS = (ENTRIES_PER_CYCLE > 16) ? 8 : 16;
+// entries, beside a register that holds one delete window. Below 24 entries a
+// cycle the queue carries a load's lead over its pair's handover, and above 16
+// the loader outruns the port anyway.
+localparam LOADER_QUEUE_SLOTS = (ENTRIES_PER_CYCLE > 16) ? 8 : 15;
