@@ -1264,7 +1264,12 @@ the revision before alike and passes unchained; it was not traced.
        container over all 256 words needs more port cycles than its pair
        has, and gave 266 to 267 cycles a key at 16, 24 and 32 entries a
        cycle. This holds for the revision before too.
-     - Listed in the Throughput section as a case that misses its window.
+     - Delete words are written to ``D`` beside the posting words to ``W``,
+       from a delete head register of their own, and a delete array of at
+       most ``ENTRIES_PER_CYCLE`` entries waits in a parked window register
+       off the queue, so it costs the load no cycle. Delete containers of
+       more than one place are listed in the Throughput section as loads
+       that miss their window.
      - Not measured in the repository
 
 Eighth round

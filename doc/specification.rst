@@ -277,18 +277,34 @@ of the key has been written and its pair has been taken. An end header also
 leaves the loader idle until ``cmd_clear``.
 
 The loader expands each container into 256-bit words and writes each touched
-word once, in rising word order, through a queue ahead of the single write
-port, one word a cycle. A word that no entry touches is never written. The
-queue has ``LOADER_QUEUE_SLOTS`` places. A place holds either one finished
+word once, in rising word order, through a queue ahead of the pair's
+memories. Posting words are written to ``W`` and delete words to ``D``, each
+memory at most one word a cycle, and the two can be written in the same
+cycle at different addresses. A word that no entry touches is never written.
+The queue has ``LOADER_QUEUE_SLOTS`` places (15 at ``ENTRIES_PER_CYCLE`` up
+to 16, and 8 above) and a parked window register. A place holds either one finished
 word with its memory address, or one window item: a window's entries, their
 change-of-word flags and a mask of the entries whose groups the window
 finishes, however many they are. Each place carries its key's place in the
 loader's order of keys (two bits), its delete flag and a flag on the last
 word of a posting container, so words of two keys, and of both containers of
 one key, follow each other without a gap. A word builder at the head of the
-queue takes one finished word a cycle from the head place, the next group
-of a window item or the stored word, into the head word register, which
-drives the write port. A window item leaves the queue with its last group.
+queue takes one group a cycle from a window item. A posting word, whether
+stored or built, goes into the head word register, which drives the ``W``
+write, and a delete word into the delete head register, which drives the
+``D`` write. A window item leaves the queue with its last group.
+
+A delete window item that the merge stage pushes while no delete place is
+queued and the parked window register is free goes into that register
+instead of a place. The builder takes its groups into the delete head while
+posting words that are stored in places pass to the head word register in
+the same cycles. While the delete head holds a word of a key whose pair is
+not yet taken, the builder serves a posting window item at the front
+instead. Any other delete place waits at the front for the parked window
+and holds the places behind it. A posting word of a key is written only
+when no delete word of that key with a lower word is still to be written,
+and the last posting word only when every delete word of its key has been
+written, so the progress report and the done flag cover ``D`` as well.
 
 A gather step advances only while the occupied places, the places that the
 merge stage fills in that cycle and the places that the step may fill number
@@ -338,8 +354,8 @@ gives the loads that take longer), and consecutive arrays of
 ``ENTRIES_PER_CYCLE = 16``.
 
 A slot read owns the pair's memories in its cycle. The loader sees the slot a
-cycle early in the lane's ``cmd_`` register and holds a write to that pair for
-one cycle.
+cycle early in the lane's ``cmd_`` register and holds its writes to that pair
+for one cycle.
 
 The tail flag of the pair is set while words of the posting container are
 written. With ``T = 0x10000 - B[15:0]`` and ``B[15:0]`` nonzero, a written word
@@ -789,7 +805,7 @@ next output key, so each bubble between the two keys leaves its port idle for
 a cycle. A pair whose keys touch all 256 words otherwise uses its port in
 every cycle, with 256 reads and 256 writes for every two keys. Input is
 limited by the 512-bit stream and by the loader of the lane being fed, which
-writes at most one word a cycle.
+writes at most one posting word and one delete word a cycle.
 
 When one lane takes every key and every load touches all 256 words, each
 pair's port carries 256 reads of one key and 256 writes of the key two places
@@ -817,6 +833,15 @@ the container before and the queue has room for the beat's two words, which
 while input keeps up is the case. Mixed bitmaps and arrays of 4,096 entries in
 one lane therefore also give 256 cycles (run ``rate_kinds``).
 
+A key's delete words go to ``D`` while its posting words go to ``W``, so a
+delete container that the merge stage pushes as one window item, an array
+of at most ``ENTRIES_PER_CYCLE`` entries, costs the load no cycle when it
+waits in the parked window register. When one lane takes every key, each
+with a delete array of 1 to 16 random entries ahead of a bitmap with no
+zero word, keys follow each other every 256 cycles at 16 and 32 entries a
+cycle, in scratch runs. At 8 entries a cycle the arrays of 9 to 16 entries
+take two windows, and such keys give 260.4 to 262.4 cycles on average.
+
 When several lanes take every key, each lane's container waits in its lane
 buffer while the other lanes' beats pass, so the loads of one key run side by
 side. Keys whose containers the stream carries in 256 cycles (at most 256
@@ -830,10 +855,18 @@ key's first slot does not wait for it.
 
 Three kinds of load miss their window, all in the lane:
 
-- A lane that takes every key, each with a delete container and a posting
-  container that touches all 256 words, needs more than the 512 port cycles
-  that its pair has for every two keys: 256 reads, 256 posting writes and
-  the delete writes.
+- A lane that takes every key, each with a posting container over all 256
+  words behind a delete container that is not one window item (a run list,
+  a bitmap, or an array of more than ``ENTRIES_PER_CYCLE`` entries). Its
+  delete places stand at the front of the queue ahead of the posting words,
+  and every delete word but those of the last place costs the load a cycle.
+  At ``ENTRIES_PER_CYCLE = 16``, one to twelve delete runs ahead of each
+  bitmap give 263.8 cycles a key, and 16 entries in each of 16 words 272, in
+  scratch runs. A delete array ahead of an array of 4,096 entries is bound
+  by the gather instead, which takes the delete header and window as two
+  more cycles (258 cycles a key). At 32 entries a cycle that posting array
+  passes its words as window items, which wait while the builder serves the
+  parked delete window (263.0 cycles a key).
 - A lane that takes every key with 4,096 random entries spread over all 256
   words. Its pair's port has no spare cycle, and each load starts at its
   pair's handover with only the words of the new key's first windows
