@@ -902,8 +902,10 @@ Three kinds of load miss their window, all in the lane:
   cycles of one over to the other only as far as its places reach, so such
   a load takes about the sum of the two stretches' times less that reach.
   4,096 entries in 256 words, 24 a word in one half and 8 in the other,
-  take 307 to 310 cycles each in one lane at ``ENTRIES_PER_CYCLE = 16`` and
-  256 at 24 and 32, in scratch runs. No directed run holds these loads.
+  take 307 to 321 cycles each in one lane at ``ENTRIES_PER_CYCLE = 16``
+  (run ``rate_uneven``, a known miss of the directed bench) and 256 at 24
+  and 32. Such a load needs about 64 words of lead, some 16 kbit a lane,
+  which neither the queue's registers nor the lane's SRAMs hold.
 
 The sign-off bench measures the rate in the runs below, and all twelve of its
 runs pass.
