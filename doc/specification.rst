@@ -902,7 +902,7 @@ Three kinds of load miss their window, all in the lane:
   cycles of one over to the other only as far as its places reach, so such
   a load takes about the sum of the two stretches' times less that reach.
   4,096 entries in 256 words, 24 a word in one half and 8 in the other,
-  take 307 to 321 cycles each in one lane at ``ENTRIES_PER_CYCLE = 16``
+  take 308 to 321 cycles each in one lane at ``ENTRIES_PER_CYCLE = 16``
   (run ``rate_uneven``, a known miss of the directed bench) and 256 at 24
   and 32. Such a load needs about 64 words of lead, some 16 kbit a lane,
   which neither the queue's registers nor the lane's SRAMs hold.
@@ -1009,7 +1009,7 @@ output headers checked against 256 cycles.
      - Arrays of 4,096 entries in one lane, 24 in each word of one half and 8
        in each word of the other, with the dense half first, the sparse half
        first and either at random.
-     - Known miss: 307, 310 and 307 to 321 cycles (256 at 32 entries a
+     - Known miss: 308, 311 and 308 to 321 cycles (256 at 32 entries a
        cycle).
 
 Clocks, resets and test
@@ -1032,8 +1032,8 @@ register and one full cycle of reset everywhere with margin, and 4 ``reg_clk``
 cycles cover the bridge's synchronizer.
 
 Every flop but the synchronizers is on a scan chain, and no chain holds more
-than 1,500 flops. At synthesis a lane has 11,206 flops, so it needs eight
-chains (at most 1,401 flops each), and the top has 12,252 flops, of which
+than 1,500 flops. At synthesis a lane has 11,532 flops, so it needs eight
+chains (about 1,442 flops each), and the top has 12,252 flops, of which
 at most 12,177 are ``clk`` flops on its chains, which need nine (at most
 1,353 each). With the ``reg_clk`` chain of 75 flops
 that makes 42 chains. ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` belong
@@ -1123,11 +1123,13 @@ Floorplan and power
 -------------------
 
 The die is 694.224 x 365.04 um (253,420 um2, 1.90 to 1). The outline follows
-from the 47% starting utilization: the synthesized content is 119,161.5 um2
-(four lanes of 26,106.5 um2 with their twelve SRAMs, 9,149.5 um2 of top logic
-and 5,586 um2 of output SRAMs), which at 47% gives 253,535 um2. The die is the
-largest near 2 to 1 that the placement site (0.054 x 0.27 um) and the lane row
-below allow inside that area. The first outline, 580.608 x 290.25 um, followed
+from the 47% starting utilization of ``rtl-freeze-7``'s synthesized content,
+119,161.5 um2 (four lanes of 26,106.5 um2 with their twelve SRAMs, 9,149.5 um2
+of top logic and 5,586 um2 of output SRAMs), which at 47% gives 253,535 um2.
+The die is the largest near 2 to 1 that the placement site (0.054 x 0.27 um)
+and the lane row below allow inside that area. The current lane synthesizes
+to 26,265.5 um2, so the content is 119,797.5 um2, which the die holds at
+47.3%. The first outline, 580.608 x 290.25 um, followed
 in the same way from the 79,260 um2 of the first RTL freeze.
 
 The four lanes stand in a row along the north edge, lane 0 at the west, lane 3

@@ -678,6 +678,69 @@ hold figure is the worst at the fast corner.
      - not routed
      - 74,329 after the tree
      - 280.7 ps of setup skew on a loader path; 3,796 endpoints failing; ``signoff_flow.rst``
+   * - lane-rf7-2
+     - lane-rf7-1's placement, tree stage with ``TNS_END_PERCENT=20`` (``NUM_CORES=4``), stopped in the setup repair after the tree
+     - -371.5 before the repair, -87.5 after 360 steps (estimates)
+     - -16,842 after 360 steps
+     - not reached
+     - not routed
+     - not routed
+     - placed lane of lane-rf7-1
+     - 759 of 3,796 endpoints repaired by the bound; ``lane_revision.rst``
+   * - lane-slices-1
+     - placement of ``rtl-freeze-7`` with the lane buffer's read slices (``NUM_CORES`` 3 and 4)
+     - -178.7 (estimate), the buffer's worst -95.2
+     - -83,900
+     - not judged
+     - not routed
+     - not routed
+     - 73,648 placed; 67,761 and 11,249 flops at synthesis
+     - ``lane_revision.rst``
+   * - lane-slices-2
+     - as lane-slices-1 with one-hot selects in each slice; not taken into the RTL
+     - -626.2 (estimate)
+     - -580,900
+     - not judged
+     - not routed
+     - not routed
+     - 67,028 and 11,258 flops at synthesis
+     - ``lane_revision.rst``
+   * - lane-rf8-place
+     - placement of the read slices and the loader's delete head (commit ``9404b0d``, ``NUM_CORES=8``)
+     - -238.5 (estimate), slot command into the ``D`` memories' chip enable
+     - -62,118
+     - -16.7 (estimate, no tree)
+     - not routed
+     - not routed
+     - 75,788 placed; 69,512 and 11,532 flops at synthesis
+     - 12.3% SLVT; ``lane_revision.rst``
+   * - lane-slot-1
+     - lane-rf8-place's RTL with a registered pair select and split queue head; not taken into the RTL
+     - -268.5 (estimate)
+     - -230,300
+     - not judged
+     - not routed
+     - not routed
+     - 76,116 placed
+     - ``lane_revision.rst``
+   * - lane-slot-2
+     - lane-slot-1 with the select from registered terms; not taken into the RTL
+     - -197.9 (estimate), window entries into the queue's places
+     - -123,800
+     - not judged
+     - not routed
+     - not routed
+     - 75,856 placed
+     - lane inputs through logic before their registers; ``lane_revision.rst``
+   * - lane-rf8-1
+     - ``make signoff`` at commit ``df28cda`` (``NUM_CORES=8``), tree stage, stopped in the setup repair after the tree at step 1,630
+     - -317.5 before the repair, -130.9 from step 590 on (estimates)
+     - -36,656 before, -17,021 at step 1,620
+     - not reached
+     - 0 in the padding route
+     - not routed
+     - placed lane of lane-rf8-place
+     - 265.9 ps of setup skew; 2,646 endpoints failing; ``lane_revision.rst``
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)
@@ -701,7 +764,7 @@ Records: ``placement.rst`` (both levels at first placement), ``sizing.rst``
 (cell counts and ``ENTRIES_PER_CYCLE``), ``bench.rst`` (bench and workload),
 ``lane_outline.rst``, ``outline.rst``, ``lane_candidate.rst``, ``lane_clock_tree.rst``, ``lane_route.rst``,
 ``top_floorplan.rst``, ``top_views.rst``, ``top_clock_tree.rst``,
-``top_route.rst``, ``signoff_lane.rst``, ``signoff_flow.rst`` (``make signoff`` from a clean checkout), ``signoff_top.rst``, ``fix.rst``, ``lane_closure.rst``, ``top_closure.rst``, ``eco.rst`` and
+``top_route.rst``, ``signoff_lane.rst``, ``signoff_flow.rst`` (``make signoff`` from a clean checkout), ``lane_revision.rst`` (the lane RTL after ``rtl-freeze-7``), ``signoff_top.rst``, ``fix.rst``, ``lane_closure.rst``, ``top_closure.rst``, ``eco.rst`` and
 ``handoff.rst`` (the hand-off rules on the previous outline's databases). Pictures are in ``images/``.
 
 The RTL is frozen at tag ``rtl-freeze-1``. After it, an RTL change needs a

@@ -11,47 +11,47 @@ hardened lane partition `ism_lane` and two output SRAMs; each lane holds eight
 SRAMs for its working and delete containers and four for its input buffer,
 50 in all (the plan had 34, before the lane buffer moved into SRAM).
 
-![the placed lane of the current RTL (run lane-outline-rf7), 154.224 x 288.9 um: the pair SRAMs' two tiers at the top, the lane buffer's four SRAMs in two columns below them, the loader between them and the pins along the bottom](runs/images/lane_outline_rf7_placed.png)
+![the placed lane of the current RTL (run lane-rf8-place), 154.224 x 288.9 um: the pair SRAMs' two tiers at the top, the lane buffer's four SRAMs in two columns below them, the loader between them and the pins along the bottom](runs/images/lane_rf8_placed.png)
 
 ![the routed top of run top-final-1 on the outline before rtl-freeze-6, 580.608 x 290.25 um: the four lanes along the north edge, the output SRAMs at the west end and the strip below](runs/images/roatan_ism_final_routed.png)
 
 The design is **not signed off** as a whole, and no layout of the current
 RTL has been routed. `make signoff` from a clean checkout of this commit
-reaches no sign-off run: its lane build was stopped in the tree stage's
-setup repair (-371.5 ps before it, -83.5 ps after two hours of it, at 3,796
-endpoints; run `lane-rf7-1`, `runs/signoff_flow.rst`), after the global
-route's layer adjustments were eased so that the pair channels' mouths no
-longer overflow (352 gcells before, where the tree stage stopped with
-GRT-0116). The current RTL (commit `9c589aa`, tagged
-`rtl-freeze-7`) mends five more stream shapes in which the output rate fell
-below one container per 256 cycles (design review U22 to U24, reviewed in
-its ninth round, S1 to S6). The sequencer switches to the next output key
+builds the lane through its tree stage and on; how far it gets is stated in
+`runs/lane_revision.rst`, and it reaches no sign-off run in the runs recorded
+there. The current RTL (tag `rtl-freeze-8`, commit `9404b0d`) changes the
+lane in two ways from `rtl-freeze-7`. The loader writes a key's delete words
+to the pair's `D` memories beside the posting words to `W`, so a key with a
+small delete array ahead of a bitmap loads in 256 cycles (run `rate_delete`,
+256 + d cycles before). The lane buffer's read side is cut into eight
+slices, each with its own copies of the read select, so the select no longer
+fans out across the lane. The sequencer switches to the next output key
 without waiting for the current key's whole load: the new key's tail slots
 follow the load of the pair that they read word by word, owed words come
 from the lane's progress in the same cycle, and a lane that starts a key
 undecided joins it before the switch. The loader takes a whole window in one
 step, however many words its entries touch, and builds one finished word a
-cycle at the head of a 16-place queue. Each lane buffers 128 beats of input
+cycle at the head of a 15-place queue. Each lane buffers 128 beats of input
 in four SRAMs ahead of a four-beat register front, so the stream can run a
 key ahead of the loads. Every directed rate run passes at 16 and at 32
-entries a cycle except `rate_random` (4,096 random entries over all 256
-words in one lane: 258 and 259 cycles on two of its three contents), a known
-miss held by its row in `signoff/pending`. The lane has 67,961 cells at
-synthesis (sign-off's size check allows 72,000), 11,206 flops and twelve
+entries a cycle except two known misses held by their rows in
+`signoff/pending`: `rate_random` (4,096 random entries over all 256 words in
+one lane: 258 and 259 cycles on two of its three contents) and `rate_uneven`
+(4,096 entries with 24 a word in one half and 8 in the other: 308 to 321
+cycles at 16 entries a cycle, 256 at 32). Loads with a delete container
+larger than one window item ahead of a full posting container also take
+more than 256 cycles (specification, Throughput). The lane has 69,512 cells
+at synthesis (sign-off's size check allows 72,000), 11,532 flops and twelve
 SRAMs, so the SRAM count is 50 where the plan had 34, and the block's
-content is 119,161.5 um2. The die is 694.224 x 365.04 um (47% of that
+content is 119,797.5 um2. The die is 694.224 x 365.04 um (47.3% of that
 content) with lanes of 154.224 x 288.9 um, inside the locked die-area goal of
-253,535 um2. The top has 12,252 flops and so nine
-`clk` scan chains, 42 scan ports in all. The lane's first placement on its
-new floorplan (`lane-outline-rf7`) reads -299.6 ps of setup at SS, an
-estimate, on the lane buffer's read select, and its short global route
-overflows 931 gcells at the mouths of the pair channels above the buffer's
-SRAM columns. Two timing trials on that placement (registered landing
-slices in the lane buffer, and landing registers and a head place in the
-loader's queue) took the worst path to -220.0 and -116.0 ps, but together
-they made the lane 76,830 cells and 12,593 flops at synthesis, above the
-size check and above eight scan chains, and were not taken into the RTL
-(`runs/outline.rst`).
+253,535 um2. The top has 12,252 flops and so nine `clk` scan chains, 42 scan
+ports in all. The lane's placement (`lane-rf8-place`, `NUM_CORES=8`) reads
+-238.5 ps of setup at SS, an estimate, from the slot command into the delete
+memories' chip enable and in the loader queue's head, and the setup repair
+after its tree stops near -131 ps (`lane-rf8-1`), which the flow now ends
+after 600 steps so that the lane goes on to its route and timing rounds
+(`runs/lane_revision.rst`).
 
 The layouts of `rtl-freeze-6`, the revision before, stay as records: its
 lane was routed with no router violation (`lane-rf6-1`: -81.6 ps of setup at
@@ -262,7 +262,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 27 of 30 and 19 of 20 (`rtl-freeze-7`, after new stimulus for its six new survivors, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
-| Lane cells | plan 48,000, sign-off's size check at 1.5 times | 67,961 at synthesis (`rtl-freeze-7`, 1.42 times the plan; 62,881 at `rtl-freeze-6`) | synthesis of the current RTL |
+| Lane cells | plan 48,000, sign-off's size check at 1.5 times | 69,512 at synthesis (`rtl-freeze-8`, 1.45 times the plan; 67,961 at `rtl-freeze-7`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
 | Outline | at most 253,535 um2 (locked goal, 47% of `rtl-freeze-7`'s content), near 2:1, lane channels at most 12 um | 694.224 x 365.04 um (253,420 um2, 1.90), channels 6.69 um, 47% of `rtl-freeze-7`'s content of 119,161.5 um2 | `runs/outline.rst`; sign-off's goals check |
 | Starting utilization over all levels | 47% | 52.7% routed (`top-final-1` with `lane-fixed-2`) | `make check-levels` |
