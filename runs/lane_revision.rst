@@ -104,7 +104,11 @@ steps (lane-rf7-1, ``signoff_flow.rst``), and a repair bounded to the worst
 went from -371.5 to -87.5 ps in 360 steps and two hours before it was
 stopped. The flow now ends the repair after the tree and after the global
 route at 600 steps (``flow/ism_lane/route.tcl``), so that the lane goes on
-to its route and timing rounds.
+to its route and timing rounds. The bound is the repair's ``-max_passes``,
+which counts these steps. A first attempt with ``-max_iterations 600``
+(run lane-rf8-2, commit ``2fb5cb5``) built the same tree, reached the same
+-131.0 ps at step 620 and went on past it, one step every few seconds, and
+was stopped at step 663.
 
 Not run on this RTL: the route, the timing rounds, the views, any sign-off
 run, the top's floorplan and placement with these lane views, and the

@@ -19,6 +19,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info commands repair_timing_unbounded] eq ""} {
     rename repair_timing_helper repair_timing_unbounded
     proc repair_timing_helper {args} {
-        repair_timing_unbounded -max_iterations 600 {*}$args
+        repair_timing_unbounded -max_passes 600 {*}$args
     }
 }

@@ -242,8 +242,11 @@ for the bench, coverage, mutants, directed runs and synthesis counts of
 coverage, mutants, directed runs and synthesis counts of `rtl-freeze-6` and
 for `lane-rf6-1` (its flow at commit `b565419`, the outline run at
 `7bc31e6`), from commit `9c589aa` (tagged `rtl-freeze-7`) for the bench,
-coverage, mutants, directed runs, synthesis counts and outline of the current
-RTL and for `lane-outline-rf7`, from commit `3a53dd8` for the first clean
+coverage, mutants, directed runs, synthesis counts and outline of
+`rtl-freeze-7` and for `lane-outline-rf7`, from commit `df28cda` (RTL tagged
+`rtl-freeze-8` at `9404b0d`) for the bench, coverage, mutants, directed runs,
+synthesis counts and placement of the current RTL and for `lane-rf8-1`, from
+commit `3a53dd8` for the first clean
 run of `make signoff` and `lane-rf7-grt-1` and `-2`, from commit `3f35657`
 for `lane-rf7-1`, from
 commit `b097081` for the bench, coverage, mutants and directed cases, and
@@ -257,11 +260,11 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Target | Bar | Measured | Source |
 |---|---|---|---|
 | Output rate, sustained workload | at most 256 cycles per container | 256.00 | bench run `test=workload`, `bench_cycles_per_container`, both levels |
-| Output rate, directed rate runs | every interval at most 256 cycles | 256 at 16 and at 32 entries a cycle in `delete_end`, `rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`, `rate_lanes`, `rate_spread`, `rate_kinds`, `rate_windows` (300 before), `rate_undecided` (259), `rate_shift` (261), `rate_handover` (258) and `rate_long` (406); `rate_random` is a known miss at 16 (256, 258 and 259 on its three contents; 256 at 32) (`rtl-freeze-7`) | `make bench-directed`, `make bench-entries32` |
+| Output rate, directed rate runs | every interval at most 256 cycles | 256 at 16 and at 32 entries a cycle in `delete_end`, `rate_load`, `rate_choice`, `rate_idle`, `rate_mix`, `rate_entries`, `rate_lanes`, `rate_spread`, `rate_kinds`, `rate_windows` (300 before), `rate_undecided` (259), `rate_shift` (261), `rate_handover` (258) and `rate_long` (406); `rate_delete` (269 and 272 before the delete head); `rate_random` is a known miss at 16 (256, 258 and 259 on its three contents; 256 at 32) and `rate_uneven` at 16 (308, 311 and 321; 256 at 32) (`rtl-freeze-8`) | `make bench-directed`, `make bench-entries32` |
 | Merge end after keys with only a delete container | every merge completes | all 13 merges of `delete_end` complete (`rtl-freeze-4`) | `make bench-directed` |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 27 of 30 and 19 of 20 (`rtl-freeze-7`, after new stimulus for its six new survivors, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20, lane 28 of 30 and 19 of 20 (`rtl-freeze-8`, CI run of commit `df28cda`; the top's new survivor is in `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | plan 48,000, sign-off's size check at 1.5 times | 69,512 at synthesis (`rtl-freeze-8`, 1.45 times the plan; 67,961 at `rtl-freeze-7`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
 | Outline | at most 253,535 um2 (locked goal, 47% of `rtl-freeze-7`'s content), near 2:1, lane channels at most 12 um | 694.224 x 365.04 um (253,420 um2, 1.90), channels 6.69 um, 47% of `rtl-freeze-7`'s content of 119,161.5 um2 | `runs/outline.rst`; sign-off's goals check |
@@ -279,17 +282,17 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Flat setup and hold | WNS 0 | func setup -448.1 ps at SS, hold -215.1 ps at SS and -166.6 ps at FF; shift hold -132.5 ps at SS | `make flat-timing` on `top-final-1` with lane-close-4's final netlist |
 | Lane and top DRC, LVS, IR drop | clean, at most 1.5% | lane passes all three (`lane-fixed-2`); top (`top-final-1`): DRC and IR drop pass, LVS joins VSS to three west pins | sign-off runs |
 | Port registers about the mean | within 47.6 ps | lane 18.4 ps at FF (`lane-fixed-2`); top 52.8 ps at SS and 36.3 ps at FF (`top-final-1`) | `make check-clocks` |
-| Scan chains | at most 1,500 flops | lane 8 chains of at most 1,401 (`rtl-freeze-7`, synthesis); top 9 `clk` chains of at most 1,353 and one `reg_clk` chain of 75, 42 in all | specification, scan |
+| Scan chains | at most 1,500 flops | lane 8 chains of about 1,442 (`rtl-freeze-8`, synthesis); top 9 `clk` chains of at most 1,353 and one `reg_clk` chain of 75, 42 in all | specification, scan |
 | SLVT share | at most 35% | lane 9.0% (`lane-fixed-2`), top 11.8% (`top-final-1`) | `make check-levels` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), with the
 floorplan and both levels' clock trees derived in the specification; the
-reference model and cases; the RTL revision `rtl-freeze-7` with its bench,
-coverage, mutants, directed cases and rate runs, every one of which passes
-but the known miss `rate_random`;
-the outline of `rtl-freeze-7` at 47% of its content. For the lane RTL of
+reference model and cases; the RTL revision `rtl-freeze-8` with its bench,
+coverage, directed cases and rate runs, every one of which passes but the
+known misses `rate_random` and `rate_uneven`; the outline of `rtl-freeze-7`,
+which holds `rtl-freeze-8`'s content at 47.3%. For the lane RTL of
 `rtl-freeze-4` only: the lane at 1.0 GHz, from RTL through two timing
 rounds on its extracted route to SIGNOFF PASS (`lane-fixed-2`), with its
 scan shift and four-state runs passing on its netlist; the lane's 1.05 GHz
@@ -307,40 +310,40 @@ Open, each listed in `signoff/pending` or below:
 
 - The output rate in three kinds of load, all held by the lane (the
   specification's Throughput section): a lane that takes every key with a
-  delete container and a full posting container needs more port cycles than
-  its pair has (about 262 to 268 cycles in scratch runs); 4,096 random
-  entries over all 256 words, where the pair's port has no spare cycle and
-  the first keys of such a stream lose a cycle or a few (`rate_random`, a
-  known miss at 16 entries a cycle, 258 and 259 cycles; up to 515 against
-  512 at 8 in scratch runs); and an array with a dense and a sparse stretch
-  in either order, which takes about the sum of the two less the queue's
-  reach (307 to 310 cycles in scratch runs, findings R3 and S3). At 8
-  entries a cycle the directed bench does not run (`make bench-entries32`
-  runs 32 only). Two scratch cases of the eighth review gave a few
-  intervals above 256 with no cause found (R8), and one chained merge of
-  the ninth review's scratch runs (r3_115) was stopped without a verdict.
-- The layout of `rtl-freeze-7`: only its lane's floorplan, placement and a
-  short global route (`lane-outline-rf7`): -299.6 ps of setup at SS at the
-  placement (estimate) on the lane buffer's read select, -141.7 ps in the
-  loader queue's head builder and -130.4 ps in its push data, and 931
-  gcells of overflow at the pair channels' mouths. The timing trials that
-  mend the first two make the lane too large for the size check and for
-  eight scan chains (76,830 cells and 12,593 flops), so the RTL still needs
-  a timing revision, and with it the floorplan a second look. The global
-  route's layer adjustments are now eased, and the lane's placement then
-  routes globally with no overflow (`lane-rf7-grt-2`); its tree stage
-  passes its padding route, and its setup repair after the tree went from
-  -371.5 to -83.5 ps in two hours at 3,796 endpoints before it was stopped
-  (`lane-rf7-1`, `runs/signoff_flow.rst`). Neither level has a route, views
-  or sign-off at this revision. The top's floorplan and placement on the
-  new die ran once, on the lane's stand-in views, whose timing is none, so
-  only as a check that the stages run (design area 194,088 um2, 77% of the
-  core with the lanes as blocks), and were not recorded further.
-- `make signoff` on this commit reaches no sign-off run and exits with an
-  error: the lane is not built through its stages in one run
-  (`runs/signoff_flow.rst`), so its sign-off, the top, both ECO revisions
-  and the project's checks on their databases all fail or are not started.
-  Sign-off's record (`runs/signoff.csv`) holds figures of earlier RTL.
+  delete container larger than one window item (a run list, a bitmap or an
+  array of more than `ENTRIES_PER_CYCLE` entries) ahead of a full posting
+  container, whose delete words but the last place's still take port
+  cycles (263.8 cycles with delete runs ahead of bitmaps, 272 with 16 words
+  of 16 entries, in scratch runs; a delete array of up to 16 entries ahead
+  of a bitmap now loads in 256, run `rate_delete`); 4,096 random entries
+  over all 256 words, where the pair's port has no spare cycle and the
+  first keys of such a stream lose a cycle or a few (`rate_random`, a known
+  miss at 16 entries a cycle, 258 and 259 cycles); and an array with a
+  dense and a sparse stretch in either order, which needs about 64 words of
+  lead that neither the queue's registers nor the lane's SRAMs hold
+  (`rate_uneven`, a known miss at 16 entries a cycle, 308 to 321 cycles,
+  256 at 32). At 8 entries a cycle the directed bench does not run (`make
+  bench-entries32` runs 32 only). Two scratch cases of the eighth review
+  gave a few intervals above 256 with no cause found (R8), and one chained
+  merge of the ninth review's scratch runs (r3_115) was stopped without a
+  verdict.
+- The layout of `rtl-freeze-8`: the lane's placement reads -238.5 ps of
+  setup at SS (estimate, `lane-rf8-place`) on the slot command into the
+  delete memories' chip enable and in the loader queue's head, and its
+  setup repair after the tree stops near -131 ps (`lane-rf8-1`,
+  `runs/lane_revision.rst`). Two trials that register the pair select and
+  split the queue head (`lane-slot-1`, `-2`) were not taken: the better
+  one reads -197.9 ps but doubles the TNS and puts logic ahead of the lane
+  inputs' registers. The path that remains worst, the merge stage's window
+  entries into the queue's places, needs a further timing revision. Neither
+  level has a route, views or sign-off at this revision, and the top's
+  floorplan and placement on the new die have not run with real lane views.
+- `make signoff` on this commit reaches no sign-off run in the runs recorded
+  (`runs/lane_revision.rst`): the lane's chain of tree, route, final stage,
+  two timing rounds and views takes longer than any run made so far, so its
+  sign-off, the top, both ECO revisions and the project's checks on their
+  databases have not been reached. Sign-off's record (`runs/signoff.csv`)
+  holds figures of earlier RTL.
 - The SRAM count: the lane buffer's four SRAMs a lane make 50 SRAMs where
   the plan has 34, and the locked lane limits give a power figure for the
   pair SRAMs only (`macro_mw.fakeram_256x128`), so the lane buffer SRAMs'
