@@ -741,6 +741,15 @@ hold figure is the worst at the fast corner.
      - not routed
      - placed lane of lane-rf8-place
      - 265.9 ps of setup skew; 2,646 endpoints failing; ``lane_revision.rst``
+   * - lane-rf8-2
+     - ``make signoff`` at commit ``2fb5cb5`` (``NUM_CORES=8``), tree stage with the repair given ``-max_iterations 600``, which did not bound it; stopped at step 663
+     - -131.0 at step 620, -133.6 at step 663 (estimates)
+     - -17,694 at step 663
+     - not reached
+     - 0 in the padding route
+     - not routed
+     - placed lane of lane-rf8-place
+     - the bound is now ``-max_passes``; ``lane_revision.rst``
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)
