@@ -576,6 +576,13 @@ def run_overrun():
     lane1.append(Container(3, ARRAY, model.bits_from_offsets(
         [256 * word + 3 + 7 * index for word in range(168) for index in range(3 if word == 167 else 2)])))
 
+    # Key 5 loads while output key 4 still reads its pair, so its words wait behind the head word.
+    # Fifteen words of 16 entries leave one place free, and the last window, one entry that
+    # finishes the sixteenth word, takes exactly that place.
+    lane1.append(Container(4, ARRAY, model.bits_from_offsets([0x4321])))
+    lane1.append(Container(5, ARRAY, model.bits_from_offsets(
+        [256 * (16 * word + 5) + 15 * index + word for word in range(16) for index in range(17 if word == 15 else 16)])))
+
     run.add([[], lane1, [], []], [0, base(1, 0, 0), 0, 0], empty_end_positions={0: 9, 2: 9, 3: 9})
 
     bases = [base(2, 0x00, 0x05), base(0, 0x21, 0x00), base(1, 0x44, 0x22), base(2, 0x80, 0x08)]
