@@ -265,7 +265,7 @@ Figures that involve the SRAMs' typical-only view are estimates.
 | Merge end after keys with only a delete container | every merge completes | all 13 merges of `delete_end` complete (`rtl-freeze-4`) | `make bench-directed` |
 | Bench runs against the model | 12 of 12 | 12 of 12 at both levels (RTL); gate-level runs pass on `lane-fixed-2` and `top-final-1` | sign-off's bench and gatesim checks |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20, lane 28 of 30 and 19 of 20 (`rtl-freeze-8`, CI run of commit `df28cda`; the top's new survivor is in `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, lane 28 of 30 and 19 of 20 (`rtl-freeze-8`, after new stimulus in `overrun` for the top's new survivor, `runs/bench.rst`) | sign-off's mutants check (survivors in `runs/bench.rst`) |
 | Lane cells | plan 48,000, sign-off's size check at 1.5 times | 69,512 at synthesis (`rtl-freeze-8`, 1.45 times the plan; 67,961 at `rtl-freeze-7`) | synthesis of the current RTL |
 | Top cells (lanes as blocks) | ceiling 120,000 | 64,785 at synthesis, and sign-off's size check passes (`rtl-freeze-2`); 59,816 in the synthesis report of `top-grt-10` (`rtl-freeze-3`); 65,363 at sign-off's synthesis of `rtl-freeze-4`, whose size check passes (65,351 in the flow's) | `signoff run --only lock,size` |
 | Outline | at most 253,535 um2 (locked goal, 47% of `rtl-freeze-7`'s content), near 2:1, lane channels at most 12 um | 694.224 x 365.04 um (253,420 um2, 1.90), channels 6.69 um, 47% of `rtl-freeze-7`'s content of 119,161.5 um2 | `runs/outline.rst`; sign-off's goals check |
