@@ -749,7 +749,16 @@ hold figure is the worst at the fast corner.
      - 0 in the padding route
      - not routed
      - placed lane of lane-rf8-place
-     - the bound is now ``-max_passes``; ``lane_revision.rst``
+     - ``lane_revision.rst``
+   * - lane-rf8-3
+     - ``make signoff`` at commit ``2205f33`` (``NUM_CORES=8``), tree stage with the repair given ``-max_passes 600``, which did not bound it either; stopped at step 790
+     - -132.0 at step 790 (estimate)
+     - -17,613 at step 790
+     - not reached
+     - 0 in the padding route
+     - not routed
+     - placed lane of lane-rf8-place
+     - the bound was taken out; ``lane_revision.rst``
    * - lane-eco-trial-1
      - ECO round at 952 ps on lane-fix-2 (previous outline), legalized; detailed route terminated in its seventh pass (9 violations)
      - -171.5 before, +20.1 after (round's estimate)

@@ -102,13 +102,17 @@ On ``rtl-freeze-7`` the same repair had stopped moving after about 820
 steps (lane-rf7-1, ``signoff_flow.rst``), and a repair bounded to the worst
 20% of the endpoints (``TNS_END_PERCENT=20``, run lane-rf7-2, four threads)
 went from -371.5 to -87.5 ps in 360 steps and two hours before it was
-stopped. The flow now ends the repair after the tree and after the global
-route at 600 steps (``flow/ism_lane/route.tcl``), so that the lane goes on
-to its route and timing rounds. The bound is the repair's ``-max_passes``,
-which counts these steps. A first attempt with ``-max_iterations 600``
-(run lane-rf8-2, commit ``2fb5cb5``) built the same tree, reached the same
--131.0 ps at step 620 and went on past it, one step every few seconds, and
-was stopped at step 663.
+stopped. Two bounds on that repair were tried in the flow, each wrapped
+around the flow's repair in ``flow/ism_lane/route.tcl``, and neither held
+it. With ``-max_iterations 600`` (run lane-rf8-2, commit ``2fb5cb5``) the
+tree and the repair were the same as lane-rf8-1's, -131.0 ps at step 620,
+and it went on to step 663 before it was stopped. With ``-max_passes 600``
+(run lane-rf8-3, commit ``2205f33``) it reached step 790 at -132.0 ps and
+was stopped. Both options limit something other than these steps, so the
+wrapper was taken out again and the repair runs unbounded, as in lane-rf8-1.
+How long it takes to end on this RTL is not known; the remedy is the RTL's
+next timing revision, on the merge stage's window entries into the queue's
+places and the queue's head.
 
 Not run on this RTL: the route, the timing rounds, the views, any sign-off
 run, the top's floorplan and placement with these lane views, and the

@@ -11,14 +11,3 @@ set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# the flow's setup and hold repair after the tree and after the global route
-# stops after 600 steps, because on the lane's recent placements the worst
-# slack stopped moving after 600 to 800 steps and the hours after gained under
-# a picosecond; the timing rounds on the routed lane go on from there
-if {[info commands repair_timing_unbounded] eq ""} {
-    rename repair_timing_helper repair_timing_unbounded
-    proc repair_timing_helper {args} {
-        repair_timing_unbounded -max_passes 600 {*}$args
-    }
-}

@@ -49,9 +49,8 @@ content) with lanes of 154.224 x 288.9 um, inside the locked die-area goal of
 ports in all. The lane's placement (`lane-rf8-place`, `NUM_CORES=8`) reads
 -238.5 ps of setup at SS, an estimate, from the slot command into the delete
 memories' chip enable and in the loader queue's head, and the setup repair
-after its tree stops near -131 ps (`lane-rf8-1`), which the flow now ends
-after 600 steps so that the lane goes on to its route and timing rounds
-(`runs/lane_revision.rst`).
+after its tree stays near -131 ps from its 590th step on (`lane-rf8-1`);
+two bounds tried on that repair did not hold it (`runs/lane_revision.rst`).
 
 The layouts of `rtl-freeze-6`, the revision before, stay as records: its
 lane was routed with no router violation (`lane-rf6-1`: -81.6 ps of setup at
@@ -331,7 +330,8 @@ Open, each listed in `signoff/pending` or below:
 - The layout of `rtl-freeze-8`: the lane's placement reads -238.5 ps of
   setup at SS (estimate, `lane-rf8-place`) on the slot command into the
   delete memories' chip enable and in the loader queue's head, and its
-  setup repair after the tree stops near -131 ps (`lane-rf8-1`,
+  setup repair after the tree stays near -131 ps from its 590th step on,
+  where every run so far was stopped (`lane-rf8-1` to `-3`,
   `runs/lane_revision.rst`). Two trials that register the pair select and
   split the queue head (`lane-slot-1`, `-2`) were not taken: the better
   one reads -197.9 ps but doubles the TNS and puts logic ahead of the lane
