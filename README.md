@@ -253,8 +253,8 @@ from the commits named in `runs/README.rst` for the other runs. CI (`.ci/run`
 on a fresh clone, empty home) passed on `617542e`, `dd34522`, `6b71ca4`,
 `daf1503`, `87564c9`, `23747ed`, `2479b10` (`rtl-freeze-4`), `2365e57`
 (`rtl-freeze-5`), `f8d34bf`, `c9f376f` (`rtl-freeze-6`, 27.5 min), `89b1d72` (32.9 min) `9c589aa`
-(`rtl-freeze-7`, 42.3 min beside other jobs) and `df28cda` (`rtl-freeze-8`,
-42.6 min beside other jobs).
+(`rtl-freeze-7`, 42.3 min beside other jobs) `df28cda` (`rtl-freeze-8`,
+42.6 min beside other jobs) and `aec36f1` (46.8 min beside other jobs).
 Figures that involve the SRAMs' typical-only view are estimates.
 
 | Target | Bar | Measured | Source |
